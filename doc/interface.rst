@@ -1,0 +1,490 @@
+Interface of Owyhee-PRACH
+=========================
+
+This note gives what is seen at the ports and registers of ``prach_top`` and of
+its partition ``prach_part``: port lists, bus timing, register map, the
+broadcast protocol, the result stream, and what each reset does. Numbers that
+the testbench needs are given here once. The arithmetic behind the results is
+in the specification (``doc/spec.rst``).
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - used by
+   * - ``clk``
+     - 904.2 ps (1.10594 GHz), 5.0 ns in scan shift
+     - everything except the AHB side
+   * - ``hclk``
+     - 2.5 ns (400 MHz), 5.0 ns in scan shift
+     - ``ahb_regs`` and the AHB side of ``cfg_cdc``
+
+The two clocks are asynchronous. ``rst_n`` and ``hresetn`` are active low and
+are asserted and released asynchronously at the top. Each goes through its own
+two-stage synchronizer in ``rst_sync``, and every other register resets
+synchronously to the synchronized reset of its domain.
+
+Minimum reset lengths, measured on the pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - reason
+   * - ``rst_n``
+     - 64 ``clk`` cycles
+     - two synchronizer stages, then the longest core pipeline (broadcast
+       spine, result slices and the lane pipeline) clears in under 40 cycles
+   * - ``hresetn``
+     - 16 ``hclk`` cycles
+     - two synchronizer stages, then the handshake flops on both sides; the
+       ``clk`` side samples the AHB reset through a synchronizer of its own
+       in at most 3 ``clk`` cycles
+
+A core reset alone clears the core side of the top, all eight partitions and
+the ``clk`` side of ``cfg_cdc``. Settings in the core return to their reset
+values, and the sequencer starts no occasion until the next commit (see
+Settings). The AHB register file keeps its contents, so software repeats the
+configuration writes and the commit after a core reset; ``STATUS.CORE_RESET``
+tells it when.
+
+An AHB reset alone clears the register file, the interrupt enable and the
+request, acknowledge and state flops of both sides of every handshake in
+``cfg_cdc``. The core keeps its applied settings, its occasion in flight and
+its tables. A transfer that was in flight when the AHB reset began is either
+completed by the core with the data that was held when it was requested, or
+not done at all. The held data registers of ``cfg_cdc`` are never reset and
+are loaded only through a data multiplexer that is blocked while either side
+is in reset, so a reset never changes a word that the other side may still be
+capturing.
+
+No port accepts a transfer while the logic behind it is in reset:
+``hreadyout`` is low on the AHB side while ``hresetn`` is synchronized low or
+while the core side is in reset and an access needs it, ``res_valid`` is low
+during a core reset, and sample words are ignored during a core reset.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - notes
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - 
+     - north
+     - core clock and reset
+   * - ``hclk``, ``hresetn``
+     - in
+     - 1
+     - 
+     - north
+     - AHB clock and reset
+   * - ``smpK_valid``, ``smpK_data``
+     - in
+     - 1, 36
+     - ``clk``
+     - south
+     - sample stream of partition K (K = 0 to 7)
+   * - ``res_valid``, ``res_last``, ``res_data``
+     - out
+     - 1, 1, 64
+     - ``clk``
+     - north
+     - result stream
+   * - ``res_ready``
+     - in
+     - 1
+     - ``clk``
+     - north
+     - framer ready
+   * - ``hsel``, ``haddr``, ``hwrite``, ``htrans``, ``hsize``, ``hready``, ``hwdata``
+     - in
+     - 1, 16, 1, 2, 3, 1, 32
+     - ``hclk``
+     - north
+     - AHB-Lite slave
+   * - ``hreadyout``, ``hresp``, ``hrdata``, ``irq``
+     - out
+     - 1, 1, 32, 1
+     - ``hclk``
+     - north
+     - AHB-Lite slave and interrupt
+   * - ``scan_en``, ``test_mode``, ``scan_in``
+     - in
+     - 1, 1, 16
+     - 
+     - south
+     - scan
+   * - ``scan_out``
+     - out
+     - 16
+     - 
+     - south
+     - scan
+
+Sample stream
+~~~~~~~~~~~~~
+
+Each stream carries the four antennas of one partition, one word a cycle while
+``smpK_valid`` is high, at 245.76 Mwords/s on average (two words every nine
+``clk`` cycles). Word fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:0
+     - I, two's complement
+   * - 31:16
+     - Q, two's complement
+   * - 33:32
+     - antenna tag
+   * - 34
+     - symbol start
+   * - 35
+     - parity, so that the XOR of all 36 bits is 0
+
+Antennas arrive in the order 0, 1, 2, 3, 0, and so on. The four words of one
+sampling instant form a group. A symbol starts at a group in which at least
+one word with good parity has its symbol-start bit set, and it starts for all
+four antennas at that group.
+
+A word with bad parity is counted for the antenna that the order predicts, its
+I and Q are taken as zero, its symbol-start bit is ignored, and the parity flag
+is set. A word with good parity whose tag is not the predicted one sets the
+sequence flag, and the order continues from that word's tag.
+
+The eight streams carry the same symbol timing. The sequencer takes symbol
+starts only from stream 0, from good words of antenna 0, and after it has seen
+two symbol starts it predicts each next one from the symbol lengths (2,192
+samples, and 2,224 for symbol 0 of each slot). A symbol start on stream 0 that
+disagrees with the prediction is ignored and sets ``STATUS.SYNC_SLIP``; two in
+a row at the same new position move the sequencer to it.
+
+Result stream
+~~~~~~~~~~~~~
+
+``res_valid``, ``res_last`` and ``res_data`` form a valid/ready stream towards
+the framer: a word moves in a cycle where ``res_valid`` and ``res_ready`` are
+both high, and ``res_valid``, ``res_last`` and ``res_data`` stay unchanged
+while ``res_valid`` is high and ``res_ready`` low. Blocks from the eight
+partitions are sent whole, one after another, in round-robin order of the
+partitions that have a block waiting.
+
+A block is one header word followed by ceil(N/2) data words; ``res_last``
+marks its last word. Header fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:60
+     - 0xA
+   * - 58:56
+     - partition
+   * - 55:54
+     - antenna
+   * - 53:46
+     - occasion count, modulo 256, counted by the partition from reset
+   * - 45:42
+     - repetition within the occasion
+   * - 41:36
+     - block exponent E
+   * - 35:24
+     - N (839 or 139)
+   * - 23:16
+     - status flags of the partition when the block was started
+   * - 15:0, 59
+     - 0
+
+Data word j holds bin 2j in bits 31:0 and bin 2j+1 in bits 63:32, each as
+I in the low 16 bits and Q in the high 16 bits. The bin after bin N-1 in the
+last word is 0. A bin's value times 2^E is the chirp-z output as defined in the
+specification.
+
+AHB-Lite
+~~~~~~~~
+
+Only 32-bit accesses (``hsize`` = 2) to word addresses are supported; any
+other size or an address outside the map gives a two-cycle ERROR response.
+Writes complete with zero wait states in the register file. A write that goes
+to the core (settings, tables, status clear, commit) is posted: it is accepted
+at once unless the previous core write has not been taken yet, in which case
+``hreadyout`` stays low until it has. A read of a core register (partition
+status) holds ``hreadyout`` low until the core has answered, which takes at
+most 12 ``hclk`` cycles. Core writes reach the core in the order they were
+accepted.
+
+Register map
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - [3:0] LANES, [15:8] 0x01 version, [31:16] 0x5052
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - [0] sequencer enable (to core), [1] interrupt enable
+   * - 0x008
+     - ``COMMIT``
+     - WO
+     - any write makes the pending settings current at the next occasion start
+   * - 0x00C
+     - ``STATUS``
+     - RO, W1C
+     - [0] commit pending, [1] CORE_RESET (set when a core reset was seen,
+       write 1 to clear), [2] SYNC_SLIP (W1C), [3] core write busy
+   * - 0x010
+     - ``FORMAT``
+     - RW
+     - [3:0] format code (to core)
+   * - 0x014
+     - ``CP_LEN``
+     - RW
+     - [13:0] prefix length in samples (to core)
+   * - 0x018
+     - ``OCC``
+     - RW
+     - [3:0] first symbol, [7:4] occasions in the slot (short formats),
+       [11:8] slot period minus 1, [15:12] slot offset (to core)
+   * - 0x020
+     - ``TBL_SEL``
+     - RW
+     - [1:0] table (0 chirp 839, 1 chirp 139, 2 filter 2048, 3 filter 512),
+       [27:16] entry index; writing it sets the index
+   * - 0x024
+     - ``TBL_I``
+     - RW
+     - [18:0] I of the next table entry
+   * - 0x028
+     - ``TBL_Q``
+     - WO
+     - [18:0] Q; the write sends entry (index, I, Q) to the core and
+       increments the index
+   * - 0x100 to 0x17C
+     - ``NCO_INC[p][a]``
+     - RW
+     - [23:0] phase increment of partition p, antenna a, at 0x100 + 16p + 4a
+       (to core)
+   * - 0x200 to 0x21C
+     - ``PART_STS[p]``
+     - RO, W1C
+     - [7:0] status flags of partition p, read from the core; a write clears
+       the flags whose bits are 1 at once
+
+Registers marked "to core" are held in the register file, read back from
+there, and sent to the core as a configuration write on every write. In the
+core each partition keeps a pending copy, which a commit makes current.
+
+Interrupt
+~~~~~~~~~
+
+``irq`` is high while ``CTRL[1]`` is set and any partition has a status flag
+set. It follows the flags through a synchronizer, so it rises at most 4
+``hclk`` cycles after a flag is set and falls at most 4 cycles after the last
+clear has reached the core.
+
+Settings and where requests meet
+--------------------------------
+
+- Settings written through the bus go to a pending copy in each partition and
+  in the sequencer. A commit marks them for use. At the next occasion start
+  (``BC_OCC_START`` with its apply bit set) the pending copy becomes current,
+  and the occasion takes its own copy of the current settings, which stays
+  with it through capture, transform and result. An occasion never sees a
+  mixture of old and new settings. After a core reset the sequencer starts no
+  occasion until a commit has been made.
+- A status clear acts on the cycle that it reaches the partition. A flag that
+  is set in the same cycle as a clear of the same bit stays set.
+- A table write and a broadcast read meet on one macro. The broadcast read
+  wins, and the write waits for the first cycle with no broadcast read. Which
+  transform sees the new entry is not defined, so tables are written while
+  ``CTRL[0]`` is clear.
+- Bank slots: the engine has the first claim on every bank in every cycle. A
+  capture write goes in the next cycle in which its bank is free, and a result
+  read in the next cycle in which its bank is free and no capture write waits
+  for it. No request is lost, and each antenna's capture words and result
+  words are each written and read in order.
+- Two result blocks ready in two partitions in the same cycle are sent in the
+  round-robin order, starting after the partition that sent last.
+
+Partition ports
+---------------
+
+Every port is registered inside the partition, and every port is on its east
+edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - notes
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - ``rst_n`` is synchronized to ``clk`` at the top
+   * - ``part_id``
+     - in
+     - 3
+     - tied at the top
+   * - ``smp_valid``, ``smp_data``
+     - in
+     - 1, 36
+     - sample stream
+   * - ``bc_valid``, ``bc_cmd``, ``bc_word0``, ``bc_word1``
+     - in
+     - 1, 8, 39, 39
+     - broadcast
+   * - ``cfg_valid``, ``cfg_addr``, ``cfg_data``
+     - in
+     - 1, 8, 32
+     - configuration writes
+   * - ``sts_flags``
+     - out
+     - 8
+     - sticky status flags
+   * - ``res_valid``, ``res_last``, ``res_data``
+     - out
+     - 1, 1, 64
+     - result words, one per credit
+   * - ``res_credit``
+     - in
+     - 1
+     - one credit returned per word freed at the top
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 8, 8
+     - eight scan chains
+
+Broadcast
+~~~~~~~~~
+
+``bc_cmd`` is a command in any cycle; ``bc_valid`` marks ``bc_word0`` (even
+table entry) and ``bc_word1`` (odd table entry) as a table pair. Command field:
+[7:5] opcode, [4:0] argument.
+
+.. list-table::
+   :header-rows: 1
+
+   * - opcode
+     - name
+     - argument
+   * - 0
+     - NOP
+     - 
+   * - 1
+     - ``OCC_START``
+     - [0] apply the pending settings, [1] long prefix (32 samples more, for a
+       short-format occasion that starts at symbol 0 of a slot)
+   * - 2
+     - ``DFT_START``
+     - [1:0] antenna, [2] size (1: N = 839, M = 2048; 0: N = 139, M = 512)
+
+``OCC_START`` is issued once a symbol before the occasion. Each partition then
+takes its settings copy and starts the occasion's window at the next symbol
+start of its own stream.
+
+``DFT_START`` starts the transform of the oldest captured repetition of the
+named antenna. The schedule after it is fixed: with the cycle in which
+``DFT_START`` is in the partition's input register as cycle 0, table pair k of
+each table phase is in the input register in cycle S + 4 + k·C, where C is
+2/LANES and S is the phase's start cycle from the specification's schedule
+table. The top issues the next ``DFT_START`` no earlier than the cycle after
+the previous transform's length.
+
+The path from the top's table address register to every partition's input
+register is exactly 5 cycles, and the command travels alongside.
+
+Results and credits
+~~~~~~~~~~~~~~~~~~~
+
+After reset the partition holds 4 credits. It sends a word (``res_valid``
+high for one cycle) only while it holds a credit, and spends one for each word.
+The top returns one credit (``res_credit`` high for one cycle) for each word
+that leaves its four-word buffer. A repetition whose capture was dropped
+sends no block.
+
+Status flags
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - flag
+     - set when
+   * - 0
+     - parity
+     - a sample word had bad parity
+   * - 1
+     - sequence
+     - a good sample word had an unexpected antenna tag
+   * - 2
+     - drop
+     - a repetition was dropped because its capture would overwrite unread
+       input or an unsent result
+   * - 3
+     - overrun
+     - a transform was started with no captured repetition of that antenna
+   * - 7:4
+     - 0
+     - 
+
+Partition configuration writes (core side)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``cfg_addr``
+     - register
+     - used by
+   * - 0x00 to 0x1F
+     - NCO increment of {partition[2:0], antenna[1:0]}
+     - the partition whose ``part_id`` matches
+   * - 0x20
+     - format code
+     - every partition and the sequencer
+   * - 0x21
+     - prefix length
+     - every partition
+   * - 0x22
+     - occasion placement (``OCC``)
+     - sequencer
+   * - 0x23
+     - sequencer enable
+     - sequencer
+   * - 0x40 to 0x47
+     - status clear of partition [2:0], data [7:0] bits to clear
+     - that partition
+   * - 0x80
+     - commit
+     - sequencer, which sets the apply bit of the next ``OCC_START``
+
+Table writes cross ``cfg_cdc`` on a channel of their own, as one transfer of
+table, index, I and Q, and go straight to ``tbl_bcast``.

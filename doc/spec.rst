@@ -1,0 +1,486 @@
+Owyhee-PRACH specification
+==========================
+
+Owyhee-PRACH is the PRACH front end of a 32T32R radio unit. Eight copies of
+one hardened partition, ``prach_part``, each take the sample stream of four
+antennas, cut the PRACH sequence out of it, shift it to DC, decimate it to 839
+or 139 samples and run a chirp-z DFT on it. The top level, ``prach_top``, feeds
+the partitions, reads the chirp and filter tables once for all of them,
+sequences the PRACH occasions, holds the AHB-Lite register file and merges the
+results into one stream for the fronthaul framer. The kit is ASAP7 and the core
+clock is 904.2 ps (1.10594 GHz, 18 times 61.44 Msps, rounded to never be
+slower).
+
+Ports, registers, the broadcast protocol, the result format and the resets are
+in ``doc/interface.rst``. This note gives the function, the arithmetic that the
+reference model (``model/``) reproduces bit for bit, the schedule, the
+floorplan and the budgets.
+
+Formats
+-------
+
+Sample counts are per antenna at 61.44 Msps. The prefix length comes from the
+``CP_LEN`` setting, which software sets to the value below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - format
+     - prefix
+     - repetitions
+     - repetition length
+     - N
+     - decimation
+   * - 0
+     - 0
+     - 6,336
+     - 1
+     - 49,152
+     - 839
+     - 32 (8, then 4)
+   * - 1
+     - 1
+     - 42,048
+     - 2
+     - 49,152
+     - 839
+     - 32
+   * - 2
+     - 2
+     - 9,376
+     - 4
+     - 49,152
+     - 839
+     - 32
+   * - 3
+     - 3
+     - 6,336
+     - 4
+     - 12,288
+     - 839
+     - 8
+   * - 8
+     - A1
+     - 288
+     - 2
+     - 2,048
+     - 139
+     - 8
+   * - 9
+     - A2
+     - 576
+     - 4
+     - 2,048
+     - 139
+     - 8
+   * - 10
+     - A3
+     - 864
+     - 6
+     - 2,048
+     - 139
+     - 8
+   * - 11
+     - B1
+     - 216
+     - 2
+     - 2,048
+     - 139
+     - 8
+   * - 12
+     - B4
+     - 936
+     - 12
+     - 2,048
+     - 139
+     - 8
+   * - 13
+     - C0
+     - 1,240
+     - 1
+     - 2,048
+     - 139
+     - 8
+   * - 14
+     - C2
+     - 2,048
+     - 4
+     - 2,048
+     - 139
+     - 8
+
+The repetition length divided by the decimation is B = 1,536 for every long
+format and B = 256 for the short ones, and the fractional resampler takes B
+samples to N. Format 3 has 5 kHz spacing, so its repetition is a quarter as
+long as the other long formats and is decimated by 8 only. A short-format
+occasion that starts at symbol 0 of a slot has a prefix 32 samples longer,
+which the sequencer marks in ``OCC_START``. Other codes are reserved and start
+no occasion.
+
+Occasions in the slot: a short format's occasion spans 2 (A1, B1, C0), 4 (A2),
+6 (A3, C2) or 12 (B4) symbols, and ``OCC`` gives the first symbol and the
+number of occasions, which follow each other. A long-format occasion starts at
+symbol 0 of its slot. An occasion is held in every slot whose count modulo
+(slot period) equals the slot offset. Slots are counted from the first slot
+that the sequencer sees after it is enabled and has found symbol 0.
+
+Partition function
+------------------
+
+Per antenna, an occasion window starts at the symbol start that follows
+``OCC_START``. With the prefix length CP (plus 32 where marked), the window's
+samples are numbered from the first priming sample: u[i] is the antenna's
+sample at window position CP - P + i, where P = 64 for short formats and
+format 3 and P = 256 for formats 0 to 2. Sequence sample n of repetition r is
+u[P + r·L + n], with L the repetition length. The chain takes u[0] up to
+u[P + R·L + T - 1], with R repetitions and a tail T = 64 (short, format 3) or
+256 (formats 0 to 2). Chain state from an earlier occasion never reaches a
+kept output.
+
+NCO mixer
+~~~~~~~~~
+
+The phase is 24 bits and wraps modulo 2^24, which two's-complement addition
+gives for free (lecture "Basic Adders and Counters", section "Two's Complement
+Wraparound Property"). For sample i the phase is phi_i = i·inc mod 2^24, with
+inc the antenna's increment from the occasion's settings copy.
+
+- a = phi_i[23:14]; COS[a] = round(32767·cos(2πa/1024)),
+  SIN[a] = round(32767·sin(2πa/1024)), rounding half away from zero.
+- mI = uI·COS[a] + uQ·SIN[a], mQ = uQ·COS[a] - uI·SIN[a].
+- w = (m + 2^14) >> 15, arithmetic, per component: 18 bits (round half up).
+
+Decimation
+~~~~~~~~~~
+
+All shifts are arithmetic (floor). sat18 clamps to [-2^17, 2^17 - 1].
+
+- Stage 1, by 8, 31 taps h1[0..30] (18-bit, sum 2^17, symmetric), output
+  y1[j] = sat18((Σ_t h1[t]·w[8j - 15 + t] + 2^16) >> 17) for j ≥ 2.
+- Stage 2, formats 0 to 2 only, by 4, 15 taps h2[0..14] (18-bit, sum 2^17,
+  symmetric): y2[m] = sat18((Σ_t h2[t]·y1[4m - 7 + t] + 2^16) >> 17) for
+  m ≥ 3.
+- v[q] is y2[q] for formats 0 to 2 and y1[q] otherwise. Sample v[q] is centred
+  on u[D·q], D = 32 or 8, and sequence sample 0 on v[q0], q0 = P/D = 8.
+
+The coefficients come from the table generator in ``model/`` (windowed sinc,
+rounded, centre tap adjusted to make the sum exact) and are built into the RTL
+as a generated file.
+
+Fractional resampler
+~~~~~~~~~~~~~~~~~~~~
+
+Output k (0 ≤ k < N) of repetition r sits at position q0 + r·B + k·B/N of v.
+
+- i = q0 + r·B + floor(k·B / N), rem = k·B mod N,
+  mu = (rem·K_N) >> 8 with K_N = floor(2^24 / N) (19,996 for 839, 120,699 for
+  139), so 0 ≤ mu < 2^16.
+- x_m = v[i-1], x_0 = v[i], x_1 = v[i+1], x_2 = v[i+2].
+- a3 = (x_2 - x_m) + 3·(x_0 - x_1); a2 = 3·(x_1 + x_m) - 6·x_0;
+  a1 = 6·(x_1 - x_0) - a2 - a3.
+- t = a3; t = a2 + ((t·mu) >> 16); t = a1 + ((t·mu) >> 16);
+  y6 = 6·x_0 + ((t·mu) >> 16).
+- y = (y6·10923 + 2^15) >> 16, then s = sat16((y + 2) >> 2).
+
+This is cubic Lagrange interpolation through four samples, evaluated by
+Horner's rule with the factor 6 kept until the end.
+
+Capture
+~~~~~~~
+
+Each antenna has a ring of 256 bank words. Repetition r of an antenna is
+written from the ring pointer onwards, four samples a word (sample 4w + s in
+slot s, I in bits 32s + 15 to 32s and Q in bits 32s + 31 to 32s + 16), in
+ceil(N/4) words (210 or 35), with the unused slots of the last word zero. The
+pointer then moves on by that many words, modulo 256. It is 0 after reset.
+
+A repetition's words are protected from capture from when they are written
+until the repetition's result block has been sent. If a new repetition's
+words would overlap a protected word, the whole repetition is dropped: nothing
+is written, the pointer stays, and the drop flag is set. Its transform still
+runs in step with the other partitions, and it sends no block.
+
+Chirp-z transform
+~~~~~~~~~~~~~~~~~
+
+With W_N = e^(-j2π/N), the transform gives X[k] = Σ_n x[n]·W_N^(nk) for
+k < N, from the N captured samples x[n]. It uses
+nk = (n² + k² - (k - n)²)/2:
+
+- c[n] = e^(-jπn²/N), the chirp, and h[m] = e^(+jπm²/N) for m = 0 to N-1,
+  h[M - m] = h[m] for m = 1 to N-1, zero elsewhere, and H = FFT_M(h).
+- X[k] = c[k] · IFFT_M(FFT_M(x·c) · H)[k], with the inverse FFT unscaled.
+
+Table entries are 19-bit I and Q:
+
+- chirp: C[n] = round(2^17·c[n]) per component, for n < N;
+- filter: with E_H = ceil(log2(max_k |H[k]|)), F[p] = round(2^(17 - E_H) ·
+  H[bitrev(p)]) per component, for p < M, stored in bit-reversed order.
+
+Twiddles: TW[e] = (round(32767·cos(2πe/2048)), round(-32767·sin(2πe/2048)))
+for e < 1024; W_M^t is TW[t·2048/M].
+
+Bank words hold four samples of 16-bit I and Q. With L = log2 M, the engine
+runs these phases, one after another. Every value written is 16 bits and the
+scaler truncates (shifts right arithmetically). sh is 0, 1 or 2, from the
+largest magnitude m of any I or Q value written by the previous phase:
+sh = 0 if m < 2^13, 1 if m < 2^14, else 2.
+
+1. Premultiply: for n < ceil(N/2)·2, x'[n] = (x[n]·C[n]) >> 18 per complex
+   product, with x[n] and C[n] taken as 0 for n ≥ N. The shift is always 1
+   beyond the table's 17 fraction bits.
+2. Forward stages s = 0 to L-2, decimation in frequency: pair bit p = L-1-s,
+   for every index i whose bit p is 0, j = i + 2^p, t = (i mod 2^p)·2^(L-1-p):
+   a' = (a + b) >> sh, b' = ((a - b)·W_M^t) >> (15 + sh). In stage 0 every b
+   is 0 (indices at or above N read as 0).
+3. Last forward stage (p = 0), filter multiply instead of the trivial
+   twiddle: a' = ((a + b)·F[i]) >> (17 + sh), b' = ((a - b)·F[i+1]) >>
+   (17 + sh).
+4. Inverse stages s = 0 to L-1, decimation in time: pair bit s, for every i
+   whose bit s is 0, j = i + 2^s, t = (i mod 2^s)·2^(L-1-s), V = conj(W_M^t):
+   u = b·V; a' = (a·2^15 + u) >> (15 + sh), b' = (a·2^15 - u) >> (15 + sh).
+5. Postmultiply: for k < N, X_hw[k] = (y[k]·C[k]) >> 18.
+
+Complex products are formed exactly before the shift: (aI + j·aQ)(bI + j·bQ)
+gives I = aI·bI - aQ·bQ and Q = aI·bQ + aQ·bI. The block exponent is
+E = 2 + the sum of every stage's sh, and X_hw[k]·2^E approximates
+X[k]·M·2^(-E_H). The bound on |a ± b·W| keeps every value inside 16 bits, so
+there is no saturation.
+
+Bank layout
+~~~~~~~~~~~
+
+Banks 0 to 3 are group A and 4 to 7 group B. Antennas 0 and 1 have their
+rings in group A, antennas 2 and 3 in group B. Ring word w of antenna a is at
+bank w[1:0] of its group, row 64·(a mod 2) + w[7:2]. Each group's working
+buffer holds M/4 words: word x is at bank x[1:0], row 128 + x[8:2].
+
+In the working buffer the engine uses these layouts. Natural: word x holds
+indices 4x to 4x + 3 in slots 0 to 3. Layout (p, 0), for p ≥ 2: the slot is
+{index[p], index[0]}, and the word number is the index with bits p and 0
+removed. Each phase reads the layout that the previous one wrote:
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - reads
+     - writes
+   * - premultiply
+     - ring words, natural
+     - natural, words below ceil(N/4)
+   * - forward stage 0
+     - natural, words below ceil(N/4) (others are 0)
+     - (L-2, 0)
+   * - forward stage s, 1 ≤ s ≤ L-3
+     - (L-1-s, 0)
+     - (L-2-s, 0)
+   * - forward stage L-2 and the filter stage
+     - natural
+     - natural
+   * - inverse stage 0
+     - natural
+     - natural
+   * - inverse stage 1
+     - natural
+     - (2, 0)
+   * - inverse stage s, 2 ≤ s ≤ L-2
+     - (s, 0)
+     - (s+1, 0)
+   * - inverse stage L-1
+     - (L-1, 0)
+     - natural
+   * - postmultiply
+     - natural, words below ceil(N/4)
+     - ring words, natural
+
+Every phase reads from one group and writes to the other. The premultiply reads
+the antenna's own group, and with an odd number of stages in each direction
+the postmultiply writes back into it, over the words that the premultiply
+read. Each cycle the engine reads at most one word and writes at most one word,
+in different groups, so its accesses never collide. Changing from layout (p, 0)
+to (p', 0) takes two read words that differ only in index bit p', and the
+write assembly turns them into two write words. The reference model checks
+that every phase writes each word of its target exactly once and that no cycle
+uses a bank twice.
+
+Schedule
+~~~~~~~~
+
+C = 2/LANES, D = 16 (drain), L = log2 M, Q = (M/4)·C, P_N = (N+1)/2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - length in cycles
+     - table pairs
+   * - premultiply, from S_pre = 1
+     - P_N·C + D
+     - (C[2k], C[2k+1]), k < P_N
+   * - forward stages 0 to L-2
+     - Q + D each
+     - 
+   * - filter stage, from S_filt
+     - (M/2)·C + D
+     - (F[2k], F[2k+1]), k < M/2
+   * - inverse stages 0 to L-1
+     - Q + D each
+     - 
+   * - postmultiply, from S_post
+     - P_N·C + D
+     - (C[2k], C[2k+1]), k < P_N
+
+S_filt = 1 + P_N·C + D + (L-1)(Q + D), S_post = S_filt + (M/2)·C + D +
+L·(Q + D), and the transform's length is T = S_post + P_N·C + D. Table pair k
+of a phase that starts at S is in the partition's input register at cycle
+S + 4 + k·C. The odd word of the last chirp pair (entry N) is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - N
+     - LANES
+     - S_filt
+     - S_post
+     - T
+     - limit
+   * - 839
+     - 2
+     - 5,717
+     - 12,565
+     - 13,001
+     - 15,000
+   * - 139
+     - 2
+     - 1,239
+     - 2,807
+     - 2,893
+     - 3,200
+   * - 839
+     - 1
+     - 11,257
+     - 24,761
+     - 25,617
+     - 30,000
+   * - 139
+     - 1
+     - 2,333
+     - 5,309
+     - 5,465
+     - 6,400
+
+Four short transforms take 4 × 2,893 = 11,572 cycles with two lanes and 21,860
+with one, against a symbol of 36,864. The bench measures the figure from
+``DFT_START`` to the last word of the block at the top's output.
+
+Sequencer and transform order
+-----------------------------
+
+``occ_seq`` counts antenna-0 words of stream 0 from each symbol start. It
+issues ``OCC_START`` at the symbol start before an occasion's first symbol.
+For repetition r of an occasion it queues the four antennas' transforms, in
+order 0 to 3, once CP + (r + 1)·L + T + 32 samples of the occasion have
+passed, and issues each ``DFT_START`` when the engine is free. The partitions
+keep, per antenna, a queue of captured repetitions, and each ``DFT_START``
+takes the oldest.
+
+Top units
+---------
+
+- ``ahb_regs``: AHB-Lite slave and register file on ``hclk``.
+- ``cfg_cdc``: three four-phase handshakes from ``hclk`` to ``clk``
+  (configuration writes, table writes, status reads). Held data is loaded from
+  the ungated clock through a multiplexer that is blocked during either reset.
+- ``occ_seq``: symbol tracking, slot and occasion counting, commit, issue of
+  ``OCC_START`` and ``DFT_START``.
+- ``tbl_bcast``: the table address register, ``u_tbl0`` (even entries) and
+  ``u_tbl1`` (odd entries), read register, centre spine register and one pair
+  register per partition pair; with the partition's input register that is 5
+  cycles at every partition.
+- ``smp_pipe``: input registers at the south edge and spine stages, the same
+  depth for all eight streams.
+- ``res_collect``: a four-word buffer per partition that returns credits,
+  register slices with registered ready along the spine, round-robin
+  arbitration by whole block and a skid buffer at the north edge.
+- ``rst_sync``: reset synchronizers for both domains.
+
+Clocks, resets and test
+-----------------------
+
+Every register resets synchronously except those of the reset synchronizers.
+Clock gates (``clk_gate``, an ICG with test enable) are held open while their
+domain's synchronized reset is asserted, so every flop sees the reset edges.
+Full scan: flops are replaced by scan flops after the floorplan and stitched by
+location after global placement, eight chains per partition and sixteen at the
+top, each chain in one clock. ``test_mode`` turns every clock gate on and takes
+the reset synchronizers out of the chains' way.
+
+Partition units
+---------------
+
+Every input and output port of ``prach_part`` is registered in
+``prach_part.sv``; the units below see the registered signals. ``rst_n`` here
+is the partition's port, already synchronized.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - job
+   * - ``smp_in``
+     - parity check, antenna order and tag check, group symbol start (a
+       four-word delay so that a symbol start seen on any good word of a group
+       applies to the whole group), zeroing of bad words, error pulses
+   * - ``cp_strip``
+     - per-antenna window position from the symbol start after an arm, the
+       occasion's settings copy, selection of u[0] to u[P + R·L + T - 1],
+       repetition boundaries
+   * - ``nco_mixer``
+     - phase accumulators and the complex mixer, one antenna at a time
+   * - ``decim_chain``
+     - stage 1, stage 2 and the resampler, history in ``u_hist0`` (stage 1)
+       and ``u_hist1`` (stage 2 and the resampler's four samples)
+   * - ``capture_wr``
+     - word assembly, ring pointers, protection and drop rule, the queue of
+       captured repetitions per antenna (4 deep)
+   * - ``dft_ctrl``
+     - decodes ``DFT_START``, runs the schedule, address generation, block
+       exponent, table word timing, hands finished jobs to ``result_out``
+   * - ``bfly_lane``
+     - complex multiplier, add and subtract, scaler; LANES copies
+   * - ``twiddle_rom``
+     - two twiddles a cycle
+   * - ``bank_xbar``
+     - the eight ``bank_ram``, read registers, read select, write assembly,
+       arbitration of engine, capture and result accesses
+   * - ``result_out``
+     - job queue, header, reads of result words, credits
+   * - ``part_cfg``
+     - pending and current settings, decode of ``OCC_START``, status flags
+
+Signals between the units (widths in brackets):
+
+- ``part_cfg`` to ``cp_strip``: ``occ_arm`` (one-cycle pulse), ``occ_long_cp``,
+  ``cur_format[3:0]``, ``cur_cp_len[13:0]``, ``cur_nco_inc[4][23:0]``; the
+  current settings are valid in the cycle of ``occ_arm`` and ``cp_strip`` and
+  ``nco_mixer`` copy them then.
+- error pulses to ``part_cfg``: ``err_parity``, ``err_sequence`` (``smp_in``),
+  ``err_drop`` (``capture_wr``), ``err_overrun`` (``dft_ctrl``).
+- ``capture_wr`` to ``bank_xbar``: ``cap_req``, ``cap_addr[10:0]`` (group,
+  bank[1:0], row[7:0]), ``cap_data[127:0]``; ``cap_gnt`` back in the same
+  cycle. A request is held until granted.
+- ``capture_wr`` to ``dft_ctrl``: per antenna the head of the repetition queue,
+  ``desc_valid[4]``, ``desc_start[4][7:0]`` (first ring word),
+  ``desc_long[4]``, ``desc_occ[4][7:0]``, ``desc_rep[4][3:0]``,
+  ``desc_dropped[4]``; ``desc_pop`` with ``desc_pop_ant[1:0]`` removes it.
+- ``dft_ctrl`` to ``result_out``: ``job_valid`` (pulse), ``job_ant[1:0]``,
+  ``job_start[7:0]``, ``job_long``, ``job_occ[7:0]``, ``job_rep[3:0]``,
+  ``job_exp[5:0]``.
+- ``result_out`` to ``bank_xbar``: ``rd_req``, ``rd_addr[10:0]``, ``rd_gnt``
+  in the same cycle; ``rd_valid`` and ``rd_data[127:0]`` exactly 3 cycles
+  after the granted cycle.
+- ``result_out`` to ``capture_wr``: ``rel_valid`` (pulse) and ``rel_ant[1:0]``
+  when a block's last word has been sent, which ends the protection of that
+  antenna's oldest protected repetition.
