@@ -196,10 +196,19 @@ ceil(N/4) words (210 or 35), with the unused slots of the last word zero. The
 pointer then moves on by that many words, modulo 256. It is 0 after reset.
 
 A repetition's words are protected from capture from when they are written
-until the repetition's result block has been sent. If a new repetition's
-words would overlap a protected word, the whole repetition is dropped: nothing
-is written, the pointer stays, and the drop flag is set. Its transform still
-runs in step with the other partitions, and it sends no block.
+until the repetition's result block has been sent. Capture checks each word
+before it writes it. If the word is protected, the repetition being captured
+is dropped: it writes no further word, its descriptor is queued as dropped,
+the drop flag is set, and the ring pointer goes back to where that repetition
+started, so the next repetition starts there. A dropped repetition's transform
+still runs in step with the other partitions, and it sends no block.
+
+With formats 0 to 2, a repetition reaches the words of the one before it only
+after 46 words, about 194,000 cycles, long after that one's four transforms
+and blocks are done. Format 3's repetitions are four times shorter, so they
+reach the previous repetition's words after about 48,500 cycles, before the
+fourth antenna's block is sent (51,616 cycles with two lanes). That case is
+open: the drop rule keeps the data correct, but repetitions are lost.
 
 Chirp-z transform
 ~~~~~~~~~~~~~~~~~
@@ -378,13 +387,42 @@ with one, against a symbol of 36,864. The bench measures the figure from
 Sequencer and transform order
 -----------------------------
 
-``occ_seq`` counts antenna-0 words of stream 0 from each symbol start. It
-issues ``OCC_START`` at the symbol start before an occasion's first symbol.
-For repetition r of an occasion it queues the four antennas' transforms, in
-order 0 to 3, once CP + (r + 1)·L + T + 32 samples of the occasion have
-passed, and issues each ``DFT_START`` when the engine is free. The partitions
-keep, per antenna, a queue of captured repetitions, and each ``DFT_START``
-takes the oldest.
+``occ_seq`` follows stream 0 as seen at the output of its input register in
+``smp_pipe``. It counts antenna-0 words (samples) and takes a symbol start from
+a good antenna-0 word with the symbol-start bit set.
+
+- Lock. After ``CTRL[0]`` is set, the sequencer measures the distance between
+  symbol starts. When it measures 2,224 samples, the symbol that began at the
+  later start is symbol 1 of slot 0. From then on it predicts each symbol start
+  (2,224 samples after the start of symbol 0, 2,192 after any other), counts
+  symbols 0 to 13 and slots from 0, and treats stream symbol starts as in
+  ``doc/interface.rst`` (ignored and counted as a slip where they disagree,
+  followed after two agreeing slips). Clearing ``CTRL[0]`` stops it and drops
+  the lock, and no new command is issued; transforms already queued still run.
+- Occasions. With settings period Pd, offset O, first symbol F and count K, an
+  occasion starts in slot s at symbol F + j·Dsym (j < K, short formats, Dsym
+  from the format table) or at symbol 0 (long formats, F and K ignored)
+  whenever s mod Pd = O. An occasion that would start while the previous
+  occasion's window (prefix, repetitions and tail) is still open is skipped.
+- ``OCC_START`` for an occasion is issued at the start of the symbol before
+  it; for symbol 0 that is symbol 13 of the slot before. So the first possible
+  occasion is at symbol 2 of slot 0. The long-prefix bit is set for a short
+  format that starts at symbol 0. Where a commit is pending at that point, the
+  occasion is placed with the pending settings, ``OCC_START`` carries the apply
+  bit, and the pending settings become current in the sequencer too. Without
+  any commit since the core reset, no occasion is started.
+- Transforms. The window of an occasion opens at the start of its first
+  symbol. For repetition r the sequencer queues the four antennas'
+  transforms, in order 0 to 3, once CP' + (r + 1)·L + T + 32 samples of the
+  window have passed (CP' includes the extra 32 samples where marked). It issues
+  each ``DFT_START`` when the previous transform's length T_dft has passed, the
+  first one at once. The queue holds 16 jobs; a job that does not fit is lost
+  and sets ``STATUS.SYNC_SLIP``.
+
+The partitions keep, per antenna, a queue of captured repetitions, and each
+``DFT_START`` takes the oldest. The bench measures the transform figures from
+the cycle in which a repetition's queue condition is met to the last word of
+that antenna's block at the top's output.
 
 Top units
 ---------
