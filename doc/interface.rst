@@ -472,7 +472,7 @@ Partition configuration writes (core side)
      - every partition and the sequencer
    * - 0x21
      - prefix length
-     - every partition
+     - every partition and the sequencer
    * - 0x22
      - occasion placement (``OCC``)
      - sequencer

@@ -129,7 +129,8 @@ Partition function
 ------------------
 
 Per antenna, an occasion window starts at the symbol start that follows
-``OCC_START``. With the prefix length CP (plus 32 where marked), the window's
+``OCC_START``. It starts there even while the previous occasion's tail is
+still being taken, because the two never use the chain at the same time. With the prefix length CP (plus 32 where marked), the window's
 samples are numbered from the first priming sample: u[i] is the antenna's
 sample at window position CP - P + i, where P = 64 for short formats and
 format 3 and P = 256 for formats 0 to 2. Sequence sample n of repetition r is
@@ -402,10 +403,15 @@ a good antenna-0 word with the symbol-start bit set.
 - Occasions. With settings period Pd, offset O, first symbol F and count K, an
   occasion starts in slot s at symbol F + j·Dsym (j < K, short formats, Dsym
   from the format table) or at symbol 0 (long formats, F and K ignored)
-  whenever s mod Pd = O. An occasion that would start while the previous
-  occasion's window (prefix, repetitions and tail) is still open is skipped.
-- ``OCC_START`` for an occasion is issued at the start of the symbol before
-  it; for symbol 0 that is symbol 13 of the slot before. So the first possible
+  whenever s mod Pd = O. An occasion is skipped if it would start before the
+  previous occasion's prefix and repetitions have ended. The previous
+  occasion's tail may run on into the next occasion's prefix, because the
+  chain of the next occasion starts only CP - P samples (at least 152) into
+  its window, after the tail (T = 64 for short formats) has ended.
+- ``OCC_START`` for an occasion is issued 32 samples after the start of the
+  symbol before it (for symbol 0 that is symbol 13 of the slot before), so
+  that it reaches every partition after that symbol's own start and before
+  the occasion's first symbol starts. So the first possible
   occasion is at symbol 2 of slot 0. The long-prefix bit is set for a short
   format that starts at symbol 0. Where a commit is pending at that point, the
   occasion is placed with the pending settings, ``OCC_START`` carries the apply
