@@ -1,0 +1,200 @@
+#!/usr/bin/env python3
+"""Writes the test cases in tests/cases/ from the reference model."""
+
+import argparse
+import os
+import pathlib
+import sys
+
+import numpy as np
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+
+import frontend  # noqa: E402
+import tables  # noqa: E402
+import top  # noqa: E402
+
+SLOT = 30720
+SYMBOL0_LEN = 2224
+SYMBOL_LEN = 2192
+PARTITIONS = 8
+AMPLITUDE = 8192
+NOISE = 96
+OFFSETS = (-100, -40, 20, 80)      # antenna frequency offsets in 30 kHz steps
+INC_PER_STEP = 8192                # NCO increment of 30 kHz
+PARTITION_STEP = 17                # extra increment per partition, keeps every block distinct
+
+SHORT_ROOTS = (1, 29, 61, 113)
+LONG_ROOTS = (1, 13, 37, 79)
+
+
+def symbol_start(symbol):
+    return 0 if symbol == 0 else SYMBOL0_LEN + (symbol - 1) * SYMBOL_LEN
+
+
+def zadoff_chu(length, root, shift):
+    n = np.arange(length)
+    sequence = np.exp(-1j * np.pi * root * n * (n + 1) / length)
+    return np.roll(sequence, shift)
+
+
+def antenna_signal(antenna, long, count, rng):
+    """Slot-periodic sample sequence of one antenna: a Zadoff-Chu comb moved by the antenna's offset."""
+    if long:
+        # A 101-long sequence on a 10 kHz grid repeats every 6,144 samples, which divides
+        # both the slot and the 49,152-sample repetition, so the stream stays slot-periodic.
+        grid, length, root, step = 6144, 101, LONG_ROOTS[antenna], 3
+    else:
+        grid, length, root, step = 2048, 139, SHORT_ROOTS[antenna], 1
+    spectrum = np.zeros(grid, dtype=complex)
+    bins = (np.arange(length) - length // 2 + step * OFFSETS[antenna]) % grid
+    spectrum[bins] = zadoff_chu(length, root, 7 * antenna)
+    period = np.fft.ifft(spectrum)
+    period *= AMPLITUDE / np.sqrt(np.mean(np.abs(period) ** 2))
+    slot = np.tile(period, SLOT // grid)
+    slot += rng.normal(0, NOISE, SLOT) + 1j * rng.normal(0, NOISE, SLOT)
+    signal = np.resize(slot, count)
+    i = np.clip(np.round(signal.real), -32768, 32767).astype(int)
+    q = np.clip(np.round(signal.imag), -32768, 32767).astype(int)
+    return list(zip(i.tolist(), q.tolist()))
+
+
+def make_stream(count, long, seed, errors=()):
+    """Stream words for count sampling instants; errors are (sample, antenna, kind) with kind parity or tag."""
+    rng = np.random.default_rng(seed)
+    signals = [antenna_signal(a, long, count, rng) for a in range(4)]
+    starts = set()
+    slot = 0
+    while slot * SLOT < count:
+        starts.update(slot * SLOT + symbol_start(s) for s in range(14))
+        slot += 1
+    faults = {(sample % SLOT, antenna): kind for sample, antenna, kind in errors}
+    words = []
+    for n in range(count):
+        for antenna in range(4):
+            i, q = signals[antenna][n]
+            kind = faults.get((n % SLOT, antenna))
+            tag = 2 if kind == "tag" else antenna
+            words.append(frontend.make_word(i, q, tag, n in starts, kind == "parity"))
+    return words
+
+
+def increments(offset_steps=OFFSETS, extra=0):
+    return [[(INC_PER_STEP * offset_steps[a] + PARTITION_STEP * p + extra) & 0xFFFFFF
+             for a in range(4)] for p in range(PARTITIONS)]
+
+
+def settings_writes(fmt, cp_len, occ, nco):
+    writes = [(top.nco_address(p, a), nco[p][a]) for p in range(PARTITIONS) for a in range(4)]
+    writes += [(top.FORMAT, fmt), (top.CP_LEN, cp_len), (top.OCC, occ)]
+    return writes
+
+
+def occ_field(first, count, period, offset):
+    return (first & 15) | ((count & 15) << 4) | (((period - 1) & 15) << 8) | ((offset & 15) << 12)
+
+
+def table_entries(sizes):
+    entries = []
+    for n_points in sizes:
+        chirp = tables.chirp(n_points) + [(0, 0)]
+        spectrum, _ = tables.filter_spectrum(n_points)
+        chirp_select = 0 if n_points == 839 else 1
+        filter_select = 2 if n_points == 839 else 3
+        entries += [(chirp_select, index, value) for index, value in enumerate(chirp)]
+        entries += [(filter_select, index, value) for index, value in enumerate(spectrum)]
+    return entries
+
+
+def write_hex(path, values, digits):
+    path.write_text("".join(f"{v:0{digits}x}\n" for v in values))
+
+
+def write_case(directory, name, words, regs, entries, expect, long, update=None, update_word=None):
+    case = directory / name
+    case.mkdir(parents=True, exist_ok=True)
+    for old in case.glob("*.hex"):
+        old.unlink()
+    meta = [len(regs), len(entries), len(words), len(expect), 0, int(long)]
+    if update is not None:
+        meta.append(update_word)
+        write_hex(case / "regs2.hex", [(a << 32) | d for a, d in update], 12)
+    write_hex(case / "meta.hex", meta, 8)
+    write_hex(case / "regs.hex", [(a << 32) | d for a, d in regs], 12)
+    write_hex(case / "tables.hex", [(s << 50) | (i << 38) | ((q & 0x7FFFF) << 19) | (v & 0x7FFFF)
+                                    for s, i, (v, q) in entries], 13)
+    write_hex(case / "stream0.hex", words, 9)
+
+    # Every partition gets the same stream, so the other files link to the first.
+    for p in range(1, PARTITIONS):
+        os.symlink("stream0.hex", case / f"stream{p}.hex")
+    write_hex(case / "expect.hex", expect, 17)
+
+
+def expected_words(blocks):
+    lines = []
+    for partition_blocks in blocks:
+        for block in partition_blocks:
+            lines += [(last << 64) | data for last, data in block.words()]
+    return lines
+
+
+def build(name, fmt, cp_len, occ, count, errors=(), update=None, update_word=None, sizes=(139,), seed=1):
+    long = fmt < 8
+    words = make_stream(count, long, seed, errors)
+    nco = increments()
+    regs = settings_writes(fmt, cp_len, occ, nco) + [(top.CTRL, 1), (top.COMMIT, 1)]
+    blocks, seq = top.run_top([words] * PARTITIONS, regs, update=update, update_word=update_word)
+    return words, regs, table_entries(sizes), blocks, seq
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=str(ROOT / "tests/cases"))
+    parser.add_argument("cases", nargs="*", default=["sustained", "long", "errors", "change"])
+    args = parser.parse_args()
+    out = pathlib.Path(args.out)
+
+    for name in args.cases:
+        update = None
+        update_word = None
+        if name == "sustained":
+            # B4 from symbol 2 in slots 0 and 1, twelve repetitions back to back
+            count = SLOT + symbol_start(2) + 936 + 12 * 2048 + 64 + 32 + 16
+            words, regs, entries, blocks, seq = build(name, 12, 936, occ_field(2, 1, 1, 0), count)
+        elif name == "long":
+            # format 0 at symbol 0 of slot 1
+            count = SLOT + 6336 + 49152 + 256 + 32 + 16
+            words, regs, entries, blocks, seq = build(name, 0, 6336, occ_field(0, 0, 1, 0), count,
+                                                      sizes=(839,))
+        elif name == "errors":
+            # C0 at every even symbol; errors repeat in every slot
+            errors = [(symbol_start(2), 2, "parity"),
+                      (symbol_start(4) + 2000, 1, "parity"),
+                      (symbol_start(6) + 2500, 1, "tag"),
+                      (symbol_start(8) + 1500, 3, "parity")]
+            count = SLOT + 1240 + 32 + 2048 + 64 + 32 + 16
+            words, regs, entries, blocks, seq = build(name, 13, 1240, occ_field(0, 7, 1, 0), count,
+                                                      errors=errors)
+        elif name == "change":
+            # C2 at symbols 2 and 8; format 3 with new increments is written during the
+            # first occasion and starts at symbol 0 of slot 1
+            update_word = 4 * (symbol_start(2) + 3000)
+            nco = increments(extra=5)
+            update = settings_writes(3, 6336, occ_field(0, 0, 1, 0), nco) + [(top.COMMIT, 1)]
+            count = SLOT + 6336 + 12288 + 64 + 32 + 16
+            words, regs, entries, blocks, seq = build(name, 14, 2048, occ_field(2, 2, 1, 0), count,
+                                                      update=update, update_word=update_word,
+                                                      sizes=(139, 839))
+        else:
+            raise SystemExit(f"unknown case {name}")
+        expect = expected_words(blocks)
+        write_case(out, name, words, regs, entries, expect, name == "long", update, update_word)
+        counts = [len(b) for b in blocks]
+        print(f"{name}: {len(words)} stream words, {len(seq.occasions)} occasions, "
+              f"{sum(counts)} blocks ({counts[0]} per partition), {len(expect)} result words")
+
+
+if __name__ == "__main__":
+    main()
