@@ -111,7 +111,7 @@ def run_sequencer(stream0, sample_cycle, settings_at, lanes, enable_cycle=0):
     current = None
     slot, symbol, start = 0, 1, lock
     decided = False
-    window_end = None
+    window_end = None              # end of the last repetition; the tail may overlap the next prefix
     slip = None
     while start < samples:
         length = SYMBOL0_LEN if symbol == 0 else SYMBOL_LEN
@@ -136,7 +136,7 @@ def run_sequencer(stream0, sample_cycle, settings_at, lanes, enable_cycle=0):
                     current = pending
                     take()
                 result.occasions.append(occasion)
-                window_end = next_start + occasion.prefix + fmt.reps * fmt.rep_len + fmt.tail
+                window_end = next_start + occasion.prefix + fmt.reps * fmt.rep_len
                 for rep in range(fmt.reps):
                     queue = next_start + occasion.prefix + (rep + 1) * fmt.rep_len + fmt.tail + QUEUE_MARGIN
                     for antenna in range(4):
