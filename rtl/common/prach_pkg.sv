@@ -55,7 +55,6 @@ package prach_pkg;
   localparam int STS_SEQUENCE = 1;
   localparam int STS_DROP = 2;
   localparam int STS_OVERRUN = 3;
-  localparam int STS_NO_DATA = 4;
 
   // RESULT BLOCK
   localparam logic [3:0] RES_MARK = 4'hA;

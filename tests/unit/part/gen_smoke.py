@@ -1,0 +1,95 @@
+#!/usr/bin/env python3
+import argparse
+import pathlib
+import random
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[3]
+sys.path.insert(0, str(ROOT / "model"))
+
+import czt  # noqa: E402
+import frontend  # noqa: E402
+import tables  # noqa: E402
+
+FORMAT = 8
+CP_LEN = 288
+SYMBOL = 2192
+FIRST_START = 100        # sample instant of the first symbol start
+ARM_SAMPLE = 40          # OCC_START goes out while this instant streams
+STREAM_SAMPLES = 4700
+AMPLITUDE = 6000
+
+
+def stream_words(rng):
+    words = []
+    for instant in range(STREAM_SAMPLES):
+        start = instant >= FIRST_START and (instant - FIRST_START) % SYMBOL == 0
+        for antenna in range(4):
+            i = rng.randint(-AMPLITUDE, AMPLITUDE)
+            q = rng.randint(-AMPLITUDE, AMPLITUDE)
+            words.append(frontend.make_word(i, q, antenna, symbol_start=start and antenna == 0))
+    return words
+
+
+def expected_blocks(words, increments):
+    fmt = frontend.FORMATS[FORMAT]
+    stream = frontend.parse_stream(words)
+    first_word, indices = frontend.symbol_start_after(stream, ARM_SAMPLE * 4 + 3)
+    blocks = []
+    reps = []
+    for antenna in range(4):
+        u, _ = frontend.window(stream, antenna, indices[antenna], fmt, CP_LEN, False)
+        reps.append(frontend.antenna_chain(u, fmt, increments[antenna]))
+    ring = [frontend.ring_words(reps[antenna])[0] for antenna in range(4)]
+    for rep in range(fmt.reps):
+        for antenna in range(4):
+            bins, exponent = czt.transform(reps[antenna][rep], fmt.n_points)
+            blocks.append((antenna, rep, exponent, bins))
+    return blocks, ring
+
+
+def main():
+    parser = argparse.ArgumentParser(
+        description="Stimulus and expected blocks of the partition smoke test (format A1, one occasion).")
+    parser.add_argument("out", type=pathlib.Path)
+    parser.add_argument("--seed", type=int, default=1)
+    args = parser.parse_args()
+    args.out.mkdir(parents=True, exist_ok=True)
+    rng = random.Random(args.seed)
+
+    increments = [rng.randrange(1 << 24) for _ in range(4)]
+    words = stream_words(rng)
+    blocks, ring = expected_blocks(words, increments)
+
+    chirp, spectrum, _, _, _ = czt.engine_tables(139)
+    chirp_words = tables.table_words([tuple(int(v) for v in e) for e in chirp])
+    filter_words = tables.table_words([tuple(int(v) for v in e) for e in spectrum])
+
+    with open(args.out / "stream.hex", "w") as f:
+        f.writelines(f"{w:09x}\n" for w in words)
+    with open(args.out / "chirp.hex", "w") as f:
+        f.writelines(f"{w:010x}\n" for w in chirp_words)
+    with open(args.out / "filter.hex", "w") as f:
+        f.writelines(f"{w:010x}\n" for w in filter_words)
+    with open(args.out / "settings.hex", "w") as f:
+        f.write(f"{FORMAT:08x}\n{CP_LEN:08x}\n")
+        f.writelines(f"{inc:08x}\n" for inc in increments)
+        f.write(f"{ARM_SAMPLE:08x}\n")
+    with open(args.out / "ring.hex", "w") as f:
+        for antenna in range(4):
+            for writes in ring[antenna]:
+                f.writelines(f"{value:032x}\n" for _, value in writes)
+    with open(args.out / "expect.hex", "w") as f:
+        for antenna, rep, exponent, bins in blocks:
+            f.write(f"{(antenna << 16) | (rep << 8) | exponent:016x}\n")
+            padded = bins + [(0, 0)]
+            for j in range(0, len(padded), 2):
+                word = 0
+                for half, (i, q) in enumerate(padded[j:j + 2]):
+                    word |= ((i & 0xFFFF) | ((q & 0xFFFF) << 16)) << (32 * half)
+                f.write(f"{word:016x}\n")
+    print(f"{len(words)} words, {len(blocks)} blocks")
+
+
+if __name__ == "__main__":
+    main()

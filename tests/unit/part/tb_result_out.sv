@@ -1,0 +1,350 @@
+// Unit testbench of result_out against a ring model, a result port model and a credit buffer.
+module tb_result_out;
+
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic [2:0]   part_id = 3'd5;
+  logic [7:0]   sts_flags = 8'h00;
+  logic         job_valid = 1'b0;
+  logic [1:0]   job_ant = '0;
+  logic [7:0]   job_start = '0;
+  logic         job_long = 1'b0;
+  logic [7:0]   job_occ = '0;
+  logic [3:0]   job_rep = '0;
+  logic [5:0]   job_exp = '0;
+  logic         rd_req;
+  logic [10:0]  rd_addr;
+  logic         rd_gnt;
+  logic         rd_valid;
+  logic [127:0] rd_data;
+  logic         res_valid;
+  logic         res_last;
+  logic [63:0]  res_data;
+  logic         res_credit;
+  logic         rel_valid;
+  logic [1:0]   rel_ant;
+
+  result_out dut (.*);
+
+  always #0.4521 clk = ~clk;
+
+  // TEST KNOBS
+  int grant_percent = 100;
+  int drain_percent = 100;
+  int credit_delay = 1;
+  int errors = 0;
+  int blocks_done = 0;
+  int gaps = 0;
+
+  // RING MODEL
+  logic [127:0] ring [4][256];
+
+  initial begin
+    for (int a = 0; a < 4; a++) begin
+      for (int w = 0; w < 256; w++) begin
+        ring[a][w] = {$urandom, $urandom, $urandom, $urandom};
+      end
+    end
+  end
+
+  // RESULT PORT MODEL
+  logic       grant_roll;
+  logic [2:0] rd_pipe_valid;
+  logic [1:0] rd_pipe_ant [3];
+  logic [7:0] rd_pipe_word [3];
+  logic [1:0] addr_ant;
+  logic [7:0] addr_word;
+
+  assign rd_gnt = rd_req && grant_roll;
+  assign addr_ant = {rd_addr[10], rd_addr[6]};
+  assign addr_word = {rd_addr[5:0], rd_addr[9:8]};
+  assign rd_valid = rd_pipe_valid[2];
+  assign rd_data = rd_valid ? ring[rd_pipe_ant[2]][rd_pipe_word[2]] : {4{32'hdead_beef}};
+
+  always @(posedge clk) begin
+    grant_roll <= ($urandom_range(99) < grant_percent);
+    rd_pipe_valid <= {rd_pipe_valid[1:0], rd_req && rd_gnt};
+    rd_pipe_ant[0] <= addr_ant;
+    rd_pipe_word[0] <= addr_word;
+    for (int i = 1; i < 3; i++) begin
+      rd_pipe_ant[i] <= rd_pipe_ant[i-1];
+      rd_pipe_word[i] <= rd_pipe_word[i-1];
+    end
+  end
+
+  // JOB RECORDS
+  typedef struct {
+    logic [1:0] ant;
+    logic [7:0] start;
+    logic       long_size;
+    logic [7:0] occ;
+    logic [3:0] rep;
+    logic [5:0] exp;
+  } job_rec_t;
+
+  job_rec_t issued [$];
+  job_rec_t read_jobs [$];
+  int       reads_done = 0;
+
+  // Read addresses must walk the job's ring words in order, modulo 256.
+  always @(posedge clk) begin
+    if (rst_n && rd_req && rd_gnt) begin
+      if (read_jobs.size() == 0) begin
+        $error("read with no job pending");
+        errors++;
+      end else begin
+        if (rd_addr[7] !== 1'b0) begin
+          $error("read address %h outside the rings", rd_addr);
+          errors++;
+        end
+        if (addr_ant !== read_jobs[0].ant || addr_word !== 8'(read_jobs[0].start + reads_done)) begin
+          $error("read %0d of job: antenna %0d word %0d, expected %0d word %0d", reads_done,
+                 addr_ant, addr_word, read_jobs[0].ant, 8'(read_jobs[0].start + reads_done));
+          errors++;
+        end
+        reads_done++;
+        if (reads_done == (read_jobs[0].long_size ? 210 : 35)) begin
+          void'(read_jobs.pop_front());
+          reads_done = 0;
+        end
+      end
+    end
+  end
+
+  // CREDIT BUFFER MODEL
+  int   held = 0;
+  int   credits_model = 4;
+  logic credit_line [8];
+
+  assign res_credit = credit_line[credit_delay-1];
+
+  always @(posedge clk) begin
+    logic drain;
+    drain = (held > 0) && ($urandom_range(99) < drain_percent);
+    if (rst_n && res_valid) begin
+      if (credits_model == 0) begin
+        $error("word sent without a credit");
+        errors++;
+      end
+      credits_model--;
+      held++;
+    end
+    if (rst_n && res_credit) begin
+      credits_model++;
+    end
+    if (held > 4) begin
+      $error("top buffer overflow");
+      errors++;
+    end
+    for (int i = 7; i > 0; i--) begin
+      credit_line[i] <= credit_line[i-1];
+    end
+    credit_line[0] <= drain;
+    if (drain) begin
+      held--;
+    end
+  end
+
+  // OUTPUT CHECK
+  job_rec_t   cur;
+  int         word_index = 0;
+  int         block_words = 0;
+  logic [7:0] flags_seen [$];
+  logic       rel_due = 1'b0;
+  logic [1:0] rel_due_ant;
+  logic       data_started = 1'b0;
+
+  function automatic logic [63:0] expected_word(job_rec_t j, int index);
+    logic [127:0] ring_word;
+    int           data_index;
+    data_index = index - 1;
+    ring_word = ring[j.ant][8'(j.start + data_index / 2)];
+    if (data_index % 2 == 0) begin
+      return ring_word[63:0];
+    end
+    if (data_index / 2 == (j.long_size ? 209 : 34)) begin
+      return {32'h0, ring_word[95:64]};
+    end
+    return ring_word[127:64];
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      flags_seen.push_back(sts_flags);
+
+      if (rel_valid !== rel_due) begin
+        $error("rel_valid %b, expected %b", rel_valid, rel_due);
+        errors++;
+      end else if (rel_valid && rel_ant !== rel_due_ant) begin
+        $error("rel_ant %0d, expected %0d", rel_ant, rel_due_ant);
+        errors++;
+      end
+      rel_due = 1'b0;
+
+      if (!res_valid && data_started) begin
+        gaps++;
+      end
+
+      if (res_valid) begin
+        if (word_index == 0) begin
+          logic flags_ok;
+          if (issued.size() == 0) begin
+            $error("block with no job");
+            errors++;
+            $fatal(1, "cannot continue");
+          end
+          cur = issued.pop_front();
+          block_words = cur.long_size ? 421 : 71;
+          flags_ok = 1'b0;
+          foreach (flags_seen[i]) begin
+            if (flags_seen[i] == res_data[23:16]) begin
+              flags_ok = 1'b1;
+            end
+          end
+          if (!flags_ok) begin
+            $error("header flags %h never held during the wait", res_data[23:16]);
+            errors++;
+          end
+          if (res_data[63:60] !== 4'hA || res_data[59] !== 1'b0 || res_data[58:56] !== part_id ||
+              res_data[55:54] !== cur.ant || res_data[53:46] !== cur.occ ||
+              res_data[45:42] !== cur.rep || res_data[41:36] !== cur.exp ||
+              res_data[35:24] !== (cur.long_size ? 12'd839 : 12'd139) || res_data[15:0] !== 16'h0) begin
+            $error("header %h wrong for antenna %0d occ %0d rep %0d exp %0d long %b", res_data,
+                   cur.ant, cur.occ, cur.rep, cur.exp, cur.long_size);
+            errors++;
+          end
+        end else begin
+          logic [63:0] expect_data;
+          expect_data = expected_word(cur, word_index);
+          if (res_data !== expect_data) begin
+            $error("block %0d word %0d: %h, expected %h", blocks_done, word_index, res_data, expect_data);
+            errors++;
+          end
+          data_started = 1'b1;
+        end
+        if (res_last !== (word_index == block_words - 1)) begin
+          $error("res_last %b at word %0d of %0d", res_last, word_index, block_words);
+          errors++;
+        end
+        word_index++;
+        if (word_index == block_words) begin
+          word_index = 0;
+          blocks_done++;
+          rel_due = 1'b1;
+          rel_due_ant = cur.ant;
+          data_started = 1'b0;
+          flags_seen.delete();
+          flags_seen.push_back(sts_flags);
+        end
+      end
+    end
+  end
+
+  // STIMULUS
+  task automatic push_job(logic [1:0] ant, logic [7:0] start, logic long_size);
+    job_rec_t j;
+    j.ant = ant;
+    j.start = start;
+    j.long_size = long_size;
+    j.occ = 8'($urandom);
+    j.rep = 4'($urandom);
+    j.exp = 6'($urandom);
+    while (issued.size() >= 4) begin
+      @(posedge clk);
+    end
+    issued.push_back(j);
+    read_jobs.push_back(j);
+    job_valid <= 1'b1;
+    job_ant <= j.ant;
+    job_start <= j.start;
+    job_long <= j.long_size;
+    job_occ <= j.occ;
+    job_rep <= j.rep;
+    job_exp <= j.exp;
+    @(posedge clk);
+    job_valid <= 1'b0;
+    job_ant <= 'x;
+    job_start <= 'x;
+    job_occ <= 'x;
+  endtask
+
+  task automatic wait_idle();
+    while (issued.size() != 0 || word_index != 0 || held != 0) begin
+      @(posedge clk);
+    end
+    repeat (8) @(posedge clk);
+  endtask
+
+  initial begin
+    for (int i = 0; i < 8; i++) begin
+      credit_line[i] = 1'b0;
+    end
+    rd_pipe_valid = '0;
+    repeat (10) @(posedge clk);
+    rst_n <= 1'b1;
+    repeat (3) @(posedge clk);
+
+    // Full rate: every read granted at once, credits back a cycle after each word.
+    push_job(2'd1, 8'd0, 1'b1);
+    wait_idle();
+    if (gaps != 0) begin
+      $error("full-rate long block had %0d idle cycles after its first data word", gaps);
+      errors++;
+    end
+    gaps = 0;
+    push_job(2'd3, 8'd250, 1'b0);
+    wait_idle();
+    if (gaps != 0) begin
+      $error("full-rate short block had %0d idle cycles after its first data word", gaps);
+      errors++;
+    end
+
+    // Ring wraparound on every antenna, with the status flags moving.
+    push_job(2'd0, 8'd200, 1'b1);
+    push_job(2'd2, 8'd255, 1'b0);
+    sts_flags <= 8'h05;
+    push_job(2'd1, 8'd230, 1'b1);
+    push_job(2'd3, 8'd221, 1'b0);
+    sts_flags <= 8'h0f;
+    wait_idle();
+
+    // Slow top buffer, late credits and contended reads.
+    grant_percent = 30;
+    drain_percent = 20;
+    credit_delay = 5;
+    push_job(2'd2, 8'd100, 1'b0);
+    push_job(2'd0, 8'd46, 1'b1);
+    sts_flags <= 8'h02;
+    wait_idle();
+
+    // Random jobs and conditions. The credit delay only changes while no
+    // credit is on its way back.
+    for (int n = 0; n < 12; n++) begin
+      grant_percent = $urandom_range(100, 10);
+      drain_percent = $urandom_range(100, 10);
+      credit_delay = $urandom_range(8, 1);
+      for (int k = 0; k < 2; k++) begin
+        sts_flags <= 8'($urandom_range(15));
+        push_job(2'($urandom), 8'($urandom), 1'($urandom));
+        repeat ($urandom_range(400)) @(posedge clk);
+      end
+      wait_idle();
+    end
+
+    if (blocks_done != 32) begin
+      $error("%0d blocks sent, expected 32", blocks_done);
+      errors++;
+    end
+    if (errors != 0) begin
+      $fatal(1, "result_out: %0d errors", errors);
+    end
+    $display("result_out: PASS, %0d blocks", blocks_done);
+    $finish;
+  end
+
+  initial begin
+    #2000000;
+    $fatal(1, "result_out: timeout");
+  end
+
+endmodule
