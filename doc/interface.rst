@@ -264,7 +264,7 @@ Register map
    * - 0x014
      - ``CP_LEN``
      - RW
-     - [13:0] prefix length in samples (to core)
+     - [15:0] prefix length in samples (to core)
    * - 0x018
      - ``OCC``
      - RW

@@ -507,7 +507,7 @@ is the partition's port, already synchronized.
 Signals between the units (widths in brackets):
 
 - ``part_cfg`` to ``cp_strip``: ``occ_arm`` (one-cycle pulse), ``occ_long_cp``,
-  ``cur_format[3:0]``, ``cur_cp_len[13:0]``, ``cur_nco_inc[4][23:0]``; the
+  ``cur_format[3:0]``, ``cur_cp_len[15:0]``, ``cur_nco_inc[4][23:0]``; the
   current settings are valid in the cycle of ``occ_arm`` and ``cp_strip`` and
   ``nco_mixer`` copy them then.
 - error pulses to ``part_cfg``: ``err_parity``, ``err_sequence`` (``smp_in``),
