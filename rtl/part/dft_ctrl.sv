@@ -1,0 +1,577 @@
+// Chirp-z schedule, bank addresses, table timing and block exponent of the DFT engine.
+module dft_ctrl
+  import prach_pkg::*;
+  import engine_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  // broadcast, from the partition's input register
+  input  logic                   bc_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [7:0]             bc_cmd,        // [4:3] unused
+  input  logic [38:0]            bc_word0,      // parity [38] unused
+  input  logic [38:0]            bc_word1,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // repetition queue heads
+  input  logic [3:0]             desc_valid,
+  input  logic [3:0][7:0]        desc_start,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [3:0]             desc_long,     // the command's size bit sets the schedule
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [3:0][7:0]        desc_occ,
+  input  logic [3:0][3:0]        desc_rep,
+  input  logic [3:0]             desc_dropped,
+  output logic                   desc_pop,
+  output logic [1:0]             desc_pop_ant,
+  output logic                   err_overrun,
+
+  // finished jobs
+  output logic                   job_valid,
+  output logic [1:0]             job_ant,
+  output logic [7:0]             job_start,
+  output logic                   job_long,
+  output logic [7:0]             job_occ,
+  output logic [3:0]             job_rep,
+  output logic [5:0]             job_exp,
+
+  // bank accesses, addresses {group, bank[1:0], row[7:0]}
+  output logic                   eng_rd_en,
+  output logic [10:0]            eng_rd_addr,
+  output logic                   eng_wr_en,
+  output logic [10:0]            eng_wr_addr,
+
+  // write assembly
+  output logic [1:0]             asm_mode,
+  output logic                   asm_hold,
+  output logic                   asm_first,
+  output logic                   asm_second,
+  output logic                   asm_load,
+  output logic                   asm_load_b,
+
+  // lanes
+  output logic [1:0]             lane_op,
+  output logic [1:0]             lane_sh,
+  output logic [LANES-1:0][1:0]  lane_a_sel,
+  output logic [LANES-1:0][1:0]  lane_b_sel,
+  output logic [LANES-1:0]       lane_a_zero,
+  output logic [LANES-1:0]       lane_b_zero,
+  output logic [LANES-1:0]       lane_diff,
+  output logic [LANES-1:0][37:0] lane_tbl,
+  input  logic [LANES-1:0][15:0] lane_a_re,
+  input  logic [LANES-1:0][15:0] lane_a_im,
+  input  logic [LANES-1:0][15:0] lane_b_re,
+  input  logic [LANES-1:0][15:0] lane_b_im,
+
+  // twiddles
+  output logic [LANES-1:0][9:0]  tw_exp,
+  output logic                   tw_conj
+);
+
+  localparam int C = CYC_PER_PAIR;
+  localparam int READ_TO_LANE = 3;               // select stages after the first, to meet the read data
+  localparam int STEP_TO_WRITE = 9;              // first step register to write controls
+
+  // PHASE TABLE
+  localparam logic [1:0] WALK_BY_2 = 2'd0;
+  localparam logic [1:0] WALK_BY_4 = 2'd1;
+  localparam logic [1:0] WALK_PAIRS = 2'd2;
+
+  typedef struct packed {
+    logic [1:0]  op;
+    logic [1:0]  asm_mode;
+    logic [1:0]  walk;
+    logic [3:0]  pair_bit;
+    logic [3:0]  swap_bit;
+    logic [3:0]  read_bit;
+    logic [10:0] pair_mask;                      // index bit p
+    logic [10:0] swap_mask;                      // index bit of the pair of steps
+    logic [10:0] walk_mask;                      // bits held at 0 while walking pairs
+    logic [11:0] step_cycles;
+    logic [11:0] last_cycle;
+    logic        first_stage;
+    logic        ring_read;
+    logic        ring_write;
+    logic        scaled;
+    logic        final_phase;
+  } phase_t;
+
+  function automatic phase_t phase_params(logic [4:0] number, logic long_size);
+    phase_t      params;
+    logic [4:0]  bits;
+    logic [4:0]  stage;
+    logic [10:0] steps;
+
+    bits = long_size ? 5'd11 : 5'd9;
+    params = '0;
+    params.op = OP_MUL;
+    params.asm_mode = ASM_PAIR;
+    params.walk = WALK_BY_2;
+    params.read_bit = 4'd1;
+    steps = long_size ? 11'd420 : 11'd70;
+    if (number == 5'd0) begin
+      params.ring_read = 1'b1;
+    end else if (number < bits) begin
+      stage = number - 5'd1;
+      params.op = OP_FWD;
+      params.scaled = 1'b1;
+      params.pair_bit = 4'(bits - 5'd1 - stage);
+      params.swap_bit = 4'(bits - 5'd2 - stage);
+      params.read_bit = (stage == 5'd0) ? 4'd1 : params.pair_bit;
+      params.first_stage = (stage == 5'd0);
+      params.asm_mode = (stage == bits - 5'd2) ? ASM_FWD : ASM_SWAP;
+      params.walk = (stage == bits - 5'd2) ? WALK_BY_4 : WALK_PAIRS;
+      steps = long_size ? 11'd512 : 11'd128;
+    end else if (number == bits) begin
+      params.op = OP_FILT;
+      params.scaled = 1'b1;
+      steps = long_size ? 11'd1024 : 11'd256;
+    end else if (number <= 5'd2 * bits) begin
+      stage = number - bits - 5'd1;
+      params.op = OP_INV;
+      params.scaled = 1'b1;
+      params.pair_bit = 4'(stage);
+      params.swap_bit = (stage == bits - 5'd1) ? 4'd1 : 4'(stage + 5'd1);
+      params.read_bit = (stage == 5'd0) ? 4'd1 : 4'(stage);
+      params.asm_mode = (stage == 5'd0) ? ASM_INV : ASM_SWAP;
+      params.walk = (stage == 5'd0) ? WALK_BY_4 : WALK_PAIRS;
+      steps = long_size ? 11'd512 : 11'd128;
+    end else begin
+      params.ring_write = 1'b1;
+      params.final_phase = 1'b1;
+    end
+    params.pair_mask = 11'd1 << params.pair_bit;
+    params.swap_mask = 11'd1 << params.swap_bit;
+    params.walk_mask = 11'd1 | params.pair_mask | params.swap_mask;
+    params.step_cycles = 12'(steps) * 12'(C);
+    params.last_cycle = params.step_cycles + 12'(DRAIN - 1);
+    return params;
+  endfunction
+
+  // Word number of an index in layout (bit_pos, 0): the index without bits bit_pos and 0.
+  function automatic logic [8:0] word_of(logic [10:0] index, logic [3:0] bit_pos);
+    logic [10:0] low_mask;
+    logic [10:0] high;
+    logic [10:0] low;
+
+    low_mask = (11'd1 << (bit_pos - 4'd1)) - 11'd1;
+    low = (index >> 1) & low_mask;
+    high = (index >> (bit_pos + 4'd1)) << (bit_pos - 4'd1);
+    return 9'(high | low);
+  endfunction
+
+  function automatic logic magnitude_at_least(logic [15:0] value, logic [15:0] limit);
+    return ($signed(value) >= $signed(limit)) || ($signed(value) <= -$signed(limit));
+  endfunction
+
+  // COMMAND DECODE
+  logic       start;
+  logic [1:0] start_ant;
+  logic       start_ok;
+
+  assign start = (bc_cmd[7:5] == BC_DFT_START);
+  assign start_ant = bc_cmd[1:0];
+  assign start_ok = start && desc_valid[start_ant];
+
+  logic       run;
+  logic [4:0] phase;
+  logic       size_long;
+  logic [1:0] ant;
+  logic       dropped;
+  /* verilator lint_off UNUSEDSIGNAL */
+  phase_t     params;                            // scaled is read from the next phase only
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [11:0] count;
+  logic        phase_end;
+
+  assign phase_end = run && (count == params.last_cycle);
+
+  // TABLE PAIR
+  logic [37:0] tbl_even;
+  logic [37:0] tbl_odd;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tbl_even <= '0;
+      tbl_odd <= '0;
+    end else if (bc_valid) begin
+      tbl_even <= bc_word0[37:0];
+      tbl_odd <= bc_word1[37:0];
+    end
+  end
+
+  // BLOCK EXPONENT
+  logic       above13_q;                         // a value of the last cycle reached 2^13
+  logic       above14_q;
+  logic       seen13;                            // a value of this phase reached 2^13
+  logic       seen14;
+  logic [1:0] sh;
+  logic [1:0] sh_next;
+  logic [5:0] exponent;
+  phase_t     params_next;
+
+  assign sh_next = seen14 ? 2'd2 : (seen13 ? 2'd1 : 2'd0);
+  assign params_next = phase_params(phase + 5'd1, size_long);
+
+  // PHASE SEQUENCE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run <= 1'b0;
+      phase <= '0;
+      size_long <= 1'b0;
+      ant <= '0;
+      dropped <= 1'b0;
+      params <= '0;
+      count <= '0;
+      sh <= '0;
+      exponent <= '0;
+      desc_pop <= 1'b0;
+      desc_pop_ant <= '0;
+      err_overrun <= 1'b0;
+      job_valid <= 1'b0;
+      job_ant <= '0;
+      job_start <= '0;
+      job_long <= 1'b0;
+      job_occ <= '0;
+      job_rep <= '0;
+    end else begin
+      desc_pop <= start_ok;
+      desc_pop_ant <= start_ant;
+      err_overrun <= start && !desc_valid[start_ant];
+      job_valid <= phase_end && params.final_phase && !dropped;
+      if (start) begin
+        run <= desc_valid[start_ant];
+        phase <= '0;
+        size_long <= bc_cmd[2];
+        ant <= start_ant;
+        dropped <= desc_dropped[start_ant];
+        params <= phase_params(5'd0, bc_cmd[2]);
+        count <= '0;
+        sh <= '0;
+        exponent <= 6'd2;
+        job_ant <= start_ant;
+        job_start <= desc_start[start_ant];
+        job_long <= bc_cmd[2];
+        job_occ <= desc_occ[start_ant];
+        job_rep <= desc_rep[start_ant];
+      end else if (phase_end) begin
+        count <= '0;
+        phase <= phase + 5'd1;
+        params <= params_next;
+        sh <= sh_next;
+        if (params_next.scaled) begin
+          exponent <= exponent + 6'(sh_next);
+        end
+        if (params.final_phase) begin
+          run <= 1'b0;
+        end
+      end else if (run) begin
+        count <= count + 12'd1;
+      end
+    end
+  end
+
+  // The lane operation and shift change only between phases. The drain is
+  // longer than the lane pipeline, so no step is in flight then.
+  assign job_exp = exponent;
+  assign lane_op = params.op;
+  assign lane_sh = sh;
+  assign asm_mode = params.asm_mode;
+  assign tw_conj = (params.op == OP_INV);
+
+  // STEP WALK
+  // Step k of a phase that starts at S is here in cycle S + k*C (plus the
+  // sub-cycle with one lane). Its table pair reaches the lane operand register
+  // with it five cycles later. Every step reads its word, so a word that
+  // serves two steps is read twice.
+  logic        step_valid;
+  logic        step_end;
+  logic        sub_cycle;
+  logic [10:0] index;
+
+  assign step_valid = run && (count < params.step_cycles);
+  assign sub_cycle = (C == 2) ? count[0] : 1'b0;
+  assign step_end = step_valid && (sub_cycle == 1'(C - 1));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      index <= '0;
+    end else if (start || phase_end) begin
+      index <= '0;
+    end else if (step_end) begin
+      case (params.walk)
+        WALK_BY_2: index <= index + 11'd2;
+        WALK_BY_4: index <= index + 11'd4;
+        default: begin
+          // second step of the pair, then the next index with the pair bit,
+          // the swap bit and bit 0 held at 0
+          if ((index & params.swap_mask) == '0) begin
+            index <= index | params.swap_mask;
+          end else begin
+            index <= ((index | params.walk_mask) + 11'd1) & ~params.walk_mask;
+          end
+        end
+      endcase
+    end
+  end
+
+  // STEP REGISTER
+  logic        s1_valid;
+  logic        s1_sub;
+  logic [10:0] s1_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+      s1_sub <= 1'b0;
+      s1_index <= '0;
+    end else begin
+      s1_valid <= step_valid;
+      s1_sub <= sub_cycle;
+      s1_index <= index;
+    end
+  end
+
+  // READ ADDRESS
+  logic [7:0]  ring_word;
+  logic [8:0]  read_word;
+  logic        read_group;
+  logic        read_zero;
+  logic [10:0] read_addr;
+
+  assign ring_word = job_start + s1_index[9:2];
+  assign read_word = word_of(s1_index, params.read_bit);
+  assign read_group = ant[1] ^ phase[0];
+  assign read_zero = params.first_stage && (s1_index[10:2] >= (size_long ? 9'd210 : 9'd35));
+  assign read_addr = params.ring_read ? {ant[1], ring_word[1:0], 1'b0, ant[0], ring_word[7:2]}
+                                      : {read_group, read_word[1:0], 1'b1, read_word[8:2]};
+
+  logic        s2_rd_en;
+  logic [10:0] s2_rd_addr;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s2_rd_en <= 1'b0;
+      s2_rd_addr <= '0;
+      eng_rd_en <= 1'b0;
+      eng_rd_addr <= '0;
+    end else begin
+      s2_rd_en <= s1_valid && !read_zero;
+      s2_rd_addr <= read_addr;
+      eng_rd_en <= s2_rd_en;
+      eng_rd_addr <= s2_rd_addr;
+    end
+  end
+
+  // OPERAND SELECT AND TWIDDLE EXPONENT
+  typedef struct packed {
+    logic [1:0] a_sel;
+    logic [1:0] b_sel;
+    logic       a_zero;
+    logic       b_zero;
+    logic       diff;
+    logic       sub;
+  } select_t;
+
+  select_t [LANES-1:0] select;
+  select_t [READ_TO_LANE:0][LANES-1:0] select_q;
+  logic [10:0] low_mask;
+
+  assign low_mask = params.pair_mask - 11'd1;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_select
+    logic       virtual_lane;
+    logic       half;
+    logic [10:0] offset;
+
+    assign virtual_lane = (LANES == 2) ? 1'(l) : s1_sub;
+    assign half = s1_index[1];
+    assign offset = (s1_index | 11'(virtual_lane)) & low_mask;
+
+    always_comb begin
+      select[l] = '0;
+      select[l].sub = s1_sub;
+      select[l].b_zero = 1'b1;
+      select[l].a_sel = {half, virtual_lane};
+      if (params.op == OP_FILT) begin
+        select[l].a_sel = {half, 1'b0};
+        select[l].b_sel = {half, 1'b1};
+        select[l].b_zero = 1'b0;
+        select[l].diff = virtual_lane;
+      end else if (params.op != OP_MUL) begin
+        if (params.first_stage) begin
+          select[l].a_zero = read_zero;
+        end else if (params.pair_bit == 4'd0) begin
+          select[l].a_sel = {virtual_lane, 1'b0};
+          select[l].b_sel = {virtual_lane, 1'b1};
+          select[l].b_zero = 1'b0;
+        end else begin
+          select[l].a_sel = {1'b0, virtual_lane};
+          select[l].b_sel = {1'b1, virtual_lane};
+          select[l].b_zero = 1'b0;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        tw_exp[l] <= '0;
+      end else begin
+        tw_exp[l] <= 10'(offset << (4'd10 - params.pair_bit));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      select_q <= '0;
+    end else begin
+      select_q[0] <= select;
+      for (int i = 1; i <= READ_TO_LANE; i++) begin
+        select_q[i] <= select_q[i - 1];
+      end
+    end
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane_out
+    assign lane_a_sel[l] = select_q[READ_TO_LANE][l].a_sel;
+    assign lane_b_sel[l] = select_q[READ_TO_LANE][l].b_sel;
+    assign lane_a_zero[l] = select_q[READ_TO_LANE][l].a_zero;
+    assign lane_b_zero[l] = select_q[READ_TO_LANE][l].b_zero;
+    assign lane_diff[l] = select_q[READ_TO_LANE][l].diff;
+    if (LANES == 2) begin : g_two
+      assign lane_tbl[l] = (l == 0) ? tbl_even : tbl_odd;
+    end else begin : g_one
+      assign lane_tbl[l] = select_q[READ_TO_LANE][l].sub ? tbl_odd : tbl_even;
+    end
+  end
+
+  // WRITE SIDE
+  typedef struct packed {
+    logic        valid;
+    logic        sub;
+    logic [10:0] index;
+  } step_t;
+
+  step_t [STEP_TO_WRITE-1:0] step_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step_q <= '0;
+    end else begin
+      step_q[0] <= '{valid: s1_valid, sub: s1_sub, index: s1_index};
+      for (int i = 1; i < STEP_TO_WRITE; i++) begin
+        step_q[i] <= step_q[i - 1];
+      end
+    end
+  end
+
+  step_t       wstep;
+  logic        complete;
+  logic        odd;
+  logic        single;
+  logic        pairs;
+  logic [7:0]  ring_write_word;
+  logic [8:0]  write_word;
+  logic [8:0]  second_word;
+  logic        write_group;
+  logic [10:0] first_addr;
+  logic [10:0] second_addr;
+
+  assign wstep = step_q[STEP_TO_WRITE - 1];
+  assign complete = wstep.valid && (wstep.sub == 1'(C - 1));
+  assign single = (params.asm_mode == ASM_FWD) || (params.asm_mode == ASM_INV);
+  assign pairs = (params.asm_mode == ASM_SWAP);
+  assign odd = pairs ? ((wstep.index & params.swap_mask) != '0) : wstep.index[1];
+  assign ring_write_word = job_start + wstep.index[9:2];
+  assign write_word = pairs ? word_of(wstep.index, params.swap_bit) : wstep.index[10:2];
+  assign second_word = word_of(wstep.index | params.pair_mask, params.swap_bit);
+  assign write_group = !read_group;
+  assign first_addr = params.ring_write ? {ant[1], ring_write_word[1:0], 1'b0, ant[0], ring_write_word[7:2]}
+                                        : {write_group, write_word[1:0], 1'b1, write_word[8:2]};
+  assign second_addr = {write_group, second_word[1:0], 1'b1, second_word[8:2]};
+
+  logic        out_valid;
+  logic        second_pending;
+  logic        second_wait;
+  logic [10:0] second_wait_addr;
+  logic        first_en;
+  logic [10:0] first_wait_addr;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      asm_hold <= 1'b0;
+      asm_first <= 1'b0;
+      asm_second <= 1'b0;
+      asm_load <= 1'b0;
+      first_en <= 1'b0;
+      first_wait_addr <= '0;
+      second_wait <= 1'b0;
+      second_wait_addr <= '0;
+      second_pending <= 1'b0;
+      out_valid <= 1'b0;
+      eng_wr_en <= 1'b0;
+      eng_wr_addr <= '0;
+    end else begin
+      out_valid <= wstep.valid;
+      asm_hold <= wstep.valid && !wstep.sub;
+      asm_first <= complete && !single && !odd;
+      asm_second <= complete && pairs && odd;
+      asm_load <= complete && (single || odd);
+      // A dropped repetition writes nothing back, because its ring words may
+      // still hold a block that has not been sent.
+      first_en <= complete && (single || odd) && !(params.ring_write && dropped);
+      first_wait_addr <= first_addr;
+      second_wait <= complete && pairs && odd;
+      if (complete && pairs && odd) begin
+        second_wait_addr <= second_addr;
+      end
+      second_pending <= second_wait;
+      eng_wr_en <= first_en || second_pending;
+      eng_wr_addr <= second_pending ? second_wait_addr : first_wait_addr;
+    end
+  end
+
+  assign asm_load_b = second_pending;
+
+  // LARGEST VALUE WRITTEN
+  logic has_b;
+  logic above13;
+  logic above14;
+
+  assign has_b = (params.op == OP_FWD) || (params.op == OP_INV);
+
+  always_comb begin
+    above13 = 1'b0;
+    above14 = 1'b0;
+    for (int l = 0; l < LANES; l++) begin
+      above13 = above13 || magnitude_at_least(lane_a_re[l], 16'd8192) || magnitude_at_least(lane_a_im[l], 16'd8192);
+      above14 = above14 || magnitude_at_least(lane_a_re[l], 16'd16384) || magnitude_at_least(lane_a_im[l], 16'd16384);
+      if (has_b) begin
+        above13 = above13 || magnitude_at_least(lane_b_re[l], 16'd8192) || magnitude_at_least(lane_b_im[l], 16'd8192);
+        above14 = above14 || magnitude_at_least(lane_b_re[l], 16'd16384) || magnitude_at_least(lane_b_im[l], 16'd16384);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      above13_q <= 1'b0;
+      above14_q <= 1'b0;
+      seen13 <= 1'b0;
+      seen14 <= 1'b0;
+    end else begin
+      above13_q <= out_valid && above13;
+      above14_q <= out_valid && above14;
+      if (start || phase_end) begin
+        seen13 <= 1'b0;
+        seen14 <= 1'b0;
+      end else begin
+        seen13 <= seen13 || above13_q;
+        seen14 <= seen14 || above14_q;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,259 @@
+#!/usr/bin/env python3
+
+import argparse
+import cmath
+import random
+import re
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[3]
+sys.path.insert(0, str(ROOT / "model"))
+
+import czt  # noqa: E402
+import tables  # noqa: E402
+
+RTL = [
+    "rtl/common/prach_coef_pkg.sv",
+    "rtl/part/engine_pkg.sv",
+    "rtl/part/dft_ctrl.sv",
+    "rtl/part/bank_xbar.sv",
+    "rtl/part/bfly_lane.sv",
+    "rtl/part/twiddle_rom.sv",
+    "rtl/part/bank_ram.sv",
+    "tb/models/fakeram_256x128.sv",
+    "tests/unit/engine/engine_harness.sv",
+    "tests/unit/engine/tb_engine.sv",
+]
+
+# kind (0 transform, 1 no descriptor), antenna, first ring word, dropped,
+# read after the last transform, input. The last job's capture meets the reads
+# of antenna 1's first block on the same banks.
+def make_plan(n_points):
+    words = -(-n_points // 4)
+    return [
+        (0, 0, 250, 0, 1, "random"),
+        (0, 3, 17, 0, 0, "tone"),
+        (0, 0, 250, 1, 0, None),
+        (1, 2, 0, 0, 0, None),
+        (0, 1, 100, 0, 0, "random"),
+        (0, 2, 200, 0, 0, "corner"),
+        (0, 1, (100 + words) % 256, 0, 0, "random"),
+    ]
+
+
+def samples_for(kind, n_points, rng):
+    if kind == "random":
+        return [(rng.randint(-2**15, 2**15 - 1), rng.randint(-2**15, 2**15 - 1)) for _ in range(n_points)]
+    if kind == "tone":
+        bin_number = rng.randrange(n_points)
+        values = []
+        for n in range(n_points):
+            z = 32767 * cmath.exp(2j * cmath.pi * bin_number * n / n_points)
+            values.append((round(z.real), round(z.imag)))
+        return values
+    return [(-2**15, -2**15)] * n_points
+
+
+def pack_word(values):
+    word = 0
+    for slot, (real, imag) in enumerate(values):
+        word |= ((real & 0xFFFF) | ((imag & 0xFFFF) << 16)) << (32 * slot)
+    return word
+
+
+def ring_words(values):
+    padded = list(values) + [(0, 0)] * (-len(values) % 4)
+    return [pack_word(padded[4 * w:4 * w + 4]) for w in range(len(padded) // 4)]
+
+
+def table_pairs(entries):
+    words = tables.table_words(entries)
+    return [(words[2 * k + 1] << 39) | words[2 * k] for k in range(len(words) // 2)]
+
+
+def build(lanes, work):
+    """Verilates the bench with LANES set in a copy of the package."""
+    work.mkdir(parents=True, exist_ok=True)
+    package = (ROOT / "rtl/common/prach_pkg.sv").read_text()
+    package, count = re.subn(r"LANES = \d+;", f"LANES = {lanes};", package)
+    if count != 1:
+        raise RuntimeError("LANES not found in the package")
+    (work / "prach_pkg.sv").write_text(package)
+    command = ["verilator", "--binary", "--timing", "-j", "2", "--timescale", "1ps/100fs",
+               "--top-module", "tb_engine", "-Mdir", str(work / "obj"), "-o", "tb_engine",
+               str(work / "prach_pkg.sv")] + [str(ROOT / f) for f in RTL]
+    subprocess.run(command, check=True, stdout=subprocess.DEVNULL)
+    return work / "obj" / "tb_engine"
+
+
+def write_case(case, plan, n_points, rng):
+    case.mkdir(parents=True, exist_ok=True)
+    chirp = tables.chirp(n_points) + [(0, 0)]
+    spectrum, _ = tables.filter_spectrum(n_points)
+    (case / "chirp.hex").write_text("".join(f"{p:020x}\n" for p in table_pairs(chirp)))
+    (case / "filter.hex").write_text("".join(f"{p:020x}\n" for p in table_pairs(spectrum)))
+    expected = {}
+    lines = [f"{1 if n_points == 839 else 0} {len(plan)}"]
+    for number, (kind, antenna, start, dropped, late, data) in enumerate(plan):
+        lines.append(f"{kind} {antenna} {start} {dropped} {late}")
+        if data is None:
+            continue
+        values = samples_for(data, n_points, rng)
+        (case / f"ring_{number}.hex").write_text("".join(f"{w:032x}\n" for w in ring_words(values)))
+        bins, exponent = czt.transform(values, n_points)
+        expected[number] = (ring_words(bins), exponent)
+    (case / "plan.txt").write_text("\n".join(lines) + "\n")
+    return expected
+
+
+def check_accesses(plan, reads, writes, n_points, lanes):
+    """Checks the first transform's bank accesses phase by phase."""
+    failures = []
+    antenna, ring_start = plan[0][1], plan[0][2]
+    own_group = antenna >> 1
+    size = tables.SIZES[n_points]
+    ring_words = -(-n_points // 4)
+    starts, total = czt.schedule_starts(n_points, lanes)
+    bounds = starts + [total]
+    phases = czt.phase_plan(n_points)
+
+    def ring_address(word):
+        word %= 256
+        return (own_group << 10) | ((word & 3) << 8) | ((antenna & 1) << 6) | (word >> 2)
+
+    def work_address(group, word):
+        return (group << 10) | ((word & 3) << 8) | 128 | (word >> 2)
+
+    read_cycles = {cycle: address for cycle, address in reads}
+    for cycle, address in writes:
+        if cycle in read_cycles and read_cycles[cycle] >> 8 == address >> 8:
+            failures.append(f"cycle {cycle}: engine reads and writes bank {address >> 8}")
+    for number, (name, *_rest) in enumerate(phases):
+        first, last = bounds[number], bounds[number + 1]
+        read_group = own_group ^ (number & 1)
+        write_group = 1 - read_group
+        if name == "premultiply":
+            targets = [work_address(write_group, w) for w in range(ring_words)]
+            sources = {ring_address(ring_start + w) for w in range(ring_words)}
+        elif name == "postmultiply":
+            targets = [ring_address(ring_start + w) for w in range(ring_words)]
+            sources = {work_address(read_group, w) for w in range(ring_words)}
+        else:
+            targets = [work_address(write_group, w) for w in range(size // 4)]
+            sources = {work_address(read_group, w) for w in range(size // 4)}
+        written = sorted(a for c, a in writes if first <= c < last)
+        if written != sorted(targets):
+            failures.append(f"{name}: {len(written)} writes do not cover its {len(targets)} target words once each")
+        stray = [a for c, a in reads if first <= c < last and a not in sources]
+        if stray:
+            failures.append(f"{name}: {len(stray)} reads outside its source words")
+    return failures
+
+
+def check(case, plan, n_points, expected, lanes):
+    """Returns a list of failure messages."""
+    failures = []
+    reads = []
+    writes = []
+    jobs = {}
+    words = {}
+    overruns = []
+    pops = []
+    schedule = None
+    waits = [0, 0, 0]
+    for line in (case / "result.txt").read_text().split("\n"):
+        fields = line.split()
+        if not fields:
+            continue
+        if fields[0] == "job":
+            jobs[int(fields[1])] = [int(f) for f in fields[2:]]
+        elif fields[0] == "word":
+            words.setdefault(int(fields[1]), []).append(int(fields[2], 16))
+        elif fields[0] == "overrun":
+            overruns.append(int(fields[1]))
+        elif fields[0] == "pop":
+            pops.append((int(fields[1]), int(fields[2])))
+        elif fields[0] == "rd":
+            reads.append((int(fields[1]), int(fields[2])))
+        elif fields[0] == "wr":
+            writes.append((int(fields[1]), int(fields[2])))
+        elif fields[0] == "waits":
+            waits = [int(f) for f in fields[1:]]
+        elif fields[0] == "schedule":
+            schedule = [int(f) for f in fields[1:]]
+
+    failures += check_accesses(plan, reads, writes, n_points, lanes)
+    if waits[0] == 0 or waits[1] == 0:
+        failures.append(f"capture and result ports never waited for the engine ({waits})")
+    figures = czt.schedule_figures(n_points, lanes)
+    if schedule != [figures["S_filt"], figures["S_post"], figures["T"]]:
+        failures.append(f"schedule {schedule} differs from the model's {figures}")
+
+    producing = [n for n, p in enumerate(plan) if p[0] == 0 and p[3] == 0]
+    if sorted(jobs) != producing:
+        failures.append(f"blocks for jobs {sorted(jobs)}, expected {producing}")
+    for number in producing:
+        kind, antenna, start, _, _, _ = plan[number]
+        want_words, want_exp = expected[number]
+        if number not in jobs:
+            continue
+        ant, first, long_size, occ, rep, exp, _ = jobs[number]
+        want = [antenna, start, int(n_points == 839), (number * 17 + 3) & 255, number & 15, want_exp]
+        got = [ant, first, long_size, occ, rep, exp]
+        if got != want:
+            failures.append(f"job {number}: fields {got}, expected {want}")
+        got_words = words.get(number, [])
+        if got_words != want_words:
+            bad = [w for w in range(len(want_words)) if w >= len(got_words) or got_words[w] != want_words[w]]
+            failures.append(f"job {number}: {len(bad)} of {len(want_words)} words differ, first at word {bad[:1]}")
+    want_overruns = sum(1 for p in plan if p[0] == 1)
+    if len(overruns) != want_overruns or any(cycle != 1 for cycle in overruns):
+        failures.append(f"overrun pulses {overruns}, expected {want_overruns} in cycle 1")
+    want_pops = [(p[1], 1) for p in plan if p[0] == 0]
+    if pops != want_pops:
+        failures.append(f"descriptor pops {pops}, expected {want_pops}")
+    return failures
+
+
+def main():
+    parser = argparse.ArgumentParser(description="DFT engine unit test against the reference model")
+    parser.add_argument("--lanes", type=int, nargs="+", default=[2, 1])
+    parser.add_argument("--sizes", type=int, nargs="+", default=[839, 139])
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--work", type=Path, default=ROOT / "build" / "engine")
+    args = parser.parse_args()
+
+    passed = 0
+    failed = 0
+    for lanes in args.lanes:
+        binary = build(lanes, args.work / f"lanes{lanes}")
+        for n_points in args.sizes:
+            case = args.work / f"lanes{lanes}_n{n_points}"
+            if case.exists():
+                shutil.rmtree(case)
+            rng = random.Random(args.seed * 7919 + n_points * 10 + lanes)
+            plan = make_plan(n_points)
+            expected = write_case(case, plan, n_points, rng)
+            log = case / "sim.log"
+            with open(log, "w") as handle:
+                subprocess.run([str(binary), f"+dir={case}", f"+verilator+seed+{args.seed}"],
+                               check=True, stdout=handle, stderr=subprocess.STDOUT, cwd=case)
+            failures = check(case, plan, n_points, expected, lanes)
+            name = f"LANES={lanes} N={n_points}"
+            if failures:
+                failed += 1
+                print(f"FAIL {name}")
+                for message in failures:
+                    print(f"  {message}")
+            else:
+                passed += 1
+                print(f"ok   {name}")
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

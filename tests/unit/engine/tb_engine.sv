@@ -1,0 +1,364 @@
+// Unit testbench of the DFT engine: ring preload, broadcast schedule, result reads.
+`timescale 1ps / 100fs
+
+module tb_engine;
+  import prach_pkg::*;
+
+  localparam int C = CYC_PER_PAIR;
+  localparam int MAX_JOBS = 16;
+
+  logic clk;
+
+  initial begin
+    clk = 1'b0;
+    forever #452.1 clk = !clk;
+  end
+
+  // DUT
+  logic            rst_n;
+  logic            bc_valid;
+  logic [7:0]      bc_cmd;
+  logic [38:0]     bc_word0;
+  logic [38:0]     bc_word1;
+  logic [3:0]      desc_valid;
+  logic [3:0][7:0] desc_start;
+  logic [3:0]      desc_long;
+  logic [3:0][7:0] desc_occ;
+  logic [3:0][3:0] desc_rep;
+  logic [3:0]      desc_dropped;
+  logic            desc_pop;
+  logic [1:0]      desc_pop_ant;
+  logic            err_overrun;
+  logic            job_valid;
+  logic [1:0]      job_ant;
+  logic [7:0]      job_start;
+  logic            job_long;
+  logic [7:0]      job_occ;
+  logic [3:0]      job_rep;
+  logic [5:0]      job_exp;
+  logic            cap_req;
+  logic [10:0]     cap_addr;
+  logic [127:0]    cap_data;
+  logic            cap_gnt;
+  logic            rd_req;
+  logic [10:0]     rd_addr;
+  logic            rd_gnt;
+  logic            rd_valid;
+  logic [127:0]    rd_data;
+
+  engine_harness u_dut (.*);
+
+  // SETTINGS
+  string dir;
+  int    long_size;
+  int    n_points;
+  int    size;
+  int    bits;
+  int    chirp_pairs;
+  int    filter_pairs;
+  int    words;
+  int    s_filt;
+  int    s_post;
+  int    t_len;
+  int    job_count;
+  int    out_file;
+
+  logic [77:0]  chirp_tbl [1024];
+  logic [77:0]  filter_tbl [1024];
+  logic [127:0] ring_mem [MAX_JOBS * 256];
+  int           plan_kind [MAX_JOBS];
+  int           plan_ant [MAX_JOBS];
+  int           plan_start [MAX_JOBS];
+  int           plan_dropped [MAX_JOBS];
+  int           plan_late [MAX_JOBS];
+
+  function automatic logic [10:0] ring_addr(int ant, int word);
+    logic [7:0] w;
+    w = 8'(word);
+    return {1'(ant >> 1), w[1:0], 1'b0, 1'(ant), w[7:2]};
+  endfunction
+
+  // STATE
+  int           cycle;
+  int           t0;
+  logic [10:0]  cap_queue_addr [$];
+  logic [127:0] cap_queue_data [$];
+  logic [10:0]  rd_queue_addr [$];
+  int           rd_queue_tag [$];
+  int           rd_tag_pending [$];
+  int           late_jobs [$];
+  int           block_jobs [$];
+  int           queue_start [4][$];
+  int           queue_dropped [4][$];
+  int           queue_occ [4][$];
+  int           queue_rep [4][$];
+  int           blocks_seen;
+  int           words_seen;
+  int           trace_t0;
+  int           cap_waits;
+  int           rd_waits;
+  int           rd_behind_cap;
+
+  task automatic read_plan();
+    int fd;
+    int code;
+    fd = $fopen({dir, "/plan.txt"}, "r");
+    if (fd == 0) begin
+      $fatal(1, "no plan in %s", dir);
+    end
+    code = $fscanf(fd, "%d %d\n", long_size, job_count);
+    if (code != 2) begin
+      $fatal(1, "bad plan header");
+    end
+    schedule_figures();
+    for (int i = 0; i < job_count; i++) begin
+      code = $fscanf(fd, "%d %d %d %d %d\n", plan_kind[i], plan_ant[i], plan_start[i], plan_dropped[i], plan_late[i]);
+      if (plan_kind[i] == 0 && plan_dropped[i] == 0) begin
+        $readmemh($sformatf("%s/ring_%0d.hex", dir, i), ring_mem, i * 256, i * 256 + words - 1);
+      end
+    end
+    $fclose(fd);
+  endtask
+
+  task automatic schedule_figures();
+    int step_cycles;
+    n_points = (long_size != 0) ? 839 : 139;
+    size = (long_size != 0) ? 2048 : 512;
+    bits = (long_size != 0) ? 11 : 9;
+    chirp_pairs = (n_points + 1) / 2;
+    filter_pairs = size / 2;
+    words = (n_points + 3) / 4;
+    step_cycles = size / 4 * C;
+    s_filt = 1 + chirp_pairs * C + DRAIN + (bits - 1) * (step_cycles + DRAIN);
+    s_post = s_filt + filter_pairs * C + DRAIN + bits * (step_cycles + DRAIN);
+    t_len = s_post + chirp_pairs * C + DRAIN;
+    $readmemh({dir, "/chirp.hex"}, chirp_tbl);
+    $readmemh({dir, "/filter.hex"}, filter_tbl);
+    $fdisplay(out_file, "schedule %0d %0d %0d", s_filt, s_post, t_len);
+  endtask
+
+  // Table pair for the cycle rel after DFT_START, or -1.
+  function automatic int pair_index(int rel, int phase_start, int count);
+    int d;
+    d = rel - phase_start - 4;
+    if (d < 0 || d % C != 0 || d / C >= count) begin
+      return -1;
+    end
+    return d / C;
+  endfunction
+
+  // ONE CYCLE
+  // Inputs are driven at the falling edge, and outputs are sampled just after
+  // it, so both belong to the cycle that the next rising edge ends.
+  task automatic edge_step(input bit issue_start, input int start_ant, output bit granted_all);
+    int rel;
+    int k;
+
+    @(negedge clk);
+    cycle++;
+
+    // inputs
+    for (int a = 0; a < 4; a++) begin
+      desc_valid[a] = (queue_start[a].size() != 0);
+      desc_start[a] = (queue_start[a].size() != 0) ? 8'(queue_start[a][0]) : 8'($urandom);
+      desc_dropped[a] = (queue_start[a].size() != 0) ? 1'(queue_dropped[a][0]) : 1'b0;
+      desc_occ[a] = (queue_start[a].size() != 0) ? 8'(queue_occ[a][0]) : 8'($urandom);
+      desc_rep[a] = (queue_start[a].size() != 0) ? 4'(queue_rep[a][0]) : 4'($urandom);
+      desc_long[a] = 1'(long_size);
+    end
+
+    cap_req = (cap_queue_addr.size() != 0);
+    cap_addr = (cap_queue_addr.size() != 0) ? cap_queue_addr[0] : 11'($urandom);
+    cap_data = (cap_queue_addr.size() != 0) ? cap_queue_data[0] : {4{$urandom}};
+    rd_req = (rd_queue_addr.size() != 0);
+    rd_addr = (rd_queue_addr.size() != 0) ? rd_queue_addr[0] : 11'($urandom);
+
+    if (issue_start) begin
+      t0 = cycle;
+      if (trace_t0 < 0) begin
+        trace_t0 = cycle;
+      end
+      bc_cmd = {3'd2, 2'($urandom), 1'(long_size), 2'(start_ant)};
+    end else if ($urandom_range(63) == 0) begin
+      bc_cmd = {3'd1, 5'($urandom)};
+    end else begin
+      bc_cmd = 8'h00;
+    end
+
+    rel = cycle - t0;
+    bc_valid = 1'b0;
+    bc_word0 = 39'({$urandom, $urandom});
+    bc_word1 = 39'({$urandom, $urandom});
+    k = pair_index(rel, 1, chirp_pairs);
+    if (k < 0) begin
+      k = pair_index(rel, s_post, chirp_pairs);
+    end
+    if (k >= 0) begin
+      bc_valid = 1'b1;
+      bc_word0 = chirp_tbl[k][38:0];
+      bc_word1 = chirp_tbl[k][77:39];
+    end
+    k = pair_index(rel, s_filt, filter_pairs);
+    if (k >= 0) begin
+      bc_valid = 1'b1;
+      bc_word0 = filter_tbl[k][38:0];
+      bc_word1 = filter_tbl[k][77:39];
+    end
+
+    #1;
+
+    // outputs
+    cap_waits += int'(cap_req && !cap_gnt);
+    rd_waits += int'(rd_req && !rd_gnt);
+    rd_behind_cap += int'(rd_req && cap_req && (rd_addr[10:8] == cap_addr[10:8]));
+    // The engine's own accesses are traced through the first transform.
+    if (trace_t0 >= 0 && cycle - trace_t0 < t_len) begin
+      if (u_dut.eng_rd_en) begin
+        $fdisplay(out_file, "rd %0d %0d", cycle - trace_t0, u_dut.eng_rd_addr);
+      end
+      if (u_dut.eng_wr_en) begin
+        $fdisplay(out_file, "wr %0d %0d", cycle - trace_t0, u_dut.eng_wr_addr);
+      end
+    end
+    if (cap_req && cap_gnt) begin
+      void'(cap_queue_addr.pop_front());
+      void'(cap_queue_data.pop_front());
+    end
+    if (rd_req && rd_gnt) begin
+      void'(rd_queue_addr.pop_front());
+      rd_tag_pending.push_back(rd_queue_tag.pop_front());
+    end
+    if (rd_valid) begin
+      $fdisplay(out_file, "word %0d %032h", rd_tag_pending.pop_front(), rd_data);
+      words_seen++;
+    end
+    if (err_overrun) begin
+      $fdisplay(out_file, "overrun %0d", cycle - t0);
+    end
+    if (desc_pop) begin
+      $fdisplay(out_file, "pop %0d %0d", desc_pop_ant, cycle - t0);
+      void'(queue_start[desc_pop_ant].pop_front());
+      void'(queue_dropped[desc_pop_ant].pop_front());
+      void'(queue_occ[desc_pop_ant].pop_front());
+      void'(queue_rep[desc_pop_ant].pop_front());
+    end
+    if (job_valid) begin
+      int owner;
+      owner = block_jobs.pop_front();
+      $fdisplay(out_file, "job %0d %0d %0d %0d %0d %0d %0d %0d", owner, job_ant, job_start, job_long,
+                job_occ, job_rep, job_exp, cycle - t0);
+      blocks_seen++;
+      if (plan_late[owner] != 0) begin
+        late_jobs.push_back(owner);
+      end else begin
+        for (int w = 0; w < words; w++) begin
+          rd_queue_addr.push_back(ring_addr(int'(job_ant), int'(job_start) + w));
+          rd_queue_tag.push_back(owner);
+        end
+      end
+    end
+
+    granted_all = (cap_queue_addr.size() == 0);
+  endtask
+
+  // SCRIPT
+  initial begin
+    bit   done;
+    int   next_start;
+    int   expected_blocks;
+    int   expected_words;
+
+    if (!$value$plusargs("dir=%s", dir)) begin
+      dir = ".";
+    end
+    out_file = $fopen({dir, "/result.txt"}, "w");
+    read_plan();
+
+    cycle = 0;
+    t0 = -1000000;
+    trace_t0 = -1;
+    cap_waits = 0;
+    rd_waits = 0;
+    rd_behind_cap = 0;
+    blocks_seen = 0;
+    words_seen = 0;
+    rst_n = 1'b0;
+    bc_valid = 1'b0;
+    bc_cmd = '0;
+    bc_word0 = '0;
+    bc_word1 = '0;
+    desc_valid = '0;
+    desc_start = '0;
+    desc_long = '0;
+    desc_occ = '0;
+    desc_rep = '0;
+    desc_dropped = '0;
+    cap_req = 1'b0;
+    cap_addr = '0;
+    cap_data = '0;
+    rd_req = 1'b0;
+    rd_addr = '0;
+    for (int i = 0; i < 8; i++) begin
+      edge_step(1'b0, 0, done);
+    end
+    rst_n = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      edge_step(1'b0, 0, done);
+    end
+
+    next_start = 0;
+    expected_blocks = 0;
+    for (int i = 0; i < job_count; i++) begin
+      // preload the ring through the capture port, beside the running transform
+      if (plan_kind[i] == 0 && plan_dropped[i] == 0) begin
+        for (int w = 0; w < words; w++) begin
+          cap_queue_addr.push_back(ring_addr(plan_ant[i], plan_start[i] + w));
+          cap_queue_data.push_back(ring_mem[i * 256 + w]);
+        end
+        done = 1'b0;
+        while (!done) begin
+          edge_step(1'b0, 0, done);
+        end
+      end
+      if (plan_kind[i] == 0) begin
+        queue_start[plan_ant[i]].push_back(plan_start[i]);
+        queue_dropped[plan_ant[i]].push_back(plan_dropped[i]);
+        queue_occ[plan_ant[i]].push_back(i * 17 + 3);
+        queue_rep[plan_ant[i]].push_back(i);
+        if (plan_dropped[i] == 0) begin
+          block_jobs.push_back(i);
+          expected_blocks++;
+        end
+      end
+      edge_step(1'b0, 0, done);
+      while (cycle < next_start) begin
+        edge_step(1'b0, 0, done);
+      end
+      edge_step(1'b1, plan_ant[i], done);
+      $fdisplay(out_file, "start %0d %0d", i, cycle);
+      next_start = cycle + t_len;
+    end
+
+    // late result reads, after every transform has finished
+    while (cycle < next_start + 20) begin
+      edge_step(1'b0, 0, done);
+    end
+    while (late_jobs.size() != 0) begin
+      int owner;
+      owner = late_jobs.pop_front();
+      for (int w = 0; w < words; w++) begin
+        rd_queue_addr.push_back(ring_addr(plan_ant[owner], plan_start[owner] + w));
+        rd_queue_tag.push_back(owner);
+      end
+    end
+    expected_words = expected_blocks * words;
+    while (words_seen < expected_words && cycle < next_start + 20000) begin
+      edge_step(1'b0, 0, done);
+    end
+    $fdisplay(out_file, "end %0d %0d %0d", cycle, blocks_seen, words_seen);
+    $fdisplay(out_file, "waits %0d %0d %0d", cap_waits, rd_waits, rd_behind_cap);
+    $fclose(out_file);
+    $finish;
+  end
+
+endmodule
