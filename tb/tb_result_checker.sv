@@ -1,0 +1,308 @@
+module tb_result_checker #(
+  parameter int DEPTH = 1 << 17,
+  parameter int BLOCKS = 4096
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        armed,
+  input  longint      cycle,
+  input  logic        res_valid,
+  input  logic        res_last,
+  input  logic [63:0] res_data,
+  input  logic        res_ready
+);
+
+  // EXPECTED BLOCKS
+  logic [64:0] lines [DEPTH];
+  int line_count;
+  int block_count;
+  int block_start [BLOCKS];
+  int block_length [BLOCKS];
+  int block_order [BLOCKS];                   // position among the blocks of its partition and antenna
+  int block_rank [BLOCKS];                    // position of its occasion among those of its partition
+  int key_block [1 << 17];
+  int occasion_rank [8][256];
+  int occasion_total [8];
+  int order_total [8][4];
+
+  // PROGRESS OF THE CURRENT PASS
+  logic block_seen [BLOCKS];
+  longint block_done_cycle [BLOCKS];
+  int next_order [8][4];
+  int target_rank;
+  int target_order;
+  int required;
+  int required_seen;
+  int received;
+  int cut_blocks;
+  int errors;
+  int held_cycles;
+  int longest_hold;
+  int hold_length;
+
+  // WORD ASSEMBLY
+  logic [63:0] current [512];
+  int current_length;
+  int reset_edges;
+  logic held_valid;
+  logic held_last;
+  logic [63:0] held_data;
+
+  initial begin
+    line_count = 0;
+    block_count = 0;
+    target_rank = 1 << 30;
+    target_order = 1 << 30;
+    required = 0;
+    required_seen = 0;
+    received = 0;
+    cut_blocks = 0;
+    errors = 0;
+    held_cycles = 0;
+    longest_hold = 0;
+    hold_length = 0;
+    current_length = 0;
+    reset_edges = 0;
+    held_valid = 1'b0;
+    held_last = 1'b0;
+    held_data = '0;
+    for (int i = 0; i < (1 << 17); i++) begin
+      key_block[i] = -1;
+    end
+    for (int p = 0; p < 8; p++) begin
+      occasion_total[p] = 0;
+      for (int o = 0; o < 256; o++) begin
+        occasion_rank[p][o] = -1;
+      end
+      for (int a = 0; a < 4; a++) begin
+        order_total[p][a] = 0;
+        next_order[p][a] = 0;
+      end
+    end
+  end
+
+  function automatic void fail(input string text);
+    errors++;
+    if (errors <= 20) begin
+      $display("BENCH FAIL: results %s at %0t", text, $realtime);
+    end
+  endfunction
+
+  function automatic logic [16:0] header_key(input logic [63:0] header);
+    return {header[58:56], header[55:54], header[53:46], header[45:42]};
+  endfunction
+
+  function automatic string header_text(input logic [63:0] header);
+    return $sformatf("partition %0d antenna %0d occasion %0d repetition %0d",
+                     header[58:56], header[55:54], header[53:46], header[45:42]);
+  endfunction
+
+  // LOADING
+  task automatic load(input string directory, input int count);
+    int i;
+    int part;
+    int antenna;
+    int occasion;
+    logic [16:0] key;
+
+    if (count > DEPTH) begin
+      fail($sformatf("expect.hex holds %0d words, more than %0d", count, DEPTH));
+      count = DEPTH;
+    end
+    $readmemh($sformatf("%s/expect.hex", directory), lines);
+    line_count = count;
+
+    i = 0;
+    while (i < line_count && block_count < BLOCKS) begin
+      block_start[block_count] = i;
+      while (i < line_count && !lines[i][64]) begin
+        i++;
+      end
+      block_length[block_count] = i - block_start[block_count] + 1;
+      i++;
+      key = header_key(lines[block_start[block_count]][63:0]);
+      part = int'(key[16:14]);
+      antenna = int'(key[13:12]);
+      occasion = int'(key[11:4]);
+      if (key_block[key] >= 0) begin
+        fail($sformatf("expect.hex repeats %s", header_text(lines[block_start[block_count]][63:0])));
+      end
+      key_block[key] = block_count;
+      block_order[block_count] = order_total[part][antenna];
+      order_total[part][antenna]++;
+      if (occasion_rank[part][occasion] < 0) begin
+        occasion_rank[part][occasion] = occasion_total[part];
+        occasion_total[part]++;
+      end
+      block_rank[block_count] = occasion_rank[part][occasion];
+      block_count++;
+    end
+    restart();
+  endtask
+
+  // Only the blocks of the first occasions of every partition, and of those
+  // only the first blocks of every antenna, must arrive.
+  task automatic set_target(input int occasion_limit, input int block_limit);
+    target_rank = occasion_limit;
+    target_order = block_limit;
+    restart();
+  endtask
+
+  function automatic logic required_block(input int b);
+    return block_rank[b] < target_rank && block_order[b] < target_order;
+  endfunction
+
+  task automatic restart();
+    required = 0;
+    required_seen = 0;
+    received = 0;
+    current_length = 0;
+    for (int b = 0; b < block_count; b++) begin
+      block_seen[b] = 1'b0;
+      block_done_cycle[b] = -1;
+      if (required_block(b)) begin
+        required++;
+      end
+    end
+    for (int p = 0; p < 8; p++) begin
+      for (int a = 0; a < 4; a++) begin
+        next_order[p][a] = 0;
+      end
+    end
+  endtask
+
+  function automatic int find_block(input int part, input int antenna, input int order);
+    for (int b = 0; b < block_count; b++) begin
+      if (lines[block_start[b]][58:56] == part[2:0] && lines[block_start[b]][55:54] == antenna[1:0]
+          && block_order[b] == order) begin
+        return b;
+      end
+    end
+    return -1;
+  endfunction
+
+  // BLOCK CHECK
+  function automatic void check_block();
+    logic [63:0] header;
+    logic [16:0] key;
+    int points;
+    int part;
+    int antenna;
+    int b;
+    int first_bad;
+
+    header = current[0];
+    key = header_key(header);
+    part = int'(key[16:14]);
+    antenna = int'(key[13:12]);
+    points = int'(header[35:24]);
+    received++;
+
+    if (header[63:60] != 4'hA || header[59] || header[15:0] != 16'h0) begin
+      fail($sformatf("header 0x%016h has a bad mark or nonzero spare bits", header));
+    end
+    if (points != 839 && points != 139) begin
+      fail($sformatf("header 0x%016h gives N = %0d", header, points));
+    end else if (current_length != 1 + (points + 1) / 2) begin
+      fail($sformatf("%s has %0d words, expected %0d", header_text(header), current_length,
+                     1 + (points + 1) / 2));
+    end else if (current[current_length - 1][63:32] != 32'h0) begin
+      fail($sformatf("%s has a nonzero bin after bin N-1", header_text(header)));
+    end
+
+    b = key_block[key];
+    if (b < 0) begin
+      fail($sformatf("unexpected block, %s", header_text(header)));
+      return;
+    end
+    if (block_seen[b]) begin
+      fail($sformatf("block received twice, %s", header_text(header)));
+      return;
+    end
+    if (block_order[b] != next_order[part][antenna]) begin
+      fail($sformatf("%s arrived as block %0d of its antenna, expected block %0d", header_text(header),
+                     block_order[b], next_order[part][antenna]));
+    end
+    next_order[part][antenna] = block_order[b] + 1;
+    block_seen[b] = 1'b1;
+    block_done_cycle[b] = cycle;
+    if (required_block(b)) begin
+      required_seen++;
+    end
+
+    first_bad = -1;
+    for (int j = 0; j < current_length && j < block_length[b]; j++) begin
+      if (current[j] !== lines[block_start[b] + j][63:0] && first_bad < 0) begin
+        first_bad = j;
+      end
+    end
+    if (current_length != block_length[b]) begin
+      fail($sformatf("%s has %0d words, the model gives %0d", header_text(header), current_length,
+                     block_length[b]));
+    end else if (first_bad >= 0) begin
+      fail($sformatf("%s differs from the model at word %0d: 0x%016h, expected 0x%016h", header_text(header),
+                     first_bad, current[first_bad], lines[block_start[b] + first_bad][63:0]));
+    end
+  endfunction
+
+  // RESULT STREAM
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      if (current_length > 0) begin
+        cut_blocks++;
+      end
+      current_length = 0;
+      if (armed && reset_edges > 0 && res_valid !== 1'b0) begin
+        fail("res_valid not low during a core reset");
+      end
+      if (reset_edges < 1000) begin
+        reset_edges++;
+      end
+      held_valid = 1'b0;
+    end else begin
+      reset_edges = 0;
+      if (armed) begin
+        if ($isunknown(res_valid)) begin
+          fail("res_valid unknown");
+        end
+
+        // held word
+        if (held_valid && (res_valid !== 1'b1 || res_last !== held_last || res_data !== held_data)) begin
+          fail($sformatf("word 0x%016h changed or withdrawn while res_ready was low", held_data));
+        end
+
+        // transfer
+        if (res_valid === 1'b1 && res_ready) begin
+          if ($isunknown({res_last, res_data})) begin
+            fail("res_last or res_data unknown in a transfer");
+          end
+          if (current_length < 512) begin
+            current[current_length] = res_data;
+            current_length++;
+          end
+          if (res_last) begin
+            check_block();
+            current_length = 0;
+          end else if (current_length >= 512) begin
+            fail("block runs past 512 words without res_last");
+            current_length = 0;
+          end
+        end
+
+        held_valid = res_valid === 1'b1 && !res_ready;
+        if (held_valid) begin
+          held_cycles++;
+          hold_length++;
+          if (hold_length > longest_hold) begin
+            longest_hold = hold_length;
+          end
+        end else begin
+          hold_length = 0;
+        end
+        held_last = res_last;
+        held_data = res_data;
+      end
+    end
+  end
+
+endmodule
