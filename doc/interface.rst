@@ -47,13 +47,15 @@ Minimum reset lengths, measured on the pin:
        in at most 3 ``clk`` cycles
 
 A core reset alone clears the core side of the top, all eight partitions and
-the ``clk`` side of ``cfg_cdc``. Settings in the core return to their reset
+the handshake flops of ``cfg_cdc`` on both sides, so a transfer cut by the
+reset is never replayed afterwards. The table macros keep their contents. Settings in the core return to their reset
 values, and the sequencer starts no occasion until the next commit (see
 Settings). The AHB register file keeps its contents, so software repeats the
 configuration writes and the commit after a core reset; ``STATUS.CORE_RESET``
 tells it when.
 
-An AHB reset alone clears the register file, the interrupt enable and the
+An AHB reset alone clears the register file (it reads 0 afterwards), the
+interrupt enable, ``STATUS.CORE_RESET`` and the
 request, acknowledge and state flops of both sides of every handshake in
 ``cfg_cdc``. The core keeps its applied settings, its occasion in flight and
 its tables. A transfer that was in flight when the AHB reset began is either
@@ -208,7 +210,8 @@ marks its last word. Header fields:
    * - 35:24
      - N (839 or 139)
    * - 23:16
-     - status flags of the partition when the block was started
+     - status flags of the partition when the block left the partition's job
+       queue
    * - 15:0, 59
      - 0
 
@@ -228,7 +231,11 @@ at once unless the previous core write has not been taken yet, in which case
 ``hreadyout`` stays low until it has. A read of a core register (partition
 status) holds ``hreadyout`` low until the core has answered, which takes at
 most 12 ``hclk`` cycles. Core writes reach the core in the order they were
-accepted.
+accepted. Reads of write-only registers return 0 and writes of read-only registers are
+ignored, both with an OKAY response. A read of a core register (partition
+status) first waits for every posted core write to be taken, so a read never
+overtakes a clear, and then holds ``hreadyout`` low until the core has
+answered.
 
 Register map
 ~~~~~~~~~~~~
@@ -334,8 +341,9 @@ Settings and where requests meet
 Partition ports
 ---------------
 
-Every port is registered inside the partition, and every port is on its east
-edge.
+Every functional port is registered inside the partition, and every port is
+on its east edge. ``scan_en``, ``test_mode`` and ``scan_in`` are not
+registered, and ``scan_out`` is 0 in the RTL until the chains are stitched.
 
 .. list-table::
    :header-rows: 1
@@ -405,12 +413,21 @@ table entry) and ``bc_word1`` (odd table entry) as a table pair. Command field:
      - ``DFT_START``
      - [1:0] antenna, [2] size (1: N = 839, M = 2048; 0: N = 139, M = 512)
 
-``OCC_START`` is issued once a symbol before the occasion. Each partition then
-takes its settings copy and starts the occasion's window at the next symbol
-start of its own stream.
+``OCC_START`` is issued once a symbol before the occasion. Every
+``OCC_START`` arms an occasion, and only the apply bit changes the current
+settings; a configuration write in the same cycle as an applying
+``OCC_START`` goes to the pending copy only. Each partition takes the
+occasion's settings copy and starts the occasion's window at the next symbol
+start of its own stream. A second ``OCC_START`` while one is still waiting for
+its symbol start replaces it, and an occasion with a reserved format code is
+not started.
 
 ``DFT_START`` starts the transform of the oldest captured repetition of the
-named antenna. The schedule after it is fixed: with the cycle in which
+named antenna, with the size given by the command. For a dropped repetition
+the transform runs in step but writes nothing back to the ring and sends no
+block. Without any captured repetition the partition makes no bank access for
+that command and sets the overrun flag. A repetition that finds its antenna's
+queue of four captured repetitions full is dropped. The schedule after it is fixed: with the cycle in which
 ``DFT_START`` is in the partition's input register as cycle 0, table pair k of
 each table phase is in the input register in cycle S + 4 + k·C, where C is
 2/LANES and S is the phase's start cycle from the specification's schedule
