@@ -1,0 +1,90 @@
+foreach lib $::env(LIBS) {
+  read_liberty $lib
+}
+read_db $::env(ODB_FILE)
+read_sdc $::env(SDC_FILE)
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set die [$block getDieArea]
+file mkdir $::env(OUT_DIR)
+
+# ROUTING STATE
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+
+# TIMING MODEL
+# One corner per session, because with several corners loaded every model
+# gets the slow corner's clock-to-output.
+if {!$routed} {
+  estimate_parasitics -placement
+}
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name prach_part -cell_name prach_part \
+  $::env(OUT_DIR)/prach_part_$::env(CORNER_NAME).lib
+
+if {![info exists ::env(ABSTRACT_LEF)] || !$::env(ABSTRACT_LEF)} {
+  exit
+}
+
+# RESERVED M6 TRACKS
+# The partition keeps the top's M6 tracks free with routing obstructions.
+# They must not reach the abstract, where they would close those tracks to
+# the top as well.
+set m6 [$tech findLayer M6]
+set reserved {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] eq $m6 && [$box getDX] == [$die dx]} {
+    lappend reserved [list [$box yMin] [$box yMax]]
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+set reserved [lsort -integer -index 0 $reserved]
+puts "Freed [llength $reserved] reserved M6 tracks"
+
+# UNROUTED PARTITION
+# Before routing, the abstract must still close what the router will use:
+# M1 to M5 over the whole outline (M4 short of the east edge, where the pins
+# are) and M6 apart from the reserved tracks and the supply wires, each kept
+# one spacing clear.
+if {!$routed} {
+  set spacing [$m6 getSpacing]
+  set edge_clearance [ord::microns_to_dbu 0.3]
+  foreach name {M1 M2 M3 M5} {
+    odb::dbObstruction_create $block [$tech findLayer $name] [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+  }
+  odb::dbObstruction_create $block [$tech findLayer M4] [$die xMin] [$die yMin] \
+    [expr {[$die xMax] - $edge_clearance}] [$die yMax]
+
+  set clear $reserved
+  foreach name {VDD VSS} {
+    foreach bpin [[$block findBTerm $name] getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box getTechLayer] eq $m6} {
+          lappend clear [list [$box yMin] [$box yMax]]
+        }
+      }
+    }
+  }
+  lappend clear [list [expr {[$die yMax] + $spacing}] [expr {[$die yMax] + $spacing}]]
+  set low [$die yMin]
+  foreach interval [lsort -integer -index 0 $clear] {
+    lassign $interval clear_low clear_high
+    set high [expr {$clear_low - $spacing}]
+    if {$high > $low} {
+      odb::dbObstruction_create $block $m6 [$die xMin] $low [$die xMax] $high
+    }
+    set low [expr {max($low, $clear_high + $spacing)}]
+  }
+}
+
+# Shapes are written as they are, since any growth would close the
+# reserved tracks.
+write_abstract_lef -bloat_factor 0 $::env(OUT_DIR)/prach_part.lef
