@@ -38,7 +38,10 @@ module capture_wr (
   assign queue_full_new = queue_count[in_ant] == 3'd4;
 
   // WORD ASSEMBLY
-  logic [127:0] assembly [4];
+  // A word stays in its antenna's slots until the bank takes it. Slots past
+  // the last sample of a repetition keep old samples and are zeroed on the way
+  // out.
+  logic [3:0][31:0] assembly [4];
   logic [1:0]   fill [4];
   logic [3:0]   word_full;
   logic [3:0]   word_last;
@@ -52,9 +55,11 @@ module capture_wr (
   logic [7:0]   write_ptr [4];
   logic         dropping;
   logic [1:0]   fill_now;
+  logic         completing;
 
   assign dropping = in_first ? queue_full_new : rep_dropped[in_ant];
   assign fill_now = in_first ? 2'd0 : fill[in_ant];
+  assign completing = in_valid && !dropping && (fill_now == 2'd3 || in_last);
 
   // PROTECTION CHECK
   // Protected words of finished repetitions form one arc that ends where the
@@ -88,9 +93,11 @@ module capture_wr (
   assign take = pick && !blocked;
   assign cut = pick && blocked;
 
+  // The word that completes in this cycle already counts, so that the chain
+  // picks no further job for that antenna before its slots are free.
   always_comb begin
     for (int a = 0; a < 4; a++) begin
-      out_busy[a] = word_full[a] || (hold_valid && hold_ant == 2'(a));
+      out_busy[a] = word_full[a] || (completing && in_ant == 2'(a)) || (hold_valid && hold_ant == 2'(a));
     end
   end
 
@@ -102,7 +109,7 @@ module capture_wr (
       rep_late <= 4'd0;
       err_drop <= 1'b0;
       for (int a = 0; a < 4; a++) begin
-        assembly[a] <= 128'd0;
+        assembly[a] <= '0;
         fill[a] <= 2'd0;
         rep_start[a] <= 8'd0;
         rep_long[a] <= 1'b0;
@@ -139,37 +146,45 @@ module capture_wr (
         end
         if (!dropping) begin
           fill[in_ant] <= fill_now + 2'd1;
-          for (int s = 0; s < 4; s++) begin
-            if (fill_now == 2'(s)) begin
-              assembly[in_ant][32*s +: 32] <= {in_q, in_i};
-            end else if (fill_now == 2'd0) begin
-              assembly[in_ant][32*s +: 32] <= 32'd0;
-            end
-          end
-          if (fill_now == 2'd3 || in_last) begin
-            word_full[in_ant] <= 1'b1;
-            word_last[in_ant] <= in_last;
-          end
+          assembly[in_ant][fill_now] <= {in_q, in_i};
+        end
+        if (completing) begin
+          word_full[in_ant] <= 1'b1;
+          word_last[in_ant] <= in_last;
         end
       end
     end
   end
 
   // OUTPUT REGISTER
+  // The held word is read from its antenna's slots, which the busy flag keeps
+  // still until the grant.
+  logic [1:0] hold_used;    // filled slots of the held word, 0 for all four
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold_valid <= 1'b0;
       hold_ant <= 2'd0;
       hold_last <= 1'b0;
+      hold_used <= 2'd0;
       cap_addr <= 11'd0;
-      cap_data <= 128'd0;
     end else if (free) begin
       hold_valid <= take;
       if (take) begin
         hold_ant <= pick_ant;
         hold_last <= word_last[pick_ant];
+        hold_used <= fill[pick_ant];
         cap_addr <= {pick_ant[1], write_ptr[pick_ant][1:0], 1'b0, pick_ant[0], write_ptr[pick_ant][7:2]};
-        cap_data <= assembly[pick_ant];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      if (hold_used == 2'd0 || 2'(s) < hold_used) begin
+        cap_data[32*s +: 32] = assembly[hold_ant][s];
+      end else begin
+        cap_data[32*s +: 32] = 32'd0;
       end
     end
   end
@@ -221,27 +236,34 @@ module capture_wr (
 
   // REPETITION QUEUE
   // A dropped repetition is queued too, so that its transform slot is kept.
-  logic [21:0] queue [4][4];  // {dropped, rep, occ, long, start}, head in entry 0
+  // Entries hold no start word: a repetition starts where the one queued
+  // before it ended, or where that one started if it was dropped, so the
+  // head's start is carried along as entries leave.
+  logic [13:0] queue [4][4];  // {dropped, rep, occ, long}
+  logic [1:0]  queue_head [4];
+  logic [7:0]  head_start [4];
   logic        push [4];
-  logic [21:0] push_entry [4];
+  logic [13:0] push_entry [4];
   logic        pop_now [4];
+  logic [13:0] head_entry [4];
 
   always_comb begin
     for (int a = 0; a < 4; a++) begin
       push[a] = 1'b0;
-      push_entry[a] = {1'b0, rep_index[a], rep_occ[a], rep_long[a], rep_start[a]};
+      push_entry[a] = {1'b0, rep_index[a], rep_occ[a], rep_long[a]};
       if (hold_valid && cap_gnt && hold_last && hold_ant == 2'(a)) begin
         push[a] = 1'b1;
       end
       if (cut && pick_ant == 2'(a)) begin
         push[a] = 1'b1;
-        push_entry[a][21] = 1'b1;
+        push_entry[a][13] = 1'b1;
       end
       if (in_valid && in_last && in_ant == 2'(a) && rep_late[a] && queue_count[a] != 3'd4) begin
         push[a] = 1'b1;
-        push_entry[a][21] = 1'b1;
+        push_entry[a][13] = 1'b1;
       end
       pop_now[a] = desc_pop && desc_pop_ant == 2'(a) && queue_count[a] != 3'd0;
+      head_entry[a] = queue[a][queue_head[a]];
     end
   end
 
@@ -249,24 +271,24 @@ module capture_wr (
     if (!rst_n) begin
       for (int a = 0; a < 4; a++) begin
         queue_count[a] <= 3'd0;
+        queue_head[a] <= 2'd0;
+        head_start[a] <= 8'd0;
         for (int e = 0; e < 4; e++) begin
-          queue[a][e] <= 22'd0;
+          queue[a][e] <= 14'd0;
         end
       end
     end else begin
       for (int a = 0; a < 4; a++) begin
-        logic [2:0] count;
-        count = pop_now[a] ? queue_count[a] - 3'd1 : queue_count[a];
+        if (push[a]) begin
+          queue[a][queue_head[a] + queue_count[a][1:0]] <= push_entry[a];
+        end
         if (pop_now[a]) begin
-          for (int e = 0; e < 3; e++) begin
-            queue[a][e] <= queue[a][e+1];
+          queue_head[a] <= queue_head[a] + 2'd1;
+          if (!head_entry[a][13]) begin
+            head_start[a] <= head_start[a] + (head_entry[a][0] ? 8'd210 : 8'd35);
           end
         end
-        if (push[a]) begin
-          queue[a][count[1:0]] <= push_entry[a];
-          count = count + 3'd1;
-        end
-        queue_count[a] <= count;
+        queue_count[a] <= queue_count[a] + 3'(push[a]) - 3'(pop_now[a]);
       end
     end
   end
@@ -274,11 +296,11 @@ module capture_wr (
   always_comb begin
     for (int a = 0; a < 4; a++) begin
       desc_valid[a] = queue_count[a] != 3'd0;
-      desc_start[a] = queue[a][0][7:0];
-      desc_long[a] = queue[a][0][8];
-      desc_occ[a] = queue[a][0][16:9];
-      desc_rep[a] = queue[a][0][20:17];
-      desc_dropped[a] = queue[a][0][21];
+      desc_start[a] = head_start[a];
+      desc_long[a] = head_entry[a][0];
+      desc_occ[a] = head_entry[a][8:1];
+      desc_rep[a] = head_entry[a][12:9];
+      desc_dropped[a] = head_entry[a][13];
     end
   end
 

@@ -64,94 +64,109 @@ module cp_strip
 
   assign arm_prefix = {1'b0, cur_cp_len} + (occ_long_cp ? 15'd32 : 15'd0);
 
-  // SETTINGS COPIES
-  // The armed copy waits here until a symbol start finds every window closed.
-  logic             armed;
-  logic [3:0]       armed_format;
-  logic [17:0]      armed_begin;
-  logic [17:0]      armed_end;
-  logic [3:0][23:0] armed_inc;
-  logic [3:0]       run_format;
-  logic [17:0]      run_begin;
-  logic [17:0]      run_end;
-  logic [3:0][23:0] run_inc;
-  logic [7:0]       run_occ;
+  // WINDOW CONTEXTS
+  // Two contexts take turns, so that a window can start while the previous
+  // one is still taking its tail. An arm fills the context that did not start
+  // last, or refills the one still waiting for its symbol start.
+  logic             waiting;
+  logic             newest;
+  logic             group_starting;
+  logic             group_context;
   logic [7:0]       occ_count;
+  logic [3:0]       context_format [2];
+  logic [17:0]      context_begin [2];
+  logic [17:0]      context_end [2];
+  logic [3:0][23:0] context_inc [2];
+  logic [7:0]       context_occ [2];
+  logic [3:0]       active [2];
+  logic [17:0]      position [2][4];
 
-  // WINDOW START
-  logic [3:0]  active;
-  logic        start_now;
-  logic        group_starting;
-  logic        start_here;
+  logic             lead_word;   // antenna-0 word of the group that opens the waiting window
+  logic             lead_start;
+  logic             target;
 
-  assign start_now = in_valid && in_ant == 2'd0 && in_sos && armed && active == 4'd0;
-  assign start_here = in_ant == 2'd0 ? start_now : (group_starting && in_sos && !active[in_ant]);
+  assign lead_word = in_ant == 2'd0 && in_sos && waiting;
+  assign lead_start = in_valid && lead_word;
+  assign target = (waiting && !lead_start) ? newest : !newest;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      armed <= 1'b0;
-      armed_format <= 4'd0;
-      armed_begin <= 18'd0;
-      armed_end <= 18'd0;
-      armed_inc <= '0;
-      run_format <= 4'd0;
-      run_begin <= 18'd0;
-      run_end <= 18'd0;
-      run_inc <= '0;
-      run_occ <= 8'd0;
-      occ_count <= 8'd0;
-      group_starting <= 1'b0;
-    end else begin
-      if (occ_arm && arm_known) begin
-        armed <= 1'b1;
-        armed_format <= cur_format;
-        armed_begin <= 18'(arm_prefix) - 18'(arm_prime);
-        armed_end <= 18'(arm_prefix) + arm_span - 18'd1;
-        armed_inc <= cur_nco_inc;
-      end else if (start_now) begin
-        armed <= 1'b0;
+  // PER-CONTEXT POSITION
+  logic [1:0]  start_here;
+  logic [1:0]  live;
+  logic [1:0]  taken;
+  logic [17:0] here [2];
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      if (in_ant == 2'd0) begin
+        start_here[c] = lead_word && newest == 1'(c);
+      end else begin
+        start_here[c] = group_starting && group_context == 1'(c) && in_sos && !active[c][in_ant];
       end
-
-      if (start_now) begin
-        run_format <= armed_format;
-        run_begin <= armed_begin;
-        run_end <= armed_end;
-        run_inc <= armed_inc;
-        run_occ <= occ_count;
-        occ_count <= occ_count + 8'd1;
-      end
-
-      if (in_valid && in_ant == 2'd0) begin
-        group_starting <= start_now;
-      end
+      here[c] = start_here[c] ? 18'd0 : position[c][in_ant] + 18'd1;
+      live[c] = start_here[c] || active[c][in_ant];
+      taken[c] = live[c] && here[c] >= context_begin[c];
     end
   end
 
-  // WINDOW POSITION
-  logic [17:0] position [4];
-  logic [17:0] here;
-  logic        live;
-  logic [17:0] window_begin;
-  logic [17:0] window_end;
-
-  assign here = start_here ? 18'd0 : position[in_ant] + 18'd1;
-  assign live = start_here || active[in_ant];
-  assign window_begin = start_now ? armed_begin : run_begin;
-  assign window_end = start_now ? armed_end : run_end;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      active <= 4'd0;
-      for (int a = 0; a < 4; a++) begin
-        position[a] <= 18'd0;
+      waiting <= 1'b0;
+      newest <= 1'b0;
+      group_starting <= 1'b0;
+      group_context <= 1'b0;
+      occ_count <= 8'd0;
+      for (int c = 0; c < 2; c++) begin
+        context_format[c] <= 4'd0;
+        context_begin[c] <= 18'd0;
+        context_end[c] <= 18'd0;
+        context_inc[c] <= '0;
+        context_occ[c] <= 8'd0;
+        active[c] <= 4'd0;
+        for (int a = 0; a < 4; a++) begin
+          position[c][a] <= 18'd0;
+        end
       end
-    end else if (in_valid && live) begin
-      position[in_ant] <= here;
-      active[in_ant] <= here != window_end;
+    end else begin
+      if (in_valid) begin
+        for (int c = 0; c < 2; c++) begin
+          if (live[c]) begin
+            position[c][in_ant] <= here[c];
+            active[c][in_ant] <= here[c] != context_end[c];
+          end
+        end
+      end
+
+      if (in_valid && in_ant == 2'd0) begin
+        group_starting <= lead_start;
+        group_context <= newest;
+      end
+
+      if (lead_start) begin
+        waiting <= 1'b0;
+        context_occ[newest] <= occ_count;
+        occ_count <= occ_count + 8'd1;
+      end
+
+      // an arm cuts whatever window its context still holds
+      if (occ_arm && arm_known) begin
+        waiting <= 1'b1;
+        newest <= target;
+        context_format[target] <= cur_format;
+        context_begin[target] <= 18'(arm_prefix) - 18'(arm_prime);
+        context_end[target] <= 18'(arm_prefix) + arm_span - 18'd1;
+        context_inc[target] <= cur_nco_inc;
+        active[target] <= 4'd0;
+      end
     end
   end
 
   // SELECTED SAMPLES
+  // The newer window wins if both would take the sample, so the chain moves
+  // to the new occasion at its u[0] whatever is left of the older tail.
+  logic pick;
+
+  assign pick = taken[newest] ? newest : !newest;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
@@ -164,16 +179,16 @@ module cp_strip
       out_format <= 4'd0;
       out_occ <= 8'd0;
     end else begin
-      out_valid <= in_valid && live && here >= window_begin;
+      out_valid <= in_valid && taken != 2'b00;
       if (in_valid) begin
         out_ant <= in_ant;
         out_i <= in_i;
         out_q <= in_q;
-        out_first <= here == window_begin;
-        out_last <= here == window_end;
-        out_inc <= start_now ? armed_inc[in_ant] : run_inc[in_ant];
-        out_format <= start_now ? armed_format : run_format;
-        out_occ <= start_now ? occ_count : run_occ;
+        out_first <= here[pick] == context_begin[pick];
+        out_last <= here[pick] == context_end[pick];
+        out_inc <= context_inc[pick][in_ant];
+        out_format <= context_format[pick];
+        out_occ <= (lead_word && pick == newest) ? occ_count : context_occ[pick];
       end
     end
   end

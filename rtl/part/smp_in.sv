@@ -85,22 +85,12 @@ module smp_in
   end
 
   // DELAYED OUTPUT
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_valid <= 1'b0;
-      out_ant <= 2'd0;
-      out_i <= 16'd0;
-      out_q <= 16'd0;
-      out_sos <= 1'b0;
-    end else begin
-      out_valid <= smp_valid && line_full[3];
-      if (smp_valid) begin
-        out_ant <= line_ant[3];
-        out_i <= line_data[3][15:0];
-        out_q <= line_data[3][31:16];
-        out_sos <= line_sos[3];
-      end
-    end
-  end
+  // A word leaves the line when the word four places behind it comes in, and
+  // its flag is final by then.
+  assign out_valid = smp_valid && line_full[3];
+  assign out_ant = line_ant[3];
+  assign out_i = line_data[3][15:0];
+  assign out_q = line_data[3][31:16];
+  assign out_sos = line_sos[3];
 
 endmodule

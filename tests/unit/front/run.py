@@ -26,15 +26,18 @@ SOURCES = [
     "tests/unit/front/front_tb.sv",
 ]
 SYMBOL = 2192
+LONG_SYMBOL = 2224
 NEVER = 0
 
 # TEST CASES
 # Occasions are (arm group, format, prefix, long prefix). Symbol starts are
 # listed by group, each with the antennas whose words carry the bit and the
-# antennas whose word has bad parity.
+# antennas whose word has bad parity. As from the sequencer, a second arm comes
+# 32 groups after the start of the symbol before its occasion, once the
+# previous occasion's repetitions have ended.
 CASES = {
     "a1": dict(
-        occasions=[(20, 8, 288, False), (1000, 8, 288, True)],
+        occasions=[(20, 8, 288, False), (150 + 2 * SYMBOL + 32, 8, 288, True)],
         starts=[(50, [2], [2]), (150, [2], [])] + [(150 + k * SYMBOL, [0], []) for k in range(1, 4)],
         parity_errors=12,
         wrong_tags=[(2000, 1, 3)],
@@ -54,8 +57,17 @@ CASES = {
         wrong_tags=[],
         rel_delay=20,
     ),
+    "back": dict(
+        occasions=[(40, 8, 288, True), (100 + LONG_SYMBOL + 32, 8, 288, False),
+                   (100 + LONG_SYMBOL + 2 * SYMBOL + 32, 8, 288, False)],
+        starts=[(100, [0], []), (100 + LONG_SYMBOL, [1, 3], [])]
+        + [(100 + LONG_SYMBOL + k * SYMBOL, [0], []) for k in range(1, 8)],
+        parity_errors=12,
+        wrong_tags=[],
+        rel_delay=20,
+    ),
     "drop": dict(
-        occasions=[(10, 12, 936, False), (3000, 8, 288, True)],
+        occasions=[(10, 12, 936, False), (40 + 11 * SYMBOL + 32, 8, 288, True)],
         starts=[(40, [0], [])] + [(40 + k * SYMBOL, [0], []) for k in range(1, 16)],
         parity_errors=0,
         wrong_tags=[],
@@ -121,18 +133,15 @@ def expected(words, arms, rel_delay):
     pointer = [0] * 4
     older = [0] * 4
     drops = 0
-    window_end = -1
     for number, (arm_word, code, prefix, long_prefix, increments) in enumerate(arms):
         fmt = frontend.FORMATS[code]
-        # an arm is seen by groups whose antenna-0 word is at most four words older
-        start = frontend.symbol_start_after(stream, max(arm_word - 5, window_end))
+        # an arm is seen by groups whose antenna-0 word is at most three words older
+        start = frontend.symbol_start_after(stream, arm_word - 4)
         if start is None:
             raise ValueError("no symbol start for occasion %d" % number)
         _, indices = start
-        last_words = []
         for antenna in range(4):
-            u, last_word = frontend.window(stream, antenna, indices[antenna], fmt, prefix, long_prefix)
-            last_words.append(last_word)
+            u, _ = frontend.window(stream, antenna, indices[antenna], fmt, prefix, long_prefix)
             reps = frontend.antenna_chain(u, fmt, increments[antenna])
             for rep, samples in enumerate(reps):
                 words_of_rep = frontend.rep_words(samples)
@@ -150,7 +159,6 @@ def expected(words, arms, rel_delay):
                 pointer[antenna] = (pointer[antenna] + len(words_of_rep)) % frontend.RING_WORDS
                 if rel_delay == NEVER:
                     older[antenna] += len(words_of_rep)
-        window_end = max(last_words)
     errors = {"P": len(stream.parity_errors), "S": len(stream.sequence_errors), "D": drops}
     return writes, descriptors, errors
 
