@@ -142,7 +142,8 @@ Sample stream
 
 Each stream carries the four antennas of one partition, one word a cycle while
 ``smpK_valid`` is high, at 245.76 Mwords/s on average (two words every nine
-``clk`` cycles). Word fields:
+``clk`` cycles). Words of a stream are at least four ``clk`` cycles apart, as
+the nominal pattern of four and five cycles gives. Word fields:
 
 .. list-table::
    :header-rows: 1

@@ -407,7 +407,10 @@ a good antenna-0 word with the symbol-start bit set.
   previous occasion's prefix and repetitions have ended. The previous
   occasion's tail may run on into the next occasion's prefix, because the
   chain of the next occasion starts only CP - P samples (at least 152) into
-  its window, after the tail (T = 64 for short formats) has ended.
+  its window, after the tail (T = 64 for short formats) has ended. An
+  occasion is also skipped if its chain would start before the previous
+  occasion's tail has ended, which only a long format followed by a short one
+  can cause.
 - ``OCC_START`` for an occasion is issued 32 samples after the start of the
   symbol before it (for symbol 0 that is symbol 13 of the slot before), so
   that it reaches every partition after that symbol's own start and before
