@@ -112,6 +112,7 @@ def run_sequencer(stream0, sample_cycle, settings_at, lanes, enable_cycle=0):
     slot, symbol, start = 0, 1, lock
     decided = False
     window_end = None              # end of the last repetition; the tail may overlap the next prefix
+    tail_end = None
     slip = None
     while start < samples:
         length = SYMBOL0_LEN if symbol == 0 else SYMBOL_LEN
@@ -127,7 +128,9 @@ def run_sequencer(stream0, sample_cycle, settings_at, lanes, enable_cycle=0):
             chosen = pending if commit_pending else current
             if chosen is not None and next_symbol in occasion_symbols(chosen) \
                     and next_slot % chosen.period == chosen.offset \
-                    and (window_end is None or next_start >= window_end):
+                    and (window_end is None or next_start >= window_end) \
+                    and (tail_end is None
+                         or next_start + chosen.cp_len - FORMATS[chosen.format].priming >= tail_end):
                 fmt = FORMATS[chosen.format]
                 long_prefix = not fmt.long and next_symbol == 0
                 occasion = Occasion(len(result.occasions), next_slot, next_symbol, decide, next_start,
@@ -137,6 +140,7 @@ def run_sequencer(stream0, sample_cycle, settings_at, lanes, enable_cycle=0):
                     take()
                 result.occasions.append(occasion)
                 window_end = next_start + occasion.prefix + fmt.reps * fmt.rep_len
+                tail_end = window_end + fmt.tail
                 for rep in range(fmt.reps):
                     queue = next_start + occasion.prefix + (rep + 1) * fmt.rep_len + fmt.tail + QUEUE_MARGIN
                     for antenna in range(4):
