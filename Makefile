@@ -1,0 +1,33 @@
+include tools/flow.mk
+
+.PHONY: all synth part-place part-report check-floorplan equiv early design test clean
+
+all: part-place check-floorplan
+
+# SYNTHESIS
+synth: build/part/synth/prach_part.v build/top/synth/prach_top.v
+
+# PARTITION LAYOUT
+part-place: $(PART_RESULTS)/3_place.odb
+part-report: build/part/place_timing.rpt
+
+check-floorplan: $(PART_RESULTS)/3_place.odb
+	python3 scripts/check_floorplan.py --def build/part/3_place.def --config flow/part/config.mk
+
+# EQUIVALENCE
+equiv: build/part/equiv/pass
+
+# SIGN-OFF
+design:
+	signoff run signoff/prach_part.toml --only lock,design,bench
+	signoff run signoff/prach_top.toml --only lock,design,bench
+
+early: $(PART_RESULTS)/3_place.odb build/top/synth/prach_top.v
+	signoff run signoff/prach_part.toml --early build/part/3_place.def
+	signoff run signoff/prach_top.toml --early build/top/synth/prach_top.v
+
+test:
+	python3 -m pytest -q tests/test_model.py
+
+clean:
+	rm -rf build/part build/top

@@ -1,0 +1,49 @@
+export DESIGN_NAME = prach_part
+export DESIGN_NICKNAME = prach_part
+export PLATFORM = asap7
+
+PROJECT_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export PART_FLOW = $(PROJECT_ROOT)/flow/part
+
+# SYNTHESIS
+export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/part/synth/prach_part.v
+export SDC_FILE = $(PROJECT_ROOT)/constraints/prach_part.sdc
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT
+
+# MACROS
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# CORNERS
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# FLOORPLAN
+# The outline is 5:3 with the long side on the spine. Cells, taps and macros
+# fill 52% of the core.
+export DIE_AREA = 0 0 154.008 256.5
+export CORE_AREA = 1.08 1.08 152.928 255.42
+export FOOTPRINT_TCL = $(PART_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL = $(PART_FLOW)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PART_FLOW)/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(PART_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(PART_FLOW)/m6_layer.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export PRE_GLOBAL_PLACE_TCL = $(PART_FLOW)/lane_strip.tcl
+export POST_GLOBAL_PLACE_TCL = $(PART_FLOW)/global_place_done.tcl
+export SCAN_CHAINS = 8
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M6
