@@ -385,6 +385,36 @@ Four short transforms take 4 × 2,893 = 11,572 cycles with two lanes and 21,860
 with one, against a symbol of 36,864. The bench measures the figure from
 ``DFT_START`` to the last word of the block at the top's output.
 
+Lane count
+~~~~~~~~~~
+
+``LANES`` is set from the first synthesis of the partition, to come nearest
+the planned 26,000 cells. Both values meet every throughput limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - cells of one partition
+     - 839-point lane cycles
+     - 139-point lane cycles
+     - four short transforms
+   * - 2
+     - 42,930
+     - 26,002 (limit 30,000)
+     - 5,786 (limit 6,400)
+     - 11,572
+   * - 1
+     - 36,711
+     - 25,617
+     - 5,465
+     - 21,860
+
+The counts come from the synthesis script at the slow corner with registers
+kept, on the same RTL. We use one lane. The lane cycles are the schedule's
+transform length times the lane count; the bench's figures add the time for
+the block to leave the top.
+
 Sequencer and transform order
 -----------------------------
 

@@ -2,7 +2,7 @@
 package prach_pkg;
 
   // SIZING
-  localparam int LANES = 2;                      // butterfly lanes, 1 or 2
+  localparam int LANES = 1;                      // butterfly lanes, 1 or 2; 1 comes nearest the planned cells
   localparam int CYC_PER_PAIR = 2 / LANES;       // cycles per table pair and per butterfly pair slot
   localparam int DRAIN = 16;                     // cycles added to every engine phase
 
