@@ -77,11 +77,14 @@
       "tb/prach_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=ahb",
-      "+test=workload"
+      "+test=ahb +seed=9",
+      "+test=errors +case=errors +seed=5",
+      "+test=workload +case=change +ahb_resets=12"
     ],
     "instance": "dut.u_part0"
   },

@@ -69,16 +69,22 @@
       "tb/prach_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=ahb",
-      "+test=workload"
+      "+test=ahb +seed=9",
+      "+test=errors +case=errors +seed=5",
+      "+test=workload +case=change +ahb_resets=12"
     ]
   },
   "spec": "doc/spec.rst",
   "model": "model/top.py",
   "macros": [
+    "prach_part",
+    "fakeram_256x128",
+    "fakeregfile_128x64",
     "fakeram7_2048x39"
   ],
   "platform": "asap7",

@@ -459,9 +459,13 @@ a good antenna-0 word with the symbol-start bit set.
   and sets ``STATUS.SYNC_SLIP``.
 
 The partitions keep, per antenna, a queue of captured repetitions, and each
-``DFT_START`` takes the oldest. The bench measures the transform figures from
-the cycle in which a repetition's queue condition is met to the last word of
-that antenna's block at the top's output.
+``DFT_START`` takes the oldest. The bench measures ``dft839_cycles`` and
+``dft139_cycles`` from the cycle in which a repetition's queue condition is met
+at the pins to the last word of that repetition's first block at the top's
+output, and ``symbol_cycles`` to the last word of its last block, worst over
+the repetitions checked. With eight partitions in lockstep the blocks of one
+repetition queue at the single output, so the first block measures one
+antenna's transform and the last one the whole repetition.
 
 Top units
 ---------

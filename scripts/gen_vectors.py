@@ -2,7 +2,6 @@
 """Writes the test cases in tests/cases/ from the reference model."""
 
 import argparse
-import os
 import pathlib
 import sys
 
@@ -60,10 +59,17 @@ def antenna_signal(antenna, long, count, rng):
     return list(zip(i.tolist(), q.tolist()))
 
 
-def make_stream(count, long, seed, errors=()):
-    """Stream words for count sampling instants; errors are (sample, antenna, kind) with kind parity or tag."""
+def make_stream(count, long_from, seed, errors=()):
+    """Stream words for count sampling instants; errors are (sample, antenna, kind) with kind parity or tag.
+
+    The short-format preamble is sent up to sample long_from and the long-format one from there on.
+    """
     rng = np.random.default_rng(seed)
-    signals = [antenna_signal(a, long, count, rng) for a in range(4)]
+    signals = []
+    for antenna in range(4):
+        short = antenna_signal(antenna, False, min(count, long_from), rng) if long_from > 0 else []
+        long = antenna_signal(antenna, True, count, rng)[long_from:] if long_from < count else []
+        signals.append(short + long)
     starts = set()
     slot = 0
     while slot * SLOT < count:
@@ -111,12 +117,12 @@ def write_hex(path, values, digits):
     path.write_text("".join(f"{v:0{digits}x}\n" for v in values))
 
 
-def write_case(directory, name, words, regs, entries, expect, long, update=None, update_word=None):
+def write_case(directory, name, words, regs, entries, expect, update=None, update_word=None):
     case = directory / name
     case.mkdir(parents=True, exist_ok=True)
     for old in case.glob("*.hex"):
         old.unlink()
-    meta = [len(regs), len(entries), len(words), len(expect), 0, int(long)]
+    meta = [len(regs), len(entries), len(words), len(expect), 0]
     if update is not None:
         meta.append(update_word)
         write_hex(case / "regs2.hex", [(a << 32) | d for a, d in update], 12)
@@ -124,11 +130,9 @@ def write_case(directory, name, words, regs, entries, expect, long, update=None,
     write_hex(case / "regs.hex", [(a << 32) | d for a, d in regs], 12)
     write_hex(case / "tables.hex", [(s << 50) | (i << 38) | ((q & 0x7FFFF) << 19) | (v & 0x7FFFF)
                                     for s, i, (v, q) in entries], 13)
-    write_hex(case / "stream0.hex", words, 9)
 
-    # Every partition gets the same stream, so the other files link to the first.
-    for p in range(1, PARTITIONS):
-        os.symlink("stream0.hex", case / f"stream{p}.hex")
+    # Every partition gets the same stream, so the bench reads one file for all eight.
+    write_hex(case / "stream.hex", words, 9)
     write_hex(case / "expect.hex", expect, 17)
 
 
@@ -140,57 +144,58 @@ def expected_words(blocks):
     return lines
 
 
-def build(name, fmt, cp_len, occ, count, errors=(), update=None, update_word=None, sizes=(139,), seed=1):
-    long = fmt < 8
-    words = make_stream(count, long, seed, errors)
+def build(fmt, cp_len, occ, count, errors=(), update=None, update_word=None, sizes=(139,), seed=1,
+          long_from=None):
+    """Stream, settings, tables and the model's blocks of one case, which must not depend on LANES."""
+    if long_from is None:
+        long_from = 0 if fmt < 8 else count
+    words = make_stream(count, long_from, seed, errors)
     nco = increments()
     regs = settings_writes(fmt, cp_len, occ, nco) + [(top.CTRL, 1), (top.COMMIT, 1)]
-    blocks, seq = top.run_top([words] * PARTITIONS, regs, update=update, update_word=update_word)
+    runs = [top.run_top([words] * PARTITIONS, regs, lanes=lanes, update=update, update_word=update_word)
+            for lanes in (2, 1)]
+    if expected_words(runs[0][0]) != expected_words(runs[1][0]):
+        raise SystemExit("the blocks differ between one and two lanes")
+    blocks, seq = runs[0]
     return words, regs, table_entries(sizes), blocks, seq
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=str(ROOT / "tests/cases"))
-    parser.add_argument("cases", nargs="*", default=["sustained", "long", "errors", "change"])
+    parser.add_argument("cases", nargs="*", default=["errors", "change"])
     args = parser.parse_args()
     out = pathlib.Path(args.out)
 
     for name in args.cases:
         update = None
         update_word = None
-        if name == "sustained":
-            # B4 from symbol 2 in slots 0 and 1, twelve repetitions back to back
-            count = SLOT + symbol_start(2) + 936 + 12 * 2048 + 64 + 32 + 16
-            words, regs, entries, blocks, seq = build(name, 12, 936, occ_field(2, 1, 1, 0), count)
-        elif name == "long":
-            # format 0 at symbol 0 of slot 1
-            count = SLOT + 6336 + 49152 + 256 + 32 + 16
-            words, regs, entries, blocks, seq = build(name, 0, 6336, occ_field(0, 0, 1, 0), count,
-                                                      sizes=(839,))
-        elif name == "errors":
-            # C0 at every even symbol; errors repeat in every slot
+        if name == "errors":
+            # B1 at symbol 2 of slot 0, its first repetition, with a parity error on a
+            # symbol-start word and parity and tag errors inside the sequence. The
+            # stream runs on for 1,900 samples while the blocks are sent and the bench
+            # resets the design, but stops before the second repetition is complete.
             errors = [(symbol_start(2), 2, "parity"),
-                      (symbol_start(4) + 2000, 1, "parity"),
-                      (symbol_start(6) + 2500, 1, "tag"),
-                      (symbol_start(8) + 1500, 3, "parity")]
-            count = SLOT + 1240 + 32 + 2048 + 64 + 32 + 16
-            words, regs, entries, blocks, seq = build(name, 13, 1240, occ_field(0, 7, 1, 0), count,
-                                                      errors=errors)
+                      (symbol_start(2) + 1000, 1, "parity"),
+                      (symbol_start(2) + 1500, 1, "tag"),
+                      (symbol_start(2) + 1800, 3, "parity")]
+            count = symbol_start(2) + 216 + 2048 + 64 + 32 + 1900
+            words, regs, entries, blocks, seq = build(11, 216, occ_field(2, 1, 1, 0), count, errors=errors)
         elif name == "change":
-            # C2 at symbols 2 and 8; format 3 with new increments is written during the
-            # first occasion and starts at symbol 0 of slot 1
+            # C2 at symbols 2 and 8; format 0 with new increments is written during the
+            # first occasion, so the second is not held and format 0 starts at symbol 0
+            # of slot 1
             update_word = 4 * (symbol_start(2) + 3000)
             nco = increments(extra=5)
-            update = settings_writes(3, 6336, occ_field(0, 0, 1, 0), nco) + [(top.COMMIT, 1)]
-            count = SLOT + 6336 + 12288 + 64 + 32 + 16
-            words, regs, entries, blocks, seq = build(name, 14, 2048, occ_field(2, 2, 1, 0), count,
+            update = settings_writes(0, 6336, occ_field(0, 0, 1, 0), nco) + [(top.COMMIT, 1)]
+            count = SLOT + 6336 + 49152 + 256 + 32 + 16
+            words, regs, entries, blocks, seq = build(14, 2048, occ_field(2, 2, 1, 0), count,
                                                       update=update, update_word=update_word,
-                                                      sizes=(139, 839))
+                                                      sizes=(139, 839), long_from=SLOT)
         else:
             raise SystemExit(f"unknown case {name}")
         expect = expected_words(blocks)
-        write_case(out, name, words, regs, entries, expect, name == "long", update, update_word)
+        write_case(out, name, words, regs, entries, expect, update, update_word)
         counts = [len(b) for b in blocks]
         print(f"{name}: {len(words)} stream words, {len(seq.occasions)} occasions, "
               f"{sum(counts)} blocks ({counts[0]} per partition), {len(expect)} result words")

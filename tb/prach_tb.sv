@@ -69,8 +69,6 @@ module prach_tb;
   string case_name;
   string case_dir;
   int seed;
-  int occasions;
-  int blocks;
   int ahb_resets;
   logic armed;
   int errors;
@@ -88,6 +86,7 @@ module prach_tb;
   int result_words;
   int stream_offset;
   int change_word;
+  logic change_written;
 
   // STREAM DRIVER STATE
   int stream_mode;
@@ -106,6 +105,17 @@ module prach_tb;
   // WATCHDOG
   longint watchdog_cycle;
   longint drain_cycles;
+
+  // FORKED BRANCHES
+  // Forks end in join_none and a count of finished branches, since a fork
+  // with join inside a long process does not compile once the simulator splits
+  // that process into several functions. For the same reason a wait names
+  // only variables of the module, and other conditions are polled each cycle.
+  int branches_done;
+  int pulses_done;
+  logic sweep_done;
+  int scramble_cycles;
+  int unsigned scramble_state;
 
   // DESIGN
   assign hready = hreadyout;
@@ -179,7 +189,7 @@ module prach_tb;
   );
 
   for (genvar p = 0; p < 8; p++) begin : gen_stream
-    tb_stream_source #(.PART(p)) u_source ();
+    tb_stream_source u_source ();
   end
 
   function automatic logic [35:0] stream_word(input int part, input int index);
@@ -208,15 +218,16 @@ module prach_tb;
     endcase
   endtask
 
-  task automatic load_streams(input string directory, input int count);
-    gen_stream[0].u_source.load(directory, count);
-    gen_stream[1].u_source.load(directory, count);
-    gen_stream[2].u_source.load(directory, count);
-    gen_stream[3].u_source.load(directory, count);
-    gen_stream[4].u_source.load(directory, count);
-    gen_stream[5].u_source.load(directory, count);
-    gen_stream[6].u_source.load(directory, count);
-    gen_stream[7].u_source.load(directory, count);
+  // Every partition gets the same stream, so the file is read once and copied.
+  task automatic load_streams(input string path, input int count);
+    gen_stream[0].u_source.load(path, count);
+    gen_stream[1].u_source.copy(gen_stream[0].u_source.words, count);
+    gen_stream[2].u_source.copy(gen_stream[0].u_source.words, count);
+    gen_stream[3].u_source.copy(gen_stream[0].u_source.words, count);
+    gen_stream[4].u_source.copy(gen_stream[0].u_source.words, count);
+    gen_stream[5].u_source.copy(gen_stream[0].u_source.words, count);
+    gen_stream[6].u_source.copy(gen_stream[0].u_source.words, count);
+    gen_stream[7].u_source.copy(gen_stream[0].u_source.words, count);
   endtask
 
   // RANDOM NUMBERS
@@ -426,7 +437,7 @@ module prach_tb;
     stream_words = int'(meta[2]);
     result_words = int'(meta[3]);
     stream_offset = int'(meta[4]);
-    change_word = int'(meta[6]);
+    change_word = int'(meta[5]);
     if (stream_words == 0 || result_words == 0 || reg_count == 0) begin
       fail($sformatf("case %s has no stream, results or settings (meta.hex missing?)", case_name));
       finish_run();
@@ -439,8 +450,7 @@ module prach_tb;
     if (table_count > 0) begin
       $readmemh($sformatf("%s/tables.hex", case_dir), tables);
     end
-    if (test_name == "change") begin
-      reg2_count = 0;
+    if (change_word > 0) begin
       for (int i = 0; i < 256; i++) begin
         regs2[i] = '1;
       end
@@ -449,19 +459,22 @@ module prach_tb;
         reg2_count++;
       end
     end
-    load_streams(case_dir, stream_words);
+    load_streams($sformatf("%s/stream.hex", case_dir), stream_words);
     u_check.load(case_dir, result_words);
-    if (occasions > 0 || blocks > 0) begin
-      u_check.set_target(occasions > 0 ? occasions : 1 << 30, blocks > 0 ? blocks : 1 << 30);
-    end
   endtask
 
-  function automatic logic [31:0] case_setting(input logic [15:0] address);
+  // The value that software wrote, before or after the settings change.
+  function automatic logic [31:0] case_setting(input logic [15:0] address, input logic after_change);
     logic [31:0] value;
     value = '0;
     for (int i = 0; i < reg_count; i++) begin
       if (regs[i][47:32] == address) begin
         value = regs[i][31:0];
+      end
+    end
+    for (int i = 0; i < reg2_count && after_change; i++) begin
+      if (regs2[i][47:32] == address) begin
+        value = regs2[i][31:0];
       end
     end
     return value;
@@ -542,10 +555,17 @@ module prach_tb;
     noise_cycles = random_range(16, 300);
     stream_mode = STREAM_NOISE;
     ready_mode = READY_NOISE;
+    scramble_cycles = random_range(4, 100);
+    scramble_state = next_random(random_state);
+    branches_done = 0;
     fork
-      u_ahb.scramble(random_range(4, 100), next_random(random_state));
-      repeat (noise_cycles) @(posedge clk);
-    join
+      begin
+        u_ahb.scramble(scramble_cycles, scramble_state);
+        branches_done++;
+      end
+    join_none
+    repeat (noise_cycles) @(posedge clk);
+    wait (branches_done == 1);
     fraction = real'(random_range(50, 850)) / 1000.0 * clk_period;
     #(fraction);
     u_ahb.go_idle();
@@ -553,24 +573,26 @@ module prach_tb;
     ready_mode = READY_HIGH;
     rst_n = 1'b0;
     hresetn = 1'b0;
+    branches_done = 0;
     fork
-      begin
-        #(AHB_RESET_CYCLES * HCLK_PERIOD);
-        hresetn = 1'b1;
-        read_id();
-        wait (rst_n === 1'b1);
-        @(negedge hclk);
-        u_ahb.check(REG_PART_STS, 32'hFF, 32'h0);
-      end
       begin
         #(CORE_RESET_CYCLES * clk_period);
         rst_n = 1'b1;
+        branches_done++;
       end
       begin
         repeat (2) @(posedge clk);
         armed = 1'b1;
+        branches_done++;
       end
-    join
+    join_none
+    #(AHB_RESET_CYCLES * HCLK_PERIOD);
+    hresetn = 1'b1;
+    read_id();
+    wait (rst_n === 1'b1);
+    @(negedge hclk);
+    u_ahb.check(REG_PART_STS, 32'hFF, 32'h0);
+    wait (branches_done == 2);
   endtask
 
   task automatic read_id();
@@ -677,11 +699,15 @@ module prach_tb;
   endtask
 
   // OCCASION PLAN
-  // Finds where each repetition's transforms are queued, from the symbol
-  // starts of stream 0 and the case settings, for the latency figures.
+  // Places the occasions of the case from the symbol starts of stream 0 and
+  // the settings that software wrote, and finds the cycle in which each
+  // repetition's transforms are queued. An occasion takes the settings that
+  // stand when its OCC_START is decided, 32 samples into the symbol before
+  // it, so a change counts from the first decision after its writes.
   int plan_count;
   longint plan_cycle [256];
   int plan_repetition [256];
+  int plan_points [256];
 
   task automatic plan_occasions();
     int starts [4096];
@@ -691,21 +717,22 @@ module prach_tb;
     logic [3:0] format;
     logic [31:0] occ;
     logic [31:0] setting;
-    longint prefix;
     longint repetitions;
     longint length;
     longint tail;
+    longint priming;
     longint spacing;
     logic long_format;
-    longint period;
-    longint offset;
-    longint count;
     longint samples;
-    longint symbol;
+    longint changed_at;
+    longint symbol_sample;
+    longint decision;
+    longint busy_until;
+    longint tail_until;
     longint window;
-    longint open_until;
-    longint queue;
     longint cp;
+    longint queue;
+    logic placed;
 
     start_count = 0;
     for (int w = 0; w + 3 < stream_words && start_count < 4096; w += 4) begin
@@ -727,89 +754,117 @@ module prach_tb;
       return;
     end
 
-    format = 4'(case_setting(REG_FORMAT));
-    occ = case_setting(REG_OCC);
-    setting = case_setting(REG_CP_LEN);
-    prefix = longint'(setting[13:0]);
-    long_format = format <= 4'd3;
-    case (format)
-      4'd0: begin repetitions = 1; length = 49152; spacing = 14; end
-      4'd1: begin repetitions = 2; length = 49152; spacing = 14; end
-      4'd2: begin repetitions = 4; length = 49152; spacing = 14; end
-      4'd3: begin repetitions = 4; length = 12288; spacing = 14; end
-      4'd8: begin repetitions = 2; length = 2048; spacing = 2; end
-      4'd9: begin repetitions = 4; length = 2048; spacing = 4; end
-      4'd10: begin repetitions = 6; length = 2048; spacing = 6; end
-      4'd11: begin repetitions = 2; length = 2048; spacing = 2; end
-      4'd12: begin repetitions = 12; length = 2048; spacing = 12; end
-      4'd13: begin repetitions = 1; length = 2048; spacing = 2; end
-      4'd14: begin repetitions = 4; length = 2048; spacing = 6; end
-      default: begin repetitions = 0; length = 0; spacing = 14; end
-    endcase
-    tail = format <= 4'd2 ? 256 : 64;
-    period = longint'(occ[11:8]) + 1;
-    offset = longint'(occ[15:12]);
-    count = long_format ? 1 : longint'(occ[7:4]);
+    // the change is written from word change_word on and has reached the core 64 samples later
     samples = longint'(stream_words) / 4;
-    open_until = -1;
-
+    changed_at = reg2_count > 0 ? longint'(change_word) / 4 + 64 : samples;
+    busy_until = -1;
+    tail_until = -1;
     for (longint slot = 0; longint'(first) + slot * longint'(SLOT_SAMPLES) < samples; slot++) begin
-      if (slot % period == offset) begin
-        for (longint j = 0; j < count; j++) begin
-          symbol = long_format ? 0 : longint'(occ[3:0]) + j * spacing;
-          if (symbol > 13 || (slot == 0 && symbol < 2)) begin
-            continue;
-          end
-          window = longint'(first) + slot * longint'(SLOT_SAMPLES)
-                 + (symbol == 0 ? 0 : 2224 + (symbol - 1) * 2192);
-          cp = prefix + (!long_format && symbol == 0 ? 32 : 0);
-          if (window < open_until) begin
-            continue;
-          end
-          open_until = window + cp + repetitions * length + tail;
-          for (longint r = 0; r < repetitions && plan_count < 256; r++) begin
-            queue = window + cp + (r + 1) * length + tail + 32 - 1;
-            if (queue < samples) begin
-              plan_cycle[plan_count] = stream_base + queue * 18;
-              plan_repetition[plan_count] = int'(r);
-              plan_count++;
-            end
+      for (longint symbol = slot == 0 ? 2 : 0; symbol < 14; symbol++) begin
+        symbol_sample = longint'(first) + slot * longint'(SLOT_SAMPLES)
+                      + (symbol == 0 ? 0 : 2224 + (symbol - 1) * 2192);
+        decision = symbol_sample - (symbol == 1 ? 2224 : 2192) + 32;
+        format = 4'(case_setting(REG_FORMAT, decision >= changed_at));
+        occ = case_setting(REG_OCC, decision >= changed_at);
+        setting = case_setting(REG_CP_LEN, decision >= changed_at);
+
+        long_format = format <= 4'd3;
+        case (format)
+          4'd0: begin repetitions = 1; length = 49152; spacing = 14; end
+          4'd1: begin repetitions = 2; length = 49152; spacing = 14; end
+          4'd2: begin repetitions = 4; length = 49152; spacing = 14; end
+          4'd3: begin repetitions = 4; length = 12288; spacing = 14; end
+          4'd8: begin repetitions = 2; length = 2048; spacing = 2; end
+          4'd9: begin repetitions = 4; length = 2048; spacing = 4; end
+          4'd10: begin repetitions = 6; length = 2048; spacing = 6; end
+          4'd11: begin repetitions = 2; length = 2048; spacing = 2; end
+          4'd12: begin repetitions = 12; length = 2048; spacing = 12; end
+          4'd13: begin repetitions = 1; length = 2048; spacing = 2; end
+          4'd14: begin repetitions = 4; length = 2048; spacing = 6; end
+          default: begin repetitions = 0; length = 0; spacing = 14; end
+        endcase
+        tail = format <= 4'd2 ? 256 : 64;
+        priming = tail;
+
+        placed = repetitions > 0 && slot % (longint'(occ[11:8]) + 1) == longint'(occ[15:12]);
+        if (long_format) begin
+          placed &= symbol == 0;
+        end else begin
+          placed &= symbol >= longint'(occ[3:0]) && (symbol - longint'(occ[3:0])) % spacing == 0
+                  && (symbol - longint'(occ[3:0])) / spacing < longint'(occ[7:4]);
+        end
+        window = symbol_sample;
+        cp = longint'(setting[15:0]) + (!long_format && symbol == 0 ? 32 : 0);
+
+        // skipped while the previous occasion's repetitions, or its tail, would overlap its chain
+        if (!placed || window < busy_until || window + cp - priming < tail_until) begin
+          continue;
+        end
+        busy_until = window + cp + repetitions * length;
+        tail_until = busy_until + tail;
+        for (longint r = 0; r < repetitions && plan_count < 256; r++) begin
+          queue = window + cp + (r + 1) * length + tail + 32 - 1;
+          if (queue < samples) begin
+            plan_cycle[plan_count] = stream_base + queue * 18;
+            plan_repetition[plan_count] = int'(r);
+            plan_points[plan_count] = long_format ? 839 : 139;
+            plan_count++;
           end
         end
       end
     end
+
+    if (plan_count != u_check.order_total[0][0]) begin
+      fail($sformatf("the occasion plan has %0d repetitions and the case %0d blocks per antenna", plan_count,
+                     u_check.order_total[0][0]));
+      plan_count = 0;
+    end
   endtask
 
-  // Cycles from a repetition's queue condition to the last word of the
-  // block of partition 0 and the given antenna: -1 if the block is missing,
-  // -2 if the plan puts another repetition there.
-  function automatic longint block_latency(input int antenna, input int order);
-    int b;
-    b = u_check.find_block(0, antenna, order);
-    if (b < 0 || order >= plan_count || !u_check.block_seen[b]) begin
-      return -1;
+  // LATENCY FIGURES
+  // Cycles from a repetition's queue condition to the last word of its first
+  // block at the output (the transform of antenna 0 in some partition), or to
+  // the last word of its last block, or -1 where a block of the repetition is
+  // missing or does not belong to it.
+  function automatic longint repetition_latency(input int order, input logic to_last);
+    longint done;
+    int block_start;
+    done = -1;
+    for (int b = 0; b < u_check.block_count; b++) begin
+      if (u_check.block_order[b] == order) begin
+        block_start = u_check.block_start[b];
+        if (!u_check.block_seen[b] || int'(u_check.lines[block_start][45:42]) != plan_repetition[order]
+            || int'(u_check.lines[block_start][35:24]) != plan_points[order]) begin
+          return -1;
+        end
+        if (done < 0 || (to_last ? u_check.block_done_cycle[b] > done : u_check.block_done_cycle[b] < done)) begin
+          done = u_check.block_done_cycle[b];
+        end
+      end
     end
-    if (int'(u_check.lines[u_check.block_start[b]][45:42]) != plan_repetition[order]) begin
-      return -2;
-    end
-    return u_check.block_done_cycle[b] - plan_cycle[order];
+    return done < 0 ? -1 : done - plan_cycle[order];
   endfunction
 
-  task automatic report_latency(input string figure, input int antenna, input logic worst);
+  // Prints the worst latency over the repetitions of one size, if the case has any.
+  task automatic report_latency(input string figure, input int points, input logic to_last);
     longint latency;
-    longint value;
-    value = -1;
-    for (int k = 0; k < plan_count && (worst || k == 0); k++) begin
-      latency = block_latency(antenna, k);
-      if (latency == -2 || (latency == -1 && k == 0)) begin
-        fail($sformatf("no %s: occasion plan and result blocks disagree at repetition %0d", figure, k));
-        return;
-      end
-      if (latency > value) begin
-        value = latency;
+    longint worst;
+    worst = -1;
+    for (int k = 0; k < plan_count; k++) begin
+      if (plan_points[k] == points) begin
+        latency = repetition_latency(k, to_last);
+        if (latency < 0) begin
+          fail($sformatf("no %s: the blocks of repetition %0d do not match the occasion plan", figure, k));
+          return;
+        end
+        if (latency > worst) begin
+          worst = latency;
+        end
       end
     end
-    $display("FIGURE %s %0d", figure, value);
+    if (worst >= 0) begin
+      $display("FIGURE %s %0d", figure, worst);
+    end
   endtask
 
   // TESTS
@@ -938,11 +993,13 @@ module prach_tb;
     u_ahb.write(REG_CTRL, 32'h0);
   endtask
 
-  task automatic test_case();
-    logic sweep_done;
+  // One pass of the case, with its settings change and the AHB resets if it
+  // has them, then the latency figures.
+  task automatic test_workload();
     sweep_done = 1'b1;
+    change_written = 1'b0;
     configure(1'b1);
-    if (test_name == "change") begin
+    if (reg2_count > 0) begin
       fork
         begin
           while (stream_mode != STREAM_RUN || words_before(cycle) < change_word) begin
@@ -950,6 +1007,7 @@ module prach_tb;
           end
           @(negedge hclk);
           write_settings(regs2, reg2_count);
+          change_written = 1'b1;
         end
       join_none
     end
@@ -957,8 +1015,8 @@ module prach_tb;
       sweep_done = 1'b0;
       fork
         begin
-          while (stream_mode != STREAM_RUN
-                 || (u_check.received == 0 && words_before(cycle) < stream_words / 5 * 3)) begin
+          while (stream_mode != STREAM_RUN || words_before(cycle) < stream_words / 5 * 3
+                 || (reg2_count > 0 && !change_written)) begin
             @(posedge clk);
           end
           @(negedge hclk);
@@ -970,19 +1028,43 @@ module prach_tb;
     run_pass();
     wait (sweep_done);
     quiet_end();
-    if (test_name == "workload") begin
-      plan_occasions();
-      report_latency("dft139_cycles", 0, 1'b0);
-      report_latency("symbol_cycles", 3, 1'b1);
-    end else if (meta[5][0]) begin
-      plan_occasions();
-      report_latency("dft839_cycles", 0, 1'b0);
-    end
+    plan_occasions();
+    report_latency("dft139_cycles", 139, 1'b0);
+    report_latency("symbol_cycles", 139, 1'b1);
+    report_latency("dft839_cycles", 839, 1'b0);
   endtask
 
+  // Errors in the stream and a framer that stalls throughout. Both resets cut
+  // the first pass while it captures, and a core reset cuts the second while a
+  // block is on the result port. Each time the stream restarts from word 0,
+  // and the blocks after each reset must match the case. The status flags and
+  // the interrupt are checked after the third pass.
   task automatic test_errors();
     logic [7:0] expected [8];
-    test_case();
+    int target;
+
+    ready_mode = READY_STALL;
+    configure(1'b1);
+    @(negedge clk);
+    set_watchdog(longint'(stream_offset) + longint'(stream_words) * 9 / 2 + 400000);
+    start_stream(stream_offset);
+    target = random_range(stream_words / 20 * 11, stream_words / 20 * 15);
+    while (words_before(cycle) < target) begin
+      @(posedge clk);
+    end
+    reset_in_traffic(1'b1);
+
+    @(negedge clk);
+    set_watchdog(longint'(stream_offset) + longint'(stream_words) * 9 / 2 + 400000);
+    start_stream(stream_offset);
+    while (u_check.required_seen < u_check.required * 3 / 4 || u_check.current_length == 0) begin
+      @(posedge clk);
+    end
+    repeat (random_range(0, 200)) @(posedge clk);
+    reset_in_traffic(1'b0);
+
+    run_pass();
+    quiet_end();
     stop_stream_after(0);
     for (int p = 0; p < 8; p++) begin
       expected[p] = stream_flags(p, stream_stop < stream_length ? stream_stop : stream_length);
@@ -993,28 +1075,17 @@ module prach_tb;
     check_status(expected);
   endtask
 
-  // Core reset, or both resets, in mid-traffic at their minimum lengths. The
-  // release falls in a cycle that presents a stream word, and an AHB access is
-  // presented in the first hclk cycle after. The stream then stops at a group
-  // boundary, the design is configured again and the stream restarts from
-  // word 0, so the blocks after the reset match the case exactly.
-  task automatic test_reset(input logic with_ahb);
+  // Core reset, or both resets, at their minimum lengths. The release falls in
+  // a cycle that presents a stream word, and an AHB access is presented in the
+  // first hclk cycle after. The stream then stops at a group boundary and the
+  // design is configured again.
+  task automatic reset_in_traffic(input logic with_ahb);
     real fraction;
     logic [31:0] status;
     logic [31:0] data;
     logic error;
     logic aborted;
     int lead;
-
-    configure(1'b1);
-    @(negedge clk);
-    set_watchdog(longint'(stream_offset) + longint'(stream_words) * 9 / 2 + 400000);
-    start_stream(stream_offset);
-    // start the reset while a block is on the result port
-    while (u_check.required_seen < (u_check.required + 1) / 2 || u_check.current_length == 0) begin
-      @(posedge clk);
-    end
-    repeat (random_range(0, 200)) @(posedge clk);
 
     // align the release with a presented word, 18 cycles ahead
     do begin
@@ -1023,43 +1094,21 @@ module prach_tb;
                && (cycle + longint'(CORE_RESET_CYCLES) - stream_base) % 9 != 4);
     fraction = 18.0 * clk_period + real'(random_range(50, 850)) / 1000.0 * clk_period;
     lead = random_range(0, 6);
+    branches_done = 0;
     fork
       begin
         #(fraction);
         rst_n = 1'b0;
         if (with_ahb) begin
           hresetn = 1'b0;
-        end
-        fork
-          begin
-            #(CORE_RESET_CYCLES * clk_period);
-            rst_n = 1'b1;
-          end
-          begin
-            if (with_ahb) begin
-              #(AHB_RESET_CYCLES * HCLK_PERIOD);
-              hresetn = 1'b1;
-            end
-          end
-        join
-      end
-      begin
-        if (with_ahb) begin
-          // a core read in flight when both resets start
-          #(fraction - real'(lead) * HCLK_PERIOD - 0.1);
-          @(negedge hclk);
-          u_ahb.transfer(1'b0, REG_PART_STS + 16'h4, 3'd2, 1'b1, 32'h0, data, error, aborted);
-          if (!aborted && error) begin
-            fail("PART_STS read cut by the resets gave ERROR");
-          end
-          wait (hresetn === 1'b0);
-          wait (hresetn === 1'b1);
-          u_ahb.check(REG_PART_STS + 16'h8, 32'hFF, 32'h0);
+          #(AHB_RESET_CYCLES * HCLK_PERIOD);
+          hresetn = 1'b1;
+          #(CORE_RESET_CYCLES * clk_period - AHB_RESET_CYCLES * HCLK_PERIOD);
         end else begin
-          wait (rst_n === 1'b0);
-          wait (rst_n === 1'b1);
-          u_ahb.check(REG_PART_STS, 32'hFF, 32'h0);
+          #(CORE_RESET_CYCLES * clk_period);
         end
+        rst_n = 1'b1;
+        branches_done++;
       end
       begin
         wait (rst_n === 1'b0);
@@ -1068,8 +1117,26 @@ module prach_tb;
         if (smp_valid[0] !== 1'b1) begin
           fail("no stream word in the first clk cycle after the core reset");
         end
+        branches_done++;
       end
-    join
+    join_none
+    if (with_ahb) begin
+      // a core read in flight when both resets start
+      #(fraction - real'(lead) * HCLK_PERIOD - 0.1);
+      @(negedge hclk);
+      u_ahb.transfer(1'b0, REG_PART_STS + 16'h4, 3'd2, 1'b1, 32'h0, data, error, aborted);
+      if (!aborted && error) begin
+        fail("PART_STS read cut by the resets gave ERROR");
+      end
+      wait (hresetn === 1'b0);
+      wait (hresetn === 1'b1);
+      u_ahb.check(REG_PART_STS + 16'h8, 32'hFF, 32'h0);
+    end else begin
+      wait (rst_n === 1'b0);
+      wait (rst_n === 1'b1);
+      u_ahb.check(REG_PART_STS, 32'hFF, 32'h0);
+    end
+    wait (branches_done == 2);
     stop_stream_after(4);
     @(negedge hclk);
 
@@ -1087,11 +1154,9 @@ module prach_tb;
     for (int p = 0; p < 8; p++) begin
       u_ahb.check(REG_PART_STS + 16'(4 * p), 32'hFF, 32'h0);
     end
-    $display("reset at cycle %0d after %0d blocks, %0d cut; restarting the stream", cycle, u_check.received,
-             u_check.cut_blocks);
+    $display("%0s at cycle %0d after %0d blocks, %0d cut; restarting the stream",
+             with_ahb ? "both resets" : "a core reset", cycle, u_check.received, u_check.cut_blocks);
     u_check.restart();
-    run_pass();
-    quiet_end();
   endtask
 
   // AHB resets in mid-traffic, each starting at a different point of a
@@ -1111,7 +1176,7 @@ module prach_tb;
       case (k % 3)
         0: begin
           address = REG_NCO_INC + 16'(4 * ((5 * k) % 32));
-          value = case_setting(address);
+          value = case_setting(address, change_written);
         end
         1: begin
           address = REG_PART_STS + 16'(4 * (k % 8));
@@ -1119,22 +1184,25 @@ module prach_tb;
         end
         default: begin
           address = REG_FORMAT;
-          value = case_setting(REG_FORMAT);
+          value = case_setting(REG_FORMAT, change_written);
         end
       endcase
 
       // keep the release 100 ps or more away from an hclk edge
       delay = real'((k / 3) % 6) * HCLK_PERIOD + real'(random_range(100, 1150)) / 1000.0
             + (random_range(0, 1) == 1 ? 1.25 : 0.0);
+      pulses_done = 0;
       fork
-        u_ahb.transfer(k % 3 != 1, address, 3'd2, 1'b1, value, data, error, aborted);
         begin
           #(delay);
           hresetn = 1'b0;
           #(AHB_RESET_CYCLES * HCLK_PERIOD);
           hresetn = 1'b1;
+          pulses_done++;
         end
-      join
+      join_none
+      u_ahb.transfer(k % 3 != 1, address, 3'd2, 1'b1, value, data, error, aborted);
+      wait (pulses_done == 1);
       if (!aborted && error) begin
         fail($sformatf("transfer to 0x%04h around an AHB reset gave ERROR", address));
       end
@@ -1181,19 +1249,17 @@ module prach_tb;
     ready_left = 0;
     ready_duty = 100;
     watchdog_cycle = 2_000_000;
-    drain_cycles = 120000;
+    drain_cycles = 0;
     plan_count = 0;
 
     test_name = "workload";
     case_name = "";
-    occasions = 0;
-    blocks = 0;
     ahb_resets = 0;
+    reg2_count = 0;
+    change_written = 1'b0;
     seed = 1;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("case=%s", case_name));
-    void'($value$plusargs("occasions=%d", occasions));
-    void'($value$plusargs("blocks=%d", blocks));
     void'($value$plusargs("ahb_resets=%d", ahb_resets));
     void'($value$plusargs("seed=%d", seed));
     random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 1);
@@ -1214,22 +1280,13 @@ module prach_tb;
     power_on();
     $display("FIGURE lanes %0d", lanes);
 
+    // four long transforms and their blocks may follow the last stream word
+    drain_cycles = 4 * (lanes == 1 ? 25617 : 13001) + 40000;
+
     case (test_name)
       "ahb": test_ahb();
-      "workload", "long", "change": test_case();
-      "ahb_reset": begin
-        if (ahb_resets == 0) begin
-          ahb_resets = 16;
-        end
-        test_case();
-      end
-      "stall": begin
-        ready_mode = READY_STALL;
-        test_case();
-      end
+      "workload": test_workload();
       "errors": test_errors();
-      "core_reset": test_reset(1'b0);
-      "both_resets": test_reset(1'b1);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -19,18 +19,13 @@ module tb_result_checker #(
   int block_start [BLOCKS];
   int block_length [BLOCKS];
   int block_order [BLOCKS];                   // position among the blocks of its partition and antenna
-  int block_rank [BLOCKS];                    // position of its occasion among those of its partition
   int key_block [1 << 17];
-  int occasion_rank [8][256];
-  int occasion_total [8];
   int order_total [8][4];
 
   // PROGRESS OF THE CURRENT PASS
   logic block_seen [BLOCKS];
   longint block_done_cycle [BLOCKS];
   int next_order [8][4];
-  int target_rank;
-  int target_order;
   int required;
   int required_seen;
   int received;
@@ -51,8 +46,6 @@ module tb_result_checker #(
   initial begin
     line_count = 0;
     block_count = 0;
-    target_rank = 1 << 30;
-    target_order = 1 << 30;
     required = 0;
     required_seen = 0;
     received = 0;
@@ -70,10 +63,6 @@ module tb_result_checker #(
       key_block[i] = -1;
     end
     for (int p = 0; p < 8; p++) begin
-      occasion_total[p] = 0;
-      for (int o = 0; o < 256; o++) begin
-        occasion_rank[p][o] = -1;
-      end
       for (int a = 0; a < 4; a++) begin
         order_total[p][a] = 0;
         next_order[p][a] = 0;
@@ -102,7 +91,6 @@ module tb_result_checker #(
     int i;
     int part;
     int antenna;
-    int occasion;
     logic [16:0] key;
 
     if (count > DEPTH) begin
@@ -123,46 +111,26 @@ module tb_result_checker #(
       key = header_key(lines[block_start[block_count]][63:0]);
       part = int'(key[16:14]);
       antenna = int'(key[13:12]);
-      occasion = int'(key[11:4]);
       if (key_block[key] >= 0) begin
         fail($sformatf("expect.hex repeats %s", header_text(lines[block_start[block_count]][63:0])));
       end
       key_block[key] = block_count;
       block_order[block_count] = order_total[part][antenna];
       order_total[part][antenna]++;
-      if (occasion_rank[part][occasion] < 0) begin
-        occasion_rank[part][occasion] = occasion_total[part];
-        occasion_total[part]++;
-      end
-      block_rank[block_count] = occasion_rank[part][occasion];
       block_count++;
     end
     restart();
   endtask
 
-  // Only the blocks of the first occasions of every partition, and of those
-  // only the first blocks of every antenna, must arrive.
-  task automatic set_target(input int occasion_limit, input int block_limit);
-    target_rank = occasion_limit;
-    target_order = block_limit;
-    restart();
-  endtask
-
-  function automatic logic required_block(input int b);
-    return block_rank[b] < target_rank && block_order[b] < target_order;
-  endfunction
-
+  // Every block of the case must arrive in each pass.
   task automatic restart();
-    required = 0;
+    required = block_count;
     required_seen = 0;
     received = 0;
     current_length = 0;
     for (int b = 0; b < block_count; b++) begin
       block_seen[b] = 1'b0;
       block_done_cycle[b] = -1;
-      if (required_block(b)) begin
-        required++;
-      end
     end
     for (int p = 0; p < 8; p++) begin
       for (int a = 0; a < 4; a++) begin
@@ -170,16 +138,6 @@ module tb_result_checker #(
       end
     end
   endtask
-
-  function automatic int find_block(input int part, input int antenna, input int order);
-    for (int b = 0; b < block_count; b++) begin
-      if (lines[block_start[b]][58:56] == part[2:0] && lines[block_start[b]][55:54] == antenna[1:0]
-          && block_order[b] == order) begin
-        return b;
-      end
-    end
-    return -1;
-  endfunction
 
   // BLOCK CHECK
   function automatic void check_block();
@@ -226,9 +184,7 @@ module tb_result_checker #(
     next_order[part][antenna] = block_order[b] + 1;
     block_seen[b] = 1'b1;
     block_done_cycle[b] = cycle;
-    if (required_block(b)) begin
-      required_seen++;
-    end
+    required_seen++;
 
     first_bad = -1;
     for (int j = 0; j < current_length && j < block_length[b]; j++) begin

@@ -1,5 +1,4 @@
 module tb_stream_source #(
-  parameter int PART = 0,
   parameter int DEPTH = 1 << 19
 ) ();
 
@@ -10,8 +9,13 @@ module tb_stream_source #(
     length = 0;
   end
 
-  task automatic load(input string directory, input int count);
-    $readmemh($sformatf("%s/stream%0d.hex", directory, PART), words);
+  task automatic load(input string path, input int count);
+    $readmemh(path, words);
+    length = count;
+  endtask
+
+  task automatic copy(input logic [35:0] source [DEPTH], input int count);
+    words = source;
     length = count;
   endtask
 
