@@ -21,7 +21,7 @@ module part_cfg
   output logic             occ_arm,
   output logic             occ_long_cp,
   output logic [3:0]       cur_format,
-  output logic [13:0]      cur_cp_len,
+  output logic [15:0]      cur_cp_len,
   output logic [3:0][23:0] cur_nco_inc,
   output logic [7:0]       sts_flags
 );
@@ -46,7 +46,7 @@ module part_cfg
 
   // PENDING SETTINGS
   logic [3:0]       pend_format;
-  logic [13:0]      pend_cp_len;
+  logic [15:0]      pend_cp_len;
   logic [3:0][23:0] pend_nco_inc;
 
   always_ff @(posedge clk) begin
@@ -59,7 +59,7 @@ module part_cfg
         pend_format <= cfg_data[3:0];
       end
       if (cp_len_write) begin
-        pend_cp_len <= cfg_data[13:0];
+        pend_cp_len <= cfg_data[15:0];
       end
       if (nco_write) begin
         pend_nco_inc[cfg_addr[1:0]] <= cfg_data[23:0];

@@ -79,7 +79,7 @@ module prach_part
   logic             occ_arm;
   logic             occ_long_cp;
   logic [3:0]       cur_format;
-  logic [13:0]      cur_cp_len;
+  logic [15:0]      cur_cp_len;
   logic [3:0][23:0] cur_nco_inc;
   logic [7:0]       flags;
   logic             err_parity;
@@ -138,6 +138,8 @@ module prach_part
   logic [3:0]         win_format;
   logic [7:0]         win_occ;
 
+  // The window unit still takes a 14-bit prefix, so format 1's 42,048 does
+  // not reach it yet. Every other format's prefix fits.
   cp_strip u_cp_strip (
     .clk(clk),
     .rst_n(rst_n),
@@ -149,7 +151,7 @@ module prach_part
     .occ_arm(occ_arm),
     .occ_long_cp(occ_long_cp),
     .cur_format(cur_format),
-    .cur_cp_len(cur_cp_len),
+    .cur_cp_len(cur_cp_len[13:0]),
     .cur_nco_inc(cur_nco_inc),
     .out_valid(win_valid),
     .out_ant(win_ant),

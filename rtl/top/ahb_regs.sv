@@ -184,7 +184,7 @@ module ahb_regs (
   // REGISTER FILE
   logic [1:0]        ctrl;
   logic [3:0]        format;
-  logic [13:0]       cp_len;
+  logic [15:0]       cp_len;
   logic [15:0]       occ;
   logic [1:0]        table_sel;
   logic [11:0]       table_index;
@@ -208,7 +208,7 @@ module ahb_regs (
       case (data_reg)
         REG_CTRL: ctrl <= hwdata[1:0];
         REG_FORMAT: format <= hwdata[3:0];
-        REG_CP_LEN: cp_len <= hwdata[13:0];
+        REG_CP_LEN: cp_len <= hwdata[15:0];
         REG_OCC: occ <= hwdata[15:0];
         REG_TBL_SEL: begin
           table_sel <= hwdata[1:0];
@@ -300,7 +300,7 @@ module ahb_regs (
       REG_CTRL: hrdata = {30'h0, ctrl};
       REG_STATUS: hrdata = {28'h0, wr_busy, sync_slip, core_reset_seen, commit_pending_sync || (commit_hold != 3'd0)};
       REG_FORMAT: hrdata = {28'h0, format};
-      REG_CP_LEN: hrdata = {18'h0, cp_len};
+      REG_CP_LEN: hrdata = {16'h0, cp_len};
       REG_OCC: hrdata = {16'h0, occ};
       REG_TBL_SEL: hrdata = {4'h0, table_index, 14'h0, table_sel};
       REG_TBL_I: hrdata = {13'h0, table_i};

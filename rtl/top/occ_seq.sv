@@ -23,10 +23,10 @@ module occ_seq (
   // SETTINGS
   logic        enable;
   logic [3:0]  pend_format;
-  logic [13:0] pend_cp_len;
+  logic [15:0] pend_cp_len;
   logic [15:0] pend_occ;
   logic [3:0]  cur_format;
-  logic [13:0] cur_cp_len;
+  logic [15:0] cur_cp_len;
   logic [15:0] cur_occ;
   logic        has_current;
   logic        apply_now;
@@ -46,16 +46,16 @@ module occ_seq (
       if (cfg_valid) begin
         case (cfg_addr)
           CFG_FORMAT: pend_format <= cfg_data[3:0];
-          CFG_CP_LEN: pend_cp_len <= cfg_data[13:0];
+          CFG_CP_LEN: pend_cp_len <= cfg_data[15:0];
           CFG_OCC: pend_occ <= cfg_data[15:0];
           CFG_CTRL: enable <= cfg_data[0];
           default: ;
         endcase
       end
       if (apply_now) begin
-        cur_format <= pend_format;
-        cur_cp_len <= pend_cp_len;
-        cur_occ <= pend_occ;
+        cur_format <= sel_format;
+        cur_cp_len <= sel_cp_len;
+        cur_occ <= sel_occ;
         has_current <= 1'b1;
         commit_pending <= 1'b0;
       end
@@ -204,10 +204,17 @@ module occ_seq (
   end
 
   // FORMAT TABLE
+  // The chosen settings and their decode are registered, so the placement
+  // starts from flops. They follow the settings a cycle late, and an applied
+  // occasion copies the registered values, so the sequencer stays consistent.
+  logic        sel_commit;
   logic [3:0]  sel_format;
-  logic [13:0] sel_cp_len;
+  logic [15:0] sel_cp_len;
   logic [15:0] sel_occ;
   logic        sel_valid;
+  logic signed [17:0] sel_chain;  // CP - P, where the chain starts in the window
+  logic [3:0]  pick_format;
+  logic [15:0] pick_cp_len;
   logic        fmt_known;
   logic        fmt_long;
   logic [3:0]  fmt_reps;
@@ -215,51 +222,95 @@ module occ_seq (
   logic [17:0] fmt_all_reps;
   logic [8:0]  fmt_tail;
   logic [3:0]  fmt_spacing;       // symbols per occasion, short formats
+  logic        known;
+  logic        long;
+  logic [3:0]  reps;
+  logic [15:0] rep_length;
+  logic [17:0] all_reps;
+  logic [8:0]  tail;
+  logic [3:0]  spacing;
 
-  assign sel_format = commit_pending ? pend_format : cur_format;
-  assign sel_cp_len = commit_pending ? pend_cp_len : cur_cp_len;
-  assign sel_occ = commit_pending ? pend_occ : cur_occ;
-  assign sel_valid = commit_pending || has_current;
+  assign pick_format = commit_pending ? pend_format : cur_format;
+  assign pick_cp_len = commit_pending ? pend_cp_len : cur_cp_len;
 
   always_comb begin
-    fmt_known = 1'b1;
-    fmt_long = 1'b0;
-    fmt_reps = 4'd1;
-    fmt_rep_len = 16'd2048;
-    fmt_tail = 9'd64;
-    fmt_spacing = 4'd2;
-    fmt_all_reps = 18'd2048;
-    case (sel_format)
-      FMT_0: begin fmt_long = 1'b1; fmt_reps = 4'd1; fmt_rep_len = 16'd49152; fmt_all_reps = 18'd49152; fmt_tail = 9'd256; end
-      FMT_1: begin fmt_long = 1'b1; fmt_reps = 4'd2; fmt_rep_len = 16'd49152; fmt_all_reps = 18'd98304; fmt_tail = 9'd256; end
-      FMT_2: begin fmt_long = 1'b1; fmt_reps = 4'd4; fmt_rep_len = 16'd49152; fmt_all_reps = 18'd196608; fmt_tail = 9'd256; end
-      FMT_3: begin fmt_long = 1'b1; fmt_reps = 4'd4; fmt_rep_len = 16'd12288; fmt_all_reps = 18'd49152; end
-      FMT_A1: begin fmt_reps = 4'd2; fmt_spacing = 4'd2; fmt_all_reps = 18'd4096; end
-      FMT_A2: begin fmt_reps = 4'd4; fmt_spacing = 4'd4; fmt_all_reps = 18'd8192; end
-      FMT_A3: begin fmt_reps = 4'd6; fmt_spacing = 4'd6; fmt_all_reps = 18'd12288; end
-      FMT_B1: begin fmt_reps = 4'd2; fmt_spacing = 4'd2; fmt_all_reps = 18'd4096; end
-      FMT_B4: begin fmt_reps = 4'd12; fmt_spacing = 4'd12; fmt_all_reps = 18'd24576; end
-      FMT_C0: begin fmt_reps = 4'd1; fmt_spacing = 4'd2; fmt_all_reps = 18'd2048; end
-      FMT_C2: begin fmt_reps = 4'd4; fmt_spacing = 4'd6; fmt_all_reps = 18'd8192; end
-      default: fmt_known = 1'b0;
+    known = 1'b1;
+    long = 1'b0;
+    reps = 4'd1;
+    rep_length = 16'd2048;
+    tail = 9'd64;
+    spacing = 4'd2;
+    all_reps = 18'd2048;
+    case (pick_format)
+      FMT_0: begin long = 1'b1; reps = 4'd1; rep_length = 16'd49152; all_reps = 18'd49152; tail = 9'd256; end
+      FMT_1: begin long = 1'b1; reps = 4'd2; rep_length = 16'd49152; all_reps = 18'd98304; tail = 9'd256; end
+      FMT_2: begin long = 1'b1; reps = 4'd4; rep_length = 16'd49152; all_reps = 18'd196608; tail = 9'd256; end
+      FMT_3: begin long = 1'b1; reps = 4'd4; rep_length = 16'd12288; all_reps = 18'd49152; end
+      FMT_A1: begin reps = 4'd2; spacing = 4'd2; all_reps = 18'd4096; end
+      FMT_A2: begin reps = 4'd4; spacing = 4'd4; all_reps = 18'd8192; end
+      FMT_A3: begin reps = 4'd6; spacing = 4'd6; all_reps = 18'd12288; end
+      FMT_B1: begin reps = 4'd2; spacing = 4'd2; all_reps = 18'd4096; end
+      FMT_B4: begin reps = 4'd12; spacing = 4'd12; all_reps = 18'd24576; end
+      FMT_C0: begin reps = 4'd1; spacing = 4'd2; all_reps = 18'd2048; end
+      FMT_C2: begin reps = 4'd4; spacing = 4'd6; all_reps = 18'd8192; end
+      default: known = 1'b0;
     endcase
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sel_commit <= 1'b0;
+      sel_format <= '0;
+      sel_cp_len <= '0;
+      sel_occ <= '0;
+      sel_valid <= 1'b0;
+      sel_chain <= '0;
+      fmt_known <= 1'b0;
+      fmt_long <= 1'b0;
+      fmt_reps <= '0;
+      fmt_rep_len <= '0;
+      fmt_all_reps <= '0;
+      fmt_tail <= '0;
+      fmt_spacing <= '0;
+    end else begin
+      sel_commit <= commit_pending && !apply_now;
+      sel_format <= pick_format;
+      sel_cp_len <= pick_cp_len;
+      sel_occ <= commit_pending ? pend_occ : cur_occ;
+      sel_valid <= commit_pending || has_current;
+      sel_chain <= $signed({2'b00, pick_cp_len}) - $signed({9'd0, tail});
+      fmt_known <= known;
+      fmt_long <= long;
+      fmt_reps <= reps;
+      fmt_rep_len <= rep_length;
+      fmt_all_reps <= all_reps;
+      fmt_tail <= tail;
+      fmt_spacing <= spacing;
+    end
+  end
+
   // OCCASION PLACEMENT
-  logic [3:0]  next_symbol;
-  logic [3:0]  period_sel;
-  logic [3:0]  slot_now;
-  logic [3:0]  slot_next;
-  logic        slot_ok;
-  logic        symbol_ok;
-  logic        long_prefix;
-  logic [17:0] start_distance;
-  logic        skip;
-  logic        place;
-  logic        open_pending;
-  logic        window_active;
-  logic [17:0] window_index;      // index of the next sample in the window
-  logic [17:0] window_end;
+  localparam int WB = 19;          // window counts, up to CP' + R·L + T + 32
+
+  logic [3:0]    next_symbol;
+  logic [3:0]    period_sel;
+  logic [3:0]    slot_now;
+  logic [3:0]    slot_next;
+  logic          slot_ok;
+  logic          symbol_ok;
+  logic          long_prefix;
+  logic [WB-1:0] start_distance;
+  logic [WB-1:0] next_index [2];   // registered, one more than the window index of the next symbol start
+  logic          decide_late;
+  logic [1:0]    overlap;
+  logic [1:0]    chain_early;
+  logic          skip;
+  logic          place;
+  logic          open_pending;
+  logic [1:0]    active;
+  logic [WB-1:0] window_index [2];  // index of the next sample in the window
+  logic [WB-1:0] reps_end [2];      // CP' + R·L
+  logic [WB-1:0] tail_end [2];      // CP' + R·L + T
 
   assign next_symbol = (symbol == 4'd13) ? 4'd0 : symbol + 4'd1;
   assign period_sel = sel_occ[11:8];
@@ -282,27 +333,50 @@ module occ_seq (
 
   assign long_prefix = !fmt_long && (next_symbol == 4'd0);
 
-  // The tracker of an earlier occasion runs until its last transforms are
-  // queued. An occasion whose window would open before that is skipped.
-  assign start_distance = 18'(symbol_len - position);
-  assign skip = open_pending || (window_active && (window_index + start_distance <= window_end));
-  assign place = decide && enable && locked && sel_valid && fmt_known && slot_ok && symbol_ok && !skip;
-  assign apply_now = place && commit_pending;
+  // An occasion is skipped when it would open before a running window has
+  // ended its repetitions, or when its chain would start (CP - P into the
+  // window) before that window's tail has ended. The running window's tail and last queue points may overlap the
+  // new prefix, so the two trackers then run side by side. With both
+  // trackers busy at the decision the occasion is skipped too, which the
+  // symbol lengths rule out unless the stream slips.
+  //
+  // The decision is taken a cycle after decide, from a registered distance to
+  // the next symbol start, to keep the adders out of the placement path.
+  assign start_distance = WB'(symbol_len - position);
 
-  // WINDOW TRACKER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      decide_late <= 1'b0;
+      next_index <= '{default: '0};
+    end else begin
+      decide_late <= decide;
+      for (int t = 0; t < 2; t++) begin
+        next_index[t] <= window_index[t] + start_distance;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int t = 0; t < 2; t++) begin
+      overlap[t] = active[t] && (next_index[t] <= reps_end[t]);
+      chain_early[t] = active[t] && ($signed({1'b0, next_index[t]}) + 20'(sel_chain) <= $signed({1'b0, tail_end[t]}));
+    end
+  end
+
+  assign skip = open_pending || (overlap != 2'b00) || (chain_early != 2'b00) || (active == 2'b11);
+  assign place = decide_late && enable && locked && sel_valid && fmt_known && slot_ok && symbol_ok && !skip;
+  assign apply_now = place && sel_commit;
+
+  // PLACED OCCASION
   logic        open_long;
-  logic [14:0] open_cp;
+  logic [16:0] open_cp;
   logic [3:0]  open_reps;
   logic [15:0] open_rep_len;
   logic [17:0] open_all_reps;
   logic [8:0]  open_tail;
-  logic [3:0]  reps_left;
-  logic [17:0] queue_at;
-  logic        queue_now;
   logic        window_open;
 
   assign window_open = open_pending && locked && sample && advance;
-  assign queue_now = window_active && sample && (window_index == queue_at);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -313,60 +387,130 @@ module occ_seq (
       open_rep_len <= '0;
       open_all_reps <= '0;
       open_tail <= '0;
-      window_active <= 1'b0;
-      window_index <= '0;
-      window_end <= '0;
-      reps_left <= '0;
-      queue_at <= '0;
     end else if (!enable) begin
       open_pending <= 1'b0;
-      window_active <= 1'b0;
     end else begin
       if (place) begin
         open_pending <= 1'b1;
         open_long <= fmt_long;
-        open_cp <= {1'b0, sel_cp_len} + (long_prefix ? 15'd32 : 15'd0);
+        open_cp <= {1'b0, sel_cp_len} + (long_prefix ? 17'd32 : 17'd0);
         open_reps <= fmt_reps;
         open_rep_len <= fmt_rep_len;
         open_all_reps <= fmt_all_reps;
         open_tail <= fmt_tail;
-      end
-      if (window_open) begin
+      end else if (window_open) begin
         open_pending <= 1'b0;
-        window_active <= 1'b1;
-        window_index <= 18'd1;
-        window_end <= 18'(open_cp) + open_all_reps + 18'(open_tail) + 18'd32;
-        reps_left <= open_reps;
-        queue_at <= 18'(open_cp) + 18'(open_rep_len) + 18'(open_tail) + 18'd31;
-      end else if (window_active && sample) begin
-        window_index <= window_index + 18'd1;
-        if (queue_now) begin
-          reps_left <= reps_left - 4'd1;
-          queue_at <= queue_at + 18'(open_rep_len);
-          if (reps_left == 4'd1) begin
-            window_active <= 1'b0;
+      end
+    end
+  end
+
+  // WINDOW TRACKERS
+  // A new window goes to a free tracker. newest marks the tracker that opened
+  // last, so the other one holds the earlier occasion.
+  logic          load_slot;
+  logic          newest;
+  logic          track_long [2];
+  logic [3:0]    reps_left [2];
+  logic [15:0]   rep_len [2];
+  logic [WB-1:0] queue_at [2];
+  logic [1:0]    queue_now;
+
+  assign load_slot = active[0];
+
+  always_comb begin
+    for (int t = 0; t < 2; t++) begin
+      queue_now[t] = active[t] && sample && (window_index[t] == queue_at[t]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active <= '0;
+      newest <= 1'b0;
+      for (int t = 0; t < 2; t++) begin
+        track_long[t] <= 1'b0;
+        reps_left[t] <= '0;
+        rep_len[t] <= '0;
+        window_index[t] <= '0;
+        reps_end[t] <= '0;
+        tail_end[t] <= '0;
+        queue_at[t] <= '0;
+      end
+    end else if (!enable) begin
+      active <= '0;
+    end else begin
+      for (int t = 0; t < 2; t++) begin
+        if (window_open && (load_slot == 1'(t))) begin
+          active[t] <= 1'b1;
+          track_long[t] <= open_long;
+          reps_left[t] <= open_reps;
+          rep_len[t] <= open_rep_len;
+          window_index[t] <= WB'(1);
+          reps_end[t] <= WB'(open_cp) + WB'(open_all_reps);
+          tail_end[t] <= WB'(open_cp) + WB'(open_all_reps) + WB'(open_tail);
+          queue_at[t] <= WB'(open_cp) + WB'(open_rep_len) + WB'(open_tail) + WB'(31);
+        end else if (active[t] && sample) begin
+          window_index[t] <= window_index[t] + WB'(1);
+          if (queue_now[t]) begin
+            reps_left[t] <= reps_left[t] - 4'd1;
+            queue_at[t] <= queue_at[t] + WB'(rep_len[t]);
+            if (reps_left[t] == 4'd1) begin
+              active[t] <= 1'b0;
+            end
           end
         end
+      end
+      if (window_open) begin
+        newest <= load_slot;
       end
     end
   end
 
   // JOB QUEUE
+  // A repetition's four jobs enter in one cycle. Where both trackers queue on
+  // the same sample the earlier occasion goes first and the later one is held
+  // for a cycle.
   logic [15:0][2:0] jobs;          // {long size, antenna}
   logic [3:0]       job_write;
   logic [3:0]       job_read;
   logic [4:0]       job_count;
-  logic [2:0]       push_left;
-  logic             push_long;
+  logic [4:0]       job_room;
+  logic [2:0]       push_count;    // jobs that fit, antennas from 0
   logic             push;
+  logic             push_long;
   logic             push_lost;
+  logic             held;
+  logic             held_long;
+  logic             hold;
+  logic             hold_long;
   logic             pop;
   logic [14:0]      dft_wait;
-  logic [1:0]       push_antenna;
 
-  assign push_antenna = 2'(3'd4 - push_left);
-  assign push = (push_left != 3'd0) && (job_count != 5'd16);
-  assign push_lost = (push_left != 3'd0) && (job_count == 5'd16);
+  always_comb begin
+    push = 1'b1;
+    push_long = 1'b0;
+    hold = 1'b0;
+    hold_long = 1'b0;
+    if (held) begin
+      push_long = held_long;
+      hold = (queue_now != 2'b00);
+      hold_long = queue_now[0] ? track_long[0] : track_long[1];
+    end else if (queue_now == 2'b11) begin
+      push_long = track_long[!newest];
+      hold = 1'b1;
+      hold_long = track_long[newest];
+    end else if (queue_now[0]) begin
+      push_long = track_long[0];
+    end else if (queue_now[1]) begin
+      push_long = track_long[1];
+    end else begin
+      push = 1'b0;
+    end
+  end
+
+  assign job_room = 5'd16 - job_count;
+  assign push_count = !push ? 3'd0 : (job_room < 5'd4) ? job_room[2:0] : 3'd4;
+  assign push_lost = push && (job_room < 5'd4);
   assign pop = (job_count != 5'd0) && (dft_wait == 15'd0) && !place;
 
   always_ff @(posedge clk) begin
@@ -375,27 +519,25 @@ module occ_seq (
       job_write <= '0;
       job_read <= '0;
       job_count <= '0;
-      push_left <= '0;
-      push_long <= 1'b0;
+      held <= 1'b0;
+      held_long <= 1'b0;
       dft_wait <= '0;
     end else begin
-      if (queue_now) begin
-        push_left <= 3'd4;
-        push_long <= open_long;
-      end else if (push_left != 3'd0) begin
-        push_left <= push_left - 3'd1;
+      held <= hold;
+      held_long <= hold_long;
+      for (int a = 0; a < 4; a++) begin
+        if (3'(a) < push_count) begin
+          jobs[job_write + 4'(a)] <= {push_long, 2'(a)};
+        end
       end
-      if (push) begin
-        jobs[job_write] <= {push_long, push_antenna};
-        job_write <= job_write + 4'd1;
-      end
+      job_write <= job_write + 4'(push_count);
       if (pop) begin
         job_read <= job_read + 4'd1;
         dft_wait <= jobs[job_read][2] ? 15'(T_LONG - 1) : 15'(T_SHORT - 1);
       end else if (dft_wait != 15'd0) begin
         dft_wait <= dft_wait - 15'd1;
       end
-      job_count <= job_count + {4'd0, push} - {4'd0, pop};
+      job_count <= job_count + 5'(push_count) - {4'd0, pop};
     end
   end
 
@@ -407,7 +549,7 @@ module occ_seq (
     end else begin
       cmd_valid <= place || pop;
       if (place) begin
-        cmd <= {BC_OCC_START, 3'b000, long_prefix, commit_pending};
+        cmd <= {BC_OCC_START, 3'b000, long_prefix, sel_commit};
       end else begin
         cmd <= {BC_DFT_START, 2'b00, jobs[job_read]};
       end

@@ -254,6 +254,7 @@ module prach_top (
   tbl_bcast u_tbl_bcast (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .cmd_valid(cmd_valid),
     .cmd(cmd),
     .wr_valid(tbl_valid),
@@ -277,6 +278,7 @@ module prach_top (
   res_collect u_res_collect (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .part_valid(part_res_valid),
     .part_last(part_res_last),
     .part_data(part_res_data),

@@ -2,6 +2,7 @@
 module res_collect (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            test_mode,
   input  logic [7:0]      part_valid,
   input  logic [7:0]      part_last,
   input  logic [7:0][63:0] part_data,
@@ -27,6 +28,7 @@ module res_collect (
     top_res_buffer u_buffer (
       .clk(clk),
       .rst_n(rst_n),
+      .test_mode(test_mode),
       .in_valid(part_valid[p]),
       .in_data({part_last[p], part_data[p]}),
       .out_valid(buffer_valid[p]),
@@ -38,6 +40,7 @@ module res_collect (
     top_res_slice u_pair_slice (
       .clk(clk),
       .rst_n(rst_n),
+      .test_mode(test_mode),
       .in_valid(buffer_valid[p]),
       .in_data(buffer_data[p]),
       .in_ready(buffer_ready[p]),
@@ -49,6 +52,7 @@ module res_collect (
     top_res_slice u_centre_slice (
       .clk(clk),
       .rst_n(rst_n),
+      .test_mode(test_mode),
       .in_valid(pair_valid[p]),
       .in_data(pair_data[p]),
       .in_ready(pair_ready[p]),
@@ -111,6 +115,7 @@ module res_collect (
   top_res_slice u_north_slice (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .in_valid(merge_valid),
     .in_data(merge_data),
     .in_ready(merge_ready),

@@ -2,6 +2,7 @@
 module tbl_bcast (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                test_mode,
   input  logic                cmd_valid,
   input  logic [7:0]          cmd,
   input  logic                wr_valid,
@@ -45,6 +46,27 @@ module tbl_bcast (
   assign dft_start = cmd_valid && (cmd[7:5] == BC_DFT_START);
   assign load_pair = (phase != PHASE_IDLE) && (count == next_load);
 
+  // CLOCK GATE
+  // The schedule, the address and write data and the broadcast words change
+  // only while a transform runs, a table write waits or a pair is still on
+  // its way out. Commands and valid flags stay on the free clock.
+  logic busy;
+  logic gclk;
+  logic read_a;
+  logic read_b;
+  logic valid_r;
+  logic valid_c;
+
+  assign busy = dft_start || (phase != PHASE_IDLE) || wr_valid || read_a || read_b || valid_r || valid_c;
+
+  clk_gate u_gate (
+    .clk(clk),
+    .enable(busy),
+    .rst_active(!rst_n),
+    .test_en(test_mode),
+    .gclk(gclk)
+  );
+
   always_comb begin
     pair_count = 11'(long_size ? PAIRS_CHIRP_LONG : PAIRS_CHIRP_SHORT);
     pair_base = 11'(long_size ? TBL_BASE_CHIRP839 : TBL_BASE_CHIRP139);
@@ -61,7 +83,7 @@ module tbl_bcast (
 
   assign last_pair = (pair == pair_count - 11'd1);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (!rst_n) begin
       phase <= PHASE_IDLE;
       long_size <= 1'b0;
@@ -96,7 +118,6 @@ module tbl_bcast (
   logic [1:0]  ce_a;
   logic        we_a;
   logic [38:0] wdata_a;
-  logic        read_a;
   logic        zero_a;
   logic [7:0]  cmd_a;
 
@@ -113,10 +134,8 @@ module tbl_bcast (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      addr_a <= '0;
       ce_a <= '0;
       we_a <= 1'b0;
-      wdata_a <= '0;
       read_a <= 1'b0;
       zero_a <= 1'b0;
       cmd_a <= {BC_NOP, 5'd0};
@@ -127,14 +146,23 @@ module tbl_bcast (
       we_a <= 1'b0;
       ce_a <= 2'b00;
       if (load_pair) begin
-        addr_a <= pair_base + pair;
         ce_a <= 2'b11;
       end else if (wr_valid) begin
-        addr_a <= write_base + wr_index[11:1];
         ce_a <= wr_index[0] ? 2'b10 : 2'b01;
         we_a <= 1'b1;
-        wdata_a <= {^{wr_q, wr_i}, wr_q, wr_i};
       end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      addr_a <= '0;
+      wdata_a <= '0;
+    end else if (load_pair) begin
+      addr_a <= pair_base + pair;
+    end else if (wr_valid) begin
+      addr_a <= write_base + wr_index[11:1];
+      wdata_a <= {^{wr_q, wr_i}, wr_q, wr_i};
     end
   end
 
@@ -161,14 +189,11 @@ module tbl_bcast (
   );
 
   // ACCESS, READ, CENTRE AND PAIR STAGES
-  logic        read_b;
   logic        zero_b;
   logic [7:0]  cmd_b;
-  logic        valid_r;
   logic [7:0]  cmd_r;
   logic [38:0] word0_r;
   logic [38:0] word1_r;
-  logic        valid_c;
   logic [7:0]  cmd_c;
   logic [38:0] word0_c;
   logic [38:0] word1_c;
@@ -180,36 +205,43 @@ module tbl_bcast (
       cmd_b <= '0;
       valid_r <= 1'b0;
       cmd_r <= '0;
-      word0_r <= '0;
-      word1_r <= '0;
       valid_c <= 1'b0;
       cmd_c <= '0;
-      word0_c <= '0;
-      word1_c <= '0;
       bc_valid <= '0;
       bc_cmd <= '0;
-      bc_word0 <= '0;
-      bc_word1 <= '0;
     end else begin
       read_b <= read_a;
       zero_b <= zero_a;
       cmd_b <= cmd_a;
-
       valid_r <= read_b;
       cmd_r <= cmd_b;
+      valid_c <= valid_r;
+      cmd_c <= cmd_r;
+      for (int p = 0; p < 4; p++) begin
+        bc_valid[p] <= valid_c;
+        bc_cmd[p] <= cmd_c;
+      end
+    end
+  end
+
+  // A word moves on in the cycle after it was loaded, so with the clock
+  // gated outside valid_r and valid_c every stage already holds its input.
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      word0_r <= '0;
+      word1_r <= '0;
+      word0_c <= '0;
+      word1_c <= '0;
+      bc_word0 <= '0;
+      bc_word1 <= '0;
+    end else begin
       if (read_b) begin
         word0_r <= rdata0;
         word1_r <= zero_b ? '0 : rdata1;
       end
-
-      valid_c <= valid_r;
-      cmd_c <= cmd_r;
       word0_c <= word0_r;
       word1_c <= word1_r;
-
       for (int p = 0; p < 4; p++) begin
-        bc_valid[p] <= valid_c;
-        bc_cmd[p] <= cmd_c;
         bc_word0[p] <= word0_c;
         bc_word1[p] <= word1_c;
       end

@@ -15,7 +15,7 @@ module tb_part_cfg;
   logic             occ_arm;
   logic             occ_long_cp;
   logic [3:0]       cur_format;
-  logic [13:0]      cur_cp_len;
+  logic [15:0]      cur_cp_len;
   logic [3:0][23:0] cur_nco_inc;
   logic [7:0]       sts_flags;
 
@@ -27,10 +27,10 @@ module tb_part_cfg;
 
   // MODEL
   logic [3:0]       m_pend_format;
-  logic [13:0]      m_pend_cp_len;
+  logic [15:0]      m_pend_cp_len;
   logic [3:0][23:0] m_pend_nco;
   logic [3:0]       m_format;
-  logic [13:0]      m_cp_len;
+  logic [15:0]      m_cp_len;
   logic [3:0][23:0] m_nco;
   logic             m_arm;
   logic             m_long;
@@ -65,7 +65,7 @@ module tb_part_cfg;
       m_pend_format = cfg_data[3:0];
     end
     if (cfg_valid && cfg_addr == 8'h21) begin
-      m_pend_cp_len = cfg_data[13:0];
+      m_pend_cp_len = cfg_data[15:0];
     end
     if (cfg_valid && cfg_addr < 8'h20 && cfg_addr[4:2] == part_id) begin
       m_pend_nco[cfg_addr[1:0]] = cfg_data[23:0];
@@ -114,7 +114,7 @@ module tb_part_cfg;
     // Pending writes stay out of the current copy until an applying OCC_START.
     write(8'h20, 32'hffff_fff9);
     cycle("format write");
-    write(8'h21, 32'h0000_c000 | 32'd576);
+    write(8'h21, 32'h0003_0000 | 32'd42048);
     cycle("prefix write");
     write({3'b000, part_id, 2'd2}, 32'hab12_3456);
     cycle("own nco write");
@@ -122,7 +122,7 @@ module tb_part_cfg;
     cycle("other partition's nco write");
     write(8'h22, 32'h0000_1234);
     cycle("sequencer register write");
-    if (cur_format !== 4'h0 || cur_cp_len !== 14'd0 || cur_nco_inc !== '0) begin
+    if (cur_format !== 4'h0 || cur_cp_len !== 16'd0 || cur_nco_inc !== '0) begin
       $error("settings became current without OCC_START");
       errors++;
     end
@@ -137,7 +137,7 @@ module tb_part_cfg;
 
     bc_cmd = 8'b001_000_01;
     cycle("OCC_START with apply");
-    if (!occ_arm || cur_format !== 4'h9 || cur_cp_len !== 14'd576 || cur_nco_inc[2] !== 24'h123456 ||
+    if (!occ_arm || cur_format !== 4'h9 || cur_cp_len !== 16'd42048 || cur_nco_inc[2] !== 24'h123456 ||
         cur_nco_inc[1] !== 24'h0) begin
       $error("applying OCC_START: format %h cp %0d nco %h", cur_format, cur_cp_len, cur_nco_inc);
       errors++;

@@ -9,12 +9,13 @@ rtl="rtl/top/top_sched_pkg.sv rtl/common/sync_cell.sv rtl/common/clk_gate.sv
   rtl/top/rst_sync.sv rtl/top/ahb_regs.sv rtl/top/cfg_cdc.sv rtl/top/top_cfg_spine.sv
   rtl/top/smp_pipe.sv rtl/top/occ_seq.sv rtl/top/tbl_ram.sv rtl/top/tbl_bcast.sv
   rtl/top/top_res_buffer.sv rtl/top/top_res_slice.sv rtl/top/res_collect.sv
-  rtl/top/prach_top.sv tb/models/fakeram7_2048x39.sv"
+  rtl/top/prach_top.sv tb/models/fakeram7_2048x39.sv tb/models/ICGx1_ASAP7_75t_L.sv"
 model=tests/unit/top/prach_part_bench_model.sv
 
 # name, extra sources, run arguments
 benches="tb_res:$model:+res_gen +seed=1 +ready_rate=60
 tb_res:$model:+res_gen +seed=2 +ready_rate=100 +res_rate=100
+tb_res:$model:+res_gen +seed=3 +ready_rate=60 +test_mode
 tb_seq::
 tb_cdc::+seed=1
 tb_cdc::+seed=2

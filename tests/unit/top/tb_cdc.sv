@@ -101,6 +101,35 @@ module tb_cdc;
     held_flags_last = dut.held_sts_flags;
   end
 
+  // FOUR-PHASE RULE
+  // Seen on the AHB side, a request rises only while its acknowledge is low
+  // and falls only once the acknowledge is high or a reset clears it.
+  logic [2:0] req_last = '0;
+  logic [2:0] ack_last = '0;
+  logic       reset_last = 1'b0;
+
+  always @(negedge hclk) begin
+    logic [2:0] req;
+    logic [2:0] ack;
+    logic       reset_now;
+    req = {dut.sts_req, dut.tbl_req, dut.cfg_req};
+    ack = {dut.sts_ack_sync, dut.tbl_ack_sync, dut.cfg_ack_sync};
+    reset_now = !dut.ahb_side_rst_n;
+    for (int c = 0; c < 3; c++) begin
+      if (req[c] && !req_last[c] && ack_last[c]) begin
+        $error("channel %0d: request raised while acknowledged", c);
+        errors++;
+      end
+      if (!req[c] && req_last[c] && !ack_last[c] && !reset_now && !reset_last) begin
+        $error("channel %0d: request dropped before its acknowledge", c);
+        errors++;
+      end
+    end
+    req_last = req;
+    ack_last = ack;
+    reset_last = reset_now;
+  end
+
   // TRANSFERS
   // Every word sent is logged with a flag that says whether a reset touched
   // it. Untouched words must arrive exactly once, touched ones at most once.

@@ -17,9 +17,15 @@ module tb_res;
 
   always #0.4521ns clk = !clk;
 
+  // The clock gates are held open with +test_mode.
+  logic test_mode = 1'b0;
+
+  initial test_mode = $test$plusargs("test_mode");
+
   res_collect dut (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .part_valid(part_valid),
     .part_last(part_last),
     .part_data(part_data),
@@ -153,12 +159,26 @@ module tb_res;
     end
   end
 
+  // CLOCK GATES
+  // Partition 0's buffer and the north slice stop their data clocks when no
+  // word comes in. In test mode every gate stays open.
+  longint stopped = 0;
+
+  always @(posedge clk) begin
+    #0.1ns;
+    if (rst_n && (!dut.g_part[0].u_buffer.gclk || !dut.u_north_slice.gclk)) stopped++;
+  end
+
   initial begin
     int cycles;
     if (!$value$plusargs("cycles=%d", cycles)) cycles = 200000;
     repeat (70) @(posedge clk);
     rst_n = 1'b1;
     repeat (cycles) @(posedge clk);
+    if (test_mode ? (stopped != 0) : (stopped == 0)) begin
+      $error("data clocks stopped for %0d cycles, test mode %0d", stopped, test_mode);
+      errors++;
+    end
     $display("tb_res: %0d blocks, %0d words, %0d errors", blocks, words, errors);
     if (blocks < 100 || errors != 0) begin
       $display("FAIL");

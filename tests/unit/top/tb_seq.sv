@@ -22,10 +22,12 @@ module tb_seq;
   occ_seq dut (.*);
 
   int errors = 0;
+  longint cycle = 0;
 
   // STREAM 0
-  // One word a cycle, antennas in order. The symbol starts of the stream can
-  // be moved, and false starts can be added.
+  // Two words every nine cycles, or one a cycle when fast is set, antennas in
+  // order. The symbol starts of the
+  // stream can be moved, and false starts can be added.
   longint sample = 0;             // antenna-0 samples sent
   longint next_start = 1000;      // sample index of the next stream symbol start
   int     stream_symbol = 9;      // symbol that starts at next_start
@@ -36,6 +38,9 @@ module tb_seq;
   bit     bad_parity_next = 1'b0;
   longint start_sample [$];
   int     start_symbol [$];
+  longint sample_cycle [$];       // cycle of every antenna-0 sample
+  int     pace = 0;
+  bit     fast = 1'b0;
 
   function automatic logic [35:0] word(input logic [1:0] a, input logic sos, input logic [31:0] iq, input bit bad);
     logic [34:0] body;
@@ -45,10 +50,12 @@ module tb_seq;
 
   always @(negedge clk) begin
     logic sos;
-    if (rst_n) begin
+    pace = (pace == 8) ? 0 : pace + 1;
+    if (rst_n && (fast || pace == 0 || pace == 4)) begin
       smp_valid <= 1'b1;
       sos = 1'b0;
       if (ant == 2'd0) begin
+        sample_cycle.push_back(cycle);
         if (sample == next_start) begin
           sos = 1'b1;
           start_sample.push_back(sample);
@@ -63,6 +70,8 @@ module tb_seq;
       end
       smp_data <= word(ant, sos, $urandom, bad_parity_next && (ant != 2'd0));
       ant <= ant + 2'd1;
+    end else begin
+      smp_valid <= 1'b0;
     end
   end
 
@@ -92,8 +101,8 @@ module tb_seq;
     int slot;
   } event_t;
   event_t events [$];
-  longint cycle = 0;
   int slips = 0;
+  longint overlap_cycles = 0;     // both window trackers running
   logic slip_seen = 1'b0;
 
   always @(posedge clk) begin
@@ -101,6 +110,7 @@ module tb_seq;
     if (cmd_valid) begin
       events.push_back('{cycle, sample, cmd, int'(dut.symbol), stream_slot});
     end
+    if (dut.active == 2'b11) overlap_cycles++;
     slip_seen <= sync_slip;
     if (sync_slip && !slip_seen) slips++;
   end
@@ -149,6 +159,152 @@ module tb_seq;
       end
     end
     check(n > 0, "no DFT_START seen");
+  endtask
+
+  // BACK-TO-BACK OCCASIONS
+  // A short format in every slot, with occasions one after another. Between
+  // the first and the last occasion, exactly those must run that start at or
+  // after the end of the previous one's repetitions, and the transforms must
+  // follow the queue points in order, each at its queue point or T after the
+  // one before, whichever is later.
+  typedef struct {
+    longint at;                   // antenna-0 sample of the queue point
+    int antenna;
+  } job_t;
+
+  task automatic back_to_back(input int format, input int cp_len, input int first_symbol, input int count,
+                              input int reps, input int slots, input int per_slot);
+    int first;
+    bit wanted [14];
+    longint windows [$];
+    int prefixes [$];
+    longint expected [$];
+    job_t jobs [$];
+    event_t dfts [$];
+    longint due;
+    longint latency;
+    longint reps_end;
+    bit overlaps_due;
+
+    // quiet start
+    write_cfg(CFG_OCC, {16'h0, 4'd0, 4'd0, 4'd0, 4'd15});
+    write_cfg(CFG_COMMIT, 32'd0);
+    wait_samples(2192 * 14 * 2);
+    check(dut.job_count == 0 && dut.active == 2'b00 && !dut.open_pending, "work left before the section");
+
+    first = events.size();
+    overlap_cycles = 0;
+    write_cfg(CFG_FORMAT, 32'(format));
+    write_cfg(CFG_CP_LEN, 32'(cp_len));
+    write_cfg(CFG_OCC, {16'h0, 4'd0, 4'd0, 4'(count), 4'(first_symbol)});
+    write_cfg(CFG_COMMIT, 32'd0);
+    wait_samples(2192 * 14 * slots);
+    write_cfg(CFG_OCC, {16'h0, 4'd0, 4'd0, 4'd0, 4'd15});
+    write_cfg(CFG_COMMIT, 32'd0);
+    wait_samples(2192 * 14 * 2);
+
+    // occasions
+    for (int j = 0; j < count; j++) wanted[first_symbol + 2 * j] = 1'b1;
+    for (int i = first; i < events.size(); i++) begin
+      if (events[i].cmd[7:5] == BC_OCC_START) begin
+        int k;
+        k = 0;
+        while (k < start_sample.size() && start_sample[k] <= events[i].at_sample) k++;
+        check(k < start_sample.size(), "OCC_START with no symbol after it");
+        windows.push_back(start_sample[k]);
+        prefixes.push_back(cp_len + (events[i].cmd[1] ? 32 : 0));
+        check(events[i].cmd[1] == (start_symbol[k] == 0), $sformatf("long prefix bit at symbol %0d", start_symbol[k]));
+      end else begin
+        dfts.push_back(events[i]);
+      end
+    end
+    check(windows.size() >= per_slot * (slots - 1), $sformatf("%0d occasions in %0d slots", windows.size(), slots));
+    if (windows.size() == 0) return;
+    for (int k = 0; k < start_sample.size(); k++) begin
+      if (wanted[start_symbol[k]] && start_sample[k] >= windows[0] && start_sample[k] <= windows[$]) begin
+        if (expected.size() == 0 || start_sample[k] >= reps_end) begin
+          // the last queue point is 96 samples after the repetitions end
+          if (expected.size() != 0 && start_sample[k] < reps_end + 96) overlaps_due = 1'b1;
+          expected.push_back(start_sample[k]);
+          reps_end = start_sample[k] + cp_len + (start_symbol[k] == 0 ? 32 : 0) + reps * 2048;
+        end
+      end
+    end
+    check(overlaps_due == (overlap_cycles > 0), $sformatf("trackers overlapped for %0d cycles", overlap_cycles));
+    check(expected == windows, $sformatf("%0d occasions, expected %0d between the first and the last",
+                                         windows.size(), expected.size()));
+
+    // jobs in queue order
+    for (int w = 0; w < windows.size(); w++) begin
+      for (int r = 0; r < reps; r++) begin
+        for (int a = 0; a < 4; a++) begin
+          job_t job;
+          int k;
+          job.at = windows[w] + prefixes[w] + (r + 1) * 2048 + 64 + 31;
+          job.antenna = a;
+          k = jobs.size();
+          while (k > 0 && (jobs[k - 1].at > job.at)) k--;
+          jobs.insert(k, job);
+        end
+      end
+    end
+    check(dfts.size() == jobs.size(), $sformatf("%0d transforms, expected %0d", dfts.size(), jobs.size()));
+    if (dfts.size() == 0 || dfts.size() != jobs.size()) return;
+    latency = dfts[0].cycle - sample_cycle[jobs[0].at];
+    check(latency > 0 && latency <= 8, $sformatf("first transform %0d cycles after its queue point", latency));
+    due = 0;
+    for (int j = 0; j < jobs.size(); j++) begin
+      longint ready;
+      ready = sample_cycle[jobs[j].at] + latency;
+      due = (j == 0 || ready > due) ? ready : due;
+      // an OCC_START in the same cycle delays a transform by one
+      if (dfts[j].cycle == due + 1) begin
+        bit blocked;
+        blocked = 1'b0;
+        foreach (events[i]) if (events[i].cycle == due && events[i].cmd[7:5] == BC_OCC_START) blocked = 1'b1;
+        check(blocked, $sformatf("transform %0d one cycle late", j));
+        due++;
+      end
+      check(dfts[j].cycle == due && int'(dfts[j].cmd[1:0]) == jobs[j].antenna && dfts[j].cmd[2] == 1'b0,
+            $sformatf("transform %0d: antenna %0d at cycle %0d, expected antenna %0d at %0d",
+                      j, dfts[j].cmd[1:0], dfts[j].cycle, jobs[j].antenna, due));
+      due = dfts[j].cycle + T_SHORT;
+    end
+    $display("tb_seq: format %0d, %0d back-to-back occasions, %0d transforms", format, windows.size(), dfts.size());
+  endtask
+
+  // LONG FORMAT, THEN A SHORT ONE
+  // Format 0 at symbol 0, then B1 at symbol 12. The B1 occasion 57,056
+  // samples after the format 0 window opens runs unless its chain would start
+  // inside the format 0 tail, and then the next one, a slot later, runs.
+  function automatic longint window_after(input longint at);
+    foreach (start_sample[k]) if (start_sample[k] > at) return start_sample[k];
+    return -1;
+  endfunction
+
+  task automatic long_then_short(input int long_cp, input longint distance);
+    int first;
+    longint windows [$];
+    write_cfg(CFG_OCC, {16'h0, 4'd0, 4'd0, 4'd0, 4'd15});
+    write_cfg(CFG_COMMIT, 32'd0);
+    wait_samples(2192 * 14 * 2);
+    first = events.size();
+    write_cfg(CFG_FORMAT, 32'd0);
+    write_cfg(CFG_CP_LEN, 32'(long_cp));
+    write_cfg(CFG_OCC, 32'h0);
+    write_cfg(CFG_COMMIT, 32'd0);
+    while (events.size() == first) @(negedge clk);
+    write_cfg(CFG_FORMAT, 32'd11);
+    write_cfg(CFG_CP_LEN, 32'd216);
+    write_cfg(CFG_OCC, {16'h0, 4'd0, 4'd0, 4'd1, 4'd12});
+    write_cfg(CFG_COMMIT, 32'd0);
+    wait_samples(2192 * 14 * 3);
+    foreach (events[i]) begin
+      if (i >= first && events[i].cmd[7:5] == BC_OCC_START) windows.push_back(window_after(events[i].at_sample));
+    end
+    check(windows.size() >= 2 && windows[1] - windows[0] == distance,
+          $sformatf("format 0 prefix %0d: B1 window %0d samples after format 0, expected %0d",
+                    long_cp, (windows.size() >= 2) ? windows[1] - windows[0] : -1, distance));
   endtask
 
   initial begin
@@ -206,7 +362,7 @@ module tb_seq;
     // samples apart.
     check(occ_count == 4, $sformatf("%0d occasions in four slots, expected 4", occ_count));
     begin
-      longint last = -1;
+      automatic longint last = -1;
       for (int i = 0; i < events.size(); i++) begin
         if (events[i].cmd[7:5] == BC_OCC_START) begin
           if (last >= 0) begin
@@ -268,6 +424,61 @@ module tb_seq;
       end
     end
     check(occ_count >= 1, "no short occasion at symbol 0");
+
+    // BACK-TO-BACK A1 AND B1
+    // A1 from symbol 2 and B1 from symbol 0 fill the slot. Each repetition
+    // ends exactly where the next occasion starts or just before it.
+    back_to_back(8, 288, 2, 6, 2, 3, 6);
+    back_to_back(11, 216, 0, 7, 2, 3, 7);
+
+    // One sample more of prefix makes every second A1 occasion start before
+    // the previous one's repetitions end.
+    back_to_back(8, 289, 2, 6, 2, 2, 3);
+
+    // Format 0's repetition ends 204 or 54 samples before the B1 window, and
+    // its tail ends 100 samples before or 50 samples after the B1 chain would
+    // start.
+    long_then_short(7700, 57056);
+    long_then_short(7850, 87776);
+
+    // JOB QUEUE OVERFLOW
+    // With the stream four and a half times faster than the interface allows,
+    // A1 occasions queue transforms faster than they run. A repetition loses its jobs from the
+    // last antenna backwards, and every loss is reported as a slip.
+    write_cfg(CFG_OCC, {16'h0, 4'd0, 4'd0, 4'd0, 4'd15});
+    write_cfg(CFG_COMMIT, 32'd0);
+    wait_samples(2192 * 14 * 2);
+    first = events.size();
+    slips = 0;
+    fast = 1'b1;
+    write_cfg(CFG_CP_LEN, 32'd288);
+    write_cfg(CFG_OCC, {16'h0, 4'd0, 4'd0, 4'd6, 4'd2});
+    write_cfg(CFG_COMMIT, 32'd0);
+    wait_samples(2192 * 14 * 3);
+    write_cfg(CFG_OCC, {16'h0, 4'd0, 4'd0, 4'd0, 4'd15});
+    write_cfg(CFG_COMMIT, 32'd0);
+    fast = 1'b0;
+    wait_samples(2192 * 14 * 2);
+    occ_count = 0;
+    dft_count = 0;
+    begin
+      automatic int previous = 3;
+      for (int i = first; i < events.size(); i++) begin
+        if (events[i].cmd[7:5] == BC_OCC_START) begin
+          occ_count++;
+        end else begin
+          dft_count++;
+          check(int'(events[i].cmd[1:0]) == 0 || int'(events[i].cmd[1:0]) == previous + 1,
+                $sformatf("antenna %0d after antenna %0d", events[i].cmd[1:0], previous));
+          previous = int'(events[i].cmd[1:0]);
+        end
+      end
+    end
+    check(occ_count >= 12, $sformatf("%0d occasions on the fast stream", occ_count));
+    check(dft_count < 8 * occ_count, "no transform lost on the fast stream");
+    check(slips > 0, "lost transforms not reported");
+    check_dft_spacing(first);
+    $display("tb_seq: fast stream, %0d occasions, %0d of %0d transforms kept", occ_count, dft_count, 8 * occ_count);
 
     // SLIPS
     // A single false start is ignored. Two late starts at the same offset move

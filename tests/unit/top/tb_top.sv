@@ -174,6 +174,10 @@ module tb_top;
     seen[5] = `PART_BC(5);
     seen[6] = `PART_BC(6);
     seen[7] = `PART_BC(7);
+    // registers hold X until the first core reset edge in a four-state simulator
+    if (dut.core_rst_n !== 1'b1) begin
+      for (int k = 0; k < 8; k++) seen[k] = '0;
+    end
     for (int k = 1; k < 8; k++) begin
       check(seen[k] == seen[0], $sformatf("partition %0d sees a different broadcast", k));
     end
@@ -246,6 +250,15 @@ module tb_top;
     transforms[long_size]++;
   endtask
 
+  // CLOCK GATES
+  // The broadcast data path must stop between transforms.
+  longint bcast_stopped = 0;
+
+  always @(posedge clk) begin
+    #0.1ns;
+    if (!dut.u_tbl_bcast.gclk) bcast_stopped++;
+  end
+
   // STREAMS
   // All eight streams carry the same timing, one word a cycle. Stream 5 can
   // be given one bad parity word.
@@ -295,6 +308,10 @@ module tb_top;
     expect_read(16'h000, {16'h5052, 8'h01, 4'h0, 4'(LANES)});
     write(16'h010, 32'hFFFF_FFFD);
     expect_read(16'h010, 32'h0000_000D);
+    write(16'h014, 32'hFFFF_0000 | 32'd42048);
+    expect_read(16'h014, 32'd42048);
+    repeat (20) @(negedge clk);
+    check(dut.u_occ_seq.pend_cp_len == 16'd42048, "format 1 prefix did not reach the sequencer");
     write(16'h014, 32'hFFFF_0000 | 32'd1240);
     expect_read(16'h014, 32'd1240);
     write(16'h018, 32'hABCD_1023);
@@ -382,6 +399,7 @@ module tb_top;
     expect_read(16'h010, 32'd0);
     check(dut.u_occ_seq.pend_format == 4'd9, "core settings lost on an AHB reset");
 
+    check(bcast_stopped > 1000, $sformatf("broadcast clock stopped for %0d cycles", bcast_stopped));
     $display("tb_top: %0d pairs checked, %0d short and %0d long transforms, %0d errors",
              pairs_checked, transforms[0], transforms[1], errors);
     if (errors != 0 || pairs_checked == 0) begin
