@@ -428,7 +428,9 @@ named antenna, with the size given by the command. For a dropped repetition
 the transform runs in step but writes nothing back to the ring and sends no
 block. Without any captured repetition the partition makes no bank access for
 that command and sets the overrun flag. A repetition that finds its antenna's
-queue of four captured repetitions full is dropped. The schedule after it is fixed: with the cycle in which
+queue of four captured repetitions full is dropped. A ``DFT_START`` that
+arrives while the partition's transform is running is refused: it takes no
+repetition, sets the overrun flag, and the running transform continues. The schedule after it is fixed: with the cycle in which
 ``DFT_START`` is in the partition's input register as cycle 0, table pair k of
 each table phase is in the input register in cycle S + 4 + k·C, where C is
 2/LANES and S is the phase's start cycle from the specification's schedule
@@ -468,7 +470,8 @@ Status flags
        input or an unsent result
    * - 3
      - overrun
-     - a transform was started with no captured repetition of that antenna
+     - a transform was started with no captured repetition of that antenna,
+       or while a transform was running
    * - 7:4
      - 0
      - 
