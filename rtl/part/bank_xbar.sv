@@ -5,6 +5,8 @@ module bank_xbar
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   test_mode,
+  input  logic                   eng_active,    // engine clock enable from dft_ctrl
 
   // engine, addresses {group, bank[1:0], row[7:0]}
   input  logic                   eng_rd_en,
@@ -40,6 +42,50 @@ module bank_xbar
   output logic                   rd_valid,
   output logic [127:0]           rd_data
 );
+
+  // CLOCK GATES
+  // The engine side stops with the engine. The write assembly registers and
+  // every read register have a gate of their own that opens only for a load.
+  logic rst_active;
+  logic engine_clk;
+  logic first_clk;
+  logic second_clk;
+  logic write_clk;
+  logic result_clk;
+
+  assign rst_active = !rst_n;
+
+  clk_gate u_engine_gate (
+    .clk(clk),
+    .enable(eng_active),
+    .rst_active(rst_active),
+    .test_en(test_mode),
+    .gclk(engine_clk)
+  );
+
+  clk_gate u_first_gate (
+    .clk(clk),
+    .enable(asm_first),
+    .rst_active(rst_active),
+    .test_en(test_mode),
+    .gclk(first_clk)
+  );
+
+  clk_gate u_second_gate (
+    .clk(clk),
+    .enable(asm_second),
+    .rst_active(rst_active),
+    .test_en(test_mode),
+    .gclk(second_clk)
+  );
+
+  clk_gate u_write_gate (
+    .clk(clk),
+    .enable(asm_load || asm_load_b),
+    .rst_active(rst_active),
+    .test_en(test_mode),
+    .gclk(write_clk)
+  );
 
   // ARBITRATION
   logic [7:0] eng_rd_hit;
@@ -77,7 +123,7 @@ module bank_xbar
     logic [31:0] held_a;
     logic [31:0] held_b;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge engine_clk) begin
       if (!rst_n) begin
         held_a <= '0;
         held_b <= '0;
@@ -93,28 +139,30 @@ module bank_xbar
     assign step_b[1] = {lane_b_im[0], lane_b_re[0]};
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge first_clk) begin
     if (!rst_n) begin
       first_a <= '0;
       first_b <= '0;
-      second_b <= '0;
     end else begin
-      if (asm_first) begin
-        first_a <= step_a;
-        first_b <= step_b;
-      end
-      if (asm_second) begin
-        second_b <= step_b;
-      end
+      first_a <= step_a;
+      first_b <= step_b;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge second_clk) begin
+    if (!rst_n) begin
+      second_b <= '0;
+    end else begin
+      second_b <= step_b;
+    end
+  end
+
+  always_ff @(posedge write_clk) begin
     if (!rst_n) begin
       wr_data <= '0;
     end else if (asm_load_b) begin
       wr_data <= {second_b[1], second_b[0], first_b[1], first_b[0]};
-    end else if (asm_load) begin
+    end else begin
       case (asm_mode)
         ASM_FWD: wr_data <= {step_b[1], step_b[0], step_a[1], step_a[0]};
         ASM_INV: wr_data <= {step_b[1], step_a[1], step_b[0], step_a[0]};
@@ -123,55 +171,138 @@ module bank_xbar
     end
   end
 
-  // BANKS
+  // BANK PORTS
+  logic [7:0]        bank_ce;
+  logic [7:0]        bank_we;
+  logic [7:0][7:0]   bank_addr;
+  logic [7:0][127:0] bank_wdata;
   logic [7:0][127:0] bank_rdata;
-  logic [7:0]        bank_read;
-  logic [7:0][127:0] read_q;
 
-  for (genvar b = 0; b < 8; b++) begin : g_bank
-    logic         ce;
-    logic         we;
-    logic [7:0]   addr;
-    logic [127:0] wdata;
-
-    assign ce = engine_busy[b] || cap_hit[b] || rd_hit[b];
-    assign we = eng_wr_hit[b] || cap_hit[b];
+  for (genvar b = 0; b < 8; b++) begin : g_port
+    assign bank_ce[b] = engine_busy[b] || cap_hit[b] || rd_hit[b];
+    assign bank_we[b] = eng_wr_hit[b] || cap_hit[b];
+    assign bank_wdata[b] = eng_wr_hit[b] ? wr_data : cap_data;
 
     always_comb begin
       if (eng_wr_hit[b]) begin
-        addr = eng_wr_addr[7:0];
+        bank_addr[b] = eng_wr_addr[7:0];
       end else if (eng_rd_hit[b]) begin
-        addr = eng_rd_addr[7:0];
+        bank_addr[b] = eng_rd_addr[7:0];
       end else if (cap_hit[b]) begin
-        addr = cap_addr[7:0];
+        bank_addr[b] = cap_addr[7:0];
       end else begin
-        addr = rd_addr[7:0];
+        bank_addr[b] = rd_addr[7:0];
       end
     end
+  end
 
-    assign wdata = eng_wr_hit[b] ? wr_data : cap_data;
+  // BANKS
+  bank_ram u_bank0 (
+    .clk(clk),
+    .ce(bank_ce[0]),
+    .we(bank_we[0]),
+    .addr(bank_addr[0]),
+    .wdata(bank_wdata[0]),
+    .rdata(bank_rdata[0])
+  );
 
-    bank_ram u_bank (
+  bank_ram u_bank1 (
+    .clk(clk),
+    .ce(bank_ce[1]),
+    .we(bank_we[1]),
+    .addr(bank_addr[1]),
+    .wdata(bank_wdata[1]),
+    .rdata(bank_rdata[1])
+  );
+
+  bank_ram u_bank2 (
+    .clk(clk),
+    .ce(bank_ce[2]),
+    .we(bank_we[2]),
+    .addr(bank_addr[2]),
+    .wdata(bank_wdata[2]),
+    .rdata(bank_rdata[2])
+  );
+
+  bank_ram u_bank3 (
+    .clk(clk),
+    .ce(bank_ce[3]),
+    .we(bank_we[3]),
+    .addr(bank_addr[3]),
+    .wdata(bank_wdata[3]),
+    .rdata(bank_rdata[3])
+  );
+
+  bank_ram u_bank4 (
+    .clk(clk),
+    .ce(bank_ce[4]),
+    .we(bank_we[4]),
+    .addr(bank_addr[4]),
+    .wdata(bank_wdata[4]),
+    .rdata(bank_rdata[4])
+  );
+
+  bank_ram u_bank5 (
+    .clk(clk),
+    .ce(bank_ce[5]),
+    .we(bank_we[5]),
+    .addr(bank_addr[5]),
+    .wdata(bank_wdata[5]),
+    .rdata(bank_rdata[5])
+  );
+
+  bank_ram u_bank6 (
+    .clk(clk),
+    .ce(bank_ce[6]),
+    .we(bank_we[6]),
+    .addr(bank_addr[6]),
+    .wdata(bank_wdata[6]),
+    .rdata(bank_rdata[6])
+  );
+
+  bank_ram u_bank7 (
+    .clk(clk),
+    .ce(bank_ce[7]),
+    .we(bank_we[7]),
+    .addr(bank_addr[7]),
+    .wdata(bank_wdata[7]),
+    .rdata(bank_rdata[7])
+  );
+
+  // READ REGISTERS
+  // Each is placed beside its bank and clocked only in the cycle after a read.
+  logic [7:0]        bank_read;
+  logic [7:0][127:0] read_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_read <= '0;
+    end else begin
+      bank_read <= bank_ce & ~bank_we;
+    end
+  end
+
+  for (genvar b = 0; b < 8; b++) begin : g_read
+    logic         read_clk;
+    logic [127:0] word_q;
+
+    clk_gate u_read_gate (
       .clk(clk),
-      .ce(ce),
-      .we(we),
-      .addr(addr),
-      .wdata(wdata),
-      .rdata(bank_rdata[b])
+      .enable(bank_read[b]),
+      .rst_active(rst_active),
+      .test_en(test_mode),
+      .gclk(read_clk)
     );
 
-    // Read register next to the bank, loaded only after a read.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge read_clk) begin
       if (!rst_n) begin
-        bank_read[b] <= 1'b0;
-        read_q[b] <= '0;
+        word_q <= '0;
       end else begin
-        bank_read[b] <= ce && !we;
-        if (bank_read[b]) begin
-          read_q[b] <= bank_rdata[b];
-        end
+        word_q <= bank_rdata[b];
       end
     end
+
+    assign read_q[b] = word_q;
   end
 
   // READ SELECT
@@ -179,19 +310,37 @@ module bank_xbar
   logic [1:0][2:0] rd_bank_q;
   logic [2:0]      rd_valid_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (!rst_n) begin
       eng_bank_q <= '0;
-      rd_bank_q <= '0;
-      rd_valid_q <= '0;
-      rd_data <= '0;
     end else begin
       eng_bank_q <= {eng_bank_q[0], eng_rd_addr[10:8]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rd_bank_q <= '0;
+      rd_valid_q <= '0;
+    end else begin
       rd_bank_q <= {rd_bank_q[0], rd_addr[10:8]};
       rd_valid_q <= {rd_valid_q[1:0], rd_gnt};
-      if (rd_valid_q[1]) begin
-        rd_data <= read_q[rd_bank_q[1]];
-      end
+    end
+  end
+
+  clk_gate u_result_gate (
+    .clk(clk),
+    .enable(rd_valid_q[1]),
+    .rst_active(rst_active),
+    .test_en(test_mode),
+    .gclk(result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    if (!rst_n) begin
+      rd_data <= '0;
+    end else begin
+      rd_data <= read_q[rd_bank_q[1]];
     end
   end
 

@@ -4,6 +4,8 @@ module bfly_lane
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                test_mode,
+  input  logic                active,       // clock enable from dft_ctrl
 
   input  logic [1:0]          op,           // held for a whole phase
   input  logic [1:0]          sh,           // held for a whole phase
@@ -23,6 +25,17 @@ module bfly_lane
   output logic signed [15:0]  out_b_re,
   output logic signed [15:0]  out_b_im
 );
+
+  // CLOCK GATE
+  logic lane_clk;
+
+  clk_gate u_gate (
+    .clk(clk),
+    .enable(active),
+    .rst_active(!rst_n),
+    .test_en(test_mode),
+    .gclk(lane_clk)
+  );
 
   // OPERAND SELECT
   logic signed [15:0] sel_a_re;
@@ -46,7 +59,7 @@ module bfly_lane
   logic signed [18:0] e0_w_im;
   logic               e0_diff;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     if (!rst_n) begin
       e0_a_re <= '0;
       e0_a_im <= '0;
@@ -108,94 +121,142 @@ module bfly_lane
     endcase
   end
 
+  // The three-multiply product needs x_re + x_im. It is formed here from the
+  // operands as one four-input sum, to keep a second adder out of this stage.
+  logic               use_a;
+  logic               use_b;
+  logic               negate_b;
+  logic signed [17:0] part_a_re;
+  logic signed [17:0] part_a_im;
+  logic signed [17:0] part_b_re;
+  logic signed [17:0] part_b_im;
+  logic signed [17:0] x_sum;
+
+  always_comb begin
+    use_a = 1'b1;
+    use_b = 1'b0;
+    negate_b = 1'b0;
+    case (op)
+      OP_FWD: begin
+        use_b = 1'b1;
+        negate_b = 1'b1;
+      end
+      OP_FILT: begin
+        use_b = 1'b1;
+        negate_b = e0_diff;
+      end
+      OP_INV: begin
+        use_a = 1'b0;
+        use_b = 1'b1;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign part_a_re = use_a ? 18'(e0_a_re) : 18'sd0;
+  assign part_a_im = use_a ? 18'(e0_a_im) : 18'sd0;
+  assign part_b_re = !use_b ? 18'sd0 : (negate_b ? ~18'(e0_b_re) : 18'(e0_b_re));
+  assign part_b_im = !use_b ? 18'sd0 : (negate_b ? ~18'(e0_b_im) : 18'(e0_b_im));
+  assign x_sum = part_a_re + part_a_im + part_b_re + part_b_im + {16'd0, use_b && negate_b, 1'b0};
+
   logic signed [16:0] e1_x_re;
   logic signed [16:0] e1_x_im;
+  logic signed [17:0] e1_x_sum;
   logic signed [16:0] e1_add_re;
   logic signed [16:0] e1_add_im;
   logic signed [18:0] e1_w_re;
-  logic signed [18:0] e1_w_im;
+  logic signed [19:0] e1_w_sum;
+  logic signed [19:0] e1_w_dif;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     if (!rst_n) begin
       e1_x_re <= '0;
       e1_x_im <= '0;
+      e1_x_sum <= '0;
       e1_add_re <= '0;
       e1_add_im <= '0;
       e1_w_re <= '0;
-      e1_w_im <= '0;
+      e1_w_sum <= '0;
+      e1_w_dif <= '0;
     end else begin
       e1_x_re <= x_re;
       e1_x_im <= x_im;
+      e1_x_sum <= x_sum;
       e1_add_re <= add_re;
       e1_add_im <= add_im;
       e1_w_re <= e0_w_re;
-      e1_w_im <= e0_w_im;
+      e1_w_sum <= 20'(e0_w_re) + 20'(e0_w_im);
+      e1_w_dif <= 20'(e0_w_im) - 20'(e0_w_re);
     end
   end
 
   // E2: PARTIAL PRODUCTS
-  // The coefficient is split into a signed upper 9 bits and an unsigned lower
-  // 10 bits, so each cycle holds a 17x10 multiply and the sum follows in E3.
+  // Three products k1 = w_re(x_re + x_im), k2 = x_re(w_im - w_re) and
+  // k3 = x_im(w_re + w_im) give I = k1 - k3 and Q = k1 + k2. Each coefficient
+  // is split into a signed upper part and an unsigned lower 10 bits, so each
+  // cycle holds an 18x11 multiply at most and the sums follow in E3.
   logic signed [10:0] w_re_low;
-  logic signed [10:0] w_im_low;
+  logic signed [10:0] w_sum_low;
+  logic signed [10:0] w_dif_low;
   logic signed [8:0]  w_re_high;
-  logic signed [8:0]  w_im_high;
+  logic signed [9:0]  w_sum_high;
+  logic signed [9:0]  w_dif_high;
 
   assign w_re_low = {1'b0, e1_w_re[9:0]};
-  assign w_im_low = {1'b0, e1_w_im[9:0]};
+  assign w_sum_low = {1'b0, e1_w_sum[9:0]};
+  assign w_dif_low = {1'b0, e1_w_dif[9:0]};
   assign w_re_high = e1_w_re[18:10];
-  assign w_im_high = e1_w_im[18:10];
+  assign w_sum_high = e1_w_sum[19:10];
+  assign w_dif_high = e1_w_dif[19:10];
 
-  logic signed [27:0] e2_rr_low;
-  logic signed [27:0] e2_ii_low;
-  logic signed [27:0] e2_ri_low;
-  logic signed [27:0] e2_ir_low;
-  logic signed [25:0] e2_rr_high;
-  logic signed [25:0] e2_ii_high;
-  logic signed [25:0] e2_ri_high;
-  logic signed [25:0] e2_ir_high;
+  logic signed [27:0] e2_k1_low;
+  logic signed [25:0] e2_k1_high;
+  logic signed [26:0] e2_k2_low;
+  logic signed [25:0] e2_k2_high;
+  logic signed [26:0] e2_k3_low;
+  logic signed [25:0] e2_k3_high;
   logic signed [16:0] e2_add_re;
   logic signed [16:0] e2_add_im;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     if (!rst_n) begin
-      e2_rr_low <= '0;
-      e2_ii_low <= '0;
-      e2_ri_low <= '0;
-      e2_ir_low <= '0;
-      e2_rr_high <= '0;
-      e2_ii_high <= '0;
-      e2_ri_high <= '0;
-      e2_ir_high <= '0;
+      e2_k1_low <= '0;
+      e2_k1_high <= '0;
+      e2_k2_low <= '0;
+      e2_k2_high <= '0;
+      e2_k3_low <= '0;
+      e2_k3_high <= '0;
       e2_add_re <= '0;
       e2_add_im <= '0;
     end else begin
-      e2_rr_low <= 28'(e1_x_re) * 28'(w_re_low);
-      e2_ii_low <= 28'(e1_x_im) * 28'(w_im_low);
-      e2_ri_low <= 28'(e1_x_re) * 28'(w_im_low);
-      e2_ir_low <= 28'(e1_x_im) * 28'(w_re_low);
-      e2_rr_high <= 26'(e1_x_re) * 26'(w_re_high);
-      e2_ii_high <= 26'(e1_x_im) * 26'(w_im_high);
-      e2_ri_high <= 26'(e1_x_re) * 26'(w_im_high);
-      e2_ir_high <= 26'(e1_x_im) * 26'(w_re_high);
+      e2_k1_low <= 28'(e1_x_sum) * 28'(w_re_low);
+      e2_k1_high <= 26'(e1_x_sum) * 26'(w_re_high);
+      e2_k2_low <= 27'(e1_x_re) * 27'(w_dif_low);
+      e2_k2_high <= 26'(e1_x_re) * 26'(w_dif_high);
+      e2_k3_low <= 27'(e1_x_im) * 27'(w_sum_low);
+      e2_k3_high <= 26'(e1_x_im) * 26'(w_sum_high);
       e2_add_re <= e1_add_re;
       e2_add_im <= e1_add_im;
     end
   end
 
   // E3: COMPLEX PRODUCT
+  // The sums wrap modulo 2^37, which is exact because I and Q fit in 37 bits.
+  logic signed [36:0] k1;
   logic signed [36:0] prod_re;
   logic signed [36:0] prod_im;
 
-  assign prod_re = (37'(e2_rr_high) <<< 10) + 37'(e2_rr_low) - (37'(e2_ii_high) <<< 10) - 37'(e2_ii_low);
-  assign prod_im = (37'(e2_ri_high) <<< 10) + 37'(e2_ri_low) + (37'(e2_ir_high) <<< 10) + 37'(e2_ir_low);
+  assign k1 = (37'(e2_k1_high) <<< 10) + 37'(e2_k1_low);
+  assign prod_re = k1 - (37'(e2_k3_high) <<< 10) - 37'(e2_k3_low);
+  assign prod_im = k1 + (37'(e2_k2_high) <<< 10) + 37'(e2_k2_low);
 
   logic signed [36:0] e3_u_re;
   logic signed [36:0] e3_u_im;
   logic signed [16:0] e3_add_re;
   logic signed [16:0] e3_add_im;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     if (!rst_n) begin
       e3_u_re <= '0;
       e3_u_im <= '0;
@@ -248,7 +309,7 @@ module bfly_lane
   logic signed [37:0] e4_b_re;
   logic signed [37:0] e4_b_im;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     if (!rst_n) begin
       e4_a_re <= '0;
       e4_a_im <= '0;
@@ -277,7 +338,7 @@ module bfly_lane
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     if (!rst_n) begin
       scale_sel <= 5'd1;
     end else begin
@@ -294,7 +355,7 @@ module bfly_lane
     return result;
   endfunction
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     if (!rst_n) begin
       out_a_re <= '0;
       out_a_im <= '0;

@@ -12,7 +12,7 @@ module cp_strip
   input  logic              occ_arm,
   input  logic              occ_long_cp,
   input  logic [3:0]        cur_format,
-  input  logic [13:0]       cur_cp_len,
+  input  logic [15:0]       cur_cp_len,
   input  logic [3:0][23:0]  cur_nco_inc,
   output logic              out_valid,
   output logic [1:0]        out_ant,
@@ -60,9 +60,9 @@ module cp_strip
     endcase
   end
 
-  logic [14:0] arm_prefix;
+  logic [16:0] arm_prefix;
 
-  assign arm_prefix = {1'b0, cur_cp_len} + (occ_long_cp ? 15'd32 : 15'd0);
+  assign arm_prefix = {1'b0, cur_cp_len} + (occ_long_cp ? 17'd32 : 17'd0);
 
   // WINDOW CONTEXTS
   // Two contexts take turns, so that a window can start while the previous

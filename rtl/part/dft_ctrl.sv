@@ -5,6 +5,8 @@ module dft_ctrl
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   test_mode,
+  output logic                   eng_active,    // pipeline clock enable, registered
 
   // broadcast, from the partition's input register
   input  logic                   bc_valid,
@@ -70,7 +72,7 @@ module dft_ctrl
 );
 
   localparam int C = CYC_PER_PAIR;
-  localparam int READ_TO_LANE = 3;               // select stages after the first, to meet the read data
+  localparam int READ_TO_LANE = 3;               // step stages ahead of the select register, to meet the read data
   localparam int STEP_TO_WRITE = 9;              // first step register to write controls
 
   // PHASE TABLE
@@ -169,12 +171,17 @@ module dft_ctrl
   logic       start;
   logic [1:0] start_ant;
   logic       start_ok;
+  logic       run;
 
   assign start = (bc_cmd[7:5] == BC_DFT_START);
   assign start_ant = bc_cmd[1:0];
-  assign start_ok = start && desc_valid[start_ant];
 
-  logic       run;
+  // A DFT_START that arrives while a transform runs is refused. It takes no
+  // repetition and sets the overrun flag, and the running transform goes on,
+  // because a restart would leave that repetition's words protected with no
+  // block to release them.
+  assign start_ok = start && !run && desc_valid[start_ant];
+
   logic [4:0] phase;
   logic       size_long;
   logic [1:0] ant;
@@ -187,15 +194,59 @@ module dft_ctrl
 
   assign phase_end = run && (count == params.last_cycle);
 
+  // CLOCK GATES
+  // The pipeline clock runs from the cycle after an accepted command, in time
+  // for the first step, until HOLD cycles after the last phase, whose drain
+  // has emptied the pipeline by then. The enable is registered to keep the
+  // command decode off the gate enables in the lanes and the crossbar.
+  localparam int HOLD = 4;
+
+  logic       rst_active;
+  logic       engine_clk;
+  logic       table_clk;
+  logic [2:0] hold_count;
+
+  assign rst_active = !rst_n;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_count <= '0;
+      eng_active <= 1'b0;
+    end else begin
+      if (run) begin
+        hold_count <= 3'(HOLD);
+      end else if (hold_count != '0) begin
+        hold_count <= hold_count - 3'd1;
+      end
+      eng_active <= start_ok || run || (hold_count != '0);
+    end
+  end
+
+  clk_gate u_engine_gate (
+    .clk(clk),
+    .enable(eng_active),
+    .rst_active(rst_active),
+    .test_en(test_mode),
+    .gclk(engine_clk)
+  );
+
+  clk_gate u_table_gate (
+    .clk(clk),
+    .enable(bc_valid),
+    .rst_active(rst_active),
+    .test_en(test_mode),
+    .gclk(table_clk)
+  );
+
   // TABLE PAIR
   logic [37:0] tbl_even;
   logic [37:0] tbl_odd;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge table_clk) begin
     if (!rst_n) begin
       tbl_even <= '0;
       tbl_odd <= '0;
-    end else if (bc_valid) begin
+    end else begin
       tbl_even <= bc_word0[37:0];
       tbl_odd <= bc_word1[37:0];
     end
@@ -238,10 +289,10 @@ module dft_ctrl
     end else begin
       desc_pop <= start_ok;
       desc_pop_ant <= start_ant;
-      err_overrun <= start && !desc_valid[start_ant];
+      err_overrun <= start && !start_ok;
       job_valid <= phase_end && params.final_phase && !dropped;
-      if (start) begin
-        run <= desc_valid[start_ant];
+      if (start_ok) begin
+        run <= 1'b1;
         phase <= '0;
         size_long <= bc_cmd[2];
         ant <= start_ant;
@@ -294,10 +345,10 @@ module dft_ctrl
   assign sub_cycle = (C == 2) ? count[0] : 1'b0;
   assign step_end = step_valid && (sub_cycle == 1'(C - 1));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (!rst_n) begin
       index <= '0;
-    end else if (start || phase_end) begin
+    end else if (phase_end) begin
       index <= '0;
     end else if (step_end) begin
       case (params.walk)
@@ -321,7 +372,7 @@ module dft_ctrl
   logic        s1_sub;
   logic [10:0] s1_index;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
       s1_sub <= 1'b0;
@@ -350,7 +401,7 @@ module dft_ctrl
   logic        s2_rd_en;
   logic [10:0] s2_rd_addr;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (!rst_n) begin
       s2_rd_en <= 1'b0;
       s2_rd_addr <= '0;
@@ -364,7 +415,37 @@ module dft_ctrl
     end
   end
 
-  // OPERAND SELECT AND TWIDDLE EXPONENT
+  // TWIDDLE EXPONENT
+  logic [10:0] low_mask;
+
+  assign low_mask = params.pair_mask - 11'd1;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_twiddle
+    logic        virtual_lane;
+    logic [10:0] offset;
+
+    assign virtual_lane = (LANES == 2) ? 1'(l) : s1_sub;
+    assign offset = (s1_index | 11'(virtual_lane)) & low_mask;
+
+    always_ff @(posedge engine_clk) begin
+      if (!rst_n) begin
+        tw_exp[l] <= '0;
+      end else begin
+        tw_exp[l] <= 10'(offset << (4'd10 - params.pair_bit));
+      end
+    end
+  end
+
+  // OPERAND SELECT
+  // Only three bits of the step travel with the read, and the lane selects
+  // are decoded from them in the last stage. The phase settings cannot
+  // change under a step in flight, because every phase ends with the drain.
+  typedef struct packed {
+    logic half;
+    logic sub;
+    logic zero;
+  } read_step_t;
+
   typedef struct packed {
     logic [1:0] a_sel;
     logic [1:0] b_sel;
@@ -374,34 +455,42 @@ module dft_ctrl
     logic       sub;
   } select_t;
 
-  select_t [LANES-1:0] select;
-  select_t [READ_TO_LANE:0][LANES-1:0] select_q;
-  logic [10:0] low_mask;
+  read_step_t [READ_TO_LANE-1:0] read_step_q;
+  read_step_t                    read_step;
+  select_t [LANES-1:0]           select;
+  select_t [LANES-1:0]           select_q;
 
-  assign low_mask = params.pair_mask - 11'd1;
+  always_ff @(posedge engine_clk) begin
+    if (!rst_n) begin
+      read_step_q <= '0;
+    end else begin
+      read_step_q[0] <= '{half: s1_index[1], sub: s1_sub, zero: read_zero};
+      for (int i = 1; i < READ_TO_LANE; i++) begin
+        read_step_q[i] <= read_step_q[i - 1];
+      end
+    end
+  end
+
+  assign read_step = read_step_q[READ_TO_LANE - 1];
 
   for (genvar l = 0; l < LANES; l++) begin : g_select
-    logic       virtual_lane;
-    logic       half;
-    logic [10:0] offset;
+    logic virtual_lane;
 
-    assign virtual_lane = (LANES == 2) ? 1'(l) : s1_sub;
-    assign half = s1_index[1];
-    assign offset = (s1_index | 11'(virtual_lane)) & low_mask;
+    assign virtual_lane = (LANES == 2) ? 1'(l) : read_step.sub;
 
     always_comb begin
       select[l] = '0;
-      select[l].sub = s1_sub;
+      select[l].sub = read_step.sub;
       select[l].b_zero = 1'b1;
-      select[l].a_sel = {half, virtual_lane};
+      select[l].a_sel = {read_step.half, virtual_lane};
       if (params.op == OP_FILT) begin
-        select[l].a_sel = {half, 1'b0};
-        select[l].b_sel = {half, 1'b1};
+        select[l].a_sel = {read_step.half, 1'b0};
+        select[l].b_sel = {read_step.half, 1'b1};
         select[l].b_zero = 1'b0;
         select[l].diff = virtual_lane;
       end else if (params.op != OP_MUL) begin
         if (params.first_stage) begin
-          select[l].a_zero = read_zero;
+          select[l].a_zero = read_step.zero;
         end else if (params.pair_bit == 4'd0) begin
           select[l].a_sel = {virtual_lane, 1'b0};
           select[l].b_sel = {virtual_lane, 1'b1};
@@ -413,37 +502,26 @@ module dft_ctrl
         end
       end
     end
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        tw_exp[l] <= '0;
-      end else begin
-        tw_exp[l] <= 10'(offset << (4'd10 - params.pair_bit));
-      end
-    end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (!rst_n) begin
       select_q <= '0;
     end else begin
-      select_q[0] <= select;
-      for (int i = 1; i <= READ_TO_LANE; i++) begin
-        select_q[i] <= select_q[i - 1];
-      end
+      select_q <= select;
     end
   end
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane_out
-    assign lane_a_sel[l] = select_q[READ_TO_LANE][l].a_sel;
-    assign lane_b_sel[l] = select_q[READ_TO_LANE][l].b_sel;
-    assign lane_a_zero[l] = select_q[READ_TO_LANE][l].a_zero;
-    assign lane_b_zero[l] = select_q[READ_TO_LANE][l].b_zero;
-    assign lane_diff[l] = select_q[READ_TO_LANE][l].diff;
+    assign lane_a_sel[l] = select_q[l].a_sel;
+    assign lane_b_sel[l] = select_q[l].b_sel;
+    assign lane_a_zero[l] = select_q[l].a_zero;
+    assign lane_b_zero[l] = select_q[l].b_zero;
+    assign lane_diff[l] = select_q[l].diff;
     if (LANES == 2) begin : g_two
       assign lane_tbl[l] = (l == 0) ? tbl_even : tbl_odd;
     end else begin : g_one
-      assign lane_tbl[l] = select_q[READ_TO_LANE][l].sub ? tbl_odd : tbl_even;
+      assign lane_tbl[l] = select_q[l].sub ? tbl_odd : tbl_even;
     end
   end
 
@@ -456,7 +534,7 @@ module dft_ctrl
 
   step_t [STEP_TO_WRITE-1:0] step_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (!rst_n) begin
       step_q <= '0;
     end else begin
@@ -499,7 +577,7 @@ module dft_ctrl
   logic        first_en;
   logic [10:0] first_wait_addr;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (!rst_n) begin
       asm_hold <= 1'b0;
       asm_first <= 1'b0;
@@ -555,7 +633,7 @@ module dft_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (!rst_n) begin
       above13_q <= 1'b0;
       above14_q <= 1'b0;
@@ -564,7 +642,7 @@ module dft_ctrl
     end else begin
       above13_q <= out_valid && above13;
       above14_q <= out_valid && above14;
-      if (start || phase_end) begin
+      if (phase_end) begin
         seen13 <= 1'b0;
         seen14 <= 1'b0;
       end else begin

@@ -34,6 +34,62 @@ module prach_part
   output logic [7:0]  scan_out
 );
 
+  // RESETS
+  // rst_n is registered at the port like every other input, and each unit
+  // takes its own registered copy of that, so that no reset net spans the
+  // partition. Every flop leaves reset two cycles after the port.
+  logic             rst_port_n;
+  logic             rst_io_n;
+  logic             rst_cfg_n;
+  logic             rst_smp_n;
+  logic             rst_cp_n;
+  logic             rst_nco_n;
+  logic             rst_decim_n;
+  logic             rst_capture_n;
+  logic             rst_dft_n;
+  logic             rst_twiddle_n;
+  logic [LANES-1:0] rst_lane_n;
+  logic             rst_xbar_n;
+  logic             rst_result_n;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rst_port_n <= 1'b0;
+    end else begin
+      rst_port_n <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_port_n) begin
+      rst_io_n <= 1'b0;
+      rst_cfg_n <= 1'b0;
+      rst_smp_n <= 1'b0;
+      rst_cp_n <= 1'b0;
+      rst_nco_n <= 1'b0;
+      rst_decim_n <= 1'b0;
+      rst_capture_n <= 1'b0;
+      rst_dft_n <= 1'b0;
+      rst_twiddle_n <= 1'b0;
+      rst_lane_n <= '0;
+      rst_xbar_n <= 1'b0;
+      rst_result_n <= 1'b0;
+    end else begin
+      rst_io_n <= 1'b1;
+      rst_cfg_n <= 1'b1;
+      rst_smp_n <= 1'b1;
+      rst_cp_n <= 1'b1;
+      rst_nco_n <= 1'b1;
+      rst_decim_n <= 1'b1;
+      rst_capture_n <= 1'b1;
+      rst_dft_n <= 1'b1;
+      rst_twiddle_n <= 1'b1;
+      rst_lane_n <= '1;
+      rst_xbar_n <= 1'b1;
+      rst_result_n <= 1'b1;
+    end
+  end
+
   // INPUT REGISTERS
   logic [2:0]  part_id_q;
   logic        smp_valid_q;
@@ -48,7 +104,7 @@ module prach_part
   logic        res_credit_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_io_n) begin
       part_id_q <= '0;
       smp_valid_q <= 1'b0;
       smp_data_q <= '0;
@@ -89,7 +145,7 @@ module prach_part
 
   part_cfg u_part_cfg (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(rst_cfg_n),
     .part_id(part_id_q),
     .cfg_valid(cfg_valid_q),
     .cfg_addr(cfg_addr_q),
@@ -116,7 +172,7 @@ module prach_part
 
   smp_in u_smp_in (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(rst_smp_n),
     .smp_valid(smp_valid_q),
     .smp_data(smp_data_q),
     .out_valid(word_valid),
@@ -138,11 +194,9 @@ module prach_part
   logic [3:0]         win_format;
   logic [7:0]         win_occ;
 
-  // The window unit still takes a 14-bit prefix, so format 1's 42,048 does
-  // not reach it yet. Every other format's prefix fits.
   cp_strip u_cp_strip (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(rst_cp_n),
     .in_valid(word_valid),
     .in_ant(word_ant),
     .in_i(word_i),
@@ -151,7 +205,7 @@ module prach_part
     .occ_arm(occ_arm),
     .occ_long_cp(occ_long_cp),
     .cur_format(cur_format),
-    .cur_cp_len(cur_cp_len[13:0]),
+    .cur_cp_len(cur_cp_len),
     .cur_nco_inc(cur_nco_inc),
     .out_valid(win_valid),
     .out_ant(win_ant),
@@ -175,7 +229,7 @@ module prach_part
 
   nco_mixer u_nco (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(rst_nco_n),
     .in_valid(win_valid),
     .in_ant(win_ant),
     .in_i(win_i),
@@ -208,7 +262,7 @@ module prach_part
 
   decim_chain u_decim (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(rst_decim_n),
     .in_valid(mix_valid),
     .in_ant(mix_ant),
     .in_wi(mix_i),
@@ -245,7 +299,7 @@ module prach_part
 
   capture_wr u_capture (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(rst_capture_n),
     .in_valid(dec_valid),
     .in_ant(dec_ant),
     .in_i(dec_i),
@@ -308,10 +362,13 @@ module prach_part
   logic [7:0]             job_occ;
   logic [3:0]             job_rep;
   logic [5:0]             job_exp;
+  logic                   eng_active;
 
   dft_ctrl u_dft_ctrl (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(rst_dft_n),
+    .test_mode(test_mode),
+    .eng_active(eng_active),
     .bc_valid(bc_valid_q),
     .bc_cmd(bc_cmd_q),
     .bc_word0(bc_word0_q),
@@ -360,7 +417,9 @@ module prach_part
 
   twiddle_rom u_twiddle (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(rst_twiddle_n),
+    .test_mode(test_mode),
+    .active(eng_active),
     .exponent(tw_exp),
     .conj(tw_conj),
     .tw_re(tw_re),
@@ -370,7 +429,9 @@ module prach_part
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     bfly_lane u_lane (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(rst_lane_n[l]),
+      .test_mode(test_mode),
+      .active(eng_active),
       .op(lane_op),
       .sh(lane_sh),
       .rd_word(eng_rd_data),
@@ -397,7 +458,9 @@ module prach_part
 
   bank_xbar u_xbar (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(rst_xbar_n),
+    .test_mode(test_mode),
+    .eng_active(eng_active),
     .eng_rd_en(eng_rd_en),
     .eng_rd_addr(eng_rd_addr),
     .eng_rd_data(eng_rd_data),
@@ -431,7 +494,7 @@ module prach_part
 
   result_out u_result (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(rst_result_n),
     .part_id(part_id_q),
     .sts_flags(flags),
     .job_valid(job_valid),
@@ -456,7 +519,7 @@ module prach_part
 
   // OUTPUT REGISTERS
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_io_n) begin
       sts_flags <= '0;
       res_valid <= 1'b0;
       res_last <= 1'b0;

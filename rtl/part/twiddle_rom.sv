@@ -5,11 +5,24 @@ module twiddle_rom
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          test_mode,
+  input  logic                          active,     // clock enable from dft_ctrl
   input  logic [LANES-1:0][9:0]         exponent,   // e of TW[e], 0 to 1023
   input  logic                          conj,       // return conj(TW[e])
   output logic [LANES-1:0][15:0]        tw_re,
   output logic [LANES-1:0][15:0]        tw_im
 );
+
+  // CLOCK GATE
+  logic rom_clk;
+
+  clk_gate u_gate (
+    .clk(clk),
+    .enable(active),
+    .rst_active(!rst_n),
+    .test_en(test_mode),
+    .gclk(rom_clk)
+  );
 
   // EIGHTH-WAVE TABLE
   // Only the first octant is stored; index 256 (cos = sin) is decoded
@@ -39,7 +52,7 @@ module twiddle_rom
     logic       f_re_neg;
     logic       f_im_neg;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge rom_clk) begin
       if (!rst_n) begin
         f_index <= '0;
         f_diagonal <= 1'b0;
@@ -67,7 +80,7 @@ module twiddle_rom
     logic        l_re_neg;
     logic        l_im_neg;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge rom_clk) begin
       if (!rst_n) begin
         l_re_mag <= '0;
         l_im_mag <= '0;
@@ -82,7 +95,7 @@ module twiddle_rom
     end
 
     // SIGN
-    always_ff @(posedge clk) begin
+    always_ff @(posedge rom_clk) begin
       if (!rst_n) begin
         tw_re[l] <= '0;
         tw_im[l] <= '0;

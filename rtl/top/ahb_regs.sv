@@ -92,6 +92,14 @@ module ahb_regs (
     endcase
   end
 
+  // Registers whose writes are passed on to the core
+  function automatic logic to_core(input reg_t target);
+    case (target)
+      REG_CTRL, REG_COMMIT, REG_FORMAT, REG_CP_LEN, REG_OCC, REG_TBL_Q, REG_NCO, REG_PART_STS: return 1'b1;
+      default: return 1'b0;
+    endcase
+  endfunction
+
   // ADDRESS PHASE
   logic       transfer;
   logic       bad_access;
@@ -100,7 +108,6 @@ module ahb_regs (
   reg_t       data_reg;
   logic [4:0] data_index;          // NCO {part, antenna} or partition number
   logic       error_first;
-  logic       error_second;
   logic       data_done;
 
   assign transfer = hsel && hready && htrans[1];
@@ -113,9 +120,9 @@ module ahb_regs (
       data_reg <= REG_ID;
       data_index <= '0;
       error_first <= 1'b0;
-      error_second <= 1'b0;
+      hresp <= 1'b0;
     end else begin
-      error_second <= error_first;
+      hresp <= error_first || (transfer && bad_access);
       if (error_first) begin
         error_first <= 1'b0;
       end else if (transfer && bad_access) begin
@@ -133,29 +140,53 @@ module ahb_regs (
   end
 
   // DATA PHASE
+  // hreadyout is a register, set from the transfer whose data phase comes
+  // next. A core write is accepted at once only while the write channel is
+  // free and no core write is being passed on in the same cycle.
   logic core_write;
   logic core_read;
   logic write_now;
   logic read_wait;
+  logic channel_free;
   logic sts_started;
   logic sts_have;
+  logic sts_arrives;
   logic [7:0] sts_answer;
+  logic ready_next;
 
-  always_comb begin
-    core_write = 1'b0;
-    case (data_reg)
-      REG_CTRL, REG_COMMIT, REG_FORMAT, REG_CP_LEN, REG_OCC, REG_TBL_Q, REG_NCO, REG_PART_STS: core_write = 1'b1;
-      default: core_write = 1'b0;
-    endcase
-  end
-
+  assign core_write = to_core(data_reg);
   assign core_read = data_active && !data_write && (data_reg == REG_PART_STS);
   assign read_wait = core_read && !sts_have;
-  assign write_now = data_active && data_write && (!core_write || wr_ready);
-  assign data_done = data_active && (data_write ? (!core_write || wr_ready) : !read_wait);
+  assign data_done = data_active && hreadyout;
+  assign write_now = data_done && data_write;
+  assign channel_free = wr_ready && !(write_now && core_write);
+  assign sts_arrives = sts_done && sts_started && !sts_have;
 
-  assign hreadyout = ahb_rst_n && !error_first && !(data_active && !data_done);
-  assign hresp = error_first || error_second;
+  always_comb begin
+    if (error_first) begin
+      ready_next = 1'b1;
+    end else if (transfer) begin
+      if (bad_access) begin
+        ready_next = 1'b0;
+      end else if (hwrite) begin
+        ready_next = !to_core(addr_reg) || channel_free;
+      end else begin
+        ready_next = (addr_reg != REG_PART_STS);
+      end
+    end else if (data_active && !hreadyout) begin
+      ready_next = data_write ? channel_free : sts_arrives;
+    end else begin
+      ready_next = 1'b1;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (!ahb_rst_n) begin
+      hreadyout <= 1'b0;
+    end else begin
+      hreadyout <= ready_next;
+    end
+  end
 
   // status read through the core
   assign sts_start = read_wait && !sts_started && sts_ready && !wr_busy;   // after posted writes
@@ -170,7 +201,7 @@ module ahb_regs (
       if (sts_have) begin
         sts_have <= 1'b0;
         sts_started <= 1'b0;
-      end else if (sts_done && sts_started) begin
+      end else if (sts_arrives) begin
         sts_have <= 1'b1;
         sts_answer <= sts_value;
       end else if (!core_rst_n_ahb) begin

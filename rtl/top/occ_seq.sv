@@ -2,7 +2,7 @@
 module occ_seq (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        smp_valid,        // stream 0 after its input register
+  input  logic        smp_valid,        // stream 0 after the centre stage
   input  logic [35:0] smp_data,
   input  logic        cfg_valid,
   input  logic [7:0]  cfg_addr,
@@ -67,47 +67,81 @@ module occ_seq (
 
   // STREAM 0 PARSE
   // Bad words take the predicted antenna, good words resynchronize the order.
+  // The parse is registered, so the sequencer follows the tap a cycle late.
   logic       parity_ok;
   logic [1:0] antenna;
   logic [1:0] antenna_next;
-  logic       sample;
-  logic       start_bit;
+  logic       sample;              // antenna-0 word, registered
+  logic       start_bit;           // good antenna-0 word with the symbol-start bit, registered
 
   assign parity_ok = !(^smp_data);
   assign antenna = parity_ok ? smp_data[SMP_TAG_LSB +: 2] : antenna_next;
-  assign sample = smp_valid && (antenna == 2'd0);
-  assign start_bit = sample && parity_ok && smp_data[SMP_SOS_BIT];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       antenna_next <= '0;
-    end else if (smp_valid) begin
-      antenna_next <= antenna + 2'd1;
+      sample <= 1'b0;
+      start_bit <= 1'b0;
+    end else begin
+      sample <= smp_valid && (antenna == 2'd0);
+      start_bit <= smp_valid && (antenna == 2'd0) && parity_ok && smp_data[SMP_SOS_BIT];
+      if (smp_valid) begin
+        antenna_next <= antenna + 2'd1;
+      end
     end
   end
 
   // SYMBOL TRACKING
+  // to_next counts down the samples to the predicted start of the next
+  // symbol. The figures that compare the position are registered: antenna-0
+  // samples are at least four cycles apart, so they are current at every
+  // sample.
   logic         locked;
   logic         seen_start;
   logic [3:0]   symbol;
   logic [11:0]  position;          // antenna-0 samples since the symbol start
+  logic [11:0]  to_next;           // symbol length - position
   logic [11:0]  index;
   logic [11:0]  symbol_len;
-  logic         predicted;
-  logic signed [12:0] offset;
+  logic [11:0]  next_len;          // length of the symbol after this one
+  logic         predicted;         // the coming sample starts the next symbol
+  logic signed [12:0] offset;      // of the coming sample from the nearest symbol start
+  logic         at_arm;
+  logic         at_lock;
+  logic         at_limit;
   logic         slip_valid;
   logic signed [12:0] slip_offset;
+  logic         slip_match;        // a start at the coming sample repeats the last slip
   logic         advance;           // a new symbol starts with this sample
   logic         restart;           // the current symbol restarts with this sample
   logic         slip_event;
   logic         lock_now;
   logic         decided;
-  logic         decide;
+  logic         decide;            // sample ARM_POS of the symbol
+  logic         decide_next;
+  logic         decide_late;       // placement
 
   assign index = position + 12'd1;
   assign symbol_len = (symbol == 4'd0) ? 12'(SYM0_LEN) : 12'(SYM_LEN);
-  assign predicted = (index == symbol_len);
-  assign offset = (index < (symbol_len >> 1)) ? $signed({1'b0, index}) : $signed({1'b0, index}) - $signed({1'b0, symbol_len});
+  assign next_len = (symbol == 4'd13) ? 12'(SYM0_LEN) : 12'(SYM_LEN);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      predicted <= 1'b0;
+      slip_match <= 1'b0;
+      offset <= '0;
+      at_arm <= 1'b0;
+      at_lock <= 1'b0;
+      at_limit <= 1'b0;
+    end else begin
+      predicted <= (to_next == 12'd1);
+      slip_match <= slip_valid && (slip_offset == offset);
+      offset <= (index < (symbol_len >> 1)) ? $signed({1'b0, index}) : 13'sd1 - $signed({1'b0, to_next});
+      at_arm <= (index == 12'(ARM_POS));
+      at_lock <= (index == 12'(SYM0_LEN));
+      at_limit <= (index == 12'hFFF);
+    end
+  end
 
   always_comb begin
     advance = 1'b0;
@@ -120,13 +154,13 @@ module occ_seq (
           advance = 1'b1;
         end else if (start_bit) begin
           slip_event = 1'b1;
-          if (slip_valid && (slip_offset == offset)) begin
-            advance = (offset < 0);
-            restart = (offset > 0);
+          if (slip_match) begin
+            advance = offset[12];
+            restart = !offset[12];
           end
         end
       end else begin
-        lock_now = start_bit && seen_start && (index == 12'(SYM0_LEN));
+        lock_now = start_bit && seen_start && at_lock;
       end
     end
   end
@@ -137,6 +171,7 @@ module occ_seq (
       seen_start <= 1'b0;
       symbol <= '0;
       position <= '0;
+      to_next <= '0;
       slip_valid <= 1'b0;
       slip_offset <= '0;
       decided <= 1'b0;
@@ -149,10 +184,15 @@ module occ_seq (
         slip_valid <= 1'b0;
       end else if (sample) begin
         if (locked) begin
-          if (advance || restart) begin
+          if (advance) begin
             position <= '0;
+            to_next <= next_len;
+          end else if (restart) begin
+            position <= '0;
+            to_next <= symbol_len;
           end else begin
             position <= index;
+            to_next <= to_next - 12'd1;
           end
           if (advance) begin
             symbol <= (symbol == 4'd13) ? 4'd0 : symbol + 4'd1;
@@ -164,7 +204,7 @@ module occ_seq (
             slip_valid <= 1'b1;
             slip_offset <= offset;
           end
-          if (!advance && !restart && (index == 12'(ARM_POS)) && !decided) begin
+          if (!advance && !restart && at_arm && !decided) begin
             decide <= 1'b1;
             decided <= 1'b1;
           end
@@ -174,11 +214,12 @@ module occ_seq (
           if (lock_now) begin
             locked <= 1'b1;
             symbol <= 4'd1;
+            to_next <= 12'(SYM_LEN);
             decided <= 1'b0;
           end
         end else if (seen_start) begin
           position <= index;
-          if (index == 12'hFFF) begin
+          if (at_limit) begin
             seen_start <= 1'b0;
           end
         end
@@ -205,8 +246,9 @@ module occ_seq (
 
   // FORMAT TABLE
   // The chosen settings and their decode are registered, so the placement
-  // starts from flops. They follow the settings a cycle late, and an applied
-  // occasion copies the registered values, so the sequencer stays consistent.
+  // starts from flops. They follow the settings a cycle late and hold still
+  // from decide to the placement, so the placement and an applied occasion
+  // see the same values that the symbol and slot checks saw.
   logic        sel_commit;
   logic [3:0]  sel_format;
   logic [15:0] sel_cp_len;
@@ -272,7 +314,7 @@ module occ_seq (
       fmt_all_reps <= '0;
       fmt_tail <= '0;
       fmt_spacing <= '0;
-    end else begin
+    end else if (!decide && !decide_next) begin
       sel_commit <= commit_pending && !apply_now;
       sel_format <= pick_format;
       sel_cp_len <= pick_cp_len;
@@ -296,12 +338,12 @@ module occ_seq (
   logic [3:0]    period_sel;
   logic [3:0]    slot_now;
   logic [3:0]    slot_next;
+  logic          symbol_match;
   logic          slot_ok;
   logic          symbol_ok;
   logic          long_prefix;
   logic [WB-1:0] start_distance;
   logic [WB-1:0] next_index [2];   // registered, one more than the window index of the next symbol start
-  logic          decide_late;
   logic [1:0]    overlap;
   logic [1:0]    chain_early;
   logic          skip;
@@ -311,59 +353,77 @@ module occ_seq (
   logic [WB-1:0] window_index [2];  // index of the next sample in the window
   logic [WB-1:0] reps_end [2];      // CP' + R·L
   logic [WB-1:0] tail_end [2];      // CP' + R·L + T
+  logic signed [WB+1:0] chain_limit [2];   // tail_end - (CP - P), last next_index whose chain starts too early
 
   assign next_symbol = (symbol == 4'd13) ? 4'd0 : symbol + 4'd1;
   assign period_sel = sel_occ[11:8];
   assign slot_now = slot_mod[period_sel];
   assign slot_next = (symbol != 4'd13) ? slot_now : (slot_now == period_sel) ? 4'd0 : slot_now + 4'd1;
-  assign slot_ok = (slot_next == sel_occ[15:12]);
 
   always_comb begin
-    symbol_ok = 1'b0;
+    symbol_match = 1'b0;
     if (fmt_long) begin
-      symbol_ok = (next_symbol == 4'd0);
+      symbol_match = (next_symbol == 4'd0);
     end else begin
       for (int j = 0; j < 14; j++) begin
         if ((4'(j) < sel_occ[7:4]) && (8'(sel_occ[3:0]) + 8'(j) * 8'(fmt_spacing) == 8'(next_symbol))) begin
-          symbol_ok = 1'b1;
+          symbol_match = 1'b1;
         end
       end
     end
   end
 
-  assign long_prefix = !fmt_long && (next_symbol == 4'd0);
+  // The symbol and slot checks are registered once a symbol, at decide.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_ok <= 1'b0;
+      symbol_ok <= 1'b0;
+      long_prefix <= 1'b0;
+    end else if (decide) begin
+      slot_ok <= (slot_next == sel_occ[15:12]);
+      symbol_ok <= symbol_match;
+      long_prefix <= !fmt_long && (next_symbol == 4'd0);
+    end
+  end
 
   // An occasion is skipped when it would open before a running window has
   // ended its repetitions, or when its chain would start (CP - P into the
-  // window) before that window's tail has ended. The running window's tail and last queue points may overlap the
-  // new prefix, so the two trackers then run side by side. With both
-  // trackers busy at the decision the occasion is skipped too, which the
-  // symbol lengths rule out unless the stream slips.
+  // window) before that window's tail has ended. The running window's tail
+  // and last queue points may overlap the new prefix, so the two trackers
+  // then run side by side. With both trackers busy at the decision the
+  // occasion is skipped too, which the symbol lengths rule out unless the
+  // stream slips.
   //
-  // The decision is taken a cycle after decide, from a registered distance to
-  // the next symbol start, to keep the adders out of the placement path.
-  assign start_distance = WB'(symbol_len - position);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      decide_late <= 1'b0;
-      next_index <= '{default: '0};
-    end else begin
-      decide_late <= decide;
-      for (int t = 0; t < 2; t++) begin
-        next_index[t] <= window_index[t] + start_distance;
-      end
-    end
-  end
+  // The index of the next symbol start in each window is registered a cycle
+  // after decide and the skip a cycle later, when the occasion is placed.
+  // No sample arrives in between, so the trackers hold still.
+  assign start_distance = WB'(to_next);
 
   always_comb begin
     for (int t = 0; t < 2; t++) begin
       overlap[t] = active[t] && (next_index[t] <= reps_end[t]);
-      chain_early[t] = active[t] && ($signed({1'b0, next_index[t]}) + 20'(sel_chain) <= $signed({1'b0, tail_end[t]}));
+      chain_early[t] = active[t] && ($signed({2'b00, next_index[t]}) <= chain_limit[t]);
     end
   end
 
-  assign skip = open_pending || (overlap != 2'b00) || (chain_early != 2'b00) || (active == 2'b11);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      decide_next <= 1'b0;
+      decide_late <= 1'b0;
+      next_index <= '{default: '0};
+      chain_limit <= '{default: '0};
+      skip <= 1'b0;
+    end else begin
+      decide_next <= decide;
+      decide_late <= decide_next;
+      for (int t = 0; t < 2; t++) begin
+        next_index[t] <= window_index[t] + start_distance;
+        chain_limit[t] <= $signed({2'b00, tail_end[t]}) - 21'(sel_chain);
+      end
+      skip <= open_pending || (overlap != 2'b00) || (chain_early != 2'b00) || (active == 2'b11);
+    end
+  end
+
   assign place = decide_late && enable && locked && sel_valid && fmt_known && slot_ok && symbol_ok && !skip;
   assign apply_now = place && sel_commit;
 
@@ -374,6 +434,9 @@ module occ_seq (
   logic [15:0] open_rep_len;
   logic [17:0] open_all_reps;
   logic [8:0]  open_tail;
+  logic [WB-1:0] open_reps_end;
+  logic [WB-1:0] open_tail_end;
+  logic [WB-1:0] open_queue_at;
   logic        window_open;
 
   assign window_open = open_pending && locked && sample && advance;
@@ -404,6 +467,24 @@ module occ_seq (
     end
   end
 
+  // The window's end points are summed in the cycles after the placement,
+  // long before the window opens at the next symbol start.
+  logic [WB-1:0] open_first_queue;  // L + T + 31
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_first_queue <= '0;
+      open_reps_end <= '0;
+      open_tail_end <= '0;
+      open_queue_at <= '0;
+    end else begin
+      open_first_queue <= WB'(open_rep_len) + WB'(open_tail) + WB'(31);
+      open_reps_end <= WB'(open_cp) + WB'(open_all_reps);
+      open_tail_end <= open_reps_end + WB'(open_tail);
+      open_queue_at <= WB'(open_cp) + open_first_queue;
+    end
+  end
+
   // WINDOW TRACKERS
   // A new window goes to a free tracker. newest marks the tracker that opened
   // last, so the other one holds the earlier occasion.
@@ -417,9 +498,23 @@ module occ_seq (
 
   assign load_slot = active[0];
 
+  // The queue point compare is registered, as the window index moves only
+  // with a sample.
+  logic [1:0]    at_queue;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      at_queue <= '0;
+    end else begin
+      for (int t = 0; t < 2; t++) begin
+        at_queue[t] <= (window_index[t] == queue_at[t]);
+      end
+    end
+  end
+
   always_comb begin
     for (int t = 0; t < 2; t++) begin
-      queue_now[t] = active[t] && sample && (window_index[t] == queue_at[t]);
+      queue_now[t] = active[t] && sample && at_queue[t];
     end
   end
 
@@ -446,9 +541,9 @@ module occ_seq (
           reps_left[t] <= open_reps;
           rep_len[t] <= open_rep_len;
           window_index[t] <= WB'(1);
-          reps_end[t] <= WB'(open_cp) + WB'(open_all_reps);
-          tail_end[t] <= WB'(open_cp) + WB'(open_all_reps) + WB'(open_tail);
-          queue_at[t] <= WB'(open_cp) + WB'(open_rep_len) + WB'(open_tail) + WB'(31);
+          reps_end[t] <= open_reps_end;
+          tail_end[t] <= open_tail_end;
+          queue_at[t] <= open_queue_at;
         end else if (active[t] && sample) begin
           window_index[t] <= window_index[t] + WB'(1);
           if (queue_now[t]) begin

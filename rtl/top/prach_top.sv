@@ -67,6 +67,46 @@ module prach_top (
     .core_rst_n_ahb(core_rst_n_ahb)
   );
 
+  // CORE RESET TREE
+  // The synchronized core reset goes to the root copy and the result
+  // stream's north slice only. The root feeds one copy per region of the
+  // spine, per unit at the centre and per pair, so the other units of the top
+  // leave reset two cycles after core_rst_n and every partition flop four
+  // cycles after it.
+  logic       rst_root_n;
+  logic       rst_north_n;           // north end: core side of the crossing
+  logic       rst_centre_n;          // centre stages of the spine
+  logic       rst_south_n;           // sample input registers
+  logic       rst_seq_n;
+  logic       rst_bcast_n;
+  logic [3:0] rst_pair_n;            // pair stages and the pair's two partitions
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      rst_root_n <= 1'b0;
+    end else begin
+      rst_root_n <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_root_n) begin
+      rst_north_n <= 1'b0;
+      rst_centre_n <= 1'b0;
+      rst_south_n <= 1'b0;
+      rst_seq_n <= 1'b0;
+      rst_bcast_n <= 1'b0;
+      rst_pair_n <= '0;
+    end else begin
+      rst_north_n <= 1'b1;
+      rst_centre_n <= 1'b1;
+      rst_south_n <= 1'b1;
+      rst_seq_n <= 1'b1;
+      rst_bcast_n <= 1'b1;
+      rst_pair_n <= '1;
+    end
+  end
+
   // REGISTER FILE AND CROSSING
   logic        cfg_start;
   logic [7:0]  cfg_start_addr;
@@ -153,7 +193,7 @@ module prach_top (
     .sts_done(sts_done),
     .sts_value(sts_value),
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(rst_north_n),
     .ahb_rst_n_core(ahb_rst_n_core),
     .cfg_valid(cfg_valid),
     .cfg_addr(cfg_addr),
@@ -178,7 +218,8 @@ module prach_top (
 
   top_cfg_spine u_cfg_spine (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_centre_n(rst_centre_n),
+    .rst_pair_n(rst_pair_n),
     .in_valid(cfg_valid),
     .in_addr(cfg_addr),
     .in_data(cfg_data),
@@ -220,7 +261,9 @@ module prach_top (
 
   smp_pipe u_smp_pipe (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_south_n(rst_south_n),
+    .rst_centre_n(rst_centre_n),
+    .rst_pair_n(rst_pair_n),
     .in_valid(smp_in_valid),
     .in_data(smp_in_data),
     .out_valid(smp_valid),
@@ -239,7 +282,7 @@ module prach_top (
 
   occ_seq u_occ_seq (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(rst_seq_n),
     .smp_valid(tap_valid),
     .smp_data(tap_data),
     .cfg_valid(seq_cfg_valid),
@@ -253,7 +296,8 @@ module prach_top (
 
   tbl_bcast u_tbl_bcast (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(rst_bcast_n),
+    .rst_pair_n(rst_pair_n),
     .test_mode(test_mode),
     .cmd_valid(cmd_valid),
     .cmd(cmd),
@@ -275,9 +319,13 @@ module prach_top (
   logic [7:0][63:0] part_res_data;
   logic [7:0]       part_credit;
 
+  // The north slice takes the synchronized reset itself, so res_valid falls at
+  // the first clock edge of a core reset. It sits beside the synchronizer.
   res_collect u_res_collect (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_north_n(core_rst_n),
+    .rst_centre_n(rst_centre_n),
+    .rst_pair_n(rst_pair_n),
     .test_mode(test_mode),
     .part_valid(part_res_valid),
     .part_last(part_res_last),
@@ -296,7 +344,7 @@ module prach_top (
 
   prach_part u_part0 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(rst_pair_n[0]),
     .part_id(3'd0),
     .smp_valid(smp_valid[0]),
     .smp_data(smp_data[0]),
@@ -320,7 +368,7 @@ module prach_top (
 
   prach_part u_part1 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(rst_pair_n[0]),
     .part_id(3'd1),
     .smp_valid(smp_valid[1]),
     .smp_data(smp_data[1]),
@@ -344,7 +392,7 @@ module prach_top (
 
   prach_part u_part2 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(rst_pair_n[1]),
     .part_id(3'd2),
     .smp_valid(smp_valid[2]),
     .smp_data(smp_data[2]),
@@ -368,7 +416,7 @@ module prach_top (
 
   prach_part u_part3 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(rst_pair_n[1]),
     .part_id(3'd3),
     .smp_valid(smp_valid[3]),
     .smp_data(smp_data[3]),
@@ -392,7 +440,7 @@ module prach_top (
 
   prach_part u_part4 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(rst_pair_n[2]),
     .part_id(3'd4),
     .smp_valid(smp_valid[4]),
     .smp_data(smp_data[4]),
@@ -416,7 +464,7 @@ module prach_top (
 
   prach_part u_part5 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(rst_pair_n[2]),
     .part_id(3'd5),
     .smp_valid(smp_valid[5]),
     .smp_data(smp_data[5]),
@@ -440,7 +488,7 @@ module prach_top (
 
   prach_part u_part6 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(rst_pair_n[3]),
     .part_id(3'd6),
     .smp_valid(smp_valid[6]),
     .smp_data(smp_data[6]),
@@ -464,7 +512,7 @@ module prach_top (
 
   prach_part u_part7 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(rst_pair_n[3]),
     .part_id(3'd7),
     .smp_valid(smp_valid[7]),
     .smp_data(smp_data[7]),

@@ -1,7 +1,9 @@
 // Result collection from the eight partitions into one block stream.
 module res_collect (
   input  logic            clk,
-  input  logic            rst_n,
+  input  logic            rst_north_n,
+  input  logic            rst_centre_n,
+  input  logic [3:0]      rst_pair_n,
   input  logic            test_mode,
   input  logic [7:0]      part_valid,
   input  logic [7:0]      part_last,
@@ -27,7 +29,7 @@ module res_collect (
   for (genvar p = 0; p < 8; p++) begin : g_part
     top_res_buffer u_buffer (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(rst_pair_n[p / 2]),
       .test_mode(test_mode),
       .in_valid(part_valid[p]),
       .in_data({part_last[p], part_data[p]}),
@@ -39,7 +41,7 @@ module res_collect (
 
     top_res_slice u_pair_slice (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(rst_pair_n[p / 2]),
       .test_mode(test_mode),
       .in_valid(buffer_valid[p]),
       .in_data(buffer_data[p]),
@@ -51,7 +53,7 @@ module res_collect (
 
     top_res_slice u_centre_slice (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(rst_centre_n),
       .test_mode(test_mode),
       .in_valid(pair_valid[p]),
       .in_data(pair_data[p]),
@@ -63,26 +65,51 @@ module res_collect (
   end
 
   // ROUND ROBIN BY BLOCK
-  logic       locked;
-  logic [2:0] current;
-  logic [2:0] last_sent;
-  logic       found;
-  logic [2:0] next;
-  logic       merge_valid;
+  // The next partition is picked a cycle ahead, in round-robin order after
+  // the one that sends now or sent last, and registered. A block is started
+  // only if the picked head is still valid, because the head of the partition
+  // that has just sent its last word may have emptied.
+  logic        locked;
+  logic [2:0]  current;
+  logic [2:0]  last_sent;
+  logic [2:0]  base;
+  logic [7:0]  after_base;      // partitions after base in the round-robin order
+  logic [7:0]  first_pass;
+  logic        found;
+  logic [2:0]  next;
+  logic        pick_valid;
+  logic [2:0]  pick;
+  logic        start;
+  logic        merge_valid;
   logic [64:0] merge_data;
-  logic       merge_ready;
+  logic        merge_ready;
+
+  assign base = locked ? current : last_sent;
 
   always_comb begin
-    found = 1'b0;
-    next = last_sent;
-    for (int step = 1; step <= 8; step++) begin
-      if (!found && head_valid[3'(last_sent + 3'(step))]) begin
-        found = 1'b1;
-        next = 3'(last_sent + 3'(step));
+    for (int p = 0; p < 8; p++) begin
+      after_base[p] = (3'(p) > base);
+    end
+  end
+
+  assign first_pass = head_valid & after_base;
+
+  always_comb begin
+    found = (head_valid != 8'd0);
+    next = '0;
+    for (int p = 7; p >= 0; p--) begin
+      if (head_valid[p]) begin
+        next = 3'(p);
+      end
+    end
+    for (int p = 7; p >= 0; p--) begin
+      if (first_pass[p]) begin
+        next = 3'(p);
       end
     end
   end
 
+  assign start = !locked && pick_valid && head_valid[pick];
   assign merge_valid = locked && head_valid[current];
   assign merge_data = head_data[current];
 
@@ -92,16 +119,18 @@ module res_collect (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_centre_n) begin
+      pick_valid <= 1'b0;
+      pick <= '0;
       locked <= 1'b0;
       current <= '0;
       last_sent <= 3'd7;
     end else begin
-      if (!locked) begin
-        if (found) begin
-          locked <= 1'b1;
-          current <= next;
-        end
+      pick_valid <= found;
+      pick <= next;
+      if (start) begin
+        locked <= 1'b1;
+        current <= pick;
       end else if (merge_valid && merge_ready && merge_data[64]) begin
         locked <= 1'b0;
         last_sent <= current;
@@ -114,7 +143,7 @@ module res_collect (
 
   top_res_slice u_north_slice (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(rst_north_n),
     .test_mode(test_mode),
     .in_valid(merge_valid),
     .in_data(merge_data),

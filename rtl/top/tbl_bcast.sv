@@ -2,6 +2,7 @@
 module tbl_bcast (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic [3:0]          rst_pair_n,     // pair registers
   input  logic                test_mode,
   input  logic                cmd_valid,
   input  logic [7:0]          cmd,
@@ -62,7 +63,7 @@ module tbl_bcast (
   clk_gate u_gate (
     .clk(clk),
     .enable(busy),
-    .rst_active(!rst_n),
+    .rst_active(!rst_n || !(&rst_pair_n)),
     .test_en(test_mode),
     .gclk(gclk)
   );
@@ -207,8 +208,6 @@ module tbl_bcast (
       cmd_r <= '0;
       valid_c <= 1'b0;
       cmd_c <= '0;
-      bc_valid <= '0;
-      bc_cmd <= '0;
     end else begin
       read_b <= read_a;
       zero_b <= zero_a;
@@ -217,10 +216,6 @@ module tbl_bcast (
       cmd_r <= cmd_b;
       valid_c <= valid_r;
       cmd_c <= cmd_r;
-      for (int p = 0; p < 4; p++) begin
-        bc_valid[p] <= valid_c;
-        bc_cmd[p] <= cmd_c;
-      end
     end
   end
 
@@ -232,8 +227,6 @@ module tbl_bcast (
       word1_r <= '0;
       word0_c <= '0;
       word1_c <= '0;
-      bc_word0 <= '0;
-      bc_word1 <= '0;
     end else begin
       if (read_b) begin
         word0_r <= rdata0;
@@ -241,7 +234,25 @@ module tbl_bcast (
       end
       word0_c <= word0_r;
       word1_c <= word1_r;
-      for (int p = 0; p < 4; p++) begin
+    end
+  end
+
+  for (genvar p = 0; p < 4; p++) begin : g_pair
+    always_ff @(posedge clk) begin
+      if (!rst_pair_n[p]) begin
+        bc_valid[p] <= 1'b0;
+        bc_cmd[p] <= '0;
+      end else begin
+        bc_valid[p] <= valid_c;
+        bc_cmd[p] <= cmd_c;
+      end
+    end
+
+    always_ff @(posedge gclk) begin
+      if (!rst_pair_n[p]) begin
+        bc_word0[p] <= '0;
+        bc_word1[p] <= '0;
+      end else begin
         bc_word0[p] <= word0_c;
         bc_word1[p] <= word1_c;
       end

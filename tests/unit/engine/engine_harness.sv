@@ -4,6 +4,7 @@ module engine_harness
 (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            test_mode,
 
   input  logic            bc_valid,
   input  logic [7:0]      bc_cmd,
@@ -40,6 +41,7 @@ module engine_harness
   output logic [127:0]    rd_data
 );
 
+  logic                   eng_active;
   logic                   eng_rd_en;
   logic [10:0]            eng_rd_addr;
   logic [127:0]           eng_rd_data;
@@ -71,6 +73,8 @@ module engine_harness
   dft_ctrl u_dft_ctrl (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
+    .eng_active(eng_active),
     .bc_valid(bc_valid),
     .bc_cmd(bc_cmd),
     .bc_word0(bc_word0),
@@ -120,6 +124,8 @@ module engine_harness
   twiddle_rom u_twiddle_rom (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
+    .active(eng_active),
     .exponent(tw_exp),
     .conj(tw_conj),
     .tw_re(tw_re),
@@ -130,6 +136,8 @@ module engine_harness
     bfly_lane u_bfly_lane (
       .clk(clk),
       .rst_n(rst_n),
+      .test_mode(test_mode),
+      .active(eng_active),
       .op(lane_op),
       .sh(lane_sh),
       .rd_word(eng_rd_data),
@@ -151,6 +159,8 @@ module engine_harness
   bank_xbar u_bank_xbar (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
+    .eng_active(eng_active),
     .eng_rd_en(eng_rd_en),
     .eng_rd_addr(eng_rd_addr),
     .eng_rd_data(eng_rd_data),

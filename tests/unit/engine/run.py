@@ -18,29 +18,38 @@ import tables  # noqa: E402
 RTL = [
     "rtl/common/prach_coef_pkg.sv",
     "rtl/part/engine_pkg.sv",
+    "rtl/common/clk_gate.sv",
     "rtl/part/dft_ctrl.sv",
     "rtl/part/bank_xbar.sv",
     "rtl/part/bfly_lane.sv",
     "rtl/part/twiddle_rom.sv",
     "rtl/part/bank_ram.sv",
     "tb/models/fakeram_256x128.sv",
+    "tb/models/ICGx1_ASAP7_75t_L.sv",
     "tests/unit/engine/engine_harness.sv",
     "tests/unit/engine/tb_engine.sv",
 ]
 
-# kind (0 transform, 1 no descriptor), antenna, first ring word, dropped,
-# read after the last transform, input. The last job's capture meets the reads
-# of antenna 1's first block on the same banks.
-def make_plan(n_points):
+# kind (0 transform, 1 no descriptor, 2 cut by a reset, 3 preceded by a stray
+# command), antenna, first ring word, dropped, read after the last transform,
+# event cycle (stray command or reset, from the previous or own start), reset
+# length, input. Job 6's capture meets the reads of antenna 1's first block on
+# the same banks. A ring is never reloaded while the block before it is read.
+def make_plan(n_points, lanes, rng):
     words = -(-n_points // 4)
+    length = czt.schedule_figures(n_points, lanes)["T"]
     return [
-        (0, 0, 250, 0, 1, "random"),
-        (0, 3, 17, 0, 0, "tone"),
-        (0, 0, 250, 1, 0, None),
-        (1, 2, 0, 0, 0, None),
-        (0, 1, 100, 0, 0, "random"),
-        (0, 2, 200, 0, 0, "corner"),
-        (0, 1, (100 + words) % 256, 0, 0, "random"),
+        (0, 0, 250, 0, 1, 0, 0, "random"),
+        (0, 3, 17, 0, 0, 0, 0, "tone"),
+        (0, 0, 250, 1, 0, 0, 0, None),
+        (1, 2, 0, 0, 0, 0, 0, None),
+        (0, 1, 100, 0, 0, 0, 0, "random"),
+        (0, 2, 200, 0, 0, 0, 0, "corner"),
+        (0, 1, (100 + words) % 256, 0, 0, 0, 0, "random"),
+        (3, 3, 60, 0, 0, rng.randint(length // 3, length - 2), 0, "random"),
+        (3, 2, (200 + words) % 256, 0, 0, length - 1, 0, "random"),
+        (2, 1, (100 + 2 * words) % 256, 0, 0, rng.randint(length // 5, length - 2), rng.randint(1, 4), "random"),
+        (0, 3, (60 + words) % 256, 0, 0, 0, 0, "random"),
     ]
 
 
@@ -83,6 +92,7 @@ def build(lanes, work):
         raise RuntimeError("LANES not found in the package")
     (work / "prach_pkg.sv").write_text(package)
     command = ["verilator", "--binary", "--timing", "-j", "2", "--timescale", "1ps/100fs",
+               "--x-assign", "unique", "--x-initial", "unique",
                "--top-module", "tb_engine", "-Mdir", str(work / "obj"), "-o", "tb_engine",
                str(work / "prach_pkg.sv")] + [str(ROOT / f) for f in RTL]
     subprocess.run(command, check=True, stdout=subprocess.DEVNULL)
@@ -97,8 +107,8 @@ def write_case(case, plan, n_points, rng):
     (case / "filter.hex").write_text("".join(f"{p:020x}\n" for p in table_pairs(spectrum)))
     expected = {}
     lines = [f"{1 if n_points == 839 else 0} {len(plan)}"]
-    for number, (kind, antenna, start, dropped, late, data) in enumerate(plan):
-        lines.append(f"{kind} {antenna} {start} {dropped} {late}")
+    for number, (kind, antenna, start, dropped, late, event, span, data) in enumerate(plan):
+        lines.append(f"{kind} {antenna} {start} {dropped} {late} {event} {span}")
         if data is None:
             continue
         values = samples_for(data, n_points, rng)
@@ -109,10 +119,9 @@ def write_case(case, plan, n_points, rng):
     return expected
 
 
-def check_accesses(plan, reads, writes, n_points, lanes):
-    """Checks the first transform's bank accesses phase by phase."""
+def check_accesses(antenna, ring_start, reads, writes, n_points, lanes):
+    """Checks one transform's bank accesses phase by phase."""
     failures = []
-    antenna, ring_start = plan[0][1], plan[0][2]
     own_group = antenna >> 1
     size = tables.SIZES[n_points]
     ring_words = -(-n_points // 4)
@@ -156,65 +165,140 @@ def check_accesses(plan, reads, writes, n_points, lanes):
 def check(case, plan, n_points, expected, lanes):
     """Returns a list of failure messages."""
     failures = []
-    reads = []
-    writes = []
+    reads = {}
+    writes = {}
     jobs = {}
     words = {}
     overruns = []
     pops = []
+    starts = {}
+    strays = {}
+    resets = []
+    busy = []
     schedule = None
     waits = [0, 0, 0]
+    idle = None
+    gate_edges = []
     for line in (case / "result.txt").read_text().split("\n"):
         fields = line.split()
         if not fields:
             continue
+        values = [int(f) for f in fields[1:]] if fields[0] != "word" else []
         if fields[0] == "job":
-            jobs[int(fields[1])] = [int(f) for f in fields[2:]]
+            jobs[values[0]] = values[1:]
         elif fields[0] == "word":
             words.setdefault(int(fields[1]), []).append(int(fields[2], 16))
         elif fields[0] == "overrun":
-            overruns.append(int(fields[1]))
+            overruns.append(values[0])
         elif fields[0] == "pop":
-            pops.append((int(fields[1]), int(fields[2])))
-        elif fields[0] == "rd":
-            reads.append((int(fields[1]), int(fields[2])))
-        elif fields[0] == "wr":
-            writes.append((int(fields[1]), int(fields[2])))
+            pops.append(tuple(values))
+        elif fields[0] == "start":
+            starts[values[0]] = values[1]
+        elif fields[0] == "stray":
+            strays[values[0]] = values[1]
+        elif fields[0] == "reset":
+            resets.append(tuple(values))
+        elif fields[0] == "busy":
+            busy.append(values)
+        elif fields[0] in ("rd", "wr"):
+            target = reads if fields[0] == "rd" else writes
+            target.setdefault(values[0], []).append((values[1], values[2]))
         elif fields[0] == "waits":
-            waits = [int(f) for f in fields[1:]]
+            waits = values
+        elif fields[0] == "idle":
+            idle = values
         elif fields[0] == "schedule":
-            schedule = [int(f) for f in fields[1:]]
+            schedule = values
+        elif fields[0] == "reset_edges":
+            gate_edges = values
 
-    failures += check_accesses(plan, reads, writes, n_points, lanes)
-    if waits[0] == 0 or waits[1] == 0:
-        failures.append(f"capture and result ports never waited for the engine ({waits})")
     figures = czt.schedule_figures(n_points, lanes)
     if schedule != [figures["S_filt"], figures["S_post"], figures["T"]]:
         failures.append(f"schedule {schedule} differs from the model's {figures}")
+    length = figures["T"]
 
-    producing = [n for n, p in enumerate(plan) if p[0] == 0 and p[3] == 0]
+    # accesses of the first transform and of the one after the reset
+    traced = [0] + [n + 1 for n, p in enumerate(plan) if p[0] == 2]
+    for number in traced:
+        if number not in reads:
+            failures.append(f"job {number}: no accesses traced")
+            continue
+        for message in check_accesses(plan[number][1], plan[number][2], reads[number], writes.get(number, []),
+                                      n_points, lanes):
+            failures.append(f"job {number}: {message}")
+    if waits[0] == 0 or waits[1] == 0:
+        failures.append(f"capture and result ports never waited for the engine ({waits})")
+
+    # blocks, each in the cycle after the transform's length
+    producing = [n for n, p in enumerate(plan) if p[0] in (0, 3) and p[3] == 0]
     if sorted(jobs) != producing:
         failures.append(f"blocks for jobs {sorted(jobs)}, expected {producing}")
     for number in producing:
-        kind, antenna, start, _, _, _ = plan[number]
+        _, antenna, start, _, _, _, _, _ = plan[number]
         want_words, want_exp = expected[number]
         if number not in jobs:
             continue
-        ant, first, long_size, occ, rep, exp, _ = jobs[number]
-        want = [antenna, start, int(n_points == 839), (number * 17 + 3) & 255, number & 15, want_exp]
-        got = [ant, first, long_size, occ, rep, exp]
+        ant, first, long_size, occ, rep, exp, cycle = jobs[number]
+        want = [antenna, start, int(n_points == 839), (number * 17 + 3) & 255, number & 15, want_exp,
+                starts[number] + length]
+        got = [ant, first, long_size, occ, rep, exp, cycle]
         if got != want:
             failures.append(f"job {number}: fields {got}, expected {want}")
         got_words = words.get(number, [])
         if got_words != want_words:
             bad = [w for w in range(len(want_words)) if w >= len(got_words) or got_words[w] != want_words[w]]
             failures.append(f"job {number}: {len(bad)} of {len(want_words)} words differ, first at word {bad[:1]}")
-    want_overruns = sum(1 for p in plan if p[0] == 1)
-    if len(overruns) != want_overruns or any(cycle != 1 for cycle in overruns):
-        failures.append(f"overrun pulses {overruns}, expected {want_overruns} in cycle 1")
-    want_pops = [(p[1], 1) for p in plan if p[0] == 0]
+
+    # a command with no repetition, or one sent into a running transform, is refused
+    want_overruns = sorted([starts[n] + 1 for n, p in enumerate(plan) if p[0] == 1]
+                           + [strays[n] + 1 for n, p in enumerate(plan) if p[0] == 3])
+    if sorted(overruns) != want_overruns:
+        failures.append(f"overrun pulses in cycles {sorted(overruns)}, expected {want_overruns}")
+    want_pops = [(p[1], starts[n] + 1) for n, p in enumerate(plan) if p[0] != 1]
     if pops != want_pops:
         failures.append(f"descriptor pops {pops}, expected {want_pops}")
+
+    # the reset cut the transform, and the engine was idle with its clocks
+    # stopped after it and after the last transform
+    want_resets = [n for n, p in enumerate(plan) if p[0] == 2]
+    if [r[0] for r in resets] != want_resets:
+        failures.append(f"resets {resets}, expected during jobs {want_resets}")
+    for number, cycle, span in resets:
+        if not starts[number] < cycle < starts[number] + length:
+            failures.append(f"reset at cycle {cycle} is outside job {number}")
+    if busy:
+        failures.append(f"{len(busy)} cycles of activity while idle, first {busy[0]}")
+    if idle is None or idle[0] < 100 or any(idle[1:]):
+        failures.append(f"idle cycles and gated clock edges in them: {idle}")
+    failures += check_gate_edges(gate_edges)
+    return failures
+
+
+def check_gate_edges(gate_edges):
+    """Every gated clock must run through every cycle of reset."""
+    if len(gate_edges) < 2 or gate_edges[0] == 0:
+        return ["no gated clock edges counted in reset"]
+    closed = [gate for gate, edges in enumerate(gate_edges[1:]) if edges != gate_edges[0]]
+    if closed:
+        return [f"gated clocks {closed} missed some of the {gate_edges[0]} reset edges: {gate_edges[1:]}"]
+    return []
+
+
+def check_powerup(binary, case, seed, runs=16):
+    """Resets from random states and checks that the engine is then idle."""
+    failures = []
+    for run in range(runs):
+        state_seed = seed * runs + run
+        status = subprocess.run([str(binary), f"+dir={case}", f"+verilator+seed+{state_seed}",
+                                 "+verilator+rand+reset+2", "+powerup"],
+                                stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT, cwd=case).returncode
+        lines = (case / "powerup.txt").read_text().split("\n") if status == 0 else []
+        busy = [line for line in lines if line.startswith("busy")]
+        idle = [line.split()[1:] for line in lines if line.startswith("idle")]
+        edges = [[int(f) for f in line.split()[1:]] for line in lines if line.startswith("reset_edges")]
+        gates = check_gate_edges(edges[0] if edges else [])
+        if status != 0 or busy or not idle or any(int(f) for f in idle[0][1:]) or gates:
+            failures.append(f"reset from random state {state_seed}: {busy[:1] or gates or idle or 'no result'}")
     return failures
 
 
@@ -235,13 +319,21 @@ def main():
             if case.exists():
                 shutil.rmtree(case)
             rng = random.Random(args.seed * 7919 + n_points * 10 + lanes)
-            plan = make_plan(n_points)
+            plan = make_plan(n_points, lanes, rng)
             expected = write_case(case, plan, n_points, rng)
+            # Every run starts from its own random state, which shows a flop
+            # that misses the reset behind a closed clock gate.
             log = case / "sim.log"
+            state_seed = args.seed * 100 + lanes * 10 + int(n_points == 839)
             with open(log, "w") as handle:
-                subprocess.run([str(binary), f"+dir={case}", f"+verilator+seed+{args.seed}"],
-                               check=True, stdout=handle, stderr=subprocess.STDOUT, cwd=case)
-            failures = check(case, plan, n_points, expected, lanes)
+                status = subprocess.run([str(binary), f"+dir={case}", f"+verilator+seed+{state_seed}",
+                                         "+verilator+rand+reset+2"],
+                                        stdout=handle, stderr=subprocess.STDOUT, cwd=case).returncode
+            if status != 0:
+                failures = [f"simulation stopped: {log.read_text().strip().splitlines()[-1:]}"]
+            else:
+                failures = check(case, plan, n_points, expected, lanes)
+            failures += check_powerup(binary, case, args.seed * 100 + lanes * 10 + int(n_points == 839))
             name = f"LANES={lanes} N={n_points}"
             if failures:
                 failed += 1

@@ -16,6 +16,7 @@ module tb_engine;
 
   // DUT
   logic            rst_n;
+  logic            test_mode;
   logic            bc_valid;
   logic [7:0]      bc_cmd;
   logic [38:0]     bc_word0;
@@ -71,6 +72,8 @@ module tb_engine;
   int           plan_start [MAX_JOBS];
   int           plan_dropped [MAX_JOBS];
   int           plan_late [MAX_JOBS];
+  int           plan_event [MAX_JOBS];
+  int           plan_span [MAX_JOBS];
 
   function automatic logic [10:0] ring_addr(int ant, int word);
     logic [7:0] w;
@@ -95,6 +98,10 @@ module tb_engine;
   int           blocks_seen;
   int           words_seen;
   int           trace_t0;
+  int           trace_job;
+  bit           expect_idle;
+  int           idle_cycles;
+  int           idle_edges [3];
   int           cap_waits;
   int           rd_waits;
   int           rd_behind_cap;
@@ -112,8 +119,9 @@ module tb_engine;
     end
     schedule_figures();
     for (int i = 0; i < job_count; i++) begin
-      code = $fscanf(fd, "%d %d %d %d %d\n", plan_kind[i], plan_ant[i], plan_start[i], plan_dropped[i], plan_late[i]);
-      if (plan_kind[i] == 0 && plan_dropped[i] == 0) begin
+      code = $fscanf(fd, "%d %d %d %d %d %d %d\n", plan_kind[i], plan_ant[i], plan_start[i], plan_dropped[i],
+                     plan_late[i], plan_event[i], plan_span[i]);
+      if (plan_kind[i] != 1 && plan_dropped[i] == 0) begin
         $readmemh($sformatf("%s/ring_%0d.hex", dir, i), ring_mem, i * 256, i * 256 + words - 1);
       end
     end
@@ -150,12 +158,16 @@ module tb_engine;
   // ONE CYCLE
   // Inputs are driven at the falling edge, and outputs are sampled just after
   // it, so both belong to the cycle that the next rising edge ends.
-  task automatic edge_step(input bit issue_start, input int start_ant, output bit granted_all);
+  // Command 0 is none, 1 a DFT_START that the schedule follows, 2 a stray one.
+  task automatic edge_step(input int command, input int start_ant, output bit granted_all);
     int rel;
     int k;
 
     @(negedge clk);
     cycle++;
+    if (cycle > job_count * (t_len + 1000) + 30000) begin
+      $fatal(1, "no progress by cycle %0d", cycle);
+    end
 
     // inputs
     for (int a = 0; a < 4; a++) begin
@@ -173,11 +185,11 @@ module tb_engine;
     rd_req = (rd_queue_addr.size() != 0);
     rd_addr = (rd_queue_addr.size() != 0) ? rd_queue_addr[0] : 11'($urandom);
 
-    if (issue_start) begin
+    if (command == 1) begin
       t0 = cycle;
-      if (trace_t0 < 0) begin
-        trace_t0 = cycle;
-      end
+      expect_idle = 1'b0;
+    end
+    if (command != 0) begin
       bc_cmd = {3'd2, 2'($urandom), 1'(long_size), 2'(start_ant)};
     end else if ($urandom_range(63) == 0) begin
       bc_cmd = {3'd1, 5'($urandom)};
@@ -211,13 +223,21 @@ module tb_engine;
     cap_waits += int'(cap_req && !cap_gnt);
     rd_waits += int'(rd_req && !rd_gnt);
     rd_behind_cap += int'(rd_req && cap_req && (rd_addr[10:8] == cap_addr[10:8]));
-    // The engine's own accesses are traced through the first transform.
+    // The engine's own accesses are traced through the chosen transforms.
     if (trace_t0 >= 0 && cycle - trace_t0 < t_len) begin
       if (u_dut.eng_rd_en) begin
-        $fdisplay(out_file, "rd %0d %0d", cycle - trace_t0, u_dut.eng_rd_addr);
+        $fdisplay(out_file, "rd %0d %0d %0d", trace_job, cycle - trace_t0, u_dut.eng_rd_addr);
       end
       if (u_dut.eng_wr_en) begin
-        $fdisplay(out_file, "wr %0d %0d", cycle - trace_t0, u_dut.eng_wr_addr);
+        $fdisplay(out_file, "wr %0d %0d %0d", trace_job, cycle - trace_t0, u_dut.eng_wr_addr);
+      end
+    end
+    // An idle engine makes no access, sends nothing and keeps its clocks stopped.
+    if (expect_idle) begin
+      idle_cycles++;
+      if (u_dut.eng_rd_en || u_dut.eng_wr_en || u_dut.eng_active || job_valid || desc_pop || err_overrun) begin
+        $fdisplay(out_file, "busy %0d %0d %0d %0d %0d %0d %0d", cycle, u_dut.eng_rd_en, u_dut.eng_wr_en,
+                  u_dut.eng_active, job_valid, desc_pop, err_overrun);
       end
     end
     if (cap_req && cap_gnt) begin
@@ -233,10 +253,10 @@ module tb_engine;
       words_seen++;
     end
     if (err_overrun) begin
-      $fdisplay(out_file, "overrun %0d", cycle - t0);
+      $fdisplay(out_file, "overrun %0d", cycle);
     end
     if (desc_pop) begin
-      $fdisplay(out_file, "pop %0d %0d", desc_pop_ant, cycle - t0);
+      $fdisplay(out_file, "pop %0d %0d", desc_pop_ant, cycle);
       void'(queue_start[desc_pop_ant].pop_front());
       void'(queue_dropped[desc_pop_ant].pop_front());
       void'(queue_occ[desc_pop_ant].pop_front());
@@ -246,7 +266,7 @@ module tb_engine;
       int owner;
       owner = block_jobs.pop_front();
       $fdisplay(out_file, "job %0d %0d %0d %0d %0d %0d %0d %0d", owner, job_ant, job_start, job_long,
-                job_occ, job_rep, job_exp, cycle - t0);
+                job_occ, job_rep, job_exp, cycle);
       blocks_seen++;
       if (plan_late[owner] != 0) begin
         late_jobs.push_back(owner);
@@ -261,28 +281,134 @@ module tb_engine;
     granted_all = (cap_queue_addr.size() == 0);
   endtask
 
+  // GATED CLOCKS
+  // Edges of three of the engine's gated clocks while the engine is idle.
+  always @(posedge u_dut.u_dft_ctrl.engine_clk) begin
+    if (expect_idle) begin
+      idle_edges[0]++;
+    end
+  end
+
+  always @(posedge u_dut.g_lane[0].u_bfly_lane.lane_clk) begin
+    if (expect_idle) begin
+      idle_edges[1]++;
+    end
+  end
+
+  always @(posedge u_dut.u_bank_xbar.engine_clk) begin
+    if (expect_idle) begin
+      idle_edges[2]++;
+    end
+  end
+
+  // Edges of every gated clock while the reset is asserted, which must be
+  // every edge.
+  localparam int GATES = 17;
+
+  int reset_edges;
+  int gated_reset_edges [GATES];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_edges++;
+    end
+  end
+
+  logic [GATES-1:0] gated_clocks;
+
+  assign gated_clocks[0] = u_dut.u_dft_ctrl.engine_clk;
+  assign gated_clocks[1] = u_dut.u_dft_ctrl.table_clk;
+  assign gated_clocks[2] = u_dut.g_lane[0].u_bfly_lane.lane_clk;
+  assign gated_clocks[3] = u_dut.u_twiddle_rom.rom_clk;
+  assign gated_clocks[4] = u_dut.u_bank_xbar.engine_clk;
+  assign gated_clocks[5] = u_dut.u_bank_xbar.first_clk;
+  assign gated_clocks[6] = u_dut.u_bank_xbar.second_clk;
+  assign gated_clocks[7] = u_dut.u_bank_xbar.write_clk;
+  assign gated_clocks[8] = u_dut.u_bank_xbar.g_read[0].read_clk;
+  assign gated_clocks[9] = u_dut.u_bank_xbar.g_read[1].read_clk;
+  assign gated_clocks[10] = u_dut.u_bank_xbar.g_read[2].read_clk;
+  assign gated_clocks[11] = u_dut.u_bank_xbar.g_read[3].read_clk;
+  assign gated_clocks[12] = u_dut.u_bank_xbar.g_read[4].read_clk;
+  assign gated_clocks[13] = u_dut.u_bank_xbar.g_read[5].read_clk;
+  assign gated_clocks[14] = u_dut.u_bank_xbar.g_read[6].read_clk;
+  assign gated_clocks[15] = u_dut.u_bank_xbar.g_read[7].read_clk;
+  assign gated_clocks[16] = u_dut.u_bank_xbar.result_clk;
+
+  for (genvar g = 0; g < GATES; g++) begin : g_gate_count
+    always @(posedge gated_clocks[g]) begin
+      if (!rst_n) begin
+        gated_reset_edges[g]++;
+      end
+    end
+  end
+
+  task automatic write_gate_counts();
+    $fwrite(out_file, "reset_edges %0d", reset_edges);
+    for (int g = 0; g < GATES; g++) begin
+      $fwrite(out_file, " %0d", gated_reset_edges[g]);
+    end
+    $fwrite(out_file, "\n");
+  endtask
+
+  // RESET
+  // The bench drops what the reset clears in the partition: the repetition
+  // queues and the block of the transform that was cut.
+  task automatic core_reset(input int owner, input int span);
+    bit done;
+    while (rd_queue_addr.size() != 0 || rd_tag_pending.size() != 0 || cap_queue_addr.size() != 0) begin
+      edge_step(0, 0, done);
+    end
+    $fdisplay(out_file, "reset %0d %0d %0d", owner, cycle, span);
+    rst_n = 1'b0;
+    for (int i = 0; i < span; i++) begin
+      edge_step(0, 0, done);
+    end
+    rst_n = 1'b1;
+    for (int a = 0; a < 4; a++) begin
+      queue_start[a].delete();
+      queue_dropped[a].delete();
+      queue_occ[a].delete();
+      queue_rep[a].delete();
+    end
+    if (block_jobs.size() != 0 && block_jobs[$] == owner) begin
+      void'(block_jobs.pop_back());
+    end
+    t0 = -1000000;
+    expect_idle = 1'b1;
+  endtask
+
   // SCRIPT
   initial begin
     bit   done;
     int   next_start;
+    int   previous_t0;
     int   expected_blocks;
     int   expected_words;
+    bit   powerup;
 
     if (!$value$plusargs("dir=%s", dir)) begin
       dir = ".";
     end
-    out_file = $fopen({dir, "/result.txt"}, "w");
+    powerup = $test$plusargs("powerup");
+    out_file = $fopen({dir, powerup ? "/powerup.txt" : "/result.txt"}, "w");
     read_plan();
 
     cycle = 0;
     t0 = -1000000;
     trace_t0 = -1;
+    trace_job = -1;
+    expect_idle = 1'b0;
+    idle_cycles = 0;
+    idle_edges = '{0, 0, 0};
+    reset_edges = 0;
+    gated_reset_edges = '{default: 0};
     cap_waits = 0;
     rd_waits = 0;
     rd_behind_cap = 0;
     blocks_seen = 0;
     words_seen = 0;
     rst_n = 1'b0;
+    test_mode = 1'b0;
     bc_valid = 1'b0;
     bc_cmd = '0;
     bc_word0 = '0;
@@ -299,28 +425,41 @@ module tb_engine;
     rd_req = 1'b0;
     rd_addr = '0;
     for (int i = 0; i < 8; i++) begin
-      edge_step(1'b0, 0, done);
+      edge_step(0, 0, done);
     end
     rst_n = 1'b1;
+    expect_idle = 1'b1;
     for (int i = 0; i < 4; i++) begin
-      edge_step(1'b0, 0, done);
+      edge_step(0, 0, done);
+    end
+
+    // only the reset from a random state
+    if (powerup) begin
+      for (int i = 0; i < 32; i++) begin
+        edge_step(0, 0, done);
+      end
+      $fdisplay(out_file, "idle %0d %0d %0d %0d", idle_cycles, idle_edges[0], idle_edges[1], idle_edges[2]);
+      write_gate_counts();
+      $fclose(out_file);
+      $finish;
     end
 
     next_start = 0;
+    previous_t0 = 0;
     expected_blocks = 0;
     for (int i = 0; i < job_count; i++) begin
       // preload the ring through the capture port, beside the running transform
-      if (plan_kind[i] == 0 && plan_dropped[i] == 0) begin
+      if (plan_kind[i] != 1 && plan_dropped[i] == 0) begin
         for (int w = 0; w < words; w++) begin
           cap_queue_addr.push_back(ring_addr(plan_ant[i], plan_start[i] + w));
           cap_queue_data.push_back(ring_mem[i * 256 + w]);
         end
         done = 1'b0;
         while (!done) begin
-          edge_step(1'b0, 0, done);
+          edge_step(0, 0, done);
         end
       end
-      if (plan_kind[i] == 0) begin
+      if (plan_kind[i] != 1) begin
         queue_start[plan_ant[i]].push_back(plan_start[i]);
         queue_dropped[plan_ant[i]].push_back(plan_dropped[i]);
         queue_occ[plan_ant[i]].push_back(i * 17 + 3);
@@ -330,19 +469,52 @@ module tb_engine;
           expected_blocks++;
         end
       end
-      edge_step(1'b0, 0, done);
-      while (cycle < next_start) begin
-        edge_step(1'b0, 0, done);
+      edge_step(0, 0, done);
+
+      // a stray command into the running transform, then the real one
+      if (plan_kind[i] == 3) begin
+        if (cycle >= previous_t0 + plan_event[i]) begin
+          $fatal(1, "job %0d: stray command at %0d is already past", i, plan_event[i]);
+        end
+        while (cycle < previous_t0 + plan_event[i] - 1) begin
+          edge_step(0, 0, done);
+        end
+        edge_step(2, plan_ant[i], done);
+        $fdisplay(out_file, "stray %0d %0d", i, cycle);
       end
-      edge_step(1'b1, plan_ant[i], done);
+
+      // the next command in the cycle after the previous transform's length
+      while (cycle < next_start - 1) begin
+        edge_step(0, 0, done);
+      end
+      edge_step(1, plan_ant[i], done);
       $fdisplay(out_file, "start %0d %0d", i, cycle);
+      if (trace_t0 < 0 || (i > 0 && plan_kind[i - 1] == 2)) begin
+        trace_t0 = cycle;
+        trace_job = i;
+      end
+      previous_t0 = cycle;
       next_start = cycle + t_len;
+
+      // a core reset in the middle of this transform
+      if (plan_kind[i] == 2) begin
+        while (cycle < previous_t0 + plan_event[i] - 1) begin
+          edge_step(0, 0, done);
+        end
+        core_reset(i, plan_span[i]);
+        expected_blocks--;
+        for (int k = 0; k < 3; k++) begin
+          edge_step(0, 0, done);
+        end
+        next_start = cycle + 1;
+      end
     end
 
-    // late result reads, after every transform has finished
-    while (cycle < next_start + 20) begin
-      edge_step(1'b0, 0, done);
+    // late result reads, with the engine idle
+    while (cycle < next_start + 8) begin
+      edge_step(0, 0, done);
     end
+    expect_idle = 1'b1;
     while (late_jobs.size() != 0) begin
       int owner;
       owner = late_jobs.pop_front();
@@ -353,10 +525,12 @@ module tb_engine;
     end
     expected_words = expected_blocks * words;
     while (words_seen < expected_words && cycle < next_start + 20000) begin
-      edge_step(1'b0, 0, done);
+      edge_step(0, 0, done);
     end
     $fdisplay(out_file, "end %0d %0d %0d", cycle, blocks_seen, words_seen);
     $fdisplay(out_file, "waits %0d %0d %0d", cap_waits, rd_waits, rd_behind_cap);
+    $fdisplay(out_file, "idle %0d %0d %0d %0d", idle_cycles, idle_edges[0], idle_edges[1], idle_edges[2]);
+    write_gate_counts();
     $fclose(out_file);
     $finish;
   end

@@ -7,7 +7,7 @@ module front_chain (
   input  logic              occ_arm,
   input  logic              occ_long_cp,
   input  logic [3:0]        cur_format,
-  input  logic [13:0]       cur_cp_len,
+  input  logic [15:0]       cur_cp_len,
   input  logic [3:0][23:0]  cur_nco_inc,
   output logic              err_parity,
   output logic              err_sequence,

@@ -57,6 +57,13 @@ CASES = {
         wrong_tags=[],
         rel_delay=20,
     ),
+    "fmt1": dict(
+        occasions=[(10, 1, 42048, False)],
+        starts=[(40, [2], [])] + [(40 + k * SYMBOL, [0, 3], []) for k in range(1, 66)],
+        parity_errors=20,
+        wrong_tags=[],
+        rel_delay=20,
+    ),
     "back": dict(
         occasions=[(40, 8, 288, True), (100 + LONG_SYMBOL + 32, 8, 288, False),
                    (100 + LONG_SYMBOL + 2 * SYMBOL + 32, 8, 288, False)],

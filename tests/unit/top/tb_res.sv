@@ -24,7 +24,9 @@ module tb_res;
 
   res_collect dut (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_north_n(rst_n),
+    .rst_centre_n(rst_n),
+    .rst_pair_n({4{rst_n}}),
     .test_mode(test_mode),
     .part_valid(part_valid),
     .part_last(part_last),
@@ -144,17 +146,17 @@ module tb_res;
           for (int q = 0; q < 8; q++) grants_since[p][q] = 0;
         end
       end
-      if (!dut.locked && dut.found) begin
+      if (dut.start) begin
         for (int p = 0; p < 8; p++) begin
-          if (waiting[p] && p != int'(dut.next)) begin
-            grants_since[p][dut.next]++;
-            if (grants_since[p][dut.next] > 1) begin
-              $error("partition %0d waited while %0d was chosen twice", p, dut.next);
+          if (waiting[p] && p != int'(dut.pick)) begin
+            grants_since[p][dut.pick]++;
+            if (grants_since[p][dut.pick] > 1) begin
+              $error("partition %0d waited while %0d was chosen twice", p, dut.pick);
               errors++;
             end
           end
         end
-        waiting[dut.next] = 1'b0;
+        waiting[dut.pick] = 1'b0;
       end
     end
   end

@@ -82,7 +82,7 @@ module tb_seq;
   int symbol_offset = 0;
 
   always @(posedge clk) begin
-    if (check_symbols && dut.locked && dut.smp_valid && dut.start_bit && !dut.slip_event) begin
+    if (check_symbols && dut.locked && dut.sample && dut.start_bit && !dut.slip_event) begin
       @(negedge clk);
       if (dut.position != 0 || int'(dut.symbol) != start_symbol[$]) begin
         $error("stream symbol %0d at sample %0d: sequencer symbol %0d position %0d",
