@@ -26,7 +26,13 @@ Clocks and resets
 The two clocks are asynchronous. ``rst_n`` and ``hresetn`` are active low and
 are asserted and released asynchronously at the top. Each goes through its own
 two-stage synchronizer in ``rst_sync``, and every other register resets
-synchronously to the synchronized reset of its domain.
+synchronously to the synchronized reset of its domain. The synchronized core
+reset is registered twice in the top (a root copy, then one copy per spine
+region, centre unit and pair) and twice more in each partition (at the port,
+then one copy per unit). The top's units leave reset 2 cycles and the
+partitions' units 4 cycles after the synchronizer; the result stream's north
+slice takes the synchronized reset directly, so ``res_valid`` falls in the
+second cycle of a core reset.
 
 Minimum reset lengths, measured on the pin:
 
@@ -342,8 +348,8 @@ Settings and where requests meet
 Partition ports
 ---------------
 
-Every functional port is registered inside the partition, and every port is
-on its east edge. ``scan_en``, ``test_mode`` and ``scan_in`` are not
+Every functional port, ``rst_n`` included, is registered inside the
+partition, and every port is on its east edge. ``scan_en``, ``test_mode`` and ``scan_in`` are not
 registered, and ``scan_out`` is 0 in the RTL until the chains are stitched.
 
 .. list-table::

@@ -418,8 +418,8 @@ the block to leave the top.
 Sequencer and transform order
 -----------------------------
 
-``occ_seq`` follows stream 0 as seen at the output of its input register in
-``smp_pipe``. It counts antenna-0 words (samples) and takes a symbol start from
+``occ_seq`` follows stream 0 as seen after the centre stage of ``smp_pipe``,
+through a parse register of its own. It counts antenna-0 words (samples) and takes a symbol start from
 a good antenna-0 word with the symbol-start bit set.
 
 - Lock. After ``CTRL[0]`` is set, the sequencer measures the distance between
