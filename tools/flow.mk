@@ -13,7 +13,10 @@ SS_LIBS := $(foreach vt,LVT SLVT,\
   $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
   $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
 PART_MACRO_LIBS := $(ASAP7_LIB)/fakeram_256x128.lib $(ASAP7_LIB)/fakeregfile_128x64.lib
+FF_LIBS := $(subst _SS_,_FF_,$(SS_LIBS))
+TT_LIBS := $(subst _SS_,_TT_,$(SS_LIBS))
 TOP_MACRO_LIBS := $(ASAP7_LIB)/fakeram7_2048x39.lib
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
 design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
@@ -21,7 +24,8 @@ PART_RTL ?= $(call design_files,designs/prach_part.json)
 TOP_RTL ?= $(call design_files,designs/prach_top.json)
 
 # SYNTHESIS
-# The top is synthesized with the partition as a black box.
+# The top is synthesized with the partition as a black box. PART_RTL and
+# TOP_RTL can name a copy of the sources elsewhere.
 build/part/synth/prach_part.v: $(PART_RTL) constraints/prach_part.sdc tools/synth.tcl
 	mkdir -p $(@D)
 	SYNTH_TOP=prach_part SYNTH_FILES="$(PART_RTL)" SYNTH_SDC=constraints/prach_part.sdc \
@@ -31,7 +35,7 @@ build/part/synth/prach_part.v: $(PART_RTL) constraints/prach_part.sdc tools/synt
 
 build/top/synth/prach_top.v: $(TOP_RTL) constraints/prach_top.sdc tools/synth.tcl
 	mkdir -p $(@D)
-	SYNTH_TOP=prach_top SYNTH_FILES="$(filter-out rtl/part/%,$(TOP_RTL)) rtl/part/prach_part.sv" SYNTH_BLACKBOXES=prach_part \
+	SYNTH_TOP=prach_top SYNTH_FILES="$(filter-out %rtl/part/%,$(TOP_RTL)) $(filter %rtl/part/prach_part.sv,$(TOP_RTL))" SYNTH_BLACKBOXES=prach_part \
 	SYNTH_SDC=constraints/prach_top.sdc SYNTH_LIBS="$(SS_LIBS) $(TOP_MACRO_LIBS)" SYNTH_OUT=$(@D) \
 	SYNTH_THREADS=$(THREADS) $(SYNTH) tools/synth.tcl > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	grep -h "FLOW-040" $(@D)/synth.log
@@ -43,8 +47,7 @@ PART_WORK := $(CURDIR)/build/part
 PART_RESULTS := $(PART_WORK)/results/asap7/prach_part/base
 PART_FLOW_MAKE = $(MAKE) -C $(PART_WORK) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/part/config.mk WORK_HOME=$(PART_WORK) \
-  OPENROAD_EXE=$(PNR) NUM_CORES=$(THREADS) SKIP_REPORT_METRICS=1 \
-  'DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*'
+  OPENROAD_EXE=$(PNR) NUM_CORES=$(THREADS) SKIP_REPORT_METRICS=1 'DONT_USE_CELLS=$(DONT_USE)'
 PART_STAGES := 2_floorplan 3_1_place_gp_skip_io 3_3_place_gp 3_place
 
 $(PART_RESULTS)/3_place.odb: build/part/synth/prach_part.v $(wildcard flow/part/*) constraints/prach_part.sdc
@@ -63,18 +66,90 @@ build/part/place_timing.rpt: $(PART_RESULTS)/3_place.odb flow/part/report_place.
 	$(PNR) -exit -no_init -threads $(THREADS) flow/part/report_place.tcl > $@ 2>&1 || (tail -20 $@; exit 1)
 	grep -A1 -h "^worst slack\|^tns\|scaler_write" $@ | head -20
 
+# PARTITION VIEWS
+# The abstract and one timing view a corner, each corner in a session of its
+# own, from the constraints without their port drivers.
+PART_VIEWS := build/part/views
+PART_VIEW_FILES := $(addprefix $(PART_VIEWS)/,prach_part.lef prach_part_slow.lib prach_part_typical.lib prach_part_fast.lib)
+PART_VIEW_RUN = ODB_FILE=$(PART_RESULTS)/3_place.odb SDC_FILE=$(PART_VIEWS)/prach_part.sdc OUT_DIR=$(PART_VIEWS) \
+  $(PNR) -exit -no_init -threads $(THREADS) scripts/make_part_abstract.tcl
+
+$(PART_VIEW_FILES) &: $(PART_RESULTS)/3_place.odb constraints/prach_part.sdc scripts/make_part_abstract.tcl
+	mkdir -p $(PART_VIEWS)
+	grep -v set_driving_cell constraints/prach_part.sdc > $(PART_VIEWS)/prach_part.sdc
+	LIBS="$(SS_LIBS) $(PART_MACRO_LIBS)" CORNER_NAME=slow ABSTRACT_LEF=1 $(PART_VIEW_RUN) > $(PART_VIEWS)/slow.log 2>&1 || (tail -20 $(PART_VIEWS)/slow.log; exit 1)
+	LIBS="$(TT_LIBS) $(PART_MACRO_LIBS)" CORNER_NAME=typical ABSTRACT_LEF=0 $(PART_VIEW_RUN) > $(PART_VIEWS)/typical.log 2>&1 || (tail -20 $(PART_VIEWS)/typical.log; exit 1)
+	LIBS="$(FF_LIBS) $(PART_MACRO_LIBS)" CORNER_NAME=fast ABSTRACT_LEF=0 $(PART_VIEW_RUN) > $(PART_VIEWS)/fast.log 2>&1 || (tail -20 $(PART_VIEWS)/fast.log; exit 1)
+	grep -h "Freed" $(PART_VIEWS)/slow.log
+
+# TOP FLOW
+# As the partition's, with the partition's views as a macro. The grid step
+# writes the bump feed points that sign-off reads, and they are kept with the
+# sign-off configuration.
+TOP_WORK := $(CURDIR)/build/top/pnr
+TOP_RESULTS := $(TOP_WORK)/results/asap7/prach_top/base
+TOP_THREADS ?= 4
+TOP_FLOW_MAKE = $(MAKE) -C $(TOP_WORK) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(TOP_WORK) \
+  OPENROAD_EXE=$(PNR) NUM_CORES=$(TOP_THREADS) SKIP_REPORT_METRICS=1 'DONT_USE_CELLS=$(DONT_USE)'
+TOP_STAGES := 2_floorplan 3_place
+TOP_PART_LIB_SLOW := $(PART_VIEWS)/prach_part_slow.lib
+
+$(TOP_RESULTS)/3_place.odb: build/top/synth/prach_top.v $(PART_VIEW_FILES) $(wildcard flow/top/*) constraints/prach_top.sdc
+	mkdir -p $(TOP_WORK)
+	$(TOP_FLOW_MAKE) clean_floorplan clean_place > /dev/null
+	$(TOP_FLOW_MAKE) synth
+	$(TOP_FLOW_MAKE) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc place
+	cp $(TOP_RESULTS)/prach_top_bumps.toml signoff/prach_top.bumps.toml
+	for stage in $(TOP_STAGES); do \
+	  ODB_FILE=$(TOP_RESULTS)/$$stage.odb DEF_FILE=build/top/$$stage.def \
+	  $(PNR) -exit -no_init tools/write_def.tcl > /dev/null || exit 1; \
+	done
+
+build/top/place_timing.rpt: $(TOP_RESULTS)/3_place.odb flow/top/report_place.tcl
+	ODB_FILE=$< SDC_FILE=constraints/prach_top.sdc SLOW_LIBS="$(SS_LIBS) $(TOP_MACRO_LIBS) $(TOP_PART_LIB_SLOW)" \
+	$(PNR) -exit -no_init -threads $(TOP_THREADS) flow/top/report_place.tcl > $@ 2>&1 || (tail -20 $@; exit 1)
+	grep -h "^worst slack\|^tns\|^die\|^channel\|^spine" $@
+
+# LAYOUT PICTURES
+# The router draws no picture, so OpenROAD's viewer writes them from the DEF.
+PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+CELL_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
+IMAGE_WIDTH ?= 300
+DRAW_LAYOUT = QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=$(IMAGE_WIDTH) openroad -gui -no_init flow/top/image.tcl
+
+build/top/prach_top_placed.png: $(TOP_RESULTS)/3_place.odb flow/top/image.tcl
+	IMAGE_LEFS="$(CELL_LEFS) $(PLATFORM_LEF)/fakeram7_2048x39.lef $(PART_VIEWS)/prach_part.lef" \
+	IMAGE_DEF=build/top/3_place.def IMAGE_PNG=$(CURDIR)/$@ $(DRAW_LAYOUT) > build/top/image.log 2>&1 || (tail -20 build/top/image.log; exit 1)
+
+build/part/prach_part_placed.png: $(PART_RESULTS)/3_place.odb flow/top/image.tcl
+	IMAGE_LEFS="$(CELL_LEFS) $(PLATFORM_LEF)/fakeram_256x128.lef $(PLATFORM_LEF)/fakeregfile_128x64.lef" \
+	IMAGE_DEF=build/part/3_place.def IMAGE_PNG=$(CURDIR)/$@ $(DRAW_LAYOUT) > build/part/image.log 2>&1 || (tail -20 build/part/image.log; exit 1)
+
 # EQUIVALENCE
 # The placed netlist against the RTL in functional mode. The scan outputs are
 # taken off both sides, and the checker wants its inputs one folder below its
-# real working folder.
-PART_EQUIV := $(realpath build)/part/equiv
-build/part/equiv/pass: $(PART_RESULTS)/3_place.odb build/part/synth/prach_part.v
+# real working folder. The reference is read from the RTL as it is now, so an
+# edit made while the netlist was built stops the run before the check, which
+# would otherwise compare two versions of the design and give no answer.
+EQUIV_THREADS ?= $(THREADS)
+EQUIV_BUDGET ?= 300
+EQUIV_LIBS = $(SS_LIBS) $(PART_MACRO_LIBS)
+PART_EQUIV := build/part/equiv
+
+build/part/equiv/pass: $(PART_RESULTS)/3_place.odb build/part/synth/prach_part.v $(PART_RTL) \
+  tools/equiv_job.py tools/equiv_summary.py tools/drop_port.py
 	rm -rf $(PART_EQUIV) && mkdir -p $(PART_EQUIV)/in
+	@stale="$$(find $(PART_RTL) -newer build/part/synth/prach_part.v)"; \
+	if [ -n "$$stale" ]; then echo "changed after synthesis, run again:" $$stale; exit 1; fi
 	ODB_FILE=$< VERILOG_FILE=$(PART_EQUIV)/in/placed.v $(PNR) -exit -no_init tools/write_netlist.tcl > $(PART_EQUIV)/write.log 2>&1
 	python3 tools/drop_port.py scan_out $(PART_EQUIV)/in/placed.v $(PART_EQUIV)/in/net.v
-	$(SYNTH) ref --top prach_part $(addprefix --lib ,$(SS_LIBS) $(PART_MACRO_LIBS)) --remove-port scan_out \
+	$(SYNTH) ref --top prach_part $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
 	  --findings $(PART_EQUIV)/in/findings.txt -o $(PART_EQUIV)/in/ref.v $(PART_RTL) > $(PART_EQUIV)/ref.log 2>&1
 	cp -r build/part/synth/stages $(PART_EQUIV)/in/st
-	python3 tools/equiv_job.py $(PART_EQUIV)/job.yaml prach_part clk "$(SS_LIBS) $(PART_MACRO_LIBS)"
-	cd $(PART_EQUIV) && $(EQUIV) --config job.yaml > equiv.log 2>&1; status=$$?; tail -5 equiv.log; exit $$status
+	python3 tools/equiv_job.py $(PART_EQUIV)/job.yaml --top prach_part --clocks clk --libs "$(EQUIV_LIBS)" \
+	  --threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET)
+	cd -P $(PART_EQUIV) && { $(EQUIV) --config job.yaml > equiv.log 2>&1; status=$$?; \
+	  python3 $(CURDIR)/tools/equiv_summary.py report.json; exit $$status; }
 	touch $@

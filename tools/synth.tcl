@@ -34,7 +34,10 @@ link_design $top
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # SYNTHESIS
-synthesize -stages $out/stages
+# At the balanced goal the estimate met the clock while the placed lanes and
+# filters missed it by 150 ps on ripple adders. The speed goal builds faster
+# adders for about 2% more area.
+synthesize -goal speed -stages $out/stages
 write_netlist -flat $out/$top.v
 
 # REPORTS
