@@ -43,25 +43,18 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $inputs
 set_load 10 [all_outputs]
 
 # PORT BUDGETS
-# Both sides of every port are registered. The partition keeps 300 ps of the
-# cycle and the top's wire and registers get the rest (40% of the cycle in shift).
+# Both sides of every port are registered, rst_n included. The partition keeps
+# 300 ps of the cycle and the top's wire and registers get the rest (40% of
+# the cycle in shift).
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set data_inputs [all_inputs -no_clocks]
 if {$mode eq "shift"} {
   set outside_ps [expr {0.4 * $period}]
-  set reset_outside_ps $outside_ps
 } else {
   set outside_ps [expr {$period - 300.0}]
-  set reset_outside_ps 300.0
 }
-
-# rst_n is the one port that is not registered inside, because it is the
-# synchronous reset of every flop. Its tree needs most of the cycle, so the top
-# drives it from a register at the spine and gets only 300 ps.
-set_input_delay {*}$outside -max $reset_outside_ps [get_ports rst_n]
-set_input_delay {*}$outside -max $outside_ps [lsearch -all -inline -not -exact $data_inputs [get_ports rst_n]]
-set_input_delay {*}$outside -min 0 $data_inputs
+set_input_delay {*}$outside -max $outside_ps [all_inputs -no_clocks]
+set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max $outside_ps [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 

@@ -50,9 +50,9 @@ set ahb [at_mean_arrival hclk]
 set sample_ports [get_ports {smp*_valid smp*_data[*]}]
 set result_inputs [get_ports res_ready]
 set result_outputs [get_ports {res_valid res_last res_data[*]}]
-set ahb_inputs [get_ports {hsel haddr[*] hwrite htrans[*] hsize[*] hready hwdata[*] hresetn}]
+set ahb_inputs [get_ports {hsel haddr[*] hwrite htrans[*] hsize[*] hready hwdata[*]}]
 set ahb_outputs [get_ports {hreadyout hresp hrdata[*] irq}]
-set test_inputs [get_ports {rst_n scan_en test_mode scan_in[*]}]
+set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
 set test_outputs [get_ports {scan_out[*]}]
 
 if {$mode eq "shift"} {
@@ -75,11 +75,23 @@ set_output_delay {*}$core -min 0 [concat $result_outputs $test_outputs]
 set_output_delay {*}$ahb -min 0 $ahb_outputs
 
 # RESETS
-# Both resets are asserted and released asynchronously and reach only the
-# reset synchronizers. Their wire is bounded to one core cycle, and hold is
-# not checked because the synchronizers take any arrival.
-set_max_delay -ignore_clock_latency -from [get_ports {rst_n hresetn}] $clk_period
-set_false_path -hold -from [get_ports {rst_n hresetn}]
+# rst_n and hresetn are asserted and released asynchronously and carry no
+# port budget in functional mode. In test mode the synchronizers are bypassed
+# and the pins drive every register's reset, so shift mode gives them the
+# test inputs' budget.
+set reset_ports [get_ports {rst_n hresetn}]
+set synchronizers [get_pins -hierarchical {*u_rst_sync*_stage*/RESETN}]
+if {$mode eq "shift"} {
+  set_input_delay {*}$core -max [expr {0.4 * $clk_period}] $reset_ports
+  set_input_delay {*}$core -min 0 $reset_ports
+}
+
+# The reset pins reach the synchronizers' asynchronous clears, which have no
+# budget of their own. Their wire is bounded to one core cycle.
+set_max_delay -ignore_clock_latency -from $reset_ports -to $synchronizers $clk_period
+
+# A synchronizer takes its clear at any time, so hold (removal) is not checked.
+set_false_path -hold -from $reset_ports -to $synchronizers
 
 # CLOCK CROSSINGS
 # clk and hclk are asynchronous. Every path between them is a four-phase

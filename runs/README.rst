@@ -3,9 +3,10 @@ Runs
 
 One row per run that reached a stage worth recording. Slack is at the slow
 corner with ideal clocks and placement wire estimates unless the stage says
-otherwise; hold is at the fast corner. Area is the standard-cell area without
-the memories. The records below the table give cause and fix where a run
-decided something.
+otherwise, and so is hold, which is repaired only after the clock tree. Cells
+are counted after synthesis, and area is the placed standard-cell area
+without the memories. The records below the table give cause and fix where a
+run decided something.
 
 .. list-table::
    :header-rows: 1
@@ -40,6 +41,76 @@ decided something.
      - not routed
      - 24,427
      - 4,483
+   * - part-place-2
+     - partition, one lane
+     - global placement
+     - -152.8
+     - -114,800
+     - +23.7
+     - not routed
+     - not routed
+     - 38,153
+     - 6,417
+   * - part-place-3
+     - partition, built for speed
+     - global placement
+     - -50.5
+     - -19,627
+     - +3.9
+     - not routed
+     - not routed
+     - 41,438
+     - 6,770
+   * - part-place-4
+     - partition, read registers at their pins
+     - global placement
+     - -70.4
+     - -36,636
+     - +2.3
+     - not routed
+     - not routed
+     - 41,438
+     - 6,815
+   * - top-place-2
+     - top, partition views from part-place-4
+     - global placement
+     - -186.8 (clk)
+     - -38,488 (clk)
+     - +18.0
+     - not routed
+     - not routed
+     - 26,622
+     - 4,706
+   * - part-place-5
+     - partition, registered reset tree
+     - global placement
+     - -10.4
+     - -33.7
+     - -0.2
+     - not routed
+     - not routed
+     - 36,540
+     - 6,225
+   * - part-place-6
+     - partition, outline resized
+     - global placement
+     - -11.9
+     - -26.7
+     - +8.4
+     - not routed
+     - not routed
+     - 36,540
+     - 6,304
+   * - top-place-3
+     - top, partition views from part-place-6
+     - global placement
+     - +151.6 (clk)
+     - 0
+     - +29.3
+     - not routed
+     - not routed
+     - 27,607
+     - 4,766
 
 Records
 -------
@@ -47,3 +118,13 @@ Records
 - ``part-place-1.rst``: the first placement of the full partition.
 - ``top-place-1.rst``: the first placement of the top, and why the reset and
   the sequencer's tap need pipeline stages.
+- ``part-place-2.rst``: one lane, and why synthesis builds for speed.
+- ``part-place-3.rst``: the outline resized to 52% after the faster synthesis.
+- ``part-place-4.rst``: read registers beside their bank pins, and scan
+  outputs beside the ends of their chains.
+- ``top-place-2.rst``: the top on the one-lane partition, before the reset and
+  sequencer stages.
+- ``part-place-5.rst``: the registered reset tree removes the ``rst_n`` paths.
+- ``part-place-6.rst``: the outline resized to the gated engine.
+- ``top-place-3.rst``: the top with the registered resets and the sequencer's
+  tap, which meets on every clock.

@@ -10,6 +10,7 @@ import sys
 UTILIZATION = (50.0, 54.0)
 EAST_BAND_UM = 38.0
 MIN_CHANNEL_UM = 12.0
+READ_REGISTER_UM = 10.0
 EDGE_TOLERANCE_UM = 0.5
 TRACK_OFFSET_UM = 0.016
 RESERVED_PITCH_UM = 0.192
@@ -41,11 +42,14 @@ def read_lef(paths):
                     continue
                 if words[0] == "MACRO":
                     name = words[1]
-                    masters[name] = {"size": (0.0, 0.0), "outputs": set(), "inputs": set()}
+                    masters[name] = {"size": (0.0, 0.0), "outputs": set(), "inputs": set(), "pins": {}}
                 elif words[0] == "SIZE" and name:
                     masters[name]["size"] = (float(words[1]), float(words[3]))
                 elif words[0] == "PIN" and name:
                     pin = words[1]
+                elif words[0] == "RECT" and name and pin and pin not in masters[name]["pins"]:
+                    x1, y1, x2, y2 = (float(word) for word in words[1:5])
+                    masters[name]["pins"][pin] = ((x1 + x2) / 2, (y1 + y2) / 2)
                 elif words[0] == "DIRECTION" and name and pin:
                     if words[1] in ("INPUT", "OUTPUT"):
                         masters[name][words[1].lower() + "s"].add(pin)
@@ -284,6 +288,57 @@ def main():
                     if output and output not in reached:
                         reached.append(output)
         return reached
+
+    # READ REGISTERS
+    # Each rd_out pin reaches its register directly or through one gate (the
+    # load enable). The distance is from the pin to the register's centre.
+    def pin_location(instance, pin):
+        master, x, y, orient = design["components"][instance]
+        width, height = masters[master]["size"]
+        px, py = masters[master]["pins"][pin]
+        px = width - px if orient in ("S", "FN") else px
+        py = height - py if orient in ("S", "FS") else py
+        return x / dbu + px, y / dbu + py
+
+    def centre(instance):
+        master, x, y, _ = design["components"][instance]
+        width, height = masters[master]["size"]
+        return x / dbu + width / 2, y / dbu + height / 2
+
+    def register_behind(net):
+        for current in through_buffers(net):
+            for instance, pin in loads.get(current, []):
+                if instance == "PIN" or instance not in design["components"]:
+                    continue
+                master = design["components"][instance][0]
+                if master.startswith("SDFH"):
+                    return instance
+                for output in masters[master]["outputs"]:
+                    for load, load_pin in loads.get(net_of.get((instance, output)), []):
+                        if load in design["components"] and design["components"][load][0].startswith("SDFH"):
+                            return load
+        return None
+
+    bank_names = {}
+    for name, (master, _, _, _) in design["components"].items():
+        match = re.search(r"(?:u_bank|g_bank\\?\[)(\d)", name)
+        if master == BANK and match:
+            bank_names[int(match.group(1))] = name
+    for index, name in sorted(bank_names.items()):
+        distances = []
+        for pin in sorted(masters[BANK]["pins"]):
+            if not pin.startswith("rd_out") or (name, pin) not in net_of:
+                continue
+            register = register_behind(net_of[(name, pin)])
+            if register is None:
+                distances.append(float("inf"))
+                continue
+            (px, py), (rx, ry) = pin_location(name, pin), centre(register)
+            distances.append(abs(px - rx) + abs(py - ry))
+        worst = max(distances) if distances else float("inf")
+        checks.check(len(distances) == 128 and worst <= READ_REGISTER_UM,
+                     f"bank {index}: 128 read registers within {READ_REGISTER_UM:.0f} um of their pins (worst {worst:.1f} um)",
+                     f"{len(distances)} found, worst {worst:.1f} um")
 
     chain_count = int(settings.get("SCAN_CHAINS", "8"))
     for index in range(chain_count):

@@ -15,15 +15,7 @@ sdc = ["constraints/prach_part.sdc"]
 
 # PORT BUDGETS
 # Both sides of every port are registered: the partition keeps 300 ps of the
-# 904.2 ps cycle and the top's wire gets the rest. The synchronous reset is the
-# exception, with 300 ps outside for the top's reset register at the spine.
-[[timing.port]]
-name = ["rst_n"]
-modes = ["func"]
-input_ns = [0.0, 0.3]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 10
-
+# 904.2 ps cycle and the top's wire gets the rest.
 [[timing.port]]
 name = ["*"]
 modes = ["func"]

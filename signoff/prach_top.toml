@@ -1,4 +1,4 @@
-include = "signoff/prach_top.limits.toml"
+include = ["signoff/prach_top.limits.toml", "signoff/prach_top.bumps.toml"]
 design = "designs/prach_top.json"
 
 [files]
@@ -13,10 +13,11 @@ name = "shift"
 sdc = ["constraints/prach_top.sdc"]
 
 # MACROS
-# The partition's views join once its layout is built. Until then the early
-# run takes its ports from the RTL.
+# The partition is timed by its placed views, one Liberty file a corner.
 [[macro]]
 name = "prach_part"
+lef = "build/part/views/prach_part.lef"
+lib = { slow = "build/part/views/prach_part_slow.lib", typical = "build/part/views/prach_part_typical.lib", fast = "build/part/views/prach_part_fast.lib" }
 
 [[macro]]
 name = "fakeram7_2048x39"

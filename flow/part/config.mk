@@ -26,8 +26,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # FLOORPLAN
 # The outline is 5:3 with the long side on the spine. Cells, taps and macros
 # fill 52% of the core.
-export DIE_AREA = 0 0 154.008 256.5
-export CORE_AREA = 1.08 1.08 152.928 255.42
+export DIE_AREA = 0 0 146.556 244.35
+export CORE_AREA = 1.08 1.08 145.476 243.27
 export FOOTPRINT_TCL = $(PART_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(PART_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PART_FLOW)/macros.tcl

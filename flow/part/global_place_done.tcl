@@ -7,4 +7,5 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   }
 }
 
+source $::env(PART_FLOW)/read_registers.tcl
 source $::env(PART_FLOW)/scan_stitch.tcl

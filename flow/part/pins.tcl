@@ -21,11 +21,21 @@ proc ports_matching {block patterns} {
 set north [ports_matching $block {res_* sts_flags*}]
 set middle [ports_matching $block {clk rst_n part_id* scan_en test_mode}]
 set broadcast [ports_matching $block {bc_* cfg_*}]
-set south [ports_matching $block {smp_* scan_in* scan_out*}]
+set south [ports_matching $block {smp_* scan_in*}]
 
 set_io_pin_constraint -pin_names $north -region right:[expr {0.72 * $die_top}]-[expr {0.98 * $die_top}]
 set_io_pin_constraint -pin_names $broadcast -region right:[expr {0.52 * $die_top}]-[expr {0.72 * $die_top}]
 set_io_pin_constraint -pin_names $middle -region right:[expr {0.46 * $die_top}]-[expr {0.52 * $die_top}]
 set_io_pin_constraint -pin_names $south -region right:[expr {0.02 * $die_top}]-[expr {0.46 * $die_top}]
+
+# Chain k threads the k-th band of flops from the south edge and ends at its
+# east side, so its scan output stands at the height of that band. The scan
+# inputs stay in the south group, whose wire keeps them clear of hold.
+set chains [llength [ports_matching $block {scan_out*}]]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set low [expr {(0.02 + 0.96 * $chain / $chains) * $die_top}]
+  set high [expr {(0.02 + 0.96 * ($chain + 1) / $chains) * $die_top}]
+  set_io_pin_constraint -pin_names [list "scan_out\[$chain\]"] -region right:$low-$high
+}
 
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks

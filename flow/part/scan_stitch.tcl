@@ -59,11 +59,14 @@ dict for {clock insts} $flops {
   set per_band [expr {int(ceil(double([llength $placed]) / $bands))}]
   for {set band 0} {$band < $bands} {incr band} {
     set members [lrange $placed [expr {$band * $per_band}] [expr {($band + 1) * $per_band - 1}]]
+    # The last strip runs west to east, so that the chain ends at the east
+    # edge beside its scan_out pin.
+    set last_row [expr {[lindex $members end 2] / $strip}]
     set ordered {}
     foreach member $members {
       lassign $member inst x y
       set row [expr {$y / $strip}]
-      set key [expr {$row % 2 ? -$x : $x}]
+      set key [expr {($last_row - $row) % 2 ? -$x : $x}]
       lappend ordered [list $inst $row $key]
     }
     set ordered [lsort -integer -index 2 $ordered]

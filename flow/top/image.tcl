@@ -23,5 +23,5 @@ gui::fit
 set die [[ord::get_db_block] getDieArea]
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 set area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
-save_image -area $area -width 700 $::env(IMAGE_PNG)
+save_image -area $area -width $::env(IMAGE_WIDTH) $::env(IMAGE_PNG)
 exit

@@ -64,6 +64,9 @@ add_pdn_connect -grid tables -layers {M5 M6}
 # Each bump feeds its own strap at three points across the pad, written as
 # the sign-off power sources.
 set sources [open $::env(RESULTS_DIR)/prach_top_bumps.toml w]
+puts $sources "# Written by the top floorplan's grid step. Bumps of $bump_pad um on a $bump_pitch um"
+puts $sources "# checkerboard, VDD where column and row add up to an even number, each fed"
+puts $sources "# at three points on its M9 strap."
 puts $sources "\[power\]"
 foreach net {VDD VSS} {
   set points {}
