@@ -1,6 +1,6 @@
 include tools/flow.mk
 
-.PHONY: all synth part-place part-report part-views part-image check-floorplan top-place top-report top-image equiv early design test clean
+.PHONY: all synth part-place part-report part-views part-image check-floorplan top-place top-report top-image equiv early design test model-test clean
 
 all: part-place check-floorplan
 
@@ -37,6 +37,9 @@ early: $(PART_RESULTS)/3_place.odb $(PART_VIEW_FILES) build/top/synth/prach_top.
 	signoff run signoff/prach_top.toml --early build/top/synth/prach_top.v
 
 test:
+	bash scripts/ci_steps.sh
+
+model-test:
 	python3 -m pytest -q tests/test_model.py
 
 clean:
