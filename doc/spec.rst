@@ -487,6 +487,87 @@ Top units
   arbitration by whole block and a skid buffer at the north edge.
 - ``rst_sync``: reset synchronizers for both domains.
 
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition is a 5:3 rectangle with its long side on the spine and every
+port on its east edge. Its size follows the first synthesis: the cells, taps
+and the ten memories (11,798 um2) fill 52% of the core. With one lane that
+gives 146.6 x 244.4 um (part-place-6, 52.2%).
+
+- Bank group A (``u_bank0`` to ``u_bank3``) stands along the north edge and
+  group B (``u_bank4`` to ``u_bank7``) along the south edge, each bank 16.7 um
+  wide and 84 um tall. In each group the banks form two facing pairs (MY
+  beside R0 in A, R180 beside MX in B), so that their pins meet in a channel,
+  which is 19.8 um wide (at least 12 um is needed). Read data pins are at the
+  end nearest the lane strip.
+- The strip between the groups, 74 um tall, holds the lane, the twiddle ROM,
+  the engine control and the read select. It is placed at a lower density
+  to leave room for the later rounding change.
+- The east band, 38 um wide, holds the ports, the front end from
+  ``smp_in`` to ``capture_wr`` with both history memories, ``result_out`` and
+  ``part_cfg``.
+- Each bank's read registers are placed beside its read data pins, all within
+  5 um (the floorplan check holds them to 10 um).
+- Signals route on M2 to M6. Every third M6 track (0.192 um apart) is kept
+  free for the top. The grid has M1 rails, M5 straps over cells and memories
+  that reach the memories' M4 pins, and M6 supply wires of minimum width
+  (0.032 um), four to a strap, which are the partition's supply pins.
+
+Top
+~~~
+
+The die follows from the partition: four pairs stacked with 10 um channels,
+a 40 um spine between the west and east columns, and a 5 um margin. With the
+partition above that gives 343.2 x 1,017.6 um (top-place-3, channels
+9.86 um). Pair k holds ``u_part(2k)`` on the west, R0, and ``u_part(2k+1)``
+on the east, MY, so both face the spine. The two table macros are stacked in
+the spine between pairs 1 and 2. The AHB register file and the result skid
+buffer are fenced at the north end and the sample input registers at the
+south end. The top routes to M7; M8 and M9 carry power, fed from micro-bumps
+on a 40 um checkerboard with 16 um pads, and reach the partitions' M6 supply
+wires through M7.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - value
+     - derivation
+   * - period and margins
+     - 904.2 ps, 27 ps setup and 8 ps hold uncertainty, 5% derates, 10% on
+       memories with only a typical view
+     - the specification
+   * - partition ports
+     - 300 ps inside the partition, 604.2 ps to the top
+     - both sides registered; the top's spine stage drives about 420 um in
+       the longest case, which placement timed at +160 ps or better
+   * - broadcast
+     - 5 cycles from the table address register to every partition's input
+       register
+     - address register, macro, read register, centre spine register, pair
+       register, partition input register; the longest hop is about 420 um
+   * - bank read
+     - 218 ps access plus 10% into a register within 10 um
+     - leaves about 600 ps of the cycle
+   * - scaler to bank write
+     - 200 ps of setup slack kept at the slow corner
+     - the later round-half-to-even change adds about 150 ps (DR-8); placed
+       slack is +616 ps (part-place-6)
+   * - static drop
+     - 1.0% inside the partition, 2.0% at the top
+     - the two add up to the 3% per rail
+   * - memory power
+     - 3.0 mW per 256x128, 1.5 mW per 128x64, 4.0 mW per 2048x39
+     - the specification; sign-off adds its setting to the Liberty's own
+       power
+
 Clocks, resets and test
 -----------------------
 
