@@ -76,7 +76,8 @@
     "plusargs": [
       "+test=ahb +seed=9",
       "+test=errors +case=errors +seed=5",
-      "+test=workload +case=change +ahb_resets=12"
+      "+test=workload +case=change +ahb_resets=12",
+      "+test=drop +case=drop +seed=3"
     ]
   },
   "spec": "doc/spec.rst",

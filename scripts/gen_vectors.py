@@ -163,7 +163,7 @@ def build(fmt, cp_len, occ, count, errors=(), update=None, update_word=None, siz
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=str(ROOT / "tests/cases"))
-    parser.add_argument("cases", nargs="*", default=["errors", "change"])
+    parser.add_argument("cases", nargs="*", default=["errors", "change", "drop"])
     args = parser.parse_args()
     out = pathlib.Path(args.out)
 
@@ -182,16 +182,22 @@ def main():
             count = symbol_start(2) + 216 + 2048 + 64 + 32 + 1900
             words, regs, entries, blocks, seq = build(11, 216, occ_field(2, 1, 1, 0), count, errors=errors)
         elif name == "change":
-            # C2 at symbols 2 and 8; format 0 with new increments is written during the
-            # first occasion, so the second is not held and format 0 starts at symbol 0
-            # of slot 1
-            update_word = 4 * (symbol_start(2) + 3000)
+            # C2 at symbols 2 and 8, the second without a commit of its own. Format 0
+            # with new increments is written during the second occasion and starts at
+            # symbol 0 of slot 1.
+            update_word = 4 * (symbol_start(8) + 1500)
             nco = increments(extra=5)
             update = settings_writes(0, 6336, occ_field(0, 0, 1, 0), nco) + [(top.COMMIT, 1)]
             count = SLOT + 6336 + 49152 + 256 + 32 + 16
             words, regs, entries, blocks, seq = build(14, 2048, occ_field(2, 2, 1, 0), count,
                                                       update=update, update_word=update_word,
                                                       sizes=(139, 839), long_from=SLOT)
+        elif name == "drop":
+            # B4 at symbol 2 of slot 0. The bench stops the sequencer once the first
+            # repetition's transforms are queued, so the stream needs to reach only a
+            # little past the start of repetition 5, which finds the queues full.
+            count = symbol_start(2) + 936 + 5 * 2048 + 700
+            words, regs, entries, blocks, seq = build(12, 936, occ_field(2, 1, 1, 0), count)
         else:
             raise SystemExit(f"unknown case {name}")
         expect = expected_words(blocks)

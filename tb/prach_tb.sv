@@ -681,7 +681,11 @@ module prach_tb;
         wait_core_idle();
         remaining[p] &= ~lowest;
         u_ahb.check(REG_PART_STS + 16'(4 * p), 32'hFF, {24'h0, remaining[p]});
-        if (irq !== 1'b1) begin
+        any = 1'b0;
+        for (int q = 0; q < 8; q++) begin
+          any |= remaining[q] != 8'h0;
+        end
+        if (any && irq !== 1'b1) begin
           fail("irq fell while a status flag was still set");
         end
       end
@@ -991,6 +995,107 @@ module prach_tb;
     u_ahb.unselected_write(REG_CTRL, 32'h1);
     u_ahb.check(REG_CTRL, 32'h3, 32'h2);
     u_ahb.write(REG_CTRL, 32'h0);
+
+    // core accesses during a core reset
+    access_in_core_reset(1'b1);
+    access_in_core_reset(1'b0);
+
+    // test mode
+    test_resets_in_test_mode();
+  endtask
+
+  // A core write or a partition status read started while rst_n is low must
+  // not complete before the pin is released, and the read gives 0 after it.
+  task automatic access_in_core_reset(input logic is_write);
+    logic [31:0] data;
+    logic [31:0] status;
+    realtime released;
+
+    @(negedge hclk);
+    branches_done = 0;
+    released = 0.0;
+    fork
+      begin
+        rst_n = 1'b0;
+        #(CORE_RESET_CYCLES * clk_period);
+        rst_n = 1'b1;
+        released = $realtime;
+        branches_done++;
+      end
+    join_none
+    u_ahb.idle(3);
+    if (is_write) begin
+      u_ahb.write(REG_FORMAT, 32'hC);
+    end else begin
+      u_ahb.read(REG_PART_STS + 16'h14, data);
+    end
+    if (branches_done == 0 || $realtime < released) begin
+      fail($sformatf("core %s completed while the core was in reset", is_write ? "write" : "read"));
+    end
+    if (!is_write && data[7:0] != 8'h0) begin
+      fail($sformatf("PART_STS[5] read across a core reset gave 0x%02h", data[7:0]));
+    end
+    wait (branches_done == 1);
+    u_ahb.read(REG_STATUS, status);
+    if (!status[1]) begin
+      fail("STATUS.CORE_RESET not set after a core reset");
+    end
+    u_ahb.write(REG_STATUS, 32'h2);
+    wait_core_idle();
+    u_ahb.check(REG_STATUS, 32'h2, 32'h0);
+  endtask
+
+  // With test_mode high the synchronized resets follow their pins. A parity
+  // error sets a flag that a short core reset must clear, a core write waits
+  // for the end of that reset, and an AHB reset clears the register file.
+  task automatic test_resets_in_test_mode();
+    logic [35:0] word;
+    logic [7:0] expected [8];
+
+    @(negedge hclk);
+    test_mode = 1'b1;
+    u_ahb.idle(4);
+    u_ahb.check(REG_PART_STS + 16'h8, 32'hFF, 32'h0);
+
+    for (int w = 0; w < 8; w++) begin
+      word = {2'b00, 2'(w % 4), next_random(random_state)};
+      put_word(2, w, {^word[34:0] ^ (w == 5), word[34:0]});
+    end
+    stream_length = 8;
+    for (int p = 0; p < 8; p++) begin
+      expected[p] = stream_flags(p, 8);
+    end
+    if (expected[2] != 8'h1) begin
+      fail($sformatf("test mode stream gives flags 0x%02h on partition 2", expected[2]));
+    end
+    start_stream(4);
+    while (stream_mode == STREAM_RUN) begin
+      @(posedge clk);
+    end
+    repeat (40) @(posedge clk);
+    @(negedge hclk);
+    u_ahb.check(REG_PART_STS + 16'h8, 32'hFF, {24'h0, expected[2]});
+
+    access_in_core_reset(1'b1);
+    u_ahb.check(REG_PART_STS + 16'h8, 32'hFF, 32'h0);
+
+    u_ahb.write(REG_CTRL, 32'h2);
+    u_ahb.check(REG_CTRL, 32'h3, 32'h2);
+    @(negedge hclk);
+    hresetn = 1'b0;
+    u_ahb.idle(AHB_RESET_CYCLES);
+    @(negedge hclk);
+    hresetn = 1'b1;
+    u_ahb.idle(2);
+    u_ahb.check(REG_CTRL, 32'h3, 32'h0);
+    u_ahb.write(REG_NCO_INC, 32'h12_3456);
+    wait_core_idle();
+    u_ahb.check(REG_PART_STS + 16'h8, 32'hFF, 32'h0);
+
+    @(negedge hclk);
+    test_mode = 1'b0;
+    u_ahb.idle(4);
+    u_ahb.check(REG_NCO_INC, 32'hFF_FFFF, 32'h12_3456);
   endtask
 
   // One pass of the case, with its settings change and the AHB resets if it
@@ -1073,6 +1178,87 @@ module prach_tb;
              expected[2], expected[3], expected[4], expected[5], expected[6], expected[7]);
     @(negedge hclk);
     check_status(expected);
+  endtask
+
+  localparam logic [7:0] SILENT = 8'b0001_0110;    // partitions whose stream has no symbol start
+
+  // The sequencer is stopped once it has queued the transforms of the first
+  // repetition, and the partitions go on capturing the occasion. Repetitions 1
+  // to 4 fill every antenna's queue, so repetition 5 must be dropped as it
+  // starts, which sets the drop flag and the interrupt. The silent partitions
+  // capture nothing, so each DFT_START sets their overrun flag, and the other
+  // partitions' blocks must not wait for theirs. Only the blocks of repetition
+  // 0 may arrive.
+  task automatic test_drop();
+    logic [35:0] word;
+    logic [7:0] expected [8];
+    longint stop_cycle;
+    longint drop_cycle;
+
+    for (int p = 0; p < 8; p++) begin
+      if (SILENT[p]) begin
+        for (int w = 0; w < stream_words; w++) begin
+          word = stream_word(p, w);
+          if (word[34]) begin
+            put_word(p, w, word ^ 36'hC_0000_0000);
+          end
+        end
+      end
+    end
+
+    configure(1'b1);
+    u_ahb.write(REG_CTRL, 32'h3);
+    wait_core_idle();
+    u_check.require_only(1, ~SILENT);
+    @(negedge clk);
+    start_stream(stream_offset);
+    plan_occasions();
+    if (plan_count < 5) begin
+      fail($sformatf("the drop case plans %0d repetitions, expected 5", plan_count));
+      return;
+    end
+    set_watchdog(plan_cycle[4] + 400000 - cycle);
+
+    // stop the sequencer well after the last DFT_START of repetition 0
+    stop_cycle = plan_cycle[1] - 4000;
+    while (cycle < stop_cycle) begin
+      @(posedge clk);
+    end
+    @(negedge hclk);
+    u_ahb.write(REG_CTRL, 32'h2);
+    wait_required();
+    for (int p = 0; p < 8; p++) begin
+      expected[p] = SILENT[p] ? 8'h08 : 8'h00;
+    end
+    @(negedge hclk);
+    check_status(expected);
+
+    // repetition 5 starts where repetition 4 is queued, less the tail and 32 samples
+    drop_cycle = plan_cycle[4] - 95 * 18;
+    while (cycle < drop_cycle - 300 * 18) begin
+      @(posedge clk);
+      if (irq !== 1'b0) begin
+        fail($sformatf("irq rose at cycle %0d, before repetition 5 started", cycle));
+        break;
+      end
+    end
+    while (irq !== 1'b1 && cycle < drop_cycle + 400 * 18) begin
+      @(posedge clk);
+    end
+    if (irq !== 1'b1) begin
+      fail("no interrupt from the dropped repetition");
+    end
+    stop_stream_after(0);
+    for (int p = 0; p < 8; p++) begin
+      expected[p] = SILENT[p] ? 8'h00 : 8'h04;
+    end
+    @(negedge hclk);
+    check_status(expected);
+    quiet_end();
+    if (u_check.received != u_check.required) begin
+      fail($sformatf("%0d blocks arrived, only the %0d of repetition 0 may", u_check.received,
+                     u_check.required));
+    end
   endtask
 
   // Core reset, or both resets, at their minimum lengths. The release falls in
@@ -1287,6 +1473,7 @@ module prach_tb;
       "ahb": test_ahb();
       "workload": test_workload();
       "errors": test_errors();
+      "drop": test_drop();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -139,6 +139,19 @@ module tb_result_checker #(
     end
   endtask
 
+  // Requires only the blocks of the first repetitions of each occasion, from
+  // the partitions in the mask.
+  task automatic require_only(input int repetitions, input logic [7:0] partitions);
+    logic [63:0] header;
+    required = 0;
+    for (int b = 0; b < block_count; b++) begin
+      header = lines[block_start[b]][63:0];
+      if (int'(header[45:42]) < repetitions && partitions[header[58:56]]) begin
+        required++;
+      end
+    end
+  endtask
+
   // BLOCK CHECK
   function automatic void check_block();
     logic [63:0] header;
