@@ -436,7 +436,13 @@ block. Without any captured repetition the partition makes no bank access for
 that command and sets the overrun flag. A repetition that finds its antenna's
 queue of four captured repetitions full is dropped. A ``DFT_START`` that
 arrives while the partition's transform is running is refused: it takes no
-repetition, sets the overrun flag, and the running transform continues. The schedule after it is fixed: with the cycle in which
+repetition, sets the overrun flag, and the running transform continues. A
+``DFT_START`` that finds the partition's queue of four finished blocks full is
+refused like an overrun: it takes no repetition, sets the overrun flag, and the
+repetition stays captured for a later command. The queue holds the blocks
+waiting behind the one being sent, and a block is counted from the cycle after
+its transform's length, so a ``DFT_START`` in that cycle already sees it. The
+schedule after an accepted ``DFT_START`` is fixed: with the cycle in which
 ``DFT_START`` is in the partition's input register as cycle 0, table pair k of
 each table phase is in the input register in cycle S + 4 + k·C, where C is
 2/LANES and S is the phase's start cycle from the specification's schedule
@@ -477,7 +483,8 @@ Status flags
    * - 3
      - overrun
      - a transform was started with no captured repetition of that antenna,
-       or while a transform was running
+       while a transform was running, or while four finished blocks were
+       waiting to be sent
    * - 7:4
      - 0
      - 

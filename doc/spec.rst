@@ -643,6 +643,9 @@ Signals between the units (widths in brackets):
 - ``result_out`` to ``bank_xbar``: ``rd_req``, ``rd_addr[10:0]``, ``rd_gnt``
   in the same cycle; ``rd_valid`` and ``rd_data[127:0]`` exactly 3 cycles
   after the granted cycle.
+- ``result_out`` to ``dft_ctrl``: ``job_full``, high while four finished
+  blocks wait, or three wait and ``job_valid`` is high; ``dft_ctrl`` refuses a
+  ``DFT_START`` then.
 - ``result_out`` to ``capture_wr``: ``rel_valid`` (pulse) and ``rel_ant[1:0]``
   when a block's last word has been sent, which ends the protection of that
   antenna's oldest protected repetition.

@@ -28,6 +28,7 @@ module dft_ctrl
   output logic                   desc_pop,
   output logic [1:0]             desc_pop_ant,
   output logic                   err_overrun,
+  input  logic                   job_full,      // result queue has no room for another block
 
   // finished jobs
   output logic                   job_valid,
@@ -179,8 +180,9 @@ module dft_ctrl
   // A DFT_START that arrives while a transform runs is refused. It takes no
   // repetition and sets the overrun flag, and the running transform goes on,
   // because a restart would leave that repetition's words protected with no
-  // block to release them.
-  assign start_ok = start && !run && desc_valid[start_ant];
+  // block to release them. A full result queue refuses it for the same
+  // reason, since its block could not be queued when the transform ends.
+  assign start_ok = start && !run && !job_full && desc_valid[start_ant];
 
   logic [4:0] phase;
   logic       size_long;

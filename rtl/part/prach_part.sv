@@ -362,6 +362,7 @@ module prach_part
   logic [7:0]             job_occ;
   logic [3:0]             job_rep;
   logic [5:0]             job_exp;
+  logic                   job_full;
   logic                   eng_active;
 
   dft_ctrl u_dft_ctrl (
@@ -382,6 +383,7 @@ module prach_part
     .desc_pop(desc_pop),
     .desc_pop_ant(desc_pop_ant),
     .err_overrun(err_overrun),
+    .job_full(job_full),
     .job_valid(job_valid),
     .job_ant(job_ant),
     .job_start(job_start),
@@ -504,6 +506,7 @@ module prach_part
     .job_occ(job_occ),
     .job_rep(job_rep),
     .job_exp(job_exp),
+    .job_full(job_full),
     .rd_req(rd_req),
     .rd_addr(rd_addr),
     .rd_gnt(rd_gnt),

@@ -14,6 +14,7 @@ module result_out
   input  logic [7:0]   job_occ,
   input  logic [3:0]   job_rep,
   input  logic [5:0]   job_exp,
+  output logic         job_full,
 
   output logic         rd_req,
   output logic [10:0]  rd_addr,
@@ -77,6 +78,27 @@ module result_out
       job_count <= job_count + 3'(job_push) - 3'(job_pop);
     end
   end
+
+  // QUEUE FULL
+  logic [2:0] job_count_next;
+  logic       queue_full;                        // four jobs waiting
+  logic       queue_last;                        // room for one more
+
+  assign job_count_next = job_count + 3'(job_push) - 3'(job_pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_full <= 1'b0;
+      queue_last <= 1'b0;
+    end else begin
+      queue_full <= (job_count_next == 3'(JOB_DEPTH));
+      queue_last <= (job_count_next == 3'(JOB_DEPTH - 1));
+    end
+  end
+
+  // The top may issue the next DFT_START in the very cycle that the previous
+  // transform's job arrives, so that job is counted here before it is queued.
+  assign job_full = queue_full || (queue_last && job_valid);
 
   // ACTIVE BLOCK
   logic       busy;

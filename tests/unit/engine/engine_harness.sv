@@ -20,6 +20,7 @@ module engine_harness
   output logic            desc_pop,
   output logic [1:0]      desc_pop_ant,
   output logic            err_overrun,
+  input  logic            job_full,
 
   output logic            job_valid,
   output logic [1:0]      job_ant,
@@ -88,6 +89,7 @@ module engine_harness
     .desc_pop(desc_pop),
     .desc_pop_ant(desc_pop_ant),
     .err_overrun(err_overrun),
+    .job_full(job_full),
     .job_valid(job_valid),
     .job_ant(job_ant),
     .job_start(job_start),

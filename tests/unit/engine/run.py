@@ -31,10 +31,12 @@ RTL = [
 ]
 
 # kind (0 transform, 1 no descriptor, 2 cut by a reset, 3 preceded by a stray
-# command), antenna, first ring word, dropped, read after the last transform,
-# event cycle (stray command or reset, from the previous or own start), reset
-# length, input. Job 6's capture meets the reads of antenna 1's first block on
-# the same banks. A ring is never reloaded while the block before it is read.
+# command, 4 preceded by a command refused while the result queue is full),
+# antenna, first ring word, dropped, read after the last transform, event
+# cycle (stray command or reset, from the previous or own start, or the cycles
+# that the queue stays full), reset length, input. Job 6's capture meets the
+# reads of antenna 1's first block on the same banks. A ring is never reloaded
+# while the block before it is read.
 def make_plan(n_points, lanes, rng):
     words = -(-n_points // 4)
     length = czt.schedule_figures(n_points, lanes)["T"]
@@ -50,6 +52,8 @@ def make_plan(n_points, lanes, rng):
         (3, 2, (200 + words) % 256, 0, 0, length - 1, 0, "random"),
         (2, 1, (100 + 2 * words) % 256, 0, 0, rng.randint(length // 5, length - 2), rng.randint(1, 4), "random"),
         (0, 3, (60 + words) % 256, 0, 0, 0, 0, "random"),
+        (4, 2, (200 + 2 * words) % 256, 0, 0, rng.randint(8, 40), 0, "random"),
+        (0, 3, (60 + 2 * words) % 256, 0, 0, 0, 0, "random"),
     ]
 
 
@@ -174,6 +178,7 @@ def check(case, plan, n_points, expected, lanes):
     starts = {}
     strays = {}
     resets = []
+    held = {}
     busy = []
     schedule = None
     waits = [0, 0, 0]
@@ -198,6 +203,8 @@ def check(case, plan, n_points, expected, lanes):
             strays[values[0]] = values[1]
         elif fields[0] == "reset":
             resets.append(tuple(values))
+        elif fields[0] == "held":
+            held[values[0]] = values[1:]
         elif fields[0] == "busy":
             busy.append(values)
         elif fields[0] in ("rd", "wr"):
@@ -230,7 +237,7 @@ def check(case, plan, n_points, expected, lanes):
         failures.append(f"capture and result ports never waited for the engine ({waits})")
 
     # blocks, each in the cycle after the transform's length
-    producing = [n for n, p in enumerate(plan) if p[0] in (0, 3) and p[3] == 0]
+    producing = [n for n, p in enumerate(plan) if p[0] in (0, 3, 4) and p[3] == 0]
     if sorted(jobs) != producing:
         failures.append(f"blocks for jobs {sorted(jobs)}, expected {producing}")
     for number in producing:
@@ -249,14 +256,26 @@ def check(case, plan, n_points, expected, lanes):
             bad = [w for w in range(len(want_words)) if w >= len(got_words) or got_words[w] != want_words[w]]
             failures.append(f"job {number}: {len(bad)} of {len(want_words)} words differ, first at word {bad[:1]}")
 
-    # a command with no repetition, or one sent into a running transform, is refused
+    # a command with no repetition, one sent into a running transform, or one
+    # that meets a full result queue is refused
     want_overruns = sorted([starts[n] + 1 for n, p in enumerate(plan) if p[0] == 1]
-                           + [strays[n] + 1 for n, p in enumerate(plan) if p[0] == 3])
+                           + [strays[n] + 1 for n, p in enumerate(plan) if p[0] == 3]
+                           + [held[n][0] + 1 for n, p in enumerate(plan) if p[0] == 4 and n in held])
     if sorted(overruns) != want_overruns:
         failures.append(f"overrun pulses in cycles {sorted(overruns)}, expected {want_overruns}")
     want_pops = [(p[1], starts[n] + 1) for n, p in enumerate(plan) if p[0] != 1]
     if pops != want_pops:
         failures.append(f"descriptor pops {pops}, expected {want_pops}")
+    for number in [n for n, p in enumerate(plan) if p[0] == 4]:
+        if number not in held:
+            failures.append(f"job {number}: the full queue was never held")
+            continue
+        cycle, accesses, held_pops, active = held[number]
+        if accesses or held_pops or active:
+            failures.append(f"job {number}: {accesses} bank accesses, {held_pops} pops and clock enable "
+                            f"{active} while the result queue was full")
+        if starts[number] != cycle + plan[number][5]:
+            failures.append(f"job {number}: started in cycle {starts[number]}, expected {cycle + plan[number][5]}")
 
     # the reset cut the transform, and the engine was idle with its clocks
     # stopped after it and after the last transform

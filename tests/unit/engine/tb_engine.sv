@@ -30,6 +30,7 @@ module tb_engine;
   logic            desc_pop;
   logic [1:0]      desc_pop_ant;
   logic            err_overrun;
+  logic            job_full;
   logic            job_valid;
   logic [1:0]      job_ant;
   logic [7:0]      job_start;
@@ -105,6 +106,9 @@ module tb_engine;
   int           cap_waits;
   int           rd_waits;
   int           rd_behind_cap;
+  bit           full_wanted;
+  int           held_accesses;
+  int           held_pops;
 
   task automatic read_plan();
     int fd;
@@ -178,6 +182,7 @@ module tb_engine;
       desc_rep[a] = (queue_start[a].size() != 0) ? 4'(queue_rep[a][0]) : 4'($urandom);
       desc_long[a] = 1'(long_size);
     end
+    job_full = full_wanted;
 
     cap_req = (cap_queue_addr.size() != 0);
     cap_addr = (cap_queue_addr.size() != 0) ? cap_queue_addr[0] : 11'($urandom);
@@ -223,6 +228,10 @@ module tb_engine;
     cap_waits += int'(cap_req && !cap_gnt);
     rd_waits += int'(rd_req && !rd_gnt);
     rd_behind_cap += int'(rd_req && cap_req && (rd_addr[10:8] == cap_addr[10:8]));
+    if (job_full) begin
+      held_accesses += int'(u_dut.eng_rd_en) + int'(u_dut.eng_wr_en);
+      held_pops += int'(desc_pop);
+    end
     // The engine's own accesses are traced through the chosen transforms.
     if (trace_t0 >= 0 && cycle - trace_t0 < t_len) begin
       if (u_dut.eng_rd_en) begin
@@ -382,6 +391,7 @@ module tb_engine;
     bit   done;
     int   next_start;
     int   previous_t0;
+    int   held_start;
     int   expected_blocks;
     int   expected_words;
     bit   powerup;
@@ -405,6 +415,9 @@ module tb_engine;
     cap_waits = 0;
     rd_waits = 0;
     rd_behind_cap = 0;
+    full_wanted = 1'b0;
+    held_accesses = 0;
+    held_pops = 0;
     blocks_seen = 0;
     words_seen = 0;
     rst_n = 1'b0;
@@ -419,6 +432,7 @@ module tb_engine;
     desc_occ = '0;
     desc_rep = '0;
     desc_dropped = '0;
+    job_full = 1'b0;
     cap_req = 1'b0;
     cap_addr = '0;
     cap_data = '0;
@@ -481,6 +495,26 @@ module tb_engine;
         end
         edge_step(2, plan_ant[i], done);
         $fdisplay(out_file, "stray %0d %0d", i, cycle);
+      end
+
+      // a command refused while the result queue is full, from the cycle
+      // after the previous transform's length, then the real one
+      if (plan_kind[i] == 4) begin
+        while (cycle < next_start - 1) begin
+          edge_step(0, 0, done);
+        end
+        full_wanted = 1'b1;
+        held_accesses = 0;
+        held_pops = 0;
+        edge_step(2, plan_ant[i], done);
+        held_start = cycle;
+        while (cycle < held_start + plan_event[i] - 1) begin
+          edge_step(0, 0, done);
+        end
+        full_wanted = 1'b0;
+        $fdisplay(out_file, "held %0d %0d %0d %0d %0d", i, held_start, held_accesses, held_pops,
+                  u_dut.eng_active);
+        next_start = cycle + 1;
       end
 
       // the next command in the cycle after the previous transform's length

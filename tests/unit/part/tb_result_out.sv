@@ -12,6 +12,7 @@ module tb_result_out;
   logic [7:0]   job_occ = '0;
   logic [3:0]   job_rep = '0;
   logic [5:0]   job_exp = '0;
+  logic         job_full;
   logic         rd_req;
   logic [10:0]  rd_addr;
   logic         rd_gnt;
@@ -240,6 +241,42 @@ module tb_result_out;
     end
   end
 
+  // JOB QUEUE MODEL
+  // A job waits in the queue until the block before it has been sent. The
+  // queue counts as full with four jobs waiting, or three and one arriving.
+  int queued_model = 0;
+  bit active_model = 1'b0;
+  int full_cycles = 0;
+  int arriving_full_cycles = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      queued_model = 0;
+      active_model = 1'b0;
+    end else begin
+      logic want_full;
+      bit   pop;
+      want_full = (queued_model == 4) || (queued_model == 3 && job_valid);
+      if (job_full !== want_full) begin
+        $error("job_full %b with %0d jobs waiting and job_valid %b", job_full, queued_model, job_valid);
+        errors++;
+      end
+      full_cycles += int'(want_full);
+      arriving_full_cycles += int'(queued_model == 3 && job_valid);
+      if (job_valid && queued_model == 4) begin
+        $error("job pushed into a full queue");
+        errors++;
+      end
+      pop = !active_model && (queued_model != 0);
+      queued_model = queued_model + int'(job_valid && queued_model != 4) - int'(pop);
+      if (pop) begin
+        active_model = 1'b1;
+      end else if (res_valid && res_last) begin
+        active_model = 1'b0;
+      end
+    end
+  end
+
   // STIMULUS
   task automatic push_job(logic [1:0] ant, logic [7:0] start, logic long_size);
     job_rec_t j;
@@ -331,8 +368,34 @@ module tb_result_out;
       wait_idle();
     end
 
-    if (blocks_done != 32) begin
-      $error("%0d blocks sent, expected 32", blocks_done);
+    // Stalled top buffer: one block stuck after its fourth word and four jobs
+    // behind it fill the queue until the buffer drains again.
+    grant_percent = 100;
+    drain_percent = 0;
+    credit_delay = 1;
+    full_cycles = 0;
+    arriving_full_cycles = 0;
+    push_job(2'd1, 8'd10, 1'b1);
+    repeat (40) @(posedge clk);
+    push_job(2'd0, 8'd90, 1'b0);
+    push_job(2'd2, 8'd180, 1'b1);
+    push_job(2'd3, 8'd5, 1'b0);
+    push_job(2'd1, 8'd220, 1'b1);
+    repeat (100) @(posedge clk);
+    if (job_full !== 1'b1 || arriving_full_cycles != 1 || full_cycles < 100) begin
+      $error("stalled queue: job_full %b, %0d full cycles, %0d with the fourth job arriving", job_full,
+             full_cycles, arriving_full_cycles);
+      errors++;
+    end
+    drain_percent = 100;
+    wait_idle();
+    if (job_full !== 1'b0) begin
+      $error("job_full stays high after the queue has drained");
+      errors++;
+    end
+
+    if (blocks_done != 37) begin
+      $error("%0d blocks sent, expected 37", blocks_done);
       errors++;
     end
     if (errors != 0) begin
