@@ -49,8 +49,11 @@ PART_FLOW_MAKE = $(MAKE) -C $(PART_WORK) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/part/config.mk WORK_HOME=$(PART_WORK) \
   OPENROAD_EXE=$(PNR) NUM_CORES=$(THREADS) SKIP_REPORT_METRICS=1 'DONT_USE_CELLS=$(DONT_USE)'
 PART_STAGES := 2_floorplan 3_1_place_gp_skip_io 3_3_place_gp 3_place
+PART_LOGS := $(PART_WORK)/logs/asap7/prach_part/base
+PART_CTS_HOOKS := flow/part/cts_prepare.tcl flow/part/cts_done.tcl
+PART_GRT_HOOKS := flow/part/global_route_layers.tcl flow/part/global_route_done.tcl
 
-$(PART_RESULTS)/3_place.odb: build/part/synth/prach_part.v $(wildcard flow/part/*) constraints/prach_part.sdc
+$(PART_RESULTS)/3_place.odb: build/part/synth/prach_part.v $(filter-out $(PART_CTS_HOOKS) $(PART_GRT_HOOKS),$(wildcard flow/part/*)) constraints/prach_part.sdc
 	mkdir -p $(PART_WORK)
 	$(PART_FLOW_MAKE) clean_floorplan clean_place > /dev/null
 	$(PART_FLOW_MAKE) synth
@@ -81,6 +84,35 @@ $(PART_VIEW_FILES) &: $(PART_RESULTS)/3_place.odb constraints/prach_part.sdc scr
 	LIBS="$(TT_LIBS) $(PART_MACRO_LIBS)" CORNER_NAME=typical ABSTRACT_LEF=0 $(PART_VIEW_RUN) > $(PART_VIEWS)/typical.log 2>&1 || (tail -20 $(PART_VIEWS)/typical.log; exit 1)
 	LIBS="$(FF_LIBS) $(PART_MACRO_LIBS)" CORNER_NAME=fast ABSTRACT_LEF=0 $(PART_VIEW_RUN) > $(PART_VIEWS)/fast.log 2>&1 || (tail -20 $(PART_VIEWS)/fast.log; exit 1)
 	grep -h "Freed" $(PART_VIEWS)/slow.log
+
+# PARTITION CLOCK TREE, ROUTING AND GDS
+# Each stage starts from the database that the one before saved, so that an
+# edit of a later hook redoes only its own stage and those after it. The
+# hooks of these stages are left out of the placement's prerequisites for the
+# same reason. The stage logs stay in $(PART_LOGS), and a few lines of each
+# are printed.
+$(PART_RESULTS)/4_cts.odb: $(PART_RESULTS)/3_place.odb $(PART_CTS_HOOKS) constraints/prach_part.sdc
+	$(PART_FLOW_MAKE) clean_cts clean_route clean_finish > /dev/null
+	$(PART_FLOW_MAKE) do-cts > $(PART_WORK)/cts.out 2>&1 || (tail -20 $(PART_WORK)/cts.out; exit 1)
+	grep -h "CTS-0901\|hold buffers\|^worst slack\|^tns" $(PART_LOGS)/4_1_cts.log
+
+$(PART_RESULTS)/5_1_grt.odb: $(PART_RESULTS)/4_cts.odb $(PART_GRT_HOOKS)
+	$(PART_FLOW_MAKE) clean_route clean_finish > /dev/null
+	$(PART_FLOW_MAKE) do-5_1_grt > $(PART_WORK)/grt.out 2>&1 || (tail -20 $(PART_WORK)/grt.out; exit 1)
+	grep -h "GRT-9010\|GRT-9011\|hold buffers\|^worst slack\|^tns" $(PART_LOGS)/5_1_grt.log
+
+$(PART_RESULTS)/5_route.odb: $(PART_RESULTS)/5_1_grt.odb
+	$(PART_FLOW_MAKE) clean_finish > /dev/null
+	$(PART_FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(PART_WORK)/route.out 2>&1 || (tail -20 $(PART_WORK)/route.out; exit 1)
+	grep -h "DRT-9910\|violations = \|ANT-0002" $(PART_LOGS)/5_2_route.log | tail -3
+
+# The flow's DEF is the one that the GDS is streamed from, without the
+# routing obstructions.
+$(PART_RESULTS)/6_final.gds: $(PART_RESULTS)/5_route.odb
+	$(PART_FLOW_MAKE) do-finish do-gds > $(PART_WORK)/finish.out 2>&1 || (tail -20 $(PART_WORK)/finish.out; exit 1)
+	cp $(PART_RESULTS)/6_final.def $(PART_RESULTS)/6_final.gds build/part/
+
+build/part/6_final.def build/part/6_final.gds: $(PART_RESULTS)/6_final.gds
 
 # TOP FLOW
 # As the partition's, with the partition's views as a macro. The grid step
