@@ -111,6 +111,46 @@ run decided something.
      - not routed
      - 27,607
      - 4,766
+   * - part-cts-1
+     - partition, memory clocks joined to leaves by hand
+     - clock tree, both corners, placement estimates
+     - +0.3
+     - 0
+     - +1.6
+     - not routed
+     - not routed
+     - 36,540
+     - 6,699
+   * - part-cts-2
+     - partition, memory clocks on the builder's tree
+     - clock tree, both corners, placement estimates
+     - +24.3
+     - 0
+     - +10.0
+     - not routed
+     - not routed
+     - 36,540
+     - 6,410
+   * - part-grt-1
+     - partition on part-cts-2, stock M6 reserve
+     - global route, both corners
+     - +27.1
+     - 0
+     - +10.0
+     - 10 edges over the reserve, none over the tracks
+     - not routed
+     - 36,540
+     - 6,487
+   * - part-route-1
+     - partition, routed, first full sign-off
+     - sign-off, extracted, setup at SS, hold at FF
+     - +31.1
+     - 0
+     - +2.9
+     - 5 edges over the reserve, none over the tracks
+     - 0 router, 47 deck (V1.S.3)
+     - 36,540
+     - 6,500
 
 Records
 -------
@@ -128,3 +168,8 @@ Records
 - ``part-place-6.rst``: the outline resized to the gated engine.
 - ``top-place-3.rst``: the top with the registered resets and the sequencer's
   tap, which meets on every clock.
+- ``part-cts-2.rst``: the memories' clock pins on the tree builder's own
+  leaves, against joining them to register leaves by hand (part-cts-1).
+- ``part-grt-1.rst``: the M6 capacity reserve at global routing.
+- ``part-route-1.rst``: the routed partition, the M6 via fix, and the first
+  full sign-off with its failures.

@@ -1,9 +1,14 @@
 include = "signoff/prach_part.limits.toml"
 design = "designs/prach_part.json"
 
+# The partition is simulated in the top's bench, with all eight copies at gate
+# level, and one workload run there takes over 20 minutes.
+patience = 3
+
 [files]
 synth = "build/part/synth/prach_part.v"
-def = "build/part/3_place.def"
+def = "build/part/6_final.def"
+gds = "build/part/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -45,6 +50,13 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 [[macro]]
 name = "fakeram7_2048x39"
 model = ["tb/models/fakeram7_2048x39.sv"]
+
+# POWER
+# The supplies are fed at the partition's own M6 pins. No power.macro_mw is
+# set, because the memories' Liberty already gives more than each memory is
+# planned at (3.0 mW a bank, 1.5 mW a history file), and sign-off only adds.
+# At 904.2 ps each clock pin takes 2.98 mW and each memory leaks 0.13 mW, so
+# a bank counts about 3.1 mW and a history file, with two clock pins, 6.1 mW.
 
 # SCAN
 [[inserted]]

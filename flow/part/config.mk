@@ -43,7 +43,22 @@ export PRE_GLOBAL_PLACE_TCL = $(PART_FLOW)/lane_strip.tcl
 export POST_GLOBAL_PLACE_TCL = $(PART_FLOW)/global_place_done.tcl
 export SCAN_CHAINS = 8
 
+# CLOCK TREE
+# Timing is repaired in the hook, after the SDC is read again with the tree
+# built. SDC_FILE is no longer set there, so the path goes under its own name.
+export PART_SDC = $(PROJECT_ROOT)/constraints/prach_part.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30
+export PRE_CTS_TCL = $(PART_FLOW)/cts_prepare.tcl
+export POST_CTS_TCL = $(PART_FLOW)/cts_done.tcl
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M6
+export PRE_GLOBAL_ROUTE_TCL = $(PART_FLOW)/global_route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PART_FLOW)/global_route_done.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

@@ -17,6 +17,7 @@ set track_pitch [ord::microns_to_dbu 0.064]
 set reserved_pitch [expr {3 * $track_pitch}]
 set half_width [ord::microns_to_dbu 0.016]
 set strap_pitch [expr {30 * $reserved_pitch}]
+set via_reach [expr {[[$via56 getBBox] getDY] / 2}]
 set gaps {VDD {1 4 7 10} VSS {13 16 19 22}}
 
 set first_reserved [expr {[$die yMin] + $track_offset + $reserved_pitch * int(ceil(double([$core yMin] + [ord::microns_to_dbu 1.0] - [$die yMin] - $track_offset) / $reserved_pitch))}]
@@ -27,11 +28,12 @@ dict for {net_name tracks} $gaps {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia] && [$box getTechLayer] eq $m5} {
-        lappend straps [$box xCenter]
+        lappend straps [list [$box xCenter] [$box yMin] [$box yMax]]
       }
     }
   }
-  set straps [lsort -integer -unique $straps]
+  set straps [lsort -unique $straps]
+  set columns [llength [lsort -unique [lmap strap $straps {lindex $strap 0}]]]
 
   set bterm [$block findBTerm $net_name]
   if {$bterm eq "NULL"} {
@@ -45,8 +47,15 @@ dict for {net_name tracks} $gaps {
     foreach track $tracks {
       set y [expr {$base + $track * $track_pitch}]
       odb::dbSBox_create $swire $m6 [$core xMin] [expr {$y - $half_width}] [$core xMax] [expr {$y + $half_width}] STRIPE
-      foreach x $straps {
-        odb::dbSBox_create $swire $via56 $x $y STRIPE
+      # Straps stop at the memories' halos, so a via goes only where its
+      # strap runs under the wire with room for the via's enclosure.
+      set placed {}
+      foreach strap $straps {
+        lassign $strap x bottom top
+        if {$y - $via_reach >= $bottom && $y + $via_reach <= $top && $x ni $placed} {
+          odb::dbSBox_create $swire $via56 $x $y STRIPE
+          lappend placed $x
+        }
       }
       set pin [odb::dbBPin_create $bterm]
       odb::dbBox_create $pin $m6 [$core xMin] [expr {$y - $half_width}] [$core xMax] [expr {$y + $half_width}]
@@ -54,7 +63,7 @@ dict for {net_name tracks} $gaps {
       incr wires
     }
   }
-  puts "$net_name: $wires M6 wires over [llength $straps] M5 straps"
+  puts "$net_name: $wires M6 wires over $columns columns of M5 straps"
 }
 
 # RESERVED M6 TRACKS
