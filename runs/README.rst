@@ -151,6 +151,16 @@ run decided something.
      - 0 router, 47 deck (V1.S.3)
      - 36,540
      - 6,500
+   * - part-place-7
+     - partition, three-part multipliers
+     - global placement
+     - -24.8
+     - -153.4
+     - -0.7
+     - not routed
+     - not routed
+     - 36,855
+     - 6,157
 
 Records
 -------
@@ -173,3 +183,5 @@ Records
 - ``part-grt-1.rst``: the M6 capacity reserve at global routing.
 - ``part-route-1.rst``: the routed partition, the M6 via fix, and the first
   full sign-off with its failures.
+- ``part-place-7.rst``: the mixer's multiplier split in three after the
+  clock-tree and route changes left the placement 0.6 ps past 5%.
