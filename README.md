@@ -19,16 +19,17 @@ is not yet routed and not signed off.
 
 | target | limit | measured | run or check |
 |---|---|---|---|
-| setup at SS, placed, partition | WNS no worse than -45 ps (5%) | -11.9 ps, TNS -26.7 ps | part-place-6 |
+| setup at SS, placed, partition | WNS no worse than -45 ps (5%) | -24.8 ps, TNS -153.4 ps | part-place-7 |
+| setup and hold, routed partition, extracted | 0 ps | setup +31.1 ps at SS, hold +2.9 ps at FF | part-route-1, first full sign-off (estimate: typical-only memory views) |
 | setup at SS, placed, top | WNS no worse than -45 ps (5%) | clk +151.6 ps, hclk +831.8 ps | top-place-3 |
-| scaler-to-write slack (DR-8) | 200 ps | +616.1 ps | part-place-6 |
+| scaler-to-write slack (DR-8) | 200 ps | +644.6 ps | part-place-7 |
 | 839-point DFT, cycles x lanes | 30,000 | 26,467 x 1 | bench, workload run |
 | 139-point DFT, cycles x lanes | 6,400 | 5,615 x 1 | bench, workload run |
 | four short transforms in a symbol | 36,864 cycles | 22,585 | bench, workload run |
 | broadcast latency, equal at all eight | 5 cycles | 5 at all eight, 25,116 pairs | top unit bench `tb_top` |
-| partition cells | 26,000 planned | 36,540 (one lane) | synthesis for part-place-6 |
+| partition cells | 26,000 planned | 36,855 (one lane) | synthesis for part-place-7 |
 | top cells | 15,000 planned | 27,607 | synthesis for top-place-3 |
-| partition utilization | 52% | 52.2% | part-place-6, floorplan check |
+| partition utilization | 52% | 52.3% | part-place-7, floorplan check |
 | channels between stacked partitions | 10 um | 9.86 um | top-place-3 |
 | partition ports | east edge only | all on the east edge | floorplan check |
 | reserved M6 tracks | every third track free | 1,291 tracks free in the abstract | part views |
@@ -36,8 +37,13 @@ is not yet routed and not signed off.
 | bins against an exact DFT | | -35 to -42 dB peak error | `model/float_ref.py` |
 | static drop at the top | 2.0% | 1.78% VDD, 1.54% VSS (estimate, assumed power) | top flow's analysis, top-place-1 |
 
-Figures come from commit 1d255fb (placements) and cc2194c (bench); each run
-is recorded in `runs/`.
+Figures come from commit 7402cde (partition placement, bench, equivalence),
+1d255fb (top placement; the top's RTL and flow have not changed since) and
+899734e (the routed partition, built from the RTL of 14:50, before the result
+queue's refusal rule and the three-part multipliers); each run is recorded in
+`runs/`. The mutant check catches 25 of 30 over all modules at each level,
+against 26 (control logic passes); the survivors are listed in
+`signoff/pending`.
 
 ## Status
 
@@ -49,10 +55,13 @@ floorplans within 5% of the period.
 
 Open:
 
-- the first full pass: clock trees, routing, GDS, timing views from routed
-  layouts, full sign-off at both levels, flat timing across the hierarchy,
-  coverage, the scan shift and four-state reset simulations, the Vt mix and
-  clock-slew scripts, and RTL freeze;
+- the first full pass: the partition has been routed to GDS and signed off
+  once (part-route-1; structure, mutants, one DRC rule, power, drop and the
+  record fail, see `signoff/pending`); still to do are the routed
+  partition's views, the top's clock tree, routing and GDS, sign-off of the
+  top, flat timing across the hierarchy, coverage, the scan shift and
+  four-state reset simulations, the Vt mix and clock-slew scripts, and RTL
+  freeze;
 - mutants, where the bench does not yet reach the bar at every level (see
   `signoff/pending`);
 - format 3 loses repetitions of the later antennas (second review, R-2);
