@@ -28,47 +28,50 @@ First review
        one; capture checks every word against unsent results and drops the
        repetition if it would overwrite one.
      - bench run ``workload`` (every block of back-to-back repetitions
-       bit-exact), model test ``test_ring_capture``
+       bit-exact), front-end unit bench cases ``drop`` and ``back``
    * - DR-2
      - A format change written during occasion n is applied while n's
        transforms still run.
      - serious
      - Settings are copied at each occasion start and stay with the occasion.
-     - bench run ``change``
+     - bench run ``workload`` (format and increments change in mid-occasion)
    * - DR-3
      - An AHB reset alone clears held configuration data while the core is
        still capturing it.
      - serious
      - Held data registers have no reset and load through a multiplexer that
        is blocked in either reset.
-     - unit bench ``cfg_cdc`` (each reset in every cycle of a transfer), bench
-       run ``ahb_reset``
+     - unit bench ``tb_cdc`` (each reset in every cycle of a transfer), bench
+       run ``workload`` (twelve AHB resets during the long occasion)
    * - DR-4
      - A bit error turns a tag or a symbol start into a slip of counters for
        the rest of the symbol.
      - serious
      - Fixed antenna order, zeroed bad words, group symbol start, sequencer
        prediction of symbol starts.
-     - bench run ``errors``, model tests of stream parsing
+     - bench run ``errors``, model tests ``test_parse_*``
    * - DR-5
      - Flops behind a clock gate that is closed in reset never see the reset.
      - serious
      - Every clock gate is held open while its domain's reset is asserted.
-     - bench run ``both_resets`` in the four-state simulator, the four-state
-       reset check script
+     - engine unit bench (every gate open in every reset cycle, from random
+       states), bench run ``errors`` (both resets from a random start) in the
+       four-state simulator
    * - DR-6
      - A registered ready across the partition boundary accepts a header twice
        or loses a word.
      - serious
      - Credits at the partition boundary and a four-word buffer per partition.
-     - bench run ``stall``, unit bench ``result_out``
+     - bench run ``errors`` (framer stalled throughout), unit bench
+       ``tb_result_out``
    * - DR-7
      - Dropping the prefix before the filters fills the first outputs from the
        previous window.
      - serious
      - The filters run through the last P samples of the prefix, and the
        resampler's first kept output is aligned to sequence sample 0.
-     - model test of the window, bench bit-exactness, float reference figure
+     - front-end unit bench against the model, bench bit-exactness,
+       ``model/float_ref.py`` figure
    * - DR-8
      - The round-half-to-even change adds about 150 ps on the scaler-to-bank
        write paths, more than the planned 120 ps reserve.
@@ -80,13 +83,13 @@ First review
      - A status clear deferred to the next occasion erases a new error.
      - minor
      - Write one to clear, acting at once; a set in the same cycle wins.
-     - bench run ``errors``, unit bench ``part_cfg``
+     - bench run ``errors``, unit bench ``tb_part_cfg``
    * - DR-10
      - Both lanes want an even filter entry in the same cycle.
      - minor
      - In the filter stage the lanes share one butterfly a cycle: sum times
        the even entry, difference times the odd entry.
-     - model ``check_schedule``, engine unit bench
+     - model test ``test_schedule``, engine unit bench
    * - DR-11
      - M6 is horizontal, so reserved M6 tracks cannot carry north-south buses,
        and wide M6 straps do not fit between reserved tracks.
@@ -112,7 +115,7 @@ Second review
        repetition instead of 839.
      - serious
      - Fixed: the integer decimation follows the format, 8 for format 3.
-     - model test of format 3, front-end unit bench
+     - front-end unit bench case ``fmt3`` against the model
    * - R-2
      - At format 3's real rate, capture reaches the previous repetition's
        words before antenna 3's block is sent.
@@ -126,14 +129,15 @@ Second review
      - serious
      - Fixed: the sequencer marks such occasions in ``OCC_START`` and the
        partition adds 32 samples.
-     - model test, sequencer unit bench
+     - sequencer unit bench ``tb_seq``, front-end unit bench cases ``a1`` and
+       ``back``
    * - R-4
      - Opening clock gates in reset reloads held data registers that the
        other domain is capturing.
      - serious
      - Fixed: held data registers run on the ungated clock and load through a
        multiplexer blocked in either reset.
-     - unit bench ``cfg_cdc``
+     - unit bench ``tb_cdc``
    * - R-5
      - An occasion that starts during a series of settings writes uses a
        mixture of old and new settings.
@@ -141,11 +145,12 @@ Second review
      - Fixed: writes go to a pending copy, and a commit makes the whole set
        current at the next occasion start; no occasion before the first
        commit after a core reset.
-     - bench run ``change``
+     - bench run ``workload``, unit benches ``tb_part_cfg`` and ``tb_seq``
    * - R-6
      - A parity error on a symbol-start word makes one antenna miss its
        window.
      - serious
      - Fixed: a symbol start on any good word of a group of four applies to
        all four antennas.
-     - bench run ``errors``, model test of stream parsing
+     - bench run ``errors``, model test
+       ``test_parse_parity_on_symbol_start_word``, front-end case ``a1``
