@@ -41,7 +41,8 @@ Figures come from commit 7402cde (partition placement, bench, equivalence),
 1d255fb (top placement; the top's RTL and flow have not changed since) and
 899734e (the routed partition, built from the RTL of 14:50, before the result
 queue's refusal rule and the three-part multipliers); each run is recorded in
-`runs/`. The mutant check catches 25 of 30 over all modules at each level,
+`runs/`. Timing figures that include the memories rest on their single,
+typical view (with 10% derate) and are estimates. The mutant check catches 25 of 30 over all modules at each level,
 against 26 (control logic passes); the survivors are listed in
 `signoff/pending`.
 
