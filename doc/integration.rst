@@ -30,8 +30,10 @@ committed. The views of each level are written into ``build/``:
      - ``constraints/prach_part.sdc``
      - ``constraints/prach_top.sdc``
 
-Routed databases, GDS, SPEF and the flat timing reports belong to the first
-full pass and are not built yet.
+``make part-final`` routes the partition and writes its final database, DEF
+and GDS into ``build/part``; its views are still written from the placed
+database. The top's routed database, GDS, SPEF and the flat timing reports
+belong to the first full pass and are not built yet.
 
 Clocks and resets
 -----------------
