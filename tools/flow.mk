@@ -71,19 +71,34 @@ build/part/place_timing.rpt: $(PART_RESULTS)/3_place.odb flow/part/report_place.
 
 # PARTITION VIEWS
 # The abstract and one timing view a corner, each corner in a session of its
-# own, from the constraints without their port drivers.
+# own, from the constraints without their port drivers. The views of the
+# routed partition, with extracted parasitics, are the ones that the top is
+# built and signed off with. Views of the placed partition let the top's
+# early sign-off run before the partition is routed.
 PART_VIEWS := build/part/views
+PART_PLACED_VIEWS := build/part/views_placed
 PART_VIEW_FILES := $(addprefix $(PART_VIEWS)/,prach_part.lef prach_part_slow.lib prach_part_typical.lib prach_part_fast.lib)
-PART_VIEW_RUN = ODB_FILE=$(PART_RESULTS)/3_place.odb SDC_FILE=$(PART_VIEWS)/prach_part.sdc OUT_DIR=$(PART_VIEWS) \
-  $(PNR) -exit -no_init -threads $(THREADS) scripts/make_part_abstract.tcl
+PART_PLACED_VIEW_FILES := $(subst $(PART_VIEWS),$(PART_PLACED_VIEWS),$(PART_VIEW_FILES))
 
-$(PART_VIEW_FILES) &: $(PART_RESULTS)/3_place.odb constraints/prach_part.sdc scripts/make_part_abstract.tcl
-	mkdir -p $(PART_VIEWS)
-	grep -v set_driving_cell constraints/prach_part.sdc > $(PART_VIEWS)/prach_part.sdc
-	LIBS="$(SS_LIBS) $(PART_MACRO_LIBS)" CORNER_NAME=slow ABSTRACT_LEF=1 $(PART_VIEW_RUN) > $(PART_VIEWS)/slow.log 2>&1 || (tail -20 $(PART_VIEWS)/slow.log; exit 1)
-	LIBS="$(TT_LIBS) $(PART_MACRO_LIBS)" CORNER_NAME=typical ABSTRACT_LEF=0 $(PART_VIEW_RUN) > $(PART_VIEWS)/typical.log 2>&1 || (tail -20 $(PART_VIEWS)/typical.log; exit 1)
-	LIBS="$(FF_LIBS) $(PART_MACRO_LIBS)" CORNER_NAME=fast ABSTRACT_LEF=0 $(PART_VIEW_RUN) > $(PART_VIEWS)/fast.log 2>&1 || (tail -20 $(PART_VIEWS)/fast.log; exit 1)
-	grep -h "Freed" $(PART_VIEWS)/slow.log
+define part_views
+	mkdir -p $(2)
+	grep -v set_driving_cell constraints/prach_part.sdc > $(2)/prach_part.sdc
+	for corner in slow typical fast; do \
+	  case $$corner in slow) libs="$(SS_LIBS)";; typical) libs="$(TT_LIBS)";; fast) libs="$(FF_LIBS)";; esac; \
+	  abstract=0; [ $$corner = slow ] && abstract=1; \
+	  LIBS="$$libs $(PART_MACRO_LIBS)" CORNER_NAME=$$corner ABSTRACT_LEF=$$abstract ODB_FILE=$(1) OUT_DIR=$(2) \
+	  SDC_FILE=$(2)/prach_part.sdc RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	  $(PNR) -exit -no_init -threads $(THREADS) scripts/make_part_abstract.tcl > $(2)/$$corner.log 2>&1 \
+	  || { tail -20 $(2)/$$corner.log; exit 1; }; \
+	done
+	grep -h "Freed" $(2)/slow.log
+endef
+
+$(PART_PLACED_VIEW_FILES) &: $(PART_RESULTS)/3_place.odb constraints/prach_part.sdc scripts/make_part_abstract.tcl
+	$(call part_views,$(PART_RESULTS)/3_place.odb,$(PART_PLACED_VIEWS))
+
+$(PART_VIEW_FILES) &: $(PART_RESULTS)/6_final.odb constraints/prach_part.sdc scripts/make_part_abstract.tcl
+	$(call part_views,$(PART_RESULTS)/6_final.odb,$(PART_VIEWS))
 
 # PARTITION CLOCK TREE, ROUTING AND GDS
 # Each stage starts from the database that the one before saved, so that an
@@ -108,7 +123,7 @@ $(PART_RESULTS)/5_route.odb: $(PART_RESULTS)/5_1_grt.odb
 
 # The flow's DEF is the one that the GDS is streamed from, without the
 # routing obstructions.
-$(PART_RESULTS)/6_final.gds: $(PART_RESULTS)/5_route.odb
+$(PART_RESULTS)/6_final.gds $(PART_RESULTS)/6_final.odb &: $(PART_RESULTS)/5_route.odb
 	$(PART_FLOW_MAKE) do-finish do-gds > $(PART_WORK)/finish.out 2>&1 || (tail -20 $(PART_WORK)/finish.out; exit 1)
 	cp $(PART_RESULTS)/6_final.def $(PART_RESULTS)/6_final.gds build/part/
 
