@@ -8,9 +8,9 @@ all: part-place check-floorplan
 synth: build/part/synth/prach_part.v build/top/synth/prach_top.v
 
 # PARTITION LAYOUT
-# The views come with every placement, because the top's sign-off
-# configuration reads them.
-part-place: $(PART_RESULTS)/3_place.odb $(PART_VIEW_FILES)
+# Views of the placed partition come with every placement, for the top's
+# early sign-off; the routed partition's views are the top's inputs.
+part-place: $(PART_RESULTS)/3_place.odb $(PART_PLACED_VIEW_FILES)
 part-report: build/part/place_timing.rpt
 
 part-views: $(PART_VIEW_FILES)
@@ -41,9 +41,9 @@ design:
 part-signoff: build/part/6_final.def
 	signoff run signoff/prach_part.toml --out build/signoff/prach_part -j 8
 
-early: $(PART_RESULTS)/3_place.odb $(PART_VIEW_FILES) build/top/synth/prach_top.v
+early: $(PART_RESULTS)/3_place.odb $(PART_PLACED_VIEW_FILES) build/top/synth/prach_top.v
 	signoff run signoff/prach_part.toml --early build/part/3_place.def
-	signoff run signoff/prach_top.toml --early build/top/synth/prach_top.v
+	signoff run signoff/prach_top.toml --early build/top/synth/prach_top.v -D views=views_placed
 
 test:
 	bash scripts/ci_steps.sh

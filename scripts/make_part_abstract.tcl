@@ -22,7 +22,12 @@ foreach net [$block getNets] {
 # TIMING MODEL
 # One corner per session, because with several corners loaded every model
 # gets the slow corner's clock-to-output.
-if {!$routed} {
+if {$routed} {
+  set spef $::env(OUT_DIR)/prach_part_$::env(CORNER_NAME).spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+} else {
   estimate_parasitics -placement
 }
 set_clock_latency -source 0 [all_clocks]

@@ -1,6 +1,11 @@
 include = ["signoff/prach_top.limits.toml", "signoff/prach_top.bumps.toml"]
 design = "designs/prach_top.json"
 
+# The routed partition's views; the early check runs on the placed ones
+# (-D views=views_placed).
+[vars]
+views = "views"
+
 [files]
 synth = "build/top/synth/prach_top.v"
 
@@ -13,11 +18,11 @@ name = "shift"
 sdc = ["constraints/prach_top.sdc"]
 
 # MACROS
-# The partition is timed by its placed views, one Liberty file a corner.
+# The partition is timed by its views, one Liberty file a corner.
 [[macro]]
 name = "prach_part"
-lef = "build/part/views/prach_part.lef"
-lib = { slow = "build/part/views/prach_part_slow.lib", typical = "build/part/views/prach_part_typical.lib", fast = "build/part/views/prach_part_fast.lib" }
+lef = "build/part/$views/prach_part.lef"
+lib = { slow = "build/part/$views/prach_part_slow.lib", typical = "build/part/$views/prach_part_typical.lib", fast = "build/part/$views/prach_part_fast.lib" }
 
 [[macro]]
 name = "fakeram7_2048x39"
