@@ -51,7 +51,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30
 export PRE_CTS_TCL = $(PART_FLOW)/cts_prepare.tcl
 export POST_CTS_TCL = $(PART_FLOW)/cts_done.tcl
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 
 # ROUTING
