@@ -64,3 +64,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after global placement"
+
+# UNREAD PORT BITS
+# The input register takes whole buses; these bits carry nothing that the
+# partition uses.
+[[allow]]
+what = "unread_input"
+names = ["bc_cmd[3]", "bc_cmd[4]"]
+reason = "reserved argument bits of the broadcast command; no opcode defines them (doc/interface.rst, Broadcast)"
+
+[[allow]]
+what = "unread_input"
+names = ["bc_word0[38]", "bc_word1[38]"]
+reason = "spare bit of the 39-bit table word; entries are 19-bit I and Q in bits 37 to 0"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_data[24]", "cfg_data[25]", "cfg_data[26]", "cfg_data[27]", "cfg_data[28]", "cfg_data[29]", "cfg_data[30]", "cfg_data[31]"]
+reason = "the configuration registers are at most 24 bits wide; bits 31 to 24 of the write data are unused"
