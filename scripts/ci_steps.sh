@@ -1,13 +1,13 @@
 #!/usr/bin/env bash
-# Steps of the test command: sign-off front checks with mutants, model and unit
-# benches, the partition through placement, equivalence, early sign-off and
-# the floorplan check. Prints one line per step and a closing count.
+# Steps of the test command: model and unit benches, sign-off front checks
+# with coverage and mutants, the partition through placement, equivalence,
+# early sign-off and the floorplan check. Prints one line per step and a closing count.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
 
 THREADS=${THREADS:-8}
-SIGNOFF_JOBS=${SIGNOFF_JOBS:-14}
+SIGNOFF_JOBS=${SIGNOFF_JOBS:-7}
 export THREADS
 
 passed=0
@@ -34,17 +34,42 @@ step unit-part python3 tests/unit/part/run.py
 step unit-top sh tests/unit/top/run.sh
 
 # SIGN-OFF FRONT CHECKS
-# Each level runs the bench and its mutants; open items stand in
-# signoff/pending, which turns a listed miss into an open verdict.
-step signoff-part signoff run signoff/prach_part.toml --only lock,design,bench,mutants -j "$SIGNOFF_JOBS" --out build/ci/signoff-part
-step signoff-top signoff run signoff/prach_top.toml --only lock,design,bench,mutants -j "$SIGNOFF_JOBS" --out build/ci/signoff-top
+# Each level runs the bench, coverage and mutants, the two levels side by
+# side. Open items stand in signoff/pending, which turns a listed miss into an
+# open verdict.
+background() {
+  local name=$1
+  shift
+  ( start=$SECONDS
+    "$@" > "build/ci/$name.log" 2>&1
+    echo "$? $((SECONDS - start))" > "build/ci/$name.rc" ) &
+}
+collect() {
+  local name=$1
+  local rc seconds
+  read -r rc seconds < "build/ci/$name.rc" || rc=1
+  if [ "$rc" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "PASS $name ($seconds s)"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name ($seconds s), last lines of build/ci/$name.log:"
+    tail -15 "build/ci/$name.log"
+  fi
+}
+rm -f build/ci/signoff-part.rc build/ci/signoff-top.rc
+background signoff-part signoff run signoff/prach_part.toml --only lock,design,bench,coverage,mutants -j "$SIGNOFF_JOBS" --out build/ci/signoff-part
+background signoff-top signoff run signoff/prach_top.toml --only lock,design,bench,coverage,mutants -j "$SIGNOFF_JOBS" --out build/ci/signoff-top
+wait
+collect signoff-part
+collect signoff-top
 
 # PARTITION LAYOUT THROUGH PLACEMENT
 step part-place make part-place part-report
 step equiv make equiv
 step early-part signoff run signoff/prach_part.toml --early build/part/3_place.def --out build/ci/early-part
 step top-synth make build/top/synth/prach_top.v
-step early-top signoff run signoff/prach_top.toml --early build/top/synth/prach_top.v --out build/ci/early-top
+step early-top signoff run signoff/prach_top.toml --early build/top/synth/prach_top.v -D views=views_placed --out build/ci/early-top
 step floorplan make check-floorplan
 
 echo "$passed passed, $failed failed"
