@@ -35,7 +35,7 @@ export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(PART_FLOW)/pdn.tcl
-export POST_PDN_TCL = $(PART_FLOW)/m6_layer.tcl
+export POST_PDN_TCL = $(PART_FLOW)/pdn_done.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
