@@ -132,21 +132,32 @@ build/part/6_final.def build/part/6_final.gds: $(PART_RESULTS)/6_final.gds
 # TOP FLOW
 # As the partition's, with the partition's views as a macro. The grid step
 # writes the bump feed points that sign-off reads, and they are kept with the
-# sign-off configuration.
+# sign-off configuration. The partition is never rebuilt from here unless
+# TOP_PART_DEPS names its files: set it empty to run the top on the views and
+# GDS that stand.
 TOP_WORK := $(CURDIR)/build/top/pnr
 TOP_RESULTS := $(TOP_WORK)/results/asap7/prach_top/base
+TOP_LOGS := $(TOP_WORK)/logs/asap7/prach_top/base
 TOP_THREADS ?= 4
 TOP_FLOW_MAKE = $(MAKE) -C $(TOP_WORK) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(TOP_WORK) \
   OPENROAD_EXE=$(PNR) NUM_CORES=$(TOP_THREADS) SKIP_REPORT_METRICS=1 'DONT_USE_CELLS=$(DONT_USE)'
 TOP_STAGES := 2_floorplan 3_place
 TOP_PART_LIB_SLOW := $(PART_VIEWS)/prach_part_slow.lib
+TOP_PART_DEPS ?= $(PART_VIEW_FILES) $(PART_RESULTS)/6_final.gds
+TOP_CTS_HOOKS := flow/top/cts_prepare.tcl flow/top/cts_done.tcl flow/top/clock_report.tcl
+TOP_GRT_HOOKS := flow/top/global_route_prepare.tcl flow/top/global_route_done.tcl
+TOP_FINAL_HOOKS := flow/top/final_layers.tcl flow/top/final_report.tcl
+TOP_LATE_FILES := $(TOP_CTS_HOOKS) $(TOP_GRT_HOOKS) $(TOP_FINAL_HOOKS) flow/top/image.tcl flow/top/report_place.tcl
 
-$(TOP_RESULTS)/3_place.odb: build/top/synth/prach_top.v $(PART_VIEW_FILES) $(wildcard flow/top/*) constraints/prach_top.sdc
+$(TOP_RESULTS)/3_place.odb: build/top/synth/prach_top.v $(TOP_PART_DEPS) \
+  $(filter-out $(TOP_LATE_FILES),$(wildcard flow/top/*)) constraints/prach_top.sdc
 	mkdir -p $(TOP_WORK)
 	$(TOP_FLOW_MAKE) clean_floorplan clean_place > /dev/null
 	$(TOP_FLOW_MAKE) synth
-	$(TOP_FLOW_MAKE) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc place
+	$(TOP_FLOW_MAKE) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc place > $(TOP_WORK)/place.out 2>&1 \
+	  || (tail -20 $(TOP_WORK)/place.out; exit 1)
+	grep -h "Swapped\|Scan chain" $(TOP_LOGS)/2_1_floorplan.log $(TOP_LOGS)/3_3_place_gp.log
 	cp $(TOP_RESULTS)/prach_top_bumps.toml signoff/prach_top.bumps.toml
 	for stage in $(TOP_STAGES); do \
 	  ODB_FILE=$(TOP_RESULTS)/$$stage.odb DEF_FILE=build/top/$$stage.def \
@@ -157,6 +168,39 @@ build/top/place_timing.rpt: $(TOP_RESULTS)/3_place.odb flow/top/report_place.tcl
 	ODB_FILE=$< SDC_FILE=constraints/prach_top.sdc SLOW_LIBS="$(SS_LIBS) $(TOP_MACRO_LIBS) $(TOP_PART_LIB_SLOW)" \
 	$(PNR) -exit -no_init -threads $(TOP_THREADS) flow/top/report_place.tcl > $@ 2>&1 || (tail -20 $@; exit 1)
 	grep -h "^worst slack\|^tns\|^die\|^channel\|^spine" $@
+
+# TOP CLOCK TREE, ROUTING AND GDS
+# Each stage starts from the database of the one before, as the partition's
+# do, and a few lines of its log are printed.
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CTS_HOOKS) constraints/prach_top.sdc
+	$(TOP_FLOW_MAKE) clean_cts clean_route clean_finish > /dev/null
+	$(TOP_FLOW_MAKE) do-cts > $(TOP_WORK)/cts.out 2>&1 || (tail -20 $(TOP_WORK)/cts.out; exit 1)
+	grep -h "CTS-0901\|hold buffers\|^worst slack\|^tns" $(TOP_LOGS)/4_1_cts.log
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_GRT_HOOKS)
+	$(TOP_FLOW_MAKE) clean_route clean_finish > /dev/null
+	$(TOP_FLOW_MAKE) do-5_1_grt > $(TOP_WORK)/grt.out 2>&1 || (tail -20 $(TOP_WORK)/grt.out; exit 1)
+	grep -h "GRT-9010\|GRT-9011\|hold buffers\|^worst slack\|^tns" $(TOP_LOGS)/5_1_grt.log
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_FLOW_MAKE) clean_finish > /dev/null
+	$(TOP_FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(TOP_WORK)/route.out 2>&1 \
+	  || (tail -20 $(TOP_WORK)/route.out; exit 1)
+	grep -h "DRT-9910\|violations = " $(TOP_LOGS)/5_2_route.log | tail -2
+
+# The flow's DEF is the one that the GDS is streamed from, without the
+# routing obstructions.
+$(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.odb &: $(TOP_RESULTS)/5_route.odb $(TOP_FINAL_HOOKS)
+	$(TOP_FLOW_MAKE) do-finish do-gds > $(TOP_WORK)/finish.out 2>&1 || (tail -20 $(TOP_WORK)/finish.out; exit 1)
+	grep -h "^worst slack\|^tns" $(TOP_LOGS)/6_report.log
+	cp $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds build/top/
+
+build/top/6_final.def build/top/6_final.gds: $(TOP_RESULTS)/6_final.gds
+
+# The routed top's picture, drawn as the placed ones are below.
+build/top/prach_top_routed.png: build/top/6_final.def flow/top/image.tcl
+	IMAGE_LEFS="$(CELL_LEFS) $(PLATFORM_LEF)/fakeram7_2048x39.lef $(PART_VIEWS)/prach_part.lef" \
+	IMAGE_DEF=build/top/6_final.def IMAGE_PNG=$(CURDIR)/$@ $(DRAW_LAYOUT) > build/top/image.log 2>&1 || (tail -20 build/top/image.log; exit 1)
 
 # LAYOUT PICTURES
 # The router draws no picture, so OpenROAD's viewer writes them from the DEF.
@@ -169,6 +213,10 @@ DRAW_LAYOUT = QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=$(IMAGE_WIDTH) openroad -gui
 build/top/prach_top_placed.png: $(TOP_RESULTS)/3_place.odb flow/top/image.tcl
 	IMAGE_LEFS="$(CELL_LEFS) $(PLATFORM_LEF)/fakeram7_2048x39.lef $(PART_VIEWS)/prach_part.lef" \
 	IMAGE_DEF=build/top/3_place.def IMAGE_PNG=$(CURDIR)/$@ $(DRAW_LAYOUT) > build/top/image.log 2>&1 || (tail -20 build/top/image.log; exit 1)
+
+build/part/prach_part_routed.png: build/part/6_final.def flow/top/image.tcl
+	IMAGE_LEFS="$(CELL_LEFS) $(PLATFORM_LEF)/fakeram_256x128.lef $(PLATFORM_LEF)/fakeregfile_128x64.lef" \
+	IMAGE_DEF=build/part/6_final.def IMAGE_PNG=$(CURDIR)/$@ $(DRAW_LAYOUT) > build/part/image.log 2>&1 || (tail -20 build/part/image.log; exit 1)
 
 build/part/prach_part_placed.png: $(PART_RESULTS)/3_place.odb flow/top/image.tcl
 	IMAGE_LEFS="$(CELL_LEFS) $(PLATFORM_LEF)/fakeram_256x128.lef $(PLATFORM_LEF)/fakeregfile_128x64.lef" \
