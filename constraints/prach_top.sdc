@@ -52,9 +52,18 @@ set result_inputs [get_ports res_ready]
 set result_outputs [get_ports {res_valid res_last res_data[*]}]
 set ahb_inputs [get_ports {hsel haddr[*] hwrite htrans[*] hsize[*] hready hwdata[*]}]
 set ahb_outputs [get_ports {hreadyout hresp hrdata[*] irq}]
-set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
-set test_outputs [get_ports {scan_out[*]}]
+set test_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 
+# The last scan chain threads the hclk registers, so its ports take the AHB
+# clock's test budget.
+set ahb_test_inputs [get_ports {scan_in[15]}]
+set ahb_test_outputs [get_ports {scan_out[15]}]
+
+set_input_delay {*}$ahb -max [expr {0.4 * $hclk_period}] $ahb_test_inputs
+set_input_delay {*}$ahb -min 0 $ahb_test_inputs
+set_output_delay {*}$ahb -max [expr {0.4 * $hclk_period}] $ahb_test_outputs
+set_output_delay {*}$ahb -min 0 $ahb_test_outputs
 if {$mode eq "shift"} {
   set_input_delay {*}$core -max [expr {0.4 * $clk_period}] [concat $sample_ports $result_inputs $test_inputs]
   set_input_delay {*}$ahb -max [expr {0.4 * $hclk_period}] $ahb_inputs

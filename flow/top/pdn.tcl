@@ -21,9 +21,25 @@ set m9_split 4.8
 set first_column [expr {$die_x0 + $bump_pitch / 2.0}]
 
 # CORE GRID
-# M5 and M6 straps serve the spine only. The partitions block both layers,
-# and the grid reaches their M6 supply wires from the M7 straps, which run
-# over the whole die.
+# M5 and M6 straps serve the spine only, and the grid reaches the
+# partitions' M6 supply wires from the M7 straps, which run over the whole
+# die. The partitions' abstracts leave gaps on M5 and M6 between their own
+# wires, where the grid generator would run straps into the partition too
+# close to its shapes. Obstructions over the partitions keep the straps out
+# while the grid is built, and the grid's closing hook takes them away again
+# for the router, which uses the reserved M6 tracks over the partitions.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "prach_part"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach layer {M5 M6} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

@@ -1,0 +1,40 @@
+# PORT BUDGETS AFTER THE TREE
+# The SDC is read again with the tree built, so that the port delays count
+# from the registers' mean clock arrival at each corner.
+set ::clock_tree_built 1
+source $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# REPAIR
+repair_timing_helper
+
+# PORT BUFFERS
+# The repair can take out an input's port buffer where the loads sit close to
+# the pin (rst_n), and sign-off wants a buffer at every switching port. Such
+# an input gets its buffer back, and dont_touch keeps it through the repairs
+# at global route.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    set name [regsub -all {[][]} [$bterm getName] _]
+    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [get_nets -of_objects [get_ports [$bterm getName]]] \
+      -buffer_name ${name}_buffer -net_name ${name}_net]
+    set_dont_touch $buffer
+    puts "Buffered input [$bterm getName] again"
+  }
+}
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+source $::env(TOP_FLOW_DIR)/clock_report.tcl

@@ -1,0 +1,6 @@
+# M8 AND M9
+# The platform gives the two power layers no resistance, which stops the
+# drop analysis of the final report. Their values come from the extraction
+# rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
