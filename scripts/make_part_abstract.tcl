@@ -21,7 +21,9 @@ foreach net [$block getNets] {
 
 # TIMING MODEL
 # One corner per session, because with several corners loaded every model
-# gets the slow corner's clock-to-output.
+# gets the slow corner's clock-to-output. The clock is propagated, so that
+# the model carries the partition's own tree latency and the top's tree can
+# balance against it.
 if {$routed} {
   set spef $::env(OUT_DIR)/prach_part_$::env(CORNER_NAME).spef
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -30,6 +32,7 @@ if {$routed} {
 } else {
   estimate_parasitics -placement
 }
+set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name prach_part -cell_name prach_part \
   $::env(OUT_DIR)/prach_part_$::env(CORNER_NAME).lib
