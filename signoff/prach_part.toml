@@ -52,6 +52,12 @@ name = "fakeram7_2048x39"
 model = ["tb/models/fakeram7_2048x39.sv"]
 
 # POWER
+# The workload run stops after twelve blocks a partition (about 336,000
+# cycles, nine symbols of back-to-back short preambles), since the whole run
+# takes over an hour with eight partitions at gate level.
+[power]
+workload = "test=workload,case=change,ahb_resets=12 +blocks=12"
+
 # The supplies are fed at the partition's own M6 pins. No power.macro_mw is
 # set, because the memories' Liberty already gives more than each memory is
 # planned at (3.0 mW a bank, 1.5 mW a history file), and sign-off only adds.

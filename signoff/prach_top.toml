@@ -8,6 +8,8 @@ views = "views"
 
 [files]
 synth = "build/top/synth/prach_top.v"
+def = "build/top/6_final.def"
+gds = "build/top/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -21,6 +23,7 @@ sdc = ["constraints/prach_top.sdc"]
 # The partition is timed by its views, one Liberty file a corner.
 [[macro]]
 name = "prach_part"
+gds = "build/part/6_final.gds"
 lef = "build/part/$views/prach_part.lef"
 lib = { slow = "build/part/$views/prach_part_slow.lib", typical = "build/part/$views/prach_part_typical.lib", fast = "build/part/$views/prach_part_fast.lib" }
 
