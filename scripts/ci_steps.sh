@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Steps of the test command: model and unit benches, sign-off front checks
 # with coverage and mutants, the partition through placement, equivalence,
-# early sign-off and the floorplan check. Prints one line per step and a closing count.
+# early sign-off and the floorplan check, then the partition to GDS and the
+# project's own checks. Prints one line per step and a closing count.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -71,6 +72,15 @@ step early-part signoff run signoff/prach_part.toml --early build/part/3_place.d
 step top-synth make build/top/synth/prach_top.v
 step early-top signoff run signoff/prach_top.toml --early build/top/synth/prach_top.v -D views=views_placed --out build/ci/early-top
 step floorplan make check-floorplan
+
+# PARTITION TO GDS AND OWN CHECKS
+# The partition's clock tree, routing and GDS take a few minutes, so the
+# project's own checks of the routed partition run here too, and each check
+# is shown to fail on its bad case.
+step part-route make part-final part-views
+step checks make checks
+step checks-selftest make checks-selftest
+step flat-selftest make flat-selftest
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
