@@ -73,12 +73,14 @@ step top-synth make build/top/synth/prach_top.v
 step early-top signoff run signoff/prach_top.toml --early build/top/synth/prach_top.v -D views=views_placed --out build/ci/early-top
 step floorplan make check-floorplan
 
-# PARTITION TO GDS AND OWN CHECKS
-# The partition's clock tree, routing and GDS take a few minutes, so the
-# project's own checks of the routed partition run here too, and each check
-# is shown to fail on its bad case.
+# BOTH LEVELS TO GDS AND OWN CHECKS
+# Clock trees, routing and GDS take a few minutes a level, so the project's
+# own checks of the routed partition and top run here too, and each check is
+# shown to fail on its bad case.
 step part-route make part-final part-views
 step checks make checks
+step top-route make top-final
+step checks-top make checks-top
 step checks-selftest make checks-selftest
 step flat-selftest make flat-selftest
 
