@@ -117,15 +117,20 @@ def write_hex(path, values, digits):
     path.write_text("".join(f"{v:0{digits}x}\n" for v in values))
 
 
-def write_case(directory, name, words, regs, entries, expect, update=None, update_word=None):
+def write_case(directory, name, words, regs, entries, expect, update=None, update_word=None, follow=None):
     case = directory / name
     case.mkdir(parents=True, exist_ok=True)
     for old in case.glob("*.hex"):
         old.unlink()
     meta = [len(regs), len(entries), len(words), len(expect), 0]
+    if update is not None or follow is not None:
+        meta.append(update_word if update is not None else 0)
     if update is not None:
-        meta.append(update_word)
         write_hex(case / "regs2.hex", [(a << 32) | d for a, d in update], 12)
+    if follow is not None:
+        follow_regs, follow_word, follow_blocks = follow
+        meta += [follow_word, follow_blocks]
+        write_hex(case / "regs3.hex", [(a << 32) | d for a, d in follow_regs], 12)
     write_hex(case / "meta.hex", meta, 8)
     write_hex(case / "regs.hex", [(a << 32) | d for a, d in regs], 12)
     write_hex(case / "tables.hex", [(s << 50) | (i << 38) | ((q & 0x7FFFF) << 19) | (v & 0x7FFFF)
@@ -170,6 +175,7 @@ def main():
     for name in args.cases:
         update = None
         update_word = None
+        follow = None
         if name == "errors":
             # B1 at symbol 2 of slot 0, its first repetition, with a parity error on a
             # symbol-start word and parity and tag errors inside the sequence. The
@@ -188,7 +194,19 @@ def main():
             update_word = 4 * (symbol_start(8) + 1500)
             nco = increments(extra=5)
             update = settings_writes(0, 6336, occ_field(0, 0, 1, 0), nco) + [(top.COMMIT, 1)]
-            count = SLOT + 6336 + 49152 + 256 + 32 + 16
+
+            # The bench then commits C2 at symbol 12 of slot 2, the first symbol after
+            # the long occasion, with one set of increments for every partition, and
+            # the stream ends once two repetitions are queued. The first is captured
+            # while antenna 3 still protects its long repetition, and the second
+            # reaches the long repetition's words after that block has been sent.
+            # The model does not see these writes, so the bench compares the blocks
+            # across partitions instead.
+            same = [nco[0]] * PARTITIONS
+            follow_regs = settings_writes(14, 2048, occ_field(12, 1, 1, 0), same) + [(top.COMMIT, 1)]
+            follow_start = 2 * SLOT + symbol_start(12)
+            follow = (follow_regs, 4 * (2 * SLOT + symbol_start(6)), PARTITIONS * 4 * 2)
+            count = follow_start + 2048 + 2 * 2048 + 64 + 32 + 16
             words, regs, entries, blocks, seq = build(14, 2048, occ_field(2, 2, 1, 0), count,
                                                       update=update, update_word=update_word,
                                                       sizes=(139, 839), long_from=SLOT)
@@ -201,7 +219,7 @@ def main():
         else:
             raise SystemExit(f"unknown case {name}")
         expect = expected_words(blocks)
-        write_case(out, name, words, regs, entries, expect, update, update_word)
+        write_case(out, name, words, regs, entries, expect, update, update_word, follow)
         counts = [len(b) for b in blocks]
         print(f"{name}: {len(words)} stream words, {len(seq.occasions)} occasions, "
               f"{sum(counts)} blocks ({counts[0]} per partition), {len(expect)} result words")

@@ -70,6 +70,7 @@ module prach_tb;
   string case_dir;
   int seed;
   int ahb_resets;
+  int block_limit;                     // blocks per partition after which a workload run ends
   logic armed;
   int errors;
   int lanes;
@@ -78,15 +79,20 @@ module prach_tb;
   logic [63:0] meta [16];
   logic [47:0] regs [256];
   logic [47:0] regs2 [256];
+  logic [47:0] regs3 [256];
   logic [51:0] tables [4096];
   int reg_count;
   int reg2_count;
+  int reg3_count;
   int table_count;
   int stream_words;
   int result_words;
   int stream_offset;
   int change_word;
   logic change_written;
+  int follow_word;
+  int follow_blocks;
+  logic follow_written;
 
   // STREAM DRIVER STATE
   int stream_mode;
@@ -438,6 +444,8 @@ module prach_tb;
     result_words = int'(meta[3]);
     stream_offset = int'(meta[4]);
     change_word = int'(meta[5]);
+    follow_word = int'(meta[6]);
+    follow_blocks = int'(meta[7]);
     if (stream_words == 0 || result_words == 0 || reg_count == 0) begin
       fail($sformatf("case %s has no stream, results or settings (meta.hex missing?)", case_name));
       finish_run();
@@ -457,6 +465,15 @@ module prach_tb;
       $readmemh($sformatf("%s/regs2.hex", case_dir), regs2);
       while (reg2_count < 256 && regs2[reg2_count] !== '1) begin
         reg2_count++;
+      end
+    end
+    if (follow_word > 0) begin
+      for (int i = 0; i < 256; i++) begin
+        regs3[i] = '1;
+      end
+      $readmemh($sformatf("%s/regs3.hex", case_dir), regs3);
+      while (reg3_count < 256 && regs3[reg3_count] !== '1) begin
+        reg3_count++;
       end
     end
     load_streams($sformatf("%s/stream.hex", case_dir), stream_words);
@@ -849,14 +866,20 @@ module prach_tb;
     return done < 0 ? -1 : done - plan_cycle[order];
   endfunction
 
-  // Prints the worst latency over the repetitions of one size, if the case has any.
-  task automatic report_latency(input string figure, input int points, input logic to_last);
+  // Prints the worst latency over the repetitions of one size, if the case has
+  // any. With arrived_only, repetitions whose blocks have not all arrived are
+  // left out.
+  task automatic report_latency(input string figure, input int points, input logic to_last,
+                                input logic arrived_only);
     longint latency;
     longint worst;
     worst = -1;
     for (int k = 0; k < plan_count; k++) begin
       if (plan_points[k] == points) begin
         latency = repetition_latency(k, to_last);
+        if (latency < 0 && arrived_only) begin
+          continue;
+        end
         if (latency < 0) begin
           fail($sformatf("no %s: the blocks of repetition %0d do not match the occasion plan", figure, k));
           return;
@@ -1099,11 +1122,18 @@ module prach_tb;
   endtask
 
   // One pass of the case, with its settings change and the AHB resets if it
-  // has them, then the latency figures.
+  // has them, then the latency figures. A case with follow-up settings has them
+  // written after the sweep, and the blocks of the occasion they place must
+  // agree across the partitions.
   task automatic test_workload();
     sweep_done = 1'b1;
     change_written = 1'b0;
+    follow_written = 1'b0;
     configure(1'b1);
+    if (block_limit > 0) begin
+      run_blocks(block_limit);
+      return;
+    end
     if (reg2_count > 0) begin
       fork
         begin
@@ -1130,13 +1160,56 @@ module prach_tb;
         end
       join_none
     end
+    if (reg3_count > 0) begin
+      fork
+        begin
+          while (stream_mode != STREAM_RUN || words_before(cycle) < follow_word || !sweep_done
+                 || (reg2_count > 0 && !change_written)) begin
+            @(posedge clk);
+          end
+          @(negedge hclk);
+          write_settings(regs3, reg3_count);
+          follow_written = 1'b1;
+          u_check.peers = 1'b1;
+        end
+      join_none
+    end
     run_pass();
     wait (sweep_done);
+    while (reg3_count > 0 && u_check.peer_received < follow_blocks) begin
+      @(posedge clk);
+    end
     quiet_end();
+    if (reg3_count > 0) begin
+      if (!follow_written) begin
+        fail("the follow-up settings were never written");
+      end
+      u_check.check_peers_complete(follow_blocks);
+    end
     plan_occasions();
-    report_latency("dft139_cycles", 139, 1'b0);
-    report_latency("symbol_cycles", 139, 1'b1);
-    report_latency("dft839_cycles", 839, 1'b0);
+    report_latency("dft139_cycles", 139, 1'b0, 1'b0);
+    report_latency("symbol_cycles", 139, 1'b1, 1'b0);
+    report_latency("dft839_cycles", 839, 1'b0, 1'b0);
+  endtask
+
+  // Runs the case until every partition has sent its first `limit` blocks and
+  // gives the figures of the repetitions complete by then, so that a power
+  // estimate at gate level can use a short run.
+  task automatic run_blocks(input int limit);
+    if (limit * 8 > u_check.block_count) begin
+      fail($sformatf("+blocks=%0d is more than the case holds (%0d blocks)", limit, u_check.block_count));
+      return;
+    end
+    @(negedge clk);
+    set_watchdog(longint'(stream_offset) + longint'(stream_words) * 9 / 2 + 400000);
+    start_stream(stream_offset);
+    while (!u_check.all_partitions_reached(limit)) begin
+      @(posedge clk);
+    end
+    plan_occasions();
+    report_latency("dft139_cycles", 139, 1'b0, 1'b1);
+    report_latency("symbol_cycles", 139, 1'b1, 1'b1);
+    report_latency("dft839_cycles", 839, 1'b0, 1'b1);
   endtask
 
   // Errors in the stream and a framer that stalls throughout. Both resets cut
@@ -1441,12 +1514,15 @@ module prach_tb;
     test_name = "workload";
     case_name = "";
     ahb_resets = 0;
+    block_limit = 0;
     reg2_count = 0;
+    reg3_count = 0;
     change_written = 1'b0;
     seed = 1;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("ahb_resets=%d", ahb_resets));
+    void'($value$plusargs("blocks=%d", block_limit));
     void'($value$plusargs("seed=%d", seed));
     random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 1);
     ready_state = 32'h2545_F491 ^ (seed * 32'h0001_0001 + 7);

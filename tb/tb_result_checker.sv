@@ -1,6 +1,7 @@
 module tb_result_checker #(
   parameter int DEPTH = 1 << 17,
-  parameter int BLOCKS = 4096
+  parameter int BLOCKS = 4096,
+  parameter int PEER_DEPTH = 1 << 14
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -35,6 +36,20 @@ module tb_result_checker #(
   int longest_hold;
   int hold_length;
 
+  // BLOCKS OUTSIDE THE CASE
+  // Once peers is set, a block that the case does not hold must equal, but for
+  // its partition field, the other partitions' block of the same antenna,
+  // occasion and repetition. The bench sets it only where every partition
+  // sees the same stream and settings.
+  logic        peers;
+  int          peer_received;
+  int          peer_start [1 << 14];          // by {antenna, occasion, repetition}
+  int          peer_length [1 << 14];
+  logic [7:0]  peer_parts [1 << 14];
+  logic [63:0] peer_lines [PEER_DEPTH];
+  int          peer_used;
+  int          part_received [8];
+
   // WORD ASSEMBLY
   logic [63:0] current [512];
   int current_length;
@@ -61,6 +76,17 @@ module tb_result_checker #(
     held_data = '0;
     for (int i = 0; i < (1 << 17); i++) begin
       key_block[i] = -1;
+    end
+    peers = 1'b0;
+    peer_received = 0;
+    peer_used = 0;
+    for (int g = 0; g < (1 << 14); g++) begin
+      peer_start[g] = -1;
+      peer_length[g] = 0;
+      peer_parts[g] = '0;
+    end
+    for (int p = 0; p < 8; p++) begin
+      part_received[p] = 0;
     end
     for (int p = 0; p < 8; p++) begin
       for (int a = 0; a < 4; a++) begin
@@ -133,6 +159,7 @@ module tb_result_checker #(
       block_done_cycle[b] = -1;
     end
     for (int p = 0; p < 8; p++) begin
+      part_received[p] = 0;
       for (int a = 0; a < 4; a++) begin
         next_order[p][a] = 0;
       end
@@ -151,6 +178,78 @@ module tb_result_checker #(
       end
     end
   endtask
+
+  // PEER CHECK
+  function automatic void check_peer(input logic [13:0] group, input int part);
+    logic [63:0] word;
+    int first_bad;
+
+    if (peer_parts[group][part]) begin
+      fail($sformatf("block received twice, %s", header_text(current[0])));
+      return;
+    end
+    peer_parts[group][part] = 1'b1;
+    peer_received++;
+
+    if (peer_start[group] < 0) begin
+      if (peer_used + current_length > PEER_DEPTH) begin
+        fail("no room left for the blocks outside the case");
+        return;
+      end
+      peer_start[group] = peer_used;
+      peer_length[group] = current_length;
+      for (int j = 0; j < current_length; j++) begin
+        word = current[j];
+        if (j == 0) begin
+          word[58:56] = 3'd0;
+        end
+        peer_lines[peer_used + j] = word;
+      end
+      peer_used += current_length;
+      return;
+    end
+
+    first_bad = -1;
+    for (int j = 0; j < current_length && j < peer_length[group]; j++) begin
+      word = current[j];
+      if (j == 0) begin
+        word[58:56] = 3'd0;
+      end
+      if (word !== peer_lines[peer_start[group] + j] && first_bad < 0) begin
+        first_bad = j;
+      end
+    end
+    if (current_length != peer_length[group]) begin
+      fail($sformatf("%s has %0d words, another partition's block %0d", header_text(current[0]),
+                     current_length, peer_length[group]));
+    end else if (first_bad >= 0) begin
+      fail($sformatf("%s differs from another partition's block at word %0d: 0x%016h against 0x%016h",
+                     header_text(current[0]), first_bad, current[first_bad],
+                     peer_lines[peer_start[group] + first_bad]));
+    end
+  endfunction
+
+  // Every block outside the case must have come from all eight partitions.
+  function automatic void check_peers_complete(input int expected);
+    if (peer_received != expected) begin
+      fail($sformatf("%0d blocks outside the case arrived, expected %0d", peer_received, expected));
+    end
+    for (int g = 0; g < (1 << 14); g++) begin
+      if (peer_start[g] >= 0 && peer_parts[g] != 8'hFF) begin
+        fail($sformatf("antenna %0d occasion %0d repetition %0d came only from partitions %08b", g[13:12],
+                       g[11:4], g[3:0], peer_parts[g]));
+      end
+    end
+  endfunction
+
+  function automatic logic all_partitions_reached(input int blocks);
+    for (int p = 0; p < 8; p++) begin
+      if (part_received[p] < blocks) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
 
   // BLOCK CHECK
   function automatic void check_block();
@@ -181,7 +280,12 @@ module tb_result_checker #(
       fail($sformatf("%s has a nonzero bin after bin N-1", header_text(header)));
     end
 
+    part_received[part]++;
     b = key_block[key];
+    if (b < 0 && peers) begin
+      check_peer(key[13:0], part);
+      return;
+    end
     if (b < 0) begin
       fail($sformatf("unexpected block, %s", header_text(header)));
       return;
