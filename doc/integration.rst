@@ -10,7 +10,8 @@ Hand-off views
 --------------
 
 ``make`` builds every view from the committed files; nothing built is
-committed. The views of each level are written into ``build/``:
+committed. ``make part-handoff`` collects the routed partition's views in
+``build/handoff/prach_part``:
 
 .. list-table::
    :header-rows: 1
@@ -18,22 +19,33 @@ committed. The views of each level are written into ``build/``:
    * - view
      - partition
      - top
+   * - layout
+     - ``prach_part.gds`` and ``prach_part.def`` (``make part-final``)
+     - ``build/top/6_final.gds`` with the partitions and the table memories
+       merged, ``build/top/6_final.def`` (``make top-final``)
    * - netlist
-     - ``build/part/synth/prach_part.v`` (synthesis), the placed netlist from
-       the flow
-     - ``build/top/synth/prach_top.v``
-   * - abstract and timing views
-     - ``build/part/views`` (LEF with the reserved M6 tracks left open,
-       Liberty one corner per session)
+     - ``prach_part.v``, the routed netlist
+     - the routed netlist in the top's flow results
+   * - abstract
+     - ``prach_part.lef``, with the wires as obstructions and the reserved M6
+       tracks left open
      - 
+   * - timing views
+     - ``prach_part_slow.lib``, ``prach_part_typical.lib``,
+       ``prach_part_fast.lib``, each written in a session of its own from the
+       extracted layout, with the partition's clock latency propagated and
+       without the SDC's port drivers
+     - 
+   * - parasitics
+     - ``prach_part_slow.spef`` and the other corners, extracted
+     - sign-off's extraction (``build/signoff/prach_top/parasitics``)
    * - constraints
-     - ``constraints/prach_part.sdc``
+     - ``prach_part.sdc`` (``constraints/prach_part.sdc``)
      - ``constraints/prach_top.sdc``
 
-``make part-final`` routes the partition and writes its final database, DEF
-and GDS into ``build/part``; its views are still written from the placed
-database. The top's routed database, GDS, SPEF and the flat timing reports
-belong to the first full pass and are not built yet.
+Flat timing of both levels together (``make flat-timing``) reads each level's
+final netlist and extracted parasitics from its sign-off run, with
+``read_spef -path`` for every partition copy.
 
 Clocks and resets
 -----------------

@@ -579,6 +579,15 @@ location after global placement, eight chains per partition and sixteen at the
 top, each chain in one clock. ``test_mode`` turns every clock gate on and takes
 the reset synchronizers out of the chains' way.
 
+At the top, chains 0 to 14 run on ``clk``. Each holds about 480 of the top's
+flops and four or five partition chains, so that all 64 partition chains are
+used, with two top flops at each end beside the chain's ports. Chain 15
+holds the 979 flops on ``hclk`` and no partition chain, and its ports take
+the AHB interface's budgets. The ports of chains 0 to 7 are on the south
+edge and those of chains 8 to 15 on the north edge, each half near its
+partitions, because the wire from a partition's last flop to the port has
+only the test budget less the partition's clock latency.
+
 Partition units
 ---------------
 
