@@ -52,6 +52,10 @@ Minimum reset lengths, measured on the pin:
        ``clk`` side samples the AHB reset through a synchronizer of its own
        in at most 3 ``clk`` cycles
 
+A partition's ``rst_n`` is the top's synchronized core reset, delayed by the
+top's reset registers, so it is held for as many cycles as the pin, and at
+least 64 ``clk`` cycles when the partition is tested alone.
+
 A core reset alone clears the core side of the top, all eight partitions and
 the handshake flops of ``cfg_cdc`` on both sides, so a transfer cut by the
 reset is never replayed afterwards. The table macros keep their contents. Settings in the core return to their reset
