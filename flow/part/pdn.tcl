@@ -5,12 +5,17 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# M1 rails under the rows and M5 straps over cells and banks alike.
+# M1 and M2 rails under the rows and M5 straps over cells and banks alike,
+# at half the stock strap pitch. With M1 rails alone and 5.4 um between
+# straps, cells beside a memory's halo, where a strap is cut, dropped 1.6%
+# against the partition's 1.0%.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 
-add_pdn_connect -grid core -layers {M1 M5}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
 
 # MACRO GRIDS
 # The banks' and history macros' supply pins are M4 bars, which the M5 straps cross.
