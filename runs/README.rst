@@ -161,6 +161,36 @@ run decided something.
      - not routed
      - 36,855
      - 6,157
+   * - part-drc-1
+     - partition, M2 end-caps on the rail vias
+     - detailed route and DRC deck
+     - +27.1 (flow, global route)
+     - 0
+     - +20.0 (flow)
+     - 2 edges over the reserve, none over the tracks
+     - 0 router, 0 V1.S.3 (122 before, whole die)
+     - 36,855
+     - not recorded
+   * - top-route-1
+     - top on part-route-2's first grid
+     - sign-off slack, extracted, SS / FF
+     - +59.4
+     - 0
+     - +6.3
+     - 53 edges over the adjusted capacity, all with free tracks
+     - 0 router
+     - 27,607
+     - 6,768
+   * - flat-1
+     - both levels, from top-route-1 and part-route-2's first grid
+     - flat timing, extracted, SS / FF
+     - +39.2
+     - 0
+     - +6.3
+     - 
+     - 
+     - 
+     - 
 
 Records
 -------
@@ -185,3 +215,7 @@ Records
   full sign-off with its failures.
 - ``part-place-7.rst``: the mixer's multiplier split in three after the
   clock-tree and route changes left the placement 0.6 ps past 5%.
+- ``part-drc-1.rst``: the cause of the V1.S.3 markers and the M2 end-caps
+  that remove them.
+- ``top-route-1.rst``: the top through scan, clock trees and routing to GDS.
+- ``flat-1.rst``: both levels timed flat.

@@ -19,6 +19,12 @@ sdc = ["constraints/prach_top.sdc"]
 name = "shift"
 sdc = ["constraints/prach_top.sdc"]
 
+# POWER
+# As at the partition, the workload run stops after twelve blocks a
+# partition, nine symbols of back-to-back short preambles.
+[power]
+workload = "test=workload,case=change,ahb_resets=12 +blocks=12"
+
 # MACROS
 # The partition is timed by its views, one Liberty file a corner.
 [[macro]]
