@@ -47,7 +47,7 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "prach_part/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan chains are stitched after global placement"
+reason = "the scan chains are stitched after global placement, through the partitions' chains, whose inputs the RTL ties low"
