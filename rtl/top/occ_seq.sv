@@ -652,18 +652,24 @@ module occ_seq (
   end
 
   // SLIP REPORT
+  // The level leaves from a register of its own, because it crosses to hclk
+  // and a decode of the count could glitch as several bits change.
   logic [2:0] slip_hold;
+  logic       slip_level;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slip_hold <= '0;
+      slip_level <= 1'b0;
     end else if (slip_event || push_lost) begin
       slip_hold <= 3'd7;
+      slip_level <= 1'b1;
     end else if (slip_hold != 3'd0) begin
       slip_hold <= slip_hold - 3'd1;
+      slip_level <= (slip_hold != 3'd1);
     end
   end
 
-  assign sync_slip = (slip_hold != 3'd0);
+  assign sync_slip = slip_level;
 
 endmodule
