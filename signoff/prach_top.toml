@@ -51,3 +51,42 @@ hold = { scan_en = 0, "prach_part/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after global placement, through the partitions' chains, whose inputs the RTL ties low"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["hrdata[29]", "hrdata[31]"]
+reason = "no register reads 1 in bits 31 or 29: the widest setting is 24 bits and the capability register's identifier in bits 31 to 16 is 0x5052"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the AHB-Lite slave treats SEQ and NONSEQ alike, so only HTRANS[1] (a transfer) is decoded"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_sync.core_stage", "u_rst_sync.core_ahb_stage"]
+reason = "the core reset pin is synchronized into clk and into hclk, two stages each"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_rst_sync.ahb_stage", "u_rst_sync.ahb_core_stage"]
+reason = "the AHB reset pin is synchronized into hclk and into clk, two stages each"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+reason = "synthesis merged the test-mode reset multiplexer (ahb_rst_n = test_mode ? hresetn : synchronizer) into complex gates whose other inputs case analysis cannot resolve; with test_mode held at 0 the registers do not depend on the pin, which the equivalence check against the RTL proves"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.cfg_req", "u_cfg_cdc.cfg_ack", "u_cfg_cdc.sts_req", "u_cfg_cdc.sts_ack", "u_cfg_cdc.tbl_req", "u_cfg_cdc.tbl_ack", "u_cfg_spine.any_flag", "u_occ_seq.commit_pending", "u_occ_seq.slip_level"]
+reason = "request and acknowledge levels of the three handshakes, the status flag summary for the interrupt, and the commit and slip levels, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.held_cfg_addr", "u_cfg_cdc.held_cfg_data", "u_cfg_cdc.held_tbl_sel", "u_cfg_cdc.held_tbl_index", "u_cfg_cdc.held_tbl_i", "u_cfg_cdc.held_tbl_q", "u_cfg_cdc.held_sts_part", "u_cfg_cdc.held_sts_flags"]
+reason = "held data of the handshakes, loaded before the request toggles and taken on the other side only after the synchronized request"
