@@ -191,6 +191,16 @@ run decided something.
      - 
      - 
      - 
+   * - part-route-2
+     - partition, current RTL, hold margin 20 ps, end-caps, M2 rails and 2.7 um straps
+     - full sign-off, extracted, SS / FF: SIGNOFF PASS
+     - +56.4
+     - 0
+     - +14.6
+     - 2 edges over the reserve, none over the tracks
+     - 0 router, 0 deck
+     - 36,855
+     - 6,908
 
 Records
 -------
@@ -219,3 +229,9 @@ Records
   that remove them.
 - ``top-route-1.rst``: the top through scan, clock trees and routing to GDS.
 - ``flat-1.rst``: both levels timed flat.
+- ``part-route-2.rst``: the partition rebuilt with the hold margin, the
+  end-caps and the stronger grid, and its full sign-off (SIGNOFF PASS).
+
+``signoff.csv`` is written by the sign-off command (``--record``) and holds
+the main figures of each level's last full run. ``excerpts/`` holds the
+summary lines of those runs.
