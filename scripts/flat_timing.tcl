@@ -251,7 +251,8 @@ if {$flat::stage eq "session"} {
   # SLACK
   set worst [sta::worst_slack_cmd $side]
   set total [sta::total_negative_slack_cmd $side]
-  puts $facts "slack\t[flat::ps $worst]\t[flat::ps $total]"
+  # The sign goes with the figure, since a slack of -0.04 ps prints as -0.0.
+  puts $facts "slack\t[flat::ps $worst]\t[flat::ps $total]\t[expr {$worst < 0}]"
 
   # Worst path to each endpoint, kept by the levels that it starts and ends in.
   set ends [find_timing_paths -path_delay $side -group_path_count 100000000 -endpoint_path_count 1 -sort_by_slack]
@@ -388,13 +389,14 @@ foreach mode $flat::modes {
     set check [expr {$corner eq "SS" ? "setup ($corner)" : "hold ($corner)"}]
     set worst -
     set total -
+    set below_zero 0
     set bare -
     array unset cell
     foreach fact [dict get $flat::results $mode $corner] {
       set fields [split $fact \t]
       switch -- [lindex $fields 0] {
         slack {
-          lassign $fields - worst total
+          lassign $fields - worst total below_zero
         }
         annotation {
           set bare [expr {[lindex $fields 1] + [lindex $fields 2]}]
@@ -414,7 +416,7 @@ foreach mode $flat::modes {
         }
       }
     }
-    if {$worst ne "-" && $worst < 0} {
+    if {$worst eq "-" || $below_zero} {
       set flat::negative 1
     }
     foreach kind {within crossing} {
