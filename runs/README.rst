@@ -201,6 +201,26 @@ run decided something.
      - 0 router, 0 deck
      - 36,855
      - 6,908
+   * - top-route-2
+     - top on part-route-2, sequencer slip level registered
+     - full sign-off, extracted, SS / FF
+     - +35.6
+     - 0
+     - +7.4
+     - 90 edges over the adjusted capacity, all with free tracks
+     - 0 router
+     - 27,686
+     - not recorded
+   * - flat-2
+     - both levels, from the full sign-off runs of top-route-2 and part-route-2
+     - flat timing, extracted, SS / FF
+     - +49.4
+     - 0
+     - -0.0 (shift mode, under 0.05 ps); +5.9 functional
+     - 
+     - 
+     - 
+     - 
 
 Records
 -------
@@ -231,6 +251,9 @@ Records
 - ``flat-1.rst``: both levels timed flat.
 - ``part-route-2.rst``: the partition rebuilt with the hold margin, the
   end-caps and the stronger grid, and its full sign-off (SIGNOFF PASS).
+- ``top-route-2.rst``: the top on the signed-off partition, the RTL change
+  that its crossing check called for, and its full sign-off.
+- ``flat-2.rst``: both signed-off levels timed flat.
 
 ``signoff.csv`` is written by the sign-off command (``--record``) and holds
 the main figures of each level's last full run. ``excerpts/`` holds the

@@ -10,88 +10,109 @@ register file, the occasion sequencer, the chirp and filter tables (two
 2048x39 macros, broadcast to all partitions in lockstep) and the result
 stream to the fronthaul framer.
 
-![The top placed: eight partitions in mirrored pairs beside the spine, the table macros in the middle of the spine](runs/top-place-3.png)
+![The routed top: eight partitions in mirrored pairs beside the spine, with the table macros in the middle of the spine](runs/top-route-2.png)
 
-The picture is the top after global placement (run top-place-3); the design
-is not yet routed and not signed off.
+The picture is the routed top (run top-route-2), with the partitions drawn as
+their abstracts. The routed partition is in `runs/part-route-2.png`.
 
 ## Targets and results
 
 | target | limit | measured | run or check |
 |---|---|---|---|
-| setup at SS, placed, partition | WNS no worse than -45 ps (5%) | -24.8 ps, TNS -153.4 ps | part-place-7 |
-| setup and hold, routed partition, extracted | 0 ps | setup +31.1 ps at SS, hold +2.9 ps at FF | part-route-1, first full sign-off (estimate: typical-only memory views) |
-| setup at SS, placed, top | WNS no worse than -45 ps (5%) | clk +151.6 ps, hclk +831.8 ps | top-place-3 |
-| scaler-to-write slack (DR-8) | 200 ps | +644.6 ps | part-place-7 |
+| setup at SS, placed, partition | WNS no worse than -45 ps (5%) | -33.9 ps | part-route-2, placement |
+| setup and hold, routed partition, extracted | 0 ps | setup +56.4 ps at SS, hold +14.6 ps at FF | part-route-2, full sign-off (estimate: typical-only memory views) |
+| setup and hold, routed top, extracted | 0 ps | setup +35.6 ps at SS, hold +7.4 ps at FF | top-route-2, full sign-off (estimate: typical-only memory views) |
+| flat timing across both levels | 0 ps | functional: setup +49.4 ps, hold +5.9 ps; shift: hold misses by under 0.05 ps on one reset path; no net without parasitics | flat-2, `make flat-timing` |
+| scaler-to-write slack (DR-8) | 200 ps | +619.4 ps | part-route-2, placement |
 | 839-point DFT, cycles x lanes | 30,000 | 26,467 x 1 | bench, workload run |
 | 139-point DFT, cycles x lanes | 6,400 | 5,615 x 1 | bench, workload run |
 | four short transforms in a symbol | 36,864 cycles | 22,585 | bench, workload run |
-| broadcast latency, equal at all eight | 5 cycles | 5 at all eight, 25,116 pairs | top unit bench `tb_top` |
-| partition cells | 26,000 planned | 36,855 (one lane) | synthesis for part-place-7 |
-| top cells | 15,000 planned | 27,607 | synthesis for top-place-3 |
-| partition utilization | 52% | 52.3% | part-place-7, floorplan check |
-| channels between stacked partitions | 10 um | 9.86 um | top-place-3 |
+| broadcast latency, equal at all eight | 5 cycles | 5 at all eight, 13,932 pairs | `make check-broadcast` |
+| partition cells | 26,000 planned | 36,855 (one lane) | synthesis |
+| top cells | 15,000 planned | 27,686 | synthesis |
+| partition utilization | 52% | 52.3% placed, 54.0% routed | `make check-utilization` |
+| SLVT share | 28% at most | 8.2% partition, 2.8% top | `make check-vt check-vt-top` |
+| static drop, partition | 1.0% | 0.50% VDD, 0.50% VSS | part-route-2, full sign-off (estimate) |
+| static drop, top | 2.0% | 3.47% VDD, 3.94% VSS at the node where sign-off loads each partition's whole current; the top's own cells 0.95% at most | top-route-2, full sign-off (estimate; see Status) |
+| channels between stacked partitions | 10 um | 9.86 um | top placement report |
 | partition ports | east edge only | all on the east edge | floorplan check |
-| reserved M6 tracks | every third track free | 1,291 tracks free in the abstract | part views |
-| equivalence, placed partition against RTL | proved | proved in 13 to 16 s | `make equiv` |
+| reserved M6 tracks | every third track free | 1,273 tracks, no partition wire or via on them | `make check-m6` |
+| scan | every chain shifts | 8 partition chains and 16 top chains (through all 64 partition chains) shift a flush and a pattern | `make check-scan check-scan-top` |
+| reset from an unknown state | no control output unknown | none at either level, RTL and routed partition netlist | `make check-reset` |
+| coverage | 90% of lines and branches | partition 98.5% lines, 97.5% branches; top 97.3% lines, 95.8% branches | sign-off coverage, in CI |
+| mutants | 85% over all modules | partition 26 of 30, top 25 of 30 | sign-off mutants, in CI |
 | bins against an exact DFT | | -35 to -42 dB peak error | `model/float_ref.py` |
-| static drop at the top | 2.0% | 1.78% VDD, 1.54% VSS (estimate, assumed power) | top flow's analysis, top-place-1 |
 
-Figures come from commit 7402cde (partition placement, bench, equivalence),
-1d255fb (top placement; the top's RTL and flow have not changed since) and
-899734e (the routed partition, built from the RTL of 14:50, before the result
-queue's refusal rule and the three-part multipliers); each run is recorded in
-`runs/`. Timing figures that include the memories rest on their single,
-typical view (with 10% derate) and are estimates. The mutant check catches 25 of 30 over all modules at each level,
-against 26 (control logic passes); the survivors are listed in
-`signoff/pending`.
+Figures come from the partition's layout and full sign-off at commit e11bf53
+and the top's at commit 690c5ef (the RTL's last change, the sequencer's slip
+level, is in both), the own checks and flat timing on those layouts, and the
+CI run of the bench, coverage and mutants. Each run is recorded in `runs/`, with excerpts of the
+sign-off reports in `runs/excerpts/`. Timing and power figures that include
+the memories rest on their single, typical view (with a 10% derate) and are
+estimates, and so are the drop figures: the memories count what their
+Liberty states, 3.1 mW a bank and 6.1 mW a history file, against the 3.0 and
+1.5 mW of the plan, since sign-off can only add to that.
 
 ## Status
 
+RTL freeze: the RTL is frozen at commit 7402cde. A later RTL change needs a
+reason from a report, a review or a failing test.
+
 Closed: the specification and interface, the design review table, the
 bit-accurate reference model, the full RTL of both levels at full size (one
-lane, chosen to come nearest the planned cells), the self-checking bench in
-three runs, constraints by mode, and both levels placed on their designed
-floorplans within 5% of the period.
+lane, chosen to come nearest the planned cells), the self-checking bench,
+constraints by mode, both levels placed, routed to GDS and signed off in
+full once, flat timing across both levels, coverage in CI, and the project's
+own checks (scan shift, four-state reset, Vt mix, utilization, clock slew,
+M6 tracks, broadcast latency), each shown to fail on a bad input.
 
 Open:
 
-- the first full pass: the partition has been routed to GDS and signed off
-  once (part-route-1; structure, mutants, one DRC rule, power, drop and the
-  record fail, see `signoff/pending`); still to do are the routed
-  partition's views, the top's clock tree, routing and GDS, sign-off of the
-  top, flat timing across the hierarchy, coverage, the scan shift and
-  four-state reset simulations, the Vt mix and clock-slew scripts, and RTL
-  freeze;
-- mutants, where the bench does not yet reach the bar at every level (see
-  `signoff/pending`);
+- the top's mutant check catches 25 of 30 against 26; the five survivors
+  change nothing that the interface defines (see `signoff/pending`);
+- the top's static drop: sign-off loads each partition's whole 48.95 mW at
+  one node at its centre and reads 3.5% (VDD) and 3.9% (VSS) there against
+  the top's 2.0%, while the top's own cells drop 0.95% at most; this is
+  listed as a tool item in `signoff/pending`, and no analysis of our own with
+  the partition's current spread over its 168 pins stands in yet;
+- flat timing misses hold in shift mode by under 0.05 ps on one path from the
+  core reset pin, where flat timing takes the port reference over both
+  levels' registers (`runs/flat-2.rst`);
 - format 3 loses repetitions of the later antennas (second review, R-2);
+- the bench takes about 50 s in the sign-off tool's own count, over its
+  40 s advice;
 - the late rounding change, which follows sign-off of the frozen design.
 
-The design is not signed off.
+The partition's full sign-off ends SIGNOFF PASS (`runs/excerpts/part-signoff-1.txt`).
+TOP_VERDICT
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make test` | the test command that CI runs: model and unit benches, sign-off front checks with mutants at both levels, the partition through placement, equivalence, early sign-off and the floorplan check |
-| `make part-place part-report` | synthesis and placement of the partition, with its timing views |
-| `make top-place top-report top-image` | placement of the top and its picture |
+| `make test` | the test command that CI runs: model and unit benches, sign-off front checks with coverage and mutants at both levels, the partition through placement, equivalence, early sign-off, the floorplan check, both levels to GDS and the project's own checks with their self-tests |
+| `make part-final part-views` | the partition to GDS and its views |
+| `make top-final` | the top to GDS, with the partitions merged |
+| `make part-signoff` | the partition's whole sign-off |
+| `make checks checks-top` | the project's own checks of both routed levels |
+| `make flat-timing` | both levels timed flat from their sign-off runs |
+| `make part-handoff` | the partition's hand-off views |
 | `make equiv` | the placed partition proved equal to the RTL |
 | `python3 scripts/gen_vectors.py` | the bench cases from the reference model |
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog of the partition (`rtl/part`), the top (`rtl/top`) and shared parts (`rtl/common`) |
-| `tb/` | the top-level testbench and the memory and clock-gate models it uses |
+| `tb/` | the top-level testbench, the memory and clock-gate models, and the harnesses of the own checks |
 | `model/` | the bit-accurate reference model and the table generator |
-| `tests/` | model tests, unit benches (`tests/unit`) and the generated bench cases |
+| `tests/` | model tests, unit benches (`tests/unit`), self-tests of the own checks and flat timing, and the bench cases |
 | `constraints/` | SDC by level, with both modes |
-| `flow/` | floorplan, power grid, pin, scan and placement scripts by level |
+| `flow/` | floorplan, power grid, pin, scan, clock tree and routing scripts by level |
+| `scripts/` | the own checks, flat timing, the partition's views and the CI steps |
 | `tools/` | everything that names the synthesis, place-and-route, simulation and equivalence tools |
 | `signoff/` | sign-off configuration, locked limits and pending items |
 | `doc/` | specification, interface, design review, integration notes |
-| `runs/` | the table of runs and records of those that decided something |
+| `runs/` | the table of runs, records of those that decided something, pictures and report excerpts |
 
 ## Tools
 
