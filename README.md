@@ -55,19 +55,24 @@ Liberty states, 3.1 mW a bank and 6.1 mW a history file, against the 3.0 and
 
 ## Status
 
-RTL freeze: the RTL is frozen at commit 7402cde. A later RTL change needs a
-reason from a report, a review or a failing test.
+RTL freeze: the RTL is frozen at commit 395b613, whose change (the
+sequencer's slip level from a register of its own) came from sign-off's
+crossing check. A later RTL change needs a reason from a report, a review or
+a failing test.
 
 Closed: the specification and interface, the design review table, the
 bit-accurate reference model, the full RTL of both levels at full size (one
 lane, chosen to come nearest the planned cells), the self-checking bench,
-constraints by mode, both levels placed, routed to GDS and signed off in
-full once, flat timing across both levels, coverage in CI, and the project's
-own checks (scan shift, four-state reset, Vt mix, utilization, clock slew,
-M6 tracks, broadcast latency), each shown to fail on a bad input.
+constraints by mode, both levels placed and routed to GDS, the partition
+signed off in full (SIGNOFF PASS), flat timing across both levels, coverage
+in CI, and the project's own checks (scan shift, four-state reset, Vt mix,
+utilization, clock slew, M6 tracks, broadcast latency), each shown to fail
+on a bad input.
 
 Open:
 
+- the top's full sign-off: every check it finished passed but the static
+  drop; its DRC deck did not finish in this pass;
 - the top's mutant check catches 25 of 30 against 26; the five survivors
   change nothing that the interface defines (see `signoff/pending`);
 - the top's static drop: sign-off loads each partition's whole 48.95 mW at
@@ -84,7 +89,9 @@ Open:
 - the late rounding change, which follows sign-off of the frozen design.
 
 The partition's full sign-off ends SIGNOFF PASS (`runs/excerpts/part-signoff-1.txt`).
-TOP_VERDICT
+The top's full sign-off had passed every check it had finished but the
+static drop when this commit was made; its DRC deck runs on 714 windows and
+takes hours, so its verdict is not recorded here (`runs/top-route-2.rst`).
 
 ## Using the repository
 
