@@ -53,7 +53,7 @@ PART_LOGS := $(PART_WORK)/logs/asap7/prach_part/base
 PART_CTS_HOOKS := flow/part/cts_prepare.tcl flow/part/cts_done.tcl
 PART_GRT_HOOKS := flow/part/global_route_layers.tcl flow/part/global_route_done.tcl
 
-$(PART_RESULTS)/3_place.odb: build/part/synth/prach_part.v $(filter-out $(PART_CTS_HOOKS) $(PART_GRT_HOOKS),$(wildcard flow/part/*)) constraints/prach_part.sdc
+$(PART_RESULTS)/3_place.odb: build/part/synth/prach_part.v $(filter-out $(PART_CTS_HOOKS) $(PART_GRT_HOOKS),$(wildcard flow/part/*)) flow/common/scan.tcl constraints/prach_part.sdc
 	mkdir -p $(PART_WORK)
 	$(PART_FLOW_MAKE) clean_floorplan clean_place > /dev/null
 	$(PART_FLOW_MAKE) synth
@@ -151,7 +151,7 @@ TOP_FINAL_HOOKS := flow/top/final_layers.tcl flow/top/final_report.tcl
 TOP_LATE_FILES := $(TOP_CTS_HOOKS) $(TOP_GRT_HOOKS) $(TOP_FINAL_HOOKS) flow/top/image.tcl flow/top/report_place.tcl
 
 $(TOP_RESULTS)/3_place.odb: build/top/synth/prach_top.v $(TOP_PART_DEPS) \
-  $(filter-out $(TOP_LATE_FILES),$(wildcard flow/top/*)) constraints/prach_top.sdc
+  $(filter-out $(TOP_LATE_FILES),$(wildcard flow/top/*)) flow/common/scan.tcl constraints/prach_top.sdc
 	mkdir -p $(TOP_WORK)
 	$(TOP_FLOW_MAKE) clean_floorplan clean_place > /dev/null
 	$(TOP_FLOW_MAKE) synth
