@@ -2,25 +2,10 @@
 # Flops are split by clock, then into horizontal bands of equal count, and
 # each band is threaded as a snake of 5 um strips. SDFH has only QN, so every
 # chain inverts at each stage.
+source [file join [file dirname [info script]] ../common/scan.tcl]
 set block [ord::get_db_block]
 set chain_count $::env(SCAN_CHAINS)
 set strip [ord::microns_to_dbu 5.0]
-
-# The root of a flop's clock, through clock gates.
-proc clock_root {net} {
-  while {1} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq "" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
-      return [$net getName]
-    }
-    set net [[[$driver getInst] findITerm CLK] getNet]
-  }
-}
 
 set flops {}
 foreach inst [$block getInsts] {

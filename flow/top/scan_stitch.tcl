@@ -4,26 +4,11 @@
 # partition's clk pin. Within a clock, chain k takes the k-th band of top
 # flops and the k-th share of partition chains, both counted from the south.
 # SDFH has only QN, so every chain inverts at each top flop.
+source [file join [file dirname [info script]] ../common/scan.tcl]
 set block [ord::get_db_block]
 set chain_count $::env(SCAN_CHAINS)
 set part_length $::env(PART_SCAN_LENGTH)
 set strip [ord::microns_to_dbu 5.0]
-
-# The root of a clock net, through clock gates.
-proc clock_root {net} {
-  while {1} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq "" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
-      return [$net getName]
-    }
-    set net [[[$driver getInst] findITerm CLK] getNet]
-  }
-}
 
 # top flops and partition chains by clock
 set flops {}

@@ -2,6 +2,7 @@
 # Every plain flop of the top becomes the scan flop of the same drive and Vt,
 # with its enable on scan_en. The reset synchronizers' flops have an
 # asynchronous clear and no scan twin, so they stay as they are.
+source [file join [file dirname [info script]] ../common/scan.tcl]
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
@@ -15,20 +16,7 @@ foreach inst [$block getInsts] {
   if {$scan_master eq "NULL"} {
     utl::error FLW 911 "No scan flop SDFH${drive}_${vt} for [$inst getName]."
   }
-  set name [$inst getName]
-  set nets {}
-  foreach pin {D CLK QN} {
-    dict set nets $pin [[$inst findITerm $pin] getNet]
-  }
-  odb::dbInst_destroy $inst
-
-  set scan_flop [odb::dbInst_create $block $scan_master $name]
-  dict for {pin net} $nets {
-    if {$net ne "NULL"} {
-      [$scan_flop findITerm $pin] connect $net
-    }
-  }
-  [$scan_flop findITerm SE] connect $scan_enable
+  swap_scan_flop $block $inst $scan_master $scan_enable
   incr swapped
 }
 puts "Swapped $swapped flops for scan flops"
