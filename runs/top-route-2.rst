@@ -22,6 +22,9 @@ unchanged (top unit benches and the bench pass). The same run also failed
 and listed every crossing as unnamed; the configuration now gives each its
 reason (reset synchronizers, handshake levels, held data, and the test-mode
 reset multiplexer, which synthesis merged into complex gates).
+Equivalence first failed on the partitions' scan inputs, which the RTL ties
+low and the layout stitches; the configuration now holds them low in the
+functional comparison, as it holds ``scan_en``.
 
 Flow
 ----
@@ -55,10 +58,12 @@ Flow
 Sign-off
 --------
 
-The full run's lines so far are in ``excerpts/top-signoff-1.txt``. Timing,
-clocks, electrical, equivalence with the partitions' scan inputs held low in
-functional comparisons, crossings, structure, LVS, power, gatesim and
-coverage (97.3% of lines, 95.8% of branches) passed. The static drop failed::
+The full run's lines are in ``excerpts/top-signoff-1.txt``. Timing,
+clocks, electrical, equivalence, crossings, structure, LVS, DRC, power,
+gatesim and coverage (97.3% of lines, 95.8% of branches) passed; mutants are
+open at 25 of 30 on the pending row. The routing trace (opens and shorts over
+the whole top), levels and record had not ended after 2 hours of the run,
+when this record was written, so the run has no verdict. The static drop failed::
 
     fail drop/VDD: 3.4667 % (at most 2), 21.8 mV at u_part1 (264.87, 888.56)
     fail drop/VSS: 3.9403 % (at most 2), 24.8 mV at u_part0 (78.3, 889.328)
@@ -73,9 +78,12 @@ centre overstates the drop there; the item stands in ``signoff/pending`` as
 a tool item. No analysis of our own with the current spread over the pins
 has been run.
 
-Not checked
------------
+Notes
+-----
 
-- The top's DRC deck runs on 714 windows of the die and had not finished
-  when this record was written (see the excerpt for the verdict).
-- The mutant check is the CI run's: 25 of 30, the same five survivors.
+- No analysis of the drop with the partitions' current spread over their
+  pins has been run.
+- The top's DRC deck ran on 714 windows of the die, about 100 minutes of
+  the run, and passed.
+- The drop row was added to ``signoff/pending`` while the run was going, so
+  the run itself counts the drop as a failure.

@@ -72,7 +72,8 @@ on a bad input.
 Open:
 
 - the top's full sign-off: every check it finished passed but the static
-  drop; its DRC deck did not finish in this pass;
+  drop; its routing trace, levels and record checks did not finish in this
+  pass, so the top has no verdict and no row in `runs/signoff.csv`;
 - the top's mutant check catches 25 of 30 against 26; the five survivors
   change nothing that the interface defines (see `signoff/pending`);
 - the top's static drop: sign-off loads each partition's whole 48.95 mW at
@@ -89,9 +90,11 @@ Open:
 - the late rounding change, which follows sign-off of the frozen design.
 
 The partition's full sign-off ends SIGNOFF PASS (`runs/excerpts/part-signoff-1.txt`).
-The top's full sign-off had passed every check it had finished but the
-static drop when this commit was made; its DRC deck runs on 714 windows and
-takes hours, so its verdict is not recorded here (`runs/top-route-2.rst`).
+The top's full sign-off passed every check it had finished when this commit
+was made (DRC and LVS of the merged GDS among them) but the static drop,
+with mutants open on their pending row; its routing trace, levels and record
+checks were still running, so it has no verdict here
+(`runs/excerpts/top-signoff-1.txt`, `runs/top-route-2.rst`).
 
 ## Using the repository
 
