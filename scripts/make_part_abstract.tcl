@@ -95,4 +95,77 @@ if {!$routed} {
 
 # Shapes are written as they are, since any growth would close the
 # reserved tracks.
-write_abstract_lef -bloat_factor 0 $::env(OUT_DIR)/prach_part.lef
+set lef $::env(OUT_DIR)/prach_part.lef
+write_abstract_lef -bloat_factor 0 $lef
+
+# COVERED LAYERS AND PIN SHAPES
+# The top routes nothing on M1 to M3 over a partition, whose pins are on M4
+# and M6. On those layers the abstract holds one obstruction over the whole
+# outline in place of the partition's own shapes: 1.6 million of its 1.7
+# million rectangles, which made the router's checker at the top run for
+# hours. M4 to M6 keep their real shapes, and with them the reserved tracks,
+# except the obstructions that repeat a pin's own shape: the top's wire ends
+# on the pin, and the checker took the copy, which has no net, for another
+# net's shape inside the wire's end-of-line keep-out.
+if {$routed} {
+  set covered {M1 M2 M3}
+  set width [format %.4f [expr {double([$die dx]) / [$block getDbUnitsPerMicron]}]]
+  set height [format %.4f [expr {double([$die dy]) / [$block getDbUnitsPerMicron]}]]
+  set in [open $lef r]
+  set lines [split [read $in] "\n"]
+  close $in
+  set pin_shapes [dict create]
+  set in_pin 0
+  foreach line $lines {
+    set words [regexp -all -inline {\S+} $line]
+    set first [lindex $words 0]
+    if {$first eq "PIN"} {
+      set in_pin 1
+    } elseif {$in_pin && $first eq "END" && [llength $words] == 2} {
+      set in_pin 0
+    } elseif {$in_pin && $first eq "LAYER"} {
+      set layer [lindex $words 1]
+    } elseif {$in_pin && $first eq "RECT"} {
+      dict set pin_shapes "$layer [lrange $words 1 4]" 1
+    }
+  }
+  set out [open $lef w]
+  set in_obs 0
+  set skip 0
+  set dropped 0
+  set pin_copies 0
+  set layer ""
+  foreach line $lines {
+    set words [regexp -all -inline {\S+} $line]
+    set first [lindex $words 0]
+    if {!$in_obs && $first eq "OBS"} {
+      set in_obs 1
+      puts $out $line
+      foreach name $covered {
+        puts $out "      LAYER $name ;"
+        puts $out "        RECT 0 0 $width $height ;"
+      }
+      continue
+    }
+    if {$in_obs && $first eq "END"} {
+      set in_obs 0
+      set skip 0
+    } elseif {$in_obs && $first eq "LAYER"} {
+      set layer [lindex $words 1]
+      set skip [expr {$layer in $covered}]
+    } elseif {$in_obs && $first eq "RECT" && [dict exists $pin_shapes "$layer [lrange $words 1 4]"]} {
+      incr pin_copies
+      continue
+    }
+    if {$skip} {
+      if {$first in {RECT POLYGON}} {
+        incr dropped
+      }
+      continue
+    }
+    puts $out $line
+  }
+  close $out
+  puts "Covered [join $covered {, }] with one obstruction each, in place of $dropped shapes"
+  puts "Left out $pin_copies obstructions that repeat a pin shape"
+}

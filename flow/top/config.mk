@@ -73,7 +73,9 @@ export CTS_ARGS            = -sink_clustering_enable -repair_clock_nets -max_ske
 export PRE_CTS_TCL         = $(TOP_FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL        = $(TOP_FLOW_DIR)/cts_done.tcl
 export HOLD_SLACK_MARGIN   = 20
-export SETUP_SLACK_MARGIN  = 0
+# Hold repair at global route lengthens some paths again: with no setup
+# margin at the tree, a result input missed setup by 5 ps at sign-off.
+export SETUP_SLACK_MARGIN  = 20
 
 # ROUTING
 export MIN_ROUTING_LAYER     = M2
@@ -81,6 +83,8 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
 export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW_DIR)/global_route_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route_done.tcl
+# The repair at global route runs in the hook, after the SDC is read again.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # FINISH
 # The partition's GDS is merged in. The memories' cells stay empty.

@@ -7,7 +7,32 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # REPAIR
-repair_timing_helper
+# The scan inputs' hold repair alone takes more buffers than the default
+# limit (a fifth of the instances), which stopped the repair short of its
+# margin on 1,251 endpoints.
+repair_timing_helper -max_buffer_percent 40
+
+# SHIFT-MODE HOLD
+# Shift mode gives the reset pins a port budget that functional mode does not
+# time (the test-mode bypass from rst_n to the registers' reset multiplexers),
+# so hold is repaired in shift mode as well, with the same margin. Flat timing
+# takes the ports' reference over both levels' registers and read one such
+# path 0.05 ps short without it. The functional SDC is then read back, since
+# the later stages and the written SDC are functional.
+set ::env(SIGNOFF_MODE) shift
+source $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing_helper -hold
+unset ::env(SIGNOFF_MODE)
+# Only shift mode gives the reset pins input delays. Reading the functional
+# SDC again would leave them in place (2 ns after clk, on paths that the
+# test-mode reset multiplexer leaves open), and the later stages' repair
+# would chase them, so they go first.
+unset_input_delay -clock clk $reset_ports
+source $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
 # PORT BUFFERS
 # The repair can take out an input's port buffer where the loads sit close to

@@ -61,11 +61,25 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # PARTITIONS
-# Only a connection: the partition's M6 supply wires are its pins, and the
-# core grid's M7 straps cross them.
+# The partition's M6 supply wires are its pins. Over each partition, M7 straps
+# of its own cross them in VDD and VSS pairs, 0.4 um apart, every 10.8 um,
+# with one pair astride the partition's middle, where sign-off's drop
+# analysis feeds each M6 wire (at the centre of the pin shape). The pattern
+# counts from the partition's edge and is symmetric about its middle, so the
+# mirrored copies get the same straps. The offset names the first strap's
+# centre line.
+set part_m7_width 0.544
+set part_m7_spacing 0.4
+set part_m7_pitch 10.8
+set part_master [[ord::get_db] findMaster prach_part]
+set part_middle [expr {double([$part_master getWidth]) / [$tech getDbUnitsPerMicron] / 2.0}]
+set part_m7_offset [expr {fmod($part_middle - ($part_m7_width + $part_m7_spacing) / 2.0, $part_m7_pitch)}]
 define_pdn_grid -macro -cells prach_part -name partitions -voltage_domains CORE \
   -halo {0 0 0 0} -grid_over_boundary
+add_pdn_stripe -grid partitions -layer M7 -width $part_m7_width -spacing $part_m7_spacing \
+  -pitch $part_m7_pitch -offset $part_m7_offset
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid partitions -layers {M7 M8}
 
 # TABLE MACROS
 # Their supply pins are M4 rails; M5 straps over the macro join them to the
