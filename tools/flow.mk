@@ -197,8 +197,10 @@ $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.odb &: $(TOP_RESULTS)/5_route.
 
 build/top/6_final.def build/top/6_final.gds: $(TOP_RESULTS)/6_final.gds
 
-# The routed top's picture, drawn as the placed ones are below.
-build/top/prach_top_routed.png: build/top/6_final.def flow/top/image.tcl
+# The routed top's picture, drawn as the placed ones are below. It names the
+# flow's GDS too: the copies above have no recipe of their own, so make does
+# not see them change within the run that makes them.
+build/top/prach_top_routed.png: $(TOP_RESULTS)/6_final.gds build/top/6_final.def flow/top/image.tcl
 	IMAGE_LEFS="$(CELL_LEFS) $(PLATFORM_LEF)/fakeram7_2048x39.lef $(PART_VIEWS)/prach_part.lef" \
 	IMAGE_DEF=build/top/6_final.def IMAGE_PNG=$(CURDIR)/$@ $(DRAW_LAYOUT) > build/top/image.log 2>&1 || (tail -20 build/top/image.log; exit 1)
 
@@ -214,7 +216,7 @@ build/top/prach_top_placed.png: $(TOP_RESULTS)/3_place.odb flow/top/image.tcl
 	IMAGE_LEFS="$(CELL_LEFS) $(PLATFORM_LEF)/fakeram7_2048x39.lef $(PART_VIEWS)/prach_part.lef" \
 	IMAGE_DEF=build/top/3_place.def IMAGE_PNG=$(CURDIR)/$@ $(DRAW_LAYOUT) > build/top/image.log 2>&1 || (tail -20 build/top/image.log; exit 1)
 
-build/part/prach_part_routed.png: build/part/6_final.def flow/top/image.tcl
+build/part/prach_part_routed.png: $(PART_RESULTS)/6_final.gds build/part/6_final.def flow/top/image.tcl
 	IMAGE_LEFS="$(CELL_LEFS) $(PLATFORM_LEF)/fakeram_256x128.lef $(PLATFORM_LEF)/fakeregfile_128x64.lef" \
 	IMAGE_DEF=build/part/6_final.def IMAGE_PNG=$(CURDIR)/$@ $(DRAW_LAYOUT) > build/part/image.log 2>&1 || (tail -20 build/part/image.log; exit 1)
 
