@@ -27,8 +27,9 @@ committed. ``make part-handoff`` collects the routed partition's views in
      - ``prach_part.v``, the routed netlist
      - the routed netlist in the top's flow results
    * - abstract
-     - ``prach_part.lef``, with the wires as obstructions and the reserved M6
-       tracks left open
+     - ``prach_part.lef``, with the wires on M4 to M6 as obstructions, the
+       reserved M6 tracks left open, and M1 to M3 covered whole, since the
+       top routes nothing there over a partition
      - 
    * - timing views
      - ``prach_part_slow.lib``, ``prach_part_typical.lib``,

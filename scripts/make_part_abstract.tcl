@@ -106,7 +106,9 @@ write_abstract_lef -bloat_factor 0 $lef
 # hours. M4 to M6 keep their real shapes, and with them the reserved tracks,
 # except the obstructions that repeat a pin's own shape: the top's wire ends
 # on the pin, and the checker took the copy, which has no net, for another
-# net's shape inside the wire's end-of-line keep-out.
+# net's shape inside the wire's end-of-line keep-out. For the same reason a
+# signal pin takes in the obstructions that touch it on its own layer (the
+# partition's wire that runs through the pin), which can only be its net.
 if {$routed} {
   set covered {M1 M2 M3}
   set width [format %.4f [expr {double([$die dx]) / [$block getDbUnitsPerMicron]}]]
@@ -115,22 +117,61 @@ if {$routed} {
   set lines [split [read $in] "\n"]
   close $in
   set pin_shapes [dict create]
+  set signal_pins {}
   set in_pin 0
   foreach line $lines {
     set words [regexp -all -inline {\S+} $line]
     set first [lindex $words 0]
     if {$first eq "PIN"} {
       set in_pin 1
+      set pin [lindex $words 1]
+      set use SIGNAL
     } elseif {$in_pin && $first eq "END" && [llength $words] == 2} {
       set in_pin 0
+    } elseif {$in_pin && $first eq "USE"} {
+      set use [string trimright [lindex $words 1] ";"]
     } elseif {$in_pin && $first eq "LAYER"} {
       set layer [lindex $words 1]
     } elseif {$in_pin && $first eq "RECT"} {
       dict set pin_shapes "$layer [lrange $words 1 4]" 1
+      if {$use eq "SIGNAL"} {
+        lappend signal_pins [list $pin $layer {*}[lrange $words 1 4]]
+      }
+    }
+  }
+  set pin_x_min [tcl::mathfunc::min {*}[lmap shape $signal_pins { lindex $shape 2 }]]
+
+  # Obstructions that touch a signal pin on its layer, by pin.
+  set joined [dict create]
+  set taken [dict create]
+  set in_obs 0
+  foreach line $lines {
+    set words [regexp -all -inline {\S+} $line]
+    set first [lindex $words 0]
+    if {!$in_obs && $first eq "OBS"} {
+      set in_obs 1
+    } elseif {$in_obs && $first eq "END"} {
+      break
+    } elseif {$in_obs && $first eq "LAYER"} {
+      set layer [lindex $words 1]
+    } elseif {$in_obs && $first eq "RECT" && [lindex $words 3] >= $pin_x_min} {
+      lassign [lrange $words 1 4] x1 y1 x2 y2
+      if {[dict exists $pin_shapes "$layer $x1 $y1 $x2 $y2"]} {
+        continue
+      }
+      foreach shape $signal_pins {
+        lassign $shape pin pin_layer px1 py1 px2 py2
+        if {$pin_layer eq $layer && $x1 <= $px2 && $x2 >= $px1 && $y1 <= $py2 && $y2 >= $py1} {
+          dict lappend joined $pin "RECT $x1 $y1 $x2 $y2 ;"
+          dict set taken "$layer $x1 $y1 $x2 $y2" 1
+          break
+        }
+      }
     }
   }
   set out [open $lef w]
   set in_obs 0
+  set in_pin 0
   set skip 0
   set dropped 0
   set pin_copies 0
@@ -138,6 +179,19 @@ if {$routed} {
   foreach line $lines {
     set words [regexp -all -inline {\S+} $line]
     set first [lindex $words 0]
+    if {$first eq "PIN"} {
+      set in_pin 1
+      set pin [lindex $words 1]
+    } elseif {$in_pin && $first eq "END" && [llength $words] == 2} {
+      set in_pin 0
+    } elseif {$in_pin && $first eq "RECT" && [dict exists $joined $pin]} {
+      puts $out $line
+      foreach rect [dict get $joined $pin] {
+        puts $out "        $rect"
+      }
+      dict unset joined $pin
+      continue
+    }
     if {!$in_obs && $first eq "OBS"} {
       set in_obs 1
       puts $out $line
@@ -156,6 +210,8 @@ if {$routed} {
     } elseif {$in_obs && $first eq "RECT" && [dict exists $pin_shapes "$layer [lrange $words 1 4]"]} {
       incr pin_copies
       continue
+    } elseif {$in_obs && $first eq "RECT" && [dict exists $taken "$layer [lrange $words 1 4]"]} {
+      continue
     }
     if {$skip} {
       if {$first in {RECT POLYGON}} {
@@ -168,4 +224,5 @@ if {$routed} {
   close $out
   puts "Covered [join $covered {, }] with one obstruction each, in place of $dropped shapes"
   puts "Left out $pin_copies obstructions that repeat a pin shape"
+  puts "Joined [dict size $taken] obstructions to the signal pins that they touch"
 }

@@ -1,11 +1,12 @@
 # PORT BUDGETS AT GLOBAL ROUTE
-# The port delays count from the registers' mean clock arrival, which the SDC
-# reads when it is sourced. The flow's own repair here would time the ports
-# against the arrivals of the tree step, while global routing prices the
-# clock wires longer: input paths then looked short of hold by that much and
-# took thousands of hold buffers (6,165 in one build) that missed setup at
-# sign-off. The flow's repair is skipped (SKIP_INCREMENTAL_REPAIR) and runs
-# here once the SDC has been read again with the routed estimate.
+# The port delays count from a register near the mean clock arrival, which
+# the SDC picks when it is sourced. The flow's own repair here (skipped with
+# SKIP_INCREMENTAL_REPAIR) would run on the SDC as the tree step wrote it;
+# it runs here instead, after the SDC has been read again with the routed
+# estimate, so that the reference follows global routing's clock arrivals.
+# The repair still buys about 5,500 hold buffers here, nearly all on scan
+# inputs, whose hold rests on the skew that global routing's clock estimate
+# moves (5,525 in top-route-3).
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]

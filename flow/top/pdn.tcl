@@ -13,10 +13,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # BUMPS
 # Micro-bumps on a square grid of BUMP_PITCH, the first half a pitch in from
 # the die corner, with the supplies in a checkerboard. Each bump column has a
-# VDD and a VSS strap on M9 under its pad, 4.8 um apart.
+# VDD and a VSS strap on M9 under its pad, 4.8 um apart, and a second pair
+# runs midway between the columns.
 set bump_pitch $::env(BUMP_PITCH)
 set bump_pad $::env(BUMP_PAD)
-set m9_width 1.6
+set m9_width 2.0
 set m9_split 4.8
 set first_column [expr {$die_x0 + $bump_pitch / 2.0}]
 
@@ -46,9 +47,13 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.2
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
+# M8 and M9 carry each partition's 49 mW to the bumps: M8 straps of 2 um,
+# the layer's widest, every 6 um, and M9 straps of 2 um every 20 um, a pair
+# under each bump column and one midway. With 1.6 um straps every 10 um and
+# 40 um, the drop at the partitions read 2.3% (VDD) and 2.5% (VSS).
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {$m9_split - $m9_width}] \
-  -pitch $bump_pitch -offset [expr {$first_column - $m9_split / 2.0 - $core_x0}] \
+  -pitch [expr {$bump_pitch / 2.0}] -offset [expr {$first_column - $m9_split / 2.0 - $core_x0}] \
   -starts_with POWER -extend_to_boundary
 
 add_pdn_connect -grid top -layers {M1 M2}
@@ -56,9 +61,12 @@ add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
 # V6 cuts at the default pitch break the via spacing rule.
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
-add_pdn_connect -grid top -layers {M7 M8}
+# V7 and V8 cuts at twice and four times the pitch that the spacing rule
+# needs: the wide M8 and M9 straps would take 2 to 5 million cuts at the
+# tightest pitch, each a shape for the router's check to read.
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch {0.156 0.156}
 # V8 cuts at the default pitch break the via spacing rule.
-add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.456 0.456}
 
 # PARTITIONS
 # The partition's M6 supply wires are its pins. Over each partition, M7 straps
@@ -79,7 +87,7 @@ define_pdn_grid -macro -cells prach_part -name partitions -voltage_domains CORE 
 add_pdn_stripe -grid partitions -layer M7 -width $part_m7_width -spacing $part_m7_spacing \
   -pitch $part_m7_pitch -offset $part_m7_offset
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
-add_pdn_connect -grid partitions -layers {M7 M8}
+add_pdn_connect -grid partitions -layers {M7 M8} -cut_pitch {0.156 0.156}
 
 # TABLE MACROS
 # Their supply pins are M4 rails; M5 straps over the macro join them to the
