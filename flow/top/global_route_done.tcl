@@ -4,9 +4,9 @@
 # SKIP_INCREMENTAL_REPAIR) would run on the SDC as the tree step wrote it;
 # it runs here instead, after the SDC has been read again with the routed
 # estimate, so that the reference follows global routing's clock arrivals.
-# The repair still buys about 5,500 hold buffers here, nearly all on scan
+# The repair still buys 4,000 to 5,500 hold buffers here, nearly all on scan
 # inputs, whose hold rests on the skew that global routing's clock estimate
-# moves (5,525 in top-route-3).
+# moves (4,119 in top-route-3).
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
@@ -18,7 +18,21 @@ detailed_placement
 global_route -end_incremental
 
 estimate_parasitics -global_routing
+
+# PORT HOLD MARGIN
+# Flat timing takes the ports' reference over both levels' registers, which
+# at FF sat 11.6 ps before the top's own in top-route-3 and read a result
+# input's hold at -9.0 ps where the top's sign-off read +2.7 ps. The input
+# ports' minimum delays are taken 15 ps earlier for this repair only, and
+# the SDC is read again after it, so that the written constraints keep their
+# own values.
+set port_hold_margin 15.0
+set_input_delay {*}$core -min -$port_hold_margin [concat $sample_ports $result_inputs $test_inputs]
+set_input_delay {*}$ahb -min -$port_hold_margin [concat $ahb_inputs $ahb_test_inputs]
 repair_timing_helper
+source $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
