@@ -116,11 +116,11 @@ if {$routed} {
   set in [open $lef r]
   set lines [split [read $in] "\n"]
   close $in
+  set parsed [lmap line $lines { regexp -all -inline {\S+} $line }]
   set pin_shapes [dict create]
   set signal_pins {}
   set in_pin 0
-  foreach line $lines {
-    set words [regexp -all -inline {\S+} $line]
+  foreach line $lines words $parsed {
     set first [lindex $words 0]
     if {$first eq "PIN"} {
       set in_pin 1
@@ -145,8 +145,7 @@ if {$routed} {
   set joined [dict create]
   set taken [dict create]
   set in_obs 0
-  foreach line $lines {
-    set words [regexp -all -inline {\S+} $line]
+  foreach line $lines words $parsed {
     set first [lindex $words 0]
     if {!$in_obs && $first eq "OBS"} {
       set in_obs 1
@@ -176,8 +175,7 @@ if {$routed} {
   set dropped 0
   set pin_copies 0
   set layer ""
-  foreach line $lines {
-    set words [regexp -all -inline {\S+} $line]
+  foreach line $lines words $parsed {
     set first [lindex $words 0]
     if {$first eq "PIN"} {
       set in_pin 1
