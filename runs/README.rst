@@ -221,6 +221,26 @@ run decided something.
      - 
      - 
      - 
+   * - top-route-3
+     - top on part-route-2, grid over the partitions, covered abstract
+     - full sign-off, extracted, SS / FF
+     - +64.1
+     - 0
+     - +2.7
+     - 59 edges over the adjusted capacity, all with free tracks
+     - 0 router
+     - 27,686
+     - not recorded
+   * - flat-3
+     - both levels, from the full sign-off runs of top-route-3 and part-route-2
+     - flat timing, extracted, SS / FF
+     - +56.4
+     - 0
+     - -9.0 (a result input, both modes); +2.8 in a build of commit 03b2b21
+     - 
+     - 
+     - 
+     - 
 
 Records
 -------
@@ -254,6 +274,11 @@ Records
 - ``top-route-2.rst``: the top on the signed-off partition, the RTL change
   that its crossing check called for, and its full sign-off.
 - ``flat-2.rst``: both signed-off levels timed flat.
+- ``top-route-3.rst``: the cause of the top's drop and the grid that mends
+  it, the partition abstract that the router's check can read in minutes,
+  the flow's repairs, and the top's full sign-off.
+- ``flat-3.rst``: both levels timed flat on top-route-3, the input hold miss
+  and the margin that a later build gives it.
 
 ``signoff.csv`` is written by the sign-off command (``--record``) and holds
 the main figures of each level's last full run. ``excerpts/`` holds the

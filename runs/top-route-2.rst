@@ -87,3 +87,16 @@ Notes
   the run, and passed.
 - The drop row was added to ``signoff/pending`` while the run was going, so
   the run itself counts the drop as a failure.
+
+Correction
+----------
+
+The reading of the drop above was wrong, as top-route-3 found: the drop
+analysis does not load each partition at one node. It feeds every pin shape
+of the partition at the shape's centre and ties those centres to the
+instance's node (the point at the centre that the voltage file lists). The
+partition's supply pins are 168 M6 wires a net, 32 nm wide and 144 um long,
+so the current entered each wire at its middle and ran along it to the
+nearest V6 under an M7 strap, several micrometres away; that thin stretch of wire
+made most of the 16 to 25 mV. The item was not a fault of the tool, and
+top-route-3 mends the grid instead.
