@@ -81,3 +81,15 @@ Not checked
 - The earlier sign-off runs of this session, stopped or failed on stale
   pending rows and the drop, are not recorded apart from the drop figure
   above.
+
+Second full sign-off
+--------------------
+
+The top's full sign-off of top-route-3 failed ``levels``: the partition's
+report above predated the RTL-freeze commit (395b613), whose sequencer file
+the partition's bench reads. The partition's layout has not changed since
+commit e11bf53; it was signed off again in full on the sources of commit
+321517f (``excerpts/part-signoff-2.txt``, with ``--record``): SIGNOFF PASS,
+with the same figures (setup +56.4 ps at SS, hold +14.6 ps at FF, 48.95 mW,
+drop 0.50% / 0.50%, coverage 98.5% of lines and 97.5% of branches, mutants
+26 of 30, DRC and LVS clean).
