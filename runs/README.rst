@@ -241,6 +241,26 @@ run decided something.
      - 
      - 
      - 
+   * - top-route-3 (second run)
+     - top from commit 03b2b21's flow, input ports' extra hold
+     - full sign-off, extracted, SS / FF
+     - +43.3
+     - 0
+     - +3.9
+     - 
+     - 0 router
+     - 27,686
+     - not recorded
+   * - flat-4
+     - both levels, from the second full runs of top-route-3 and part-route-2
+     - flat timing, extracted, SS / FF
+     - +56.4
+     - 0
+     - +2.8
+     - 
+     - 
+     - 
+     - 
 
 Records
 -------
@@ -279,6 +299,7 @@ Records
   the flow's repairs, and the top's full sign-off.
 - ``flat-3.rst``: both levels timed flat on top-route-3, the input hold miss
   and the margin that a later build gives it.
+- ``flat-4.rst``: both levels timed flat on the top's second full sign-off.
 
 ``signoff.csv`` is written by the sign-off command (``--record``) and holds
 the main figures of each level's last full run. ``excerpts/`` holds the

@@ -120,3 +120,16 @@ into the run), gatesim, and coverage (97.3% of lines, 95.8% of branches).
 Flat timing of this layout misses hold on a result input (``flat-3.rst``);
 commit 03b2b21 adds the margin, and a build of it was timed but not signed
 off in full.
+
+Second full sign-off
+--------------------
+
+The top was built from commit 03b2b21's flow (the input ports' extra hold
+at global route, see ``flat-3.rst``) and signed off in full at commit
+6566922, after the partition's second full sign-off
+(``excerpts/top-signoff-3.txt``, with ``--record``). It ends SIGNOFF OPEN:
+every check passes but the mutants, open on their pending row (25 of 30).
+Setup +43.3 ps at SS and hold +3.9 ps at FF in both modes; power 405.7 mW
+with the partitions, drop 1.63% (VDD, 10.3 mV) and 1.57% (VSS, 9.9 mV); ``levels``
+passes on the partition's new report. Flat timing of this layout passes
+(``flat-4.rst``).

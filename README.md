@@ -21,8 +21,8 @@ their abstracts. The routed partition is in `runs/part-route-2.png`.
 |---|---|---|---|
 | setup at SS, placed, partition | WNS no worse than -45 ps (5%) | -33.9 ps | part-route-2, placement |
 | setup and hold, routed partition, extracted | 0 ps | setup +56.4 ps at SS, hold +14.6 ps at FF | part-route-2, full sign-off, repeated at 321517f (estimate: typical-only memory views) |
-| setup and hold, routed top, extracted | 0 ps | setup +64.1 ps at SS, hold +2.7 ps at FF | top-route-3, full sign-off (estimate: typical-only memory views) |
-| flat timing across both levels | 0 ps | setup +56.4 ps; hold misses by 9.0 ps in both modes on the result-ready input (+2.8 ps in a build of commit 03b2b21, not signed off in full); no net without parasitics | flat-3, `make flat-timing` |
+| setup and hold, routed top, extracted | 0 ps | setup +43.3 ps at SS, hold +3.9 ps at FF | top-route-3, second full sign-off (estimate: typical-only memory views) |
+| flat timing across both levels | 0 ps | setup +56.4 ps, hold +2.8 ps in both modes; no net without parasitics | flat-4, `make flat-timing` |
 | scaler-to-write slack (DR-8) | 200 ps | +619.4 ps | part-route-2, placement |
 | 839-point DFT, cycles x lanes | 30,000 | 26,467 x 1 | bench, workload run |
 | 139-point DFT, cycles x lanes | 6,400 | 5,615 x 1 | bench, workload run |
@@ -33,7 +33,7 @@ their abstracts. The routed partition is in `runs/part-route-2.png`.
 | partition utilization | 52% | 52.3% placed, 54.0% routed | `make check-utilization` |
 | SLVT share | 28% at most | 8.2% partition, 5.3% top | `make check-vt check-vt-top` |
 | static drop, partition | 1.0% | 0.50% VDD, 0.50% VSS | part-route-2, full sign-off (estimate) |
-| static drop, top | 2.0% | 1.63% VDD, 1.57% VSS, with each partition's 48.95 mW | top-route-3, full sign-off (estimate) |
+| static drop, top | 2.0% | 1.63% VDD, 1.57% VSS, with each partition's 48.95 mW | top-route-3, second full sign-off (estimate) |
 | channels between stacked partitions | 10 um | 9.86 um | top placement report |
 | partition ports | east edge only | all on the east edge | floorplan check |
 | reserved M6 tracks | every third track free | 1,273 tracks, no partition wire or via on them | `make check-m6` |
@@ -44,13 +44,11 @@ their abstracts. The routed partition is in `runs/part-route-2.png`.
 | bins against an exact DFT | | -35 to -42 dB peak error | `model/float_ref.py` |
 
 Figures come from the partition's layout at commit e11bf53 with its full
-sign-off repeated at commit 321517f, the top's layout and full sign-off at
-commit 6efd8ce (the RTL's last change, the sequencer's slip
-level, is in both), the own checks and flat timing on those layouts, and the
-CI run of the bench, coverage and mutants. Commit 03b2b21 changes only the
-top's repair at global route (more hold on the input ports); a build of it
-was timed (sign-off's slack and electrical checks, and flat timing), not
-signed off in full. Each run is recorded in `runs/`, with excerpts of the
+sign-off repeated at commit 321517f, the top's layout from the flow of
+commit 03b2b21 with its full sign-off at commit 6566922 (the RTL's last
+change, the sequencer's slip level, is in both), flat timing on those two
+runs, the own checks on those layouts, and the CI run of the bench,
+coverage and mutants. Each run is recorded in `runs/`, with excerpts of the
 sign-off reports in `runs/excerpts/`. Timing and power figures that include
 the memories rest on their single, typical view (with a 10% derate) and are
 estimates, and so are the drop figures: the memories count what their
@@ -68,39 +66,30 @@ Closed: the specification and interface, the design review table, the
 bit-accurate reference model, the full RTL of both levels at full size (one
 lane, chosen to come nearest the planned cells), the self-checking bench,
 constraints by mode, both levels placed and routed to GDS, the partition
-signed off in full, a full sign-off of the top in which every check but one
-passes (mutants open on their pending row, and ``levels``, below), flat
-timing across both levels, coverage in CI, and the project's own checks
+signed off in full, the top's full sign-off (SIGNOFF OPEN: every check
+passes but the mutants, open on their pending row; an earlier run failed
+only ``levels``, on the partition's report from before the RTL freeze, and
+the partition was signed off again), flat timing across both levels (FLAT
+PASS), coverage in CI, and the project's own checks
 (scan shift, four-state reset, Vt mix, utilization, clock slew, M6 tracks,
 broadcast latency), each shown to fail on a bad input.
 
 Open:
 
-- the top's full sign-off (commit 6efd8ce) ends SIGNOFF FAIL on ``levels``
-  alone: the partition's sign-off report predated the RTL freeze commit,
-  whose sequencer file the partition's bench reads. The partition was
-  signed off again on the current sources (SIGNOFF PASS, unchanged
-  figures); the top's full run on that report was still going when this
-  was written;
 - the top's mutant check catches 25 of 30 against 26; the five survivors
   change nothing that the interface defines (see `signoff/pending`);
-- flat timing of the signed-off top misses hold by 9.0 ps on the
-  result-ready input, which the top's own sign-off reads at +2.7 ps: flat
-  timing takes the ports' reference over both levels' registers
-  (`runs/flat-3.rst`); commit 03b2b21 gives the input ports 15 ps more hold
-  at global route, and a build of it passes flat timing at +2.8 ps, but that
-  build has not been signed off in full;
-- the top's hold margins are thin: +2.7 ps at FF in its sign-off, and the
-  repair at global route buys 4,000 to 5,500 hold buffers, nearly all on
-  scan inputs;
+- the top's hold margins are thin: +3.9 ps at FF in its sign-off and
+  +2.8 ps flat on the result-ready input, and the repair at global route
+  buys 4,000 to 5,500 hold buffers, nearly all on scan inputs;
 - format 3 loses repetitions of the later antennas (second review, R-2);
 - the bench takes 50 to 63 s in the sign-off tool's own count, over its
   40 s advice;
 - the late rounding change, which follows sign-off of the frozen design.
 
 Sign-off excerpts: the partition in `runs/excerpts/part-signoff-2.txt`, the
-top in `runs/excerpts/top-signoff-2.txt` (records `runs/top-route-3.rst`
-and `runs/flat-3.rst`).
+top in `runs/excerpts/top-signoff-3.txt` and, for the first run,
+`runs/excerpts/top-signoff-2.txt` (records `runs/top-route-3.rst`,
+`runs/flat-3.rst` and `runs/flat-4.rst`).
 
 ## Using the repository
 
