@@ -2,7 +2,7 @@ include tools/flow.mk
 include tools/checks.mk
 include tools/flat.mk
 
-.PHONY: all synth part-place part-report part-views part-image check-floorplan part-cts part-grt part-route part-final part-handoff part-final-image part-signoff top-place top-report top-image top-cts top-grt top-route top-final top-final-image equiv early design test model-test clean
+.PHONY: all synth part-place part-report part-views part-image check-floorplan part-cts part-grt part-route part-final part-handoff part-final-image part-signoff signoff top-place top-report top-image top-cts top-grt top-route top-final top-final-image equiv early design test model-test clean
 
 all: part-place check-floorplan
 
@@ -65,6 +65,17 @@ design:
 
 part-signoff: build/part/6_final.def
 	signoff run signoff/prach_part.toml --out build/signoff/prach_part -j 8
+
+# Both levels from their sources to GDS, each signed off in full (the top's
+# levels check reads the partition's run), then the own checks of the routed
+# layouts and flat timing across the hierarchy.
+SIGNOFF_JOBS ?= 13
+signoff:
+	$(MAKE) part-final part-views part-final-image
+	signoff run signoff/prach_part.toml -j $(SIGNOFF_JOBS) --record
+	$(MAKE) top-final top-final-image
+	signoff run signoff/prach_top.toml -j $(SIGNOFF_JOBS) --record
+	$(MAKE) checks checks-top flat-timing
 
 early: $(PART_RESULTS)/3_place.odb $(PART_PLACED_VIEW_FILES) build/top/synth/prach_top.v
 	signoff run signoff/prach_part.toml --early build/part/3_place.def

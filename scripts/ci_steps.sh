@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # Steps of the test command: model and unit benches, sign-off front checks
 # with coverage and mutants, the partition through placement, equivalence,
-# early sign-off and the floorplan check, then the partition to GDS and the
-# project's own checks. Prints one line per step and a closing count.
+# early sign-off at both levels, the floorplan and scan check, and the
+# self-tests of the own checks. Routing and the checks of routed layouts are
+# left to make signoff. Prints one line per step and a closing count.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -73,14 +74,8 @@ step top-synth make build/top/synth/prach_top.v
 step early-top signoff run signoff/prach_top.toml --early build/top/synth/prach_top.v -D views=views_placed --out build/ci/early-top
 step floorplan make check-floorplan
 
-# BOTH LEVELS TO GDS AND OWN CHECKS
-# Clock trees, routing and GDS take a few minutes a level, so the project's
-# own checks of the routed partition and top run here too, and each check is
-# shown to fail on its bad case.
-step part-route make part-final part-views
-step checks make checks
-step top-route make top-final
-step checks-top make checks-top
+# SELF-TESTS OF THE OWN CHECKS
+# Each check on its bad case; the clock slew case reads the placed partition.
 step checks-selftest make checks-selftest
 step flat-selftest make flat-selftest
 
