@@ -40,6 +40,24 @@ build/top/synth/prach_top.v: $(TOP_RTL) constraints/prach_top.sdc tools/synth.tc
 	SYNTH_THREADS=$(THREADS) $(SYNTH) tools/synth.tcl > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	grep -h "FLOW-040" $(@D)/synth.log
 
+# CELLS BY UNIT
+# The same synthesis with every module kept, for the count by unit in the
+# specification. The flat netlists above are the ones laid out.
+.PHONY: cell-counts
+cell-counts: build/units/prach_part/units.rpt build/units/prach_top/units.rpt
+
+build/units/prach_part/units.rpt: $(PART_RTL) constraints/prach_part.sdc tools/synth.tcl
+	mkdir -p $(@D)
+	SYNTH_BY_UNIT=1 SYNTH_TOP=prach_part SYNTH_FILES="$(PART_RTL)" SYNTH_SDC=constraints/prach_part.sdc \
+	SYNTH_LIBS="$(SS_LIBS) $(PART_MACRO_LIBS)" SYNTH_OUT=$(@D) SYNTH_THREADS=$(THREADS) \
+	$(SYNTH) tools/synth.tcl > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+
+build/units/prach_top/units.rpt: $(TOP_RTL) constraints/prach_top.sdc tools/synth.tcl
+	mkdir -p $(@D)
+	SYNTH_BY_UNIT=1 SYNTH_TOP=prach_top SYNTH_FILES="$(filter-out %rtl/part/%,$(TOP_RTL)) $(filter %rtl/part/prach_part.sv,$(TOP_RTL))" SYNTH_BLACKBOXES=prach_part \
+	SYNTH_SDC=constraints/prach_top.sdc SYNTH_LIBS="$(SS_LIBS) $(TOP_MACRO_LIBS)" SYNTH_OUT=$(@D) \
+	SYNTH_THREADS=$(THREADS) $(SYNTH) tools/synth.tcl > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+
 # PARTITION FLOW
 # The flow copies the netlist in place of its own synthesis. Naming its
 # netlist and SDC as old keeps make from redoing the earlier stages.

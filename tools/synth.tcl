@@ -28,6 +28,13 @@ foreach box [split [string trim [expr {[info exists ::env(SYNTH_BLACKBOXES)] ? $
   }
 }
 read_rtl -top $top {*}$::env(SYNTH_FILES)
+
+# A run for the cell count by unit keeps every module, with logic still
+# optimised across their borders.
+set by_unit [expr {[info exists ::env(SYNTH_BY_UNIT)] && $::env(SYNTH_BY_UNIT) eq "1"}]
+if {$by_unit} {
+  set_keep_hierarchy -all -across
+}
 link_design $top
 
 # CONSTRAINTS
@@ -43,6 +50,9 @@ write_netlist -flat $out/$top.v
 # REPORTS
 report_results > $out/results.rpt
 report_cell_usage -flat > $out/cells.rpt
+if {$by_unit} {
+  report_cell_usage > $out/units.rpt
+}
 report_design_area > $out/area.rpt
 report_checks -path_count 5 > $out/timing.rpt
 report_checks -group_path_count 1 -format end > $out/groups.rpt
