@@ -51,7 +51,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30
 export PRE_CTS_TCL = $(PART_FLOW)/cts_prepare.tcl
 export POST_CTS_TCL = $(PART_FLOW)/cts_done.tcl
-export HOLD_SLACK_MARGIN = 20
+# Hold between registers is repaired to 10 ps, 3 ps more than the most that
+# such a path near the margin lost from the flow's estimate to sign-off.
+# Ports and memory pins get 10 ps more (hold_margins.tcl).
+export HOLD_SLACK_MARGIN = 10
+export PORT_HOLD_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # ROUTING

@@ -13,16 +13,22 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# SCAN ORDER
+# The chains are threaded again along the tree, before the repair, so that
+# nearly every scan input shares its clock leaf with the flop that feeds it.
+source $::env(PART_FLOW)/../common/scan.tcl
+scan_order_by_leaf [ord::get_db_block] $::env(SCAN_CHAINS)
+
 # PORT BUDGETS AFTER THE TREE
 # The SDC is read again with the tree built, so that the port delays count
 # from the registers' mean clock arrival at each corner.
-set ::clock_tree_built 1
-source $::env(PART_SDC)
-set_propagated_clock [all_clocks]
+source $::env(PART_FLOW)/hold_margins.tcl
+read_part_sdc $::env(PORT_HOLD_MARGIN)
 estimate_parasitics -placement
 
 # REPAIR
 repair_timing_helper
+read_part_sdc
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

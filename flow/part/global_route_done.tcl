@@ -1,3 +1,6 @@
+# CONSTRAINTS WITHOUT THE HOLD MARGINS
+read_part_sdc
+
 # SLACK AT GLOBAL ROUTE
 # Detailed routing starts only from a clean global route with timing nearly
 # met, so the figures are printed here, on global route parasitics.

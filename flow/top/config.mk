@@ -72,7 +72,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS            = -sink_clustering_enable -repair_clock_nets -max_skew 30
 export PRE_CTS_TCL         = $(TOP_FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL        = $(TOP_FLOW_DIR)/cts_done.tcl
-export HOLD_SLACK_MARGIN   = 20
+# Hold is repaired to 10 ps at the tree and to 5 ps at global route, whose
+# estimate came within 4 ps of sign-off on every path near that margin.
+export HOLD_SLACK_MARGIN   = 10
 # Hold repair at global route lengthens some paths again: with no setup
 # margin at the tree, a result input missed setup by 5 ps at sign-off.
 export SETUP_SLACK_MARGIN  = 20

@@ -1,3 +1,11 @@
+# SCAN ORDER
+# The top's flops on each chain are threaded again along the tree, before
+# the repair, so that nearly every scan input shares its clock leaf with the
+# flop that feeds it. The flops at the ports and beside the partitions' scan
+# pins stay where the stitch put them.
+source $::env(TOP_FLOW_DIR)/../common/scan.tcl
+scan_order_by_leaf [ord::get_db_block] $::env(SCAN_CHAINS)
+
 # PORT BUDGETS AFTER THE TREE
 # The SDC is read again with the tree built, so that the port delays count
 # from the registers' mean clock arrival at each corner.
@@ -7,9 +15,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # REPAIR
-# The scan inputs' hold repair alone takes more buffers than the default
-# limit (a fifth of the instances), which stopped the repair short of its
-# margin on 1,251 endpoints.
+# Before the chains followed the tree, the scan inputs' hold repair alone
+# took more buffers than the default limit (a fifth of the instances), which
+# stopped the repair short of its margin on 1,251 endpoints. The limit stays
+# raised.
 repair_timing_helper -max_buffer_percent 40
 
 # SHIFT-MODE HOLD

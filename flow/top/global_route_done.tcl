@@ -4,9 +4,10 @@
 # SKIP_INCREMENTAL_REPAIR) would run on the SDC as the tree step wrote it;
 # it runs here instead, after the SDC has been read again with the routed
 # estimate, so that the reference follows global routing's clock arrivals.
-# The repair still buys 4,000 to 5,500 hold buffers here, nearly all on scan
-# inputs, whose hold rests on the skew that global routing's clock estimate
-# moves (4,119 in top-route-3).
+# Global routing's clock estimate moves the skew between leaves, which cost
+# 4,000 to 5,500 hold buffers here while the scan chains crossed leaves at
+# nearly every flop. With the chains along the tree it buys about 2,000,
+# most of them on data pins and about a hundred on scan inputs.
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
