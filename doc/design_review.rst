@@ -120,9 +120,10 @@ Second review
      - At format 3's real rate, capture reaches the previous repetition's
        words before antenna 3's block is sent.
      - serious
-     - Open: the drop rule keeps data correct, but repetitions of antennas 2
-       and 3 are lost. A shared pool of ring words is the planned fix.
-     - listed as open
+     - Fixed: the four antennas share a pool of 64 pages of 16 ring words,
+       and each page goes back as soon as its last word has been read.
+     - bench run ``fmt3``, model tests ``test_format3_sends_every_repetition``
+       and ``test_format3_page_margin``
    * - R-3
      - A short occasion that starts at symbol 0 of a slot has a prefix 32
        samples longer.
@@ -154,3 +155,82 @@ Second review
        all four antennas.
      - bench run ``errors``, model test
        ``test_parse_parity_on_symbol_start_word``, front-end case ``a1``
+
+Review of the capture pool
+--------------------------
+
+The page pool and the rules for refused transforms were reviewed by working
+cases through the specification with an event model of the written rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P-1
+     - A window that opens late, or ``CTRL[0]`` cleared in an occasion,
+       leaves an antenna's commands one repetition behind its queue for good,
+       and in format 3 the lagging repetitions then hold the pages that the
+       next ones need.
+     - serious
+     - Per antenna an owed count of commands that found no repetition, which
+       discards the next arrivals. Clearing ``CTRL[0]`` sends ``FLUSH``,
+       which ends the windows and discards every queued repetition. A command
+       of the wrong size discards its repetition.
+     - partition unit bench runs ``prach_part_owe``, ``prach_part_flush``
+       and ``prach_part_mismatch``, unit bench ``tb_seq`` (disable), model
+       tests ``test_early_command_is_owed_the_next_repetition``,
+       ``test_flush_drops_queued_and_captured_repetitions`` and
+       ``test_size_mismatch_discards_the_repetition``
+   * - P-2
+     - A repetition that finds its queue full needs a fifth descriptor, and
+       discarding a dropped descriptor would return its pages a second time.
+     - minor
+     - Such a repetition leaves no descriptor, and the owed count brings the
+       commands back. A dropped descriptor returns no pages.
+     - partition unit bench (every page back at the end of each run)
+   * - P-3
+     - A page freed while ``rd_page`` still names it lets the reader follow a
+       link written for another repetition and free a page that it does not
+       own.
+     - serious
+     - ``rd_page`` takes the linked page in the cycle in which the last read
+       of a page is granted, before ``rel_valid``.
+     - unit bench ``tb_result_out``, partition unit bench page ownership
+       check
+   * - P-4
+     - With one lane the next transform's premultiply holds the result reads
+       to one ring word per four cycles, so the format 3 margin is about
+       3,470 cycles, not 3,800.
+     - minor
+     - Margin derived at that rate. The model reads the first block of each
+       round at that rate and is checked with 3,400 cycles added.
+     - model test ``test_format3_page_margin``
+   * - P-5
+     - The return time of a discarded repetition's pages was given as 150
+       cycles in one document and 64 in the other.
+     - minor
+     - One figure, 58 cycles, from the walk's two lookup cycles in four and
+       the order of walks. Drops are back within 142 cycles.
+     - partition unit bench runs ``prach_part_refuse`` and
+       ``prach_part_mismatch``
+   * - P-6
+     - The A2 example holds only if the framer resumes early enough for
+       every partition's block in progress to leave.
+     - minor
+     - The bound is stated: at least 730 cycles before repetition 2's
+       command.
+     - model test ``test_refused_transform_discards_its_repetition``
+   * - P-7
+     - A repetition that ends after the next window has opened could take
+       that window's occasion count.
+     - minor
+     - The count moves on at the window start, travels in the occasion's
+       settings copy and is latched with the repetition's first sample, as
+       the RTL already did.
+     - partition unit bench run ``prach_part_flush`` (occasion count after a
+       cancelled window)

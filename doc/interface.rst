@@ -198,6 +198,14 @@ while ``res_valid`` is high and ``res_ready`` low. Blocks from the eight
 partitions are sent whole, one after another, in round-robin order of the
 partitions that have a block waiting.
 
+While ``res_valid`` is low, ``res_last`` and ``res_data`` keep the last word
+that moved, so they change only in a cycle in which ``res_valid`` is high. A
+core reset clears both to 0 in the cycle in which ``res_valid`` falls, and
+they stay 0 until the first word after the reset. This holds in functional
+mode only. With ``test_mode`` high every clock gate is open, so the result
+registers load in every cycle and the word may change while ``res_valid`` is
+low.
+
 A block is one header word followed by ceil(N/2) data words; ``res_last``
 marks its last word. Header fields:
 
@@ -213,7 +221,8 @@ marks its last word. Header fields:
    * - 55:54
      - antenna
    * - 53:46
-     - occasion count, modulo 256, counted by the partition from reset
+     - occasion count, modulo 256: the windows the partition has opened
+       since reset before the one that holds the repetition's first sample
    * - 45:42
      - repetition within the occasion
    * - 41:36
@@ -248,6 +257,16 @@ status) first waits for every posted core write to be taken, so a read never
 overtakes a clear, and then holds ``hreadyout`` low until the core has
 answered.
 
+Outside the data phase of a read, ``hrdata`` shows the current value of the
+register that the last accepted transfer addressed, whether it was a read or a
+write. A transfer that gets ERROR does not change the register shown, and
+after an AHB reset it is ``ID``. The value follows the register: in the data
+phase of a write it is the value before the write, and from the next cycle the
+value written, as a read would return it (0 for ``COMMIT`` and ``TBL_Q``). For
+``PART_STS`` it is the answer of the last partition status read, and for
+``STATUS`` it follows the status bits. Outside a data phase ``hreadyout`` is
+high and ``hresp`` low.
+
 Register map
 ~~~~~~~~~~~~
 
@@ -265,7 +284,8 @@ Register map
    * - 0x004
      - ``CTRL``
      - RW
-     - [0] sequencer enable (to core), [1] interrupt enable
+     - [0] sequencer enable (to core), clearing it flushes the partitions;
+       [1] interrupt enable
    * - 0x008
      - ``COMMIT``
      - WO
@@ -423,6 +443,9 @@ table entry) and ``bc_word1`` (odd table entry) as a table pair. Command field:
    * - 2
      - ``DFT_START``
      - [1:0] antenna, [2] size (1: N = 839, M = 2048; 0: N = 139, M = 512)
+   * - 3
+     - ``FLUSH``
+     - 
 
 ``OCC_START`` is issued once a symbol before the occasion. Every
 ``OCC_START`` arms an occasion, and only the apply bit changes the current
@@ -433,25 +456,51 @@ start of its own stream. A second ``OCC_START`` while one is still waiting for
 its symbol start replaces it, and an occasion with a reserved format code is
 not started.
 
+``FLUSH`` is sent once when ``CTRL[0]`` is cleared. Each partition then:
+
+- ends its open occasion windows and cancels one still waiting for its symbol
+  start, so the repetition being captured on each antenna is dropped and no
+  later one starts;
+- discards every repetition in its capture queues and returns their pages;
+- clears the owed counts (below);
+- lets a running transform finish, and sends its block and every finished
+  block.
+
+A flush sets no status flag. It returns the pages of at most 20 repetitions
+(16 queued and 4 in capture) at up to 28 cycles each, about 560 cycles, far
+less than the time to the next window, which opens no sooner than a symbol
+after ``CTRL[0]`` is set again.
+
 ``DFT_START`` starts the transform of the oldest captured repetition of the
-named antenna, with the size given by the command. For a dropped repetition
-the transform runs in step but writes nothing back to the ring and sends no
-block. Without any captured repetition the partition makes no bank access for
-that command and sets the overrun flag. A repetition that finds its antenna's
-queue of four captured repetitions full is dropped. A ``DFT_START`` that
-arrives while the partition's transform is running is refused: it takes no
-repetition, sets the overrun flag, and the running transform continues. A
-``DFT_START`` that finds the partition's queue of four finished blocks full is
-refused like an overrun: it takes no repetition, sets the overrun flag, and the
-repetition stays captured for a later command. The queue holds the blocks
-waiting behind the one being sent, and a block is counted from the cycle after
-its transform's length, so a ``DFT_START`` in that cycle already sees it. The
-schedule after an accepted ``DFT_START`` is fixed: with the cycle in which
-``DFT_START`` is in the partition's input register as cycle 0, table pair k of
-each table phase is in the input register in cycle S + 4 + k·C, where C is
-2/LANES and S is the phase's start cycle from the specification's schedule
-table. The top issues the next ``DFT_START`` no earlier than the cycle after
-the previous transform's length.
+named antenna, with the size given by the command. The schedule after an
+accepted ``DFT_START`` is fixed: with the cycle in which ``DFT_START`` is in
+the partition's input register as cycle 0, table pair k of each table phase
+is in the input register in cycle S + 4 + k·C, where C is 2/LANES and S is
+the phase's start cycle from the specification's schedule table. The top
+issues the next ``DFT_START`` no earlier than the cycle after the previous
+transform's length.
+
+A repetition is dropped when its first sample finds its antenna's queue of
+four captured repetitions full, or when it needs a page of ring space and none
+is free. For a dropped repetition the transform runs in step but writes
+nothing back to the ring and sends no block.
+
+A ``DFT_START`` is refused, and sets the overrun flag, in these cases:
+
+- Without any captured repetition of the named antenna it takes nothing, the
+  partition makes no bank access for it, and the antenna's owed count goes
+  up by one.
+- While the partition's transform is running, or within 58 cycles after a
+  ``DFT_START`` that discarded a repetition, while that repetition's pages
+  are still being returned, it takes no repetition, and the running
+  transform continues. The top never issues two commands so close together.
+- When it finds the partition's queue of four finished blocks full, or when
+  its size bit differs from the size of the oldest captured repetition of
+  the named antenna, it still takes that repetition and discards it: no
+  transform runs, no block is sent, and the repetition's ring pages are
+  freed. The result queue holds the blocks waiting behind the one being
+  sent, and a block is counted from the cycle after its transform's length,
+  so a ``DFT_START`` in that cycle already sees it.
 
 The path from the top's table address register to every partition's input
 register is exactly 5 cycles, and the command travels alongside.
@@ -462,8 +511,61 @@ Results and credits
 After reset the partition holds 4 credits. It sends a word (``res_valid``
 high for one cycle) only while it holds a credit, and spends one for each word.
 The top returns one credit (``res_credit`` high for one cycle) for each word
-that leaves its four-word buffer. A repetition whose capture was dropped
+that leaves its four-word buffer. A repetition that was dropped or discarded
 sends no block.
+
+Refused transforms
+~~~~~~~~~~~~~~~~~~
+
+Each antenna's commands and its queue of captured repetitions must stay in
+step, so that every command takes the repetition that the sequencer issued it
+for. A command that finds a repetition takes it, whether that repetition is
+transformed, runs in step as dropped, or is discarded. Three rules bring them
+back in step when they slip:
+
+- Owed count. Each antenna counts, up to 7, the commands refused because
+  they found no repetition. A repetition of that antenna that arrives while
+  the count is not zero is discarded as it arrives: its pages go back, it
+  leaves no descriptor and sends no block, and the count goes down by one. A
+  repetition arrives when its last word is written, or when it is dropped
+  for want of a page. This covers a window that opens late (a symbol start
+  moved, or missed by one partition), where a repetition's capture ends
+  after its command.
+- Flush. Clearing ``CTRL[0]`` leaves captured repetitions without commands,
+  and the ``FLUSH`` that it sends discards them and clears the owed counts.
+- A repetition that finds its antenna's queue full is dropped and leaves no
+  descriptor. The command issued for it takes the next repetition, and so on
+  until a command finds the queue empty. That command is refused and owed,
+  and the repetition that arrives next is discarded.
+
+The result queue fills only when the framer has held ``res_ready`` low for
+about four transforms. Then:
+
+- Blocks sent: every block belongs to a repetition whose transform ran, and
+  its header carries that repetition's own occasion count, antenna and
+  repetition number, which travel with it from its capture. A dropped or
+  discarded repetition leaves a gap in the repetition numbers of its antenna
+  and occasion. No block is sent under another occasion or repetition.
+- Status: each refused command sets the overrun flag and each dropped
+  repetition the drop flag, in ``PART_STS`` and towards ``irq``. The header of
+  every block that leaves the job queue afterwards shows them until software
+  clears them.
+- Recovery: once the framer takes words again the job queue drains, and the
+  next ``DFT_START`` of each antenna is accepted and takes the repetition it
+  was issued for. With the framer held, a partition keeps five blocks, the one
+  being sent and four waiting, and discards the repetitions of later
+  commands.
+
+For example, with A2 at symbol 2 and the framer held from the start, the
+fifth block (repetition 1, antenna 0) fills the queue. The commands of
+repetition 1 on antennas 1 to 3 discard their repetitions and set the
+overrun flag. Every partition's queue must drain before repetition 2's first
+command reaches it, and the eight partitions' blocks in progress take
+8 · (89 + 2), about 730 cycles, at the output. If the framer resumes at least
+730 cycles before that command, repetition 2's commands take repetition 2,
+and each partition sends 13 blocks: repetition 0 on all four antennas,
+repetition 1 on antenna 0, and repetitions 2 and 3 on all four, every one
+after the first with the overrun flag in its header.
 
 Status flags
 ~~~~~~~~~~~~
@@ -482,13 +584,15 @@ Status flags
      - a good sample word had an unexpected antenna tag
    * - 2
      - drop
-     - a repetition was dropped because its capture would overwrite unread
-       input or an unsent result
+     - a repetition was dropped: its first sample found its antenna's queue
+       of four captured repetitions full, or it needed a page of ring space
+       and none was free
    * - 3
      - overrun
-     - a transform was started with no captured repetition of that antenna,
-       while a transform was running, or while four finished blocks were
-       waiting to be sent
+     - a ``DFT_START`` was refused: no captured repetition of its antenna, a
+       transform running or a discarded repetition's pages still being
+       returned, four finished blocks waiting or a size that differs from the
+       repetition's (its repetition is then discarded)
    * - 7:4
      - 0
      - 

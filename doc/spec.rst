@@ -190,26 +190,95 @@ Horner's rule with the factor 6 kept until the end.
 Capture
 ~~~~~~~
 
-Each antenna has a ring of 256 bank words. Repetition r of an antenna is
-written from the ring pointer onwards, four samples a word (sample 4w + s in
-slot s, I in bits 32s + 15 to 32s and Q in bits 32s + 31 to 32s + 16), in
-ceil(N/4) words (210 or 35), with the unused slots of the last word zero. The
-pointer then moves on by that many words, modulo 256. It is 0 after reset.
+The four antennas share one pool of ring space, the 1,024 ring words of both
+bank groups, in 64 pages of 16 words. A repetition is written four samples a
+word (sample 4w + s in slot s, I in bits 32s + 15 to 32s and Q in bits
+32s + 31 to 32s + 16), in ceil(N/4) words (210 or 35), with the unused slots
+of the last word zero. It starts on a page of its own, and its word x is word
+x mod 16 of its page x div 16, so it takes 14 pages for N = 839 and 3 for
+N = 139.
 
-A repetition's words are protected from capture from when they are written
-until the repetition's result block has been sent. Capture checks each word
-before it writes it. If the word is protected, the repetition being captured
-is dropped: it writes no further word, its descriptor is queued as dropped,
-the drop flag is set, and the ring pointer goes back to where that repetition
-started, so the next repetition starts there. A dropped repetition's transform
-still runs in step with the other partitions, and it sends no block.
+A page is taken when the first word that goes into it is written, and it is
+always the lowest-numbered free page. Capture links each new page to the page
+before it, so a repetition is a chain of pages, and its descriptor holds the
+first page. The engine and the result reads walk the chain in word order and
+only ever need the page linked after the current one.
 
-With formats 0 to 2, a repetition reaches the words of the one before it only
-after 46 words, about 194,000 cycles, long after that one's four transforms
-and blocks are done. Format 3's repetitions are four times shorter, so they
-reach the previous repetition's words after about 48,500 cycles, before the
-fourth antenna's block is sent (51,616 cycles with two lanes). That case is
-open: the drop rule keeps the data correct, but repetitions are lost.
+- A page of a block that is sent goes back to the pool as soon as
+  ``result_out`` has read its last word for the block, so a block's pages are
+  all free a few words before its last word leaves.
+- The pages of a dropped or discarded repetition go back by a walk along its
+  chain. The walk has two of every four lookup cycles, so it returns two pages
+  every four cycles, and 14 pages take at most 28 cycles. Walks go one at a
+  time: a discard by a ``DFT_START`` first, then dropped repetitions in
+  antenna order, then the repetitions of a flush.
+- A discard by a ``DFT_START`` starts 2 cycles after the command and waits
+  for at most the walk under way, so its pages are back at most
+  2 + 28 + 28 = 58 cycles after the command. The partition refuses commands
+  until then (``doc/interface.rst``).
+- The pages of a dropped repetition wait at most for the walk under way, a
+  discard and the walks of three other antennas, so they are back within
+  2 + 5 · 28 = 142 cycles. Its antenna is held for that time, which the
+  resampler's history of about 576 cycles covers.
+
+A repetition is dropped, and the drop flag set, in two cases:
+
+- Its first sample finds its antenna's queue of four captured repetitions
+  full. It writes nothing and leaves no descriptor.
+- A word that starts a page finds no free page. It writes no further word,
+  its pages go back, and its descriptor is queued as dropped, so that its
+  transform slot is kept. The transform runs in step with the other
+  partitions and sends no block. Discarding a dropped descriptor returns no
+  pages, since they went back at the drop.
+
+Each repetition carries the occasion count of the window that holds its first
+sample. The count moves on when a window opens at its symbol start, travels in
+the occasion's copy of the settings, and is latched by capture with the
+repetition's first sample, so a repetition that ends after the next window
+has opened still carries its own count. An ``OCC_START`` that is replaced or
+flushed before its symbol start takes no count.
+
+The pool is sized by format 3 with one lane, whose repetitions write a word
+every 1,053 cycles, four times as often as formats 0 to 2:
+
+- When repetition r is queued, its 56 pages are held on the four antennas.
+  The 8 free pages cover the first two pages of repetition r + 1 on every
+  antenna, and the third is needed 33,246 cycles after the queue point.
+- Antenna 0's transform ends 25,617 cycles after its ``DFT_START``, which
+  reaches the partition about 6 cycles after the queue point. A 421-word block
+  then takes 526 cycles, since a partition sends four words per five cycles
+  against its credits, and the top takes blocks whole in round robin with 2
+  cycles between them.
+- The hand-off starts antenna 1's transform at once. Its premultiply reads
+  each ring word on one bank for four cycles, and with lowest-free allocation
+  antenna 1's pages lie in the same groups as antenna 0's. A result read
+  that meets the engine's bank waits, and then meets it again on the next
+  bank, so the reads follow the engine at one ring word per four cycles. The
+  first block of the round takes about 843 cycles instead of 526, and the
+  premultiply is over before the second.
+- The eighth partition in that order starts its block about 4,009 cycles
+  after the hand-off and has read its fourth page after about 4,154.
+- The pages are therefore back about 29,777 cycles after the queue point, some
+  3,469 cycles (3.1 µs) before they are needed. The reference model reads the
+  first block of every round at the premultiply's rate and keeps every
+  capture decision clear with 3,400 cycles added to every block's send.
+- The next page that needs a block sent is the sixth, 83,934 cycles after the
+  queue point, which antenna 1's block meets with 28,800 cycles to spare.
+
+A framer that holds ``res_ready`` low for longer than that margin during a
+format 3 occasion can make repetitions drop, which the drop flag shows. Two
+lanes are not slowed this way, because the engine then moves ahead of the
+reads.
+Formats 0 to 2 write a word every 4,213 cycles, and short repetitions take
+three pages, so they keep far larger margins: the pool holds 21 short
+repetitions, and back-to-back short occasions hold two per antenna at most.
+
+With 16-word pages the partition synthesizes to 37,621 cells, 766 more than
+with the four rings, of them 471 registers. We compared pages of 8 words.
+Their margin is about 12,300 cycles, but their links take 128 × 7 flops
+against 64 × 6, and the free map, the search for the first free page and the
+page lookup double with them: about 1,400 cells more, over the 1,500 that we
+allow the locked outline. So we use 16-word pages.
 
 Chirp-z transform
 ~~~~~~~~~~~~~~~~~
@@ -261,10 +330,11 @@ there is no saturation.
 Bank layout
 ~~~~~~~~~~~
 
-Banks 0 to 3 are group A and 4 to 7 group B. Antennas 0 and 1 have their
-rings in group A, antennas 2 and 3 in group B. Ring word w of antenna a is at
-bank w[1:0] of its group, row 64·(a mod 2) + w[7:2]. Each group's working
-buffer holds M/4 words: word x is at bank x[1:0], row 128 + x[8:2].
+Banks 0 to 3 are group A and 4 to 7 group B. Rows 0 to 127 of every bank hold
+the ring pool and rows 128 to 255 the working buffers. Page p lies in group
+p[5], and its word w is at bank w[1:0] of that group, row 4·p[4:0] + w[3:2].
+Each group's working buffer holds M/4 words: word x is at bank x[1:0], row
+128 + x[8:2].
 
 In the working buffer the engine uses these layouts. Natural: word x holds
 indices 4x to 4x + 3 in slots 0 to 3. Layout (p, 0), for p ≥ 2: the slot is
@@ -305,15 +375,23 @@ removed. Each phase reads the layout that the previous one wrote:
      - natural, words below ceil(N/4)
      - ring words, natural
 
-Every phase reads from one group and writes to the other. The premultiply reads
-the antenna's own group, and with an odd number of stages in each direction
-the postmultiply writes back into it, over the words that the premultiply
-read. Each cycle the engine reads at most one word and writes at most one word,
-in different groups, so its accesses never collide. Changing from layout (p, 0)
-to (p', 0) takes two read words that differ only in index bit p', and the
-write assembly turns them into two write words. The reference model checks
-that every phase writes each word of its target exactly once and that no cycle
-uses a bank twice.
+Between the two chirp phases every phase reads the working buffer of one
+group and writes that of the other, and each cycle the engine reads at most
+one word and writes at most one. The premultiply writes the working buffer of
+group B for antennas 0 and 1 and of group A for antennas 2 and 3, and with an
+odd number of stages in each direction the postmultiply reads that buffer
+again. Changing from layout (p, 0) to (p', 0) takes two read words that differ
+only in index bit p', and the write assembly turns them into two write words.
+
+A repetition's pages may lie in either group, so the premultiply can read a
+ring word from the group it writes, and the postmultiply can write one into
+the group it reads. Their bank accesses still never meet. Each step reads its
+word, in each of its cycles, so a word is read in 2C cycles in a row, and its
+write comes 9 cycles after its last read. In the cycle of the write of word w
+the engine reads word w + 3 with one lane and w + 5 with two, which is never
+on bank w[1:0]. The reference model checks, for both sizes and lane counts and
+with pages in either group, that every phase writes each word of its target
+exactly once and that no cycle uses a bank twice.
 
 Schedule
 ~~~~~~~~
@@ -457,9 +535,16 @@ a good antenna-0 word with the symbol-start bit set.
   each ``DFT_START`` when the previous transform's length T_dft has passed, the
   first one at once. The queue holds 16 jobs; a job that does not fit is lost
   and sets ``STATUS.SYNC_SLIP``.
+- Disable. Clearing ``CTRL[0]`` drops the placed occasion and every job
+  still queued, and the sequencer sends one ``FLUSH``. The count that spaces
+  the ``DFT_START`` commands runs on, because the last transform issued may
+  still be running. A core reset clears the sequencer and the partitions
+  together and sends nothing.
 
 The partitions keep, per antenna, a queue of captured repetitions, and each
-``DFT_START`` takes the oldest. The bench measures ``dft839_cycles`` and
+``DFT_START`` takes the oldest, even one that it discards. The rules that keep
+commands and queues in step are in ``doc/interface.rst`` (Refused
+transforms). The bench measures ``dft839_cycles`` and
 ``dft139_cycles`` from the cycle in which a repetition's queue condition is met
 at the pins to the last word of that repetition's first block at the top's
 output, and ``symbol_cycles`` to the last word of its last block, worst over
@@ -606,19 +691,22 @@ is the partition's port, already synchronized.
        applies to the whole group), zeroing of bad words, error pulses
    * - ``cp_strip``
      - per-antenna window position from the symbol start after an arm, the
-       occasion's settings copy, selection of u[0] to u[P + R·L + T - 1],
-       repetition boundaries
+       occasion's settings copy and count, selection of u[0] to
+       u[P + R·L + T - 1], repetition boundaries, end of windows at a flush
    * - ``nco_mixer``
      - phase accumulators and the complex mixer, one antenna at a time
    * - ``decim_chain``
      - stage 1, stage 2 and the resampler, history in ``u_hist0`` (stage 1)
        and ``u_hist1`` (stage 2 and the resampler's four samples)
    * - ``capture_wr``
-     - word assembly, ring pointers, protection and drop rule, the queue of
-       captured repetitions per antenna (4 deep)
+     - word assembly, the page pool (links, free map, first free page), drop
+       rule, return of the pages of dropped and discarded repetitions, the
+       queue of captured repetitions per antenna (4 deep), owed counts,
+       flush, next-page lookups
    * - ``dft_ctrl``
-     - decodes ``DFT_START``, runs the schedule, address generation, block
-       exponent, table word timing, hands finished jobs to ``result_out``
+     - decodes ``DFT_START``, refusal and discard, runs the schedule, address
+       generation along the repetition's pages, block exponent, table word
+       timing, hands finished jobs to ``result_out``
    * - ``bfly_lane``
      - complex multiplier, add and subtract, scaler; LANES copies
    * - ``twiddle_rom``
@@ -627,7 +715,8 @@ is the partition's port, already synchronized.
      - the eight ``bank_ram``, read registers, read select, write assembly,
        arbitration of engine, capture and result accesses
    * - ``result_out``
-     - job queue, header, reads of result words, credits
+     - job queue, header, reads of result words along the pages, return of
+       each page after its last read, credits
    * - ``part_cfg``
      - pending and current settings, decode of ``OCC_START``, status flags
 
@@ -643,18 +732,45 @@ Signals between the units (widths in brackets):
   bank[1:0], row[7:0]), ``cap_data[127:0]``; ``cap_gnt`` back in the same
   cycle. A request is held until granted.
 - ``capture_wr`` to ``dft_ctrl``: per antenna the head of the repetition queue,
-  ``desc_valid[4]``, ``desc_start[4][7:0]`` (first ring word),
-  ``desc_long[4]``, ``desc_occ[4][7:0]``, ``desc_rep[4][3:0]``,
-  ``desc_dropped[4]``; ``desc_pop`` with ``desc_pop_ant[1:0]`` removes it.
+  ``desc_valid[4]``, ``desc_page[4][5:0]`` (first page), ``desc_long[4]``,
+  ``desc_occ[4][7:0]``, ``desc_rep[4][3:0]``, ``desc_dropped[4]``;
+  ``desc_pop`` with ``desc_pop_ant[1:0]`` removes it, and ``desc_discard``
+  with it returns its pages. ``discard_busy`` is high from that pop until the
+  discarded repetition's pages are back. ``desc_owe`` with
+  ``desc_pop_ant[1:0]`` adds one to that antenna's owed count.
+- ``flush`` is decoded from the partition's input register and goes to
+  ``cp_strip`` and ``capture_wr``. ``cp_strip`` gives ``next_occ[7:0]``, the
+  count of the next window to open, which ``capture_wr`` keeps at a flush to
+  mute samples still in the chain.
+- page lookups: ``dft_ctrl`` gives ``eng_page[5:0]`` and ``result_out``
+  ``rd_page[5:0]``, and ``capture_wr`` answers with ``eng_next_page[5:0]`` and
+  ``rd_next_page[5:0]``, registers that hold the page linked after the one
+  asked for. The lookup serves one client a cycle in turn (engine, result
+  reads, then two cycles for the return of pages), so an answer is valid at
+  most 4 cycles after the page asked for changes, and a client moves to the
+  next page no more often than every 16 words.
+- No page is named by a client once it is free. ``result_out`` loads
+  ``rd_next_page`` into ``rd_page`` in the cycle in which the read of a page's
+  last word is granted, so ``rd_page`` has moved on when ``rel_valid`` rises,
+  a cycle before the page is free. After a block's last page ``rd_page`` is
+  not used until the next block loads it.
+- The engine walks only the pages of the repetition that its command took,
+  and they go back only through ``result_out`` after the transform, or by a
+  discard, in which no transform runs. A dropped repetition's transform may
+  read pages that another repetition has taken since, but it writes nothing
+  to the ring.
+- Capture stops taking words of a dropped repetition before its walk
+  starts. A word already in its output register is written before any later
+  capture word, so it never lands on a page that capture has taken again.
 - ``dft_ctrl`` to ``result_out``: ``job_valid`` (pulse), ``job_ant[1:0]``,
-  ``job_start[7:0]``, ``job_long``, ``job_occ[7:0]``, ``job_rep[3:0]``,
+  ``job_page[5:0]``, ``job_long``, ``job_occ[7:0]``, ``job_rep[3:0]``,
   ``job_exp[5:0]``.
 - ``result_out`` to ``bank_xbar``: ``rd_req``, ``rd_addr[10:0]``, ``rd_gnt``
   in the same cycle; ``rd_valid`` and ``rd_data[127:0]`` exactly 3 cycles
   after the granted cycle.
 - ``result_out`` to ``dft_ctrl``: ``job_full``, high while four finished
-  blocks wait, or three wait and ``job_valid`` is high; ``dft_ctrl`` refuses a
-  ``DFT_START`` then.
-- ``result_out`` to ``capture_wr``: ``rel_valid`` (pulse) and ``rel_ant[1:0]``
-  when a block's last word has been sent, which ends the protection of that
-  antenna's oldest protected repetition.
+  blocks wait, or three wait and ``job_valid`` is high; a ``DFT_START`` is
+  then refused and its repetition discarded.
+- ``result_out`` to ``capture_wr``: ``rel_valid`` (pulse) and ``rel_page[5:0]``
+  in the cycle after the read of a page's last word for its block is granted.
+  The page is free from the next cycle.
