@@ -27,6 +27,7 @@ package prach_pkg;
   localparam logic [2:0] BC_NOP = 3'd0;
   localparam logic [2:0] BC_OCC_START = 3'd1;    // arg[0] apply pending settings, arg[1] long prefix (+32)
   localparam logic [2:0] BC_DFT_START = 3'd2;    // arg[1:0] antenna, arg[2] long size (839/2048)
+  localparam logic [2:0] BC_FLUSH = 3'd3;        // drop every queued and waiting repetition
 
   // FORMAT CODES
   localparam logic [3:0] FMT_0 = 4'd0;

@@ -11,6 +11,7 @@ module cp_strip
   input  logic              in_sos,
   input  logic              occ_arm,
   input  logic              occ_long_cp,
+  input  logic              flush,
   input  logic [3:0]        cur_format,
   input  logic [15:0]       cur_cp_len,
   input  logic [3:0][23:0]  cur_nco_inc,
@@ -22,7 +23,8 @@ module cp_strip
   output logic              out_last,    // last sample of the tail
   output logic [23:0]       out_inc,
   output logic [3:0]        out_format,
-  output logic [7:0]        out_occ
+  output logic [7:0]        out_occ,
+  output logic [7:0]        next_occ     // count of the next window to open
 );
 
   // FORMAT TABLE
@@ -157,8 +159,18 @@ module cp_strip
         context_inc[target] <= cur_nco_inc;
         active[target] <= 4'd0;
       end
+
+      // a flush ends the open windows and cancels a waiting one
+      if (flush) begin
+        waiting <= 1'b0;
+        for (int c = 0; c < 2; c++) begin
+          active[c] <= 4'd0;
+        end
+      end
     end
   end
+
+  assign next_occ = occ_count;
 
   // SELECTED SAMPLES
   // The newer window wins if both would take the sample, so the chain moves

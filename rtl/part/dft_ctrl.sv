@@ -18,22 +18,27 @@ module dft_ctrl
 
   // repetition queue heads
   input  logic [3:0]             desc_valid,
-  input  logic [3:0][7:0]        desc_start,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [3:0]             desc_long,     // the command's size bit sets the schedule
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [3:0][5:0]        desc_page,     // first page
+  input  logic [3:0]             desc_long,
   input  logic [3:0][7:0]        desc_occ,
   input  logic [3:0][3:0]        desc_rep,
   input  logic [3:0]             desc_dropped,
   output logic                   desc_pop,
   output logic [1:0]             desc_pop_ant,
+  output logic                   desc_discard,  // with the pop: the repetition's pages go back
+  output logic                   desc_owe,      // a command found no repetition of desc_pop_ant
+  input  logic                   discard_busy,
   output logic                   err_overrun,
   input  logic                   job_full,      // result queue has no room for another block
+
+  // page lookup
+  output logic [5:0]             eng_page,
+  input  logic [5:0]             eng_next_page,
 
   // finished jobs
   output logic                   job_valid,
   output logic [1:0]             job_ant,
-  output logic [7:0]             job_start,
+  output logic [5:0]             job_page,
   output logic                   job_long,
   output logic [7:0]             job_occ,
   output logic [3:0]             job_rep,
@@ -172,21 +177,26 @@ module dft_ctrl
   logic       start;
   logic [1:0] start_ant;
   logic       start_ok;
+  logic       start_discard;
+  logic       idle;
   logic       run;
 
   assign start = (bc_cmd[7:5] == BC_DFT_START);
   assign start_ant = bc_cmd[1:0];
 
-  // A DFT_START that arrives while a transform runs is refused. It takes no
-  // repetition and sets the overrun flag, and the running transform goes on,
-  // because a restart would leave that repetition's words protected with no
-  // block to release them. A full result queue refuses it for the same
-  // reason, since its block could not be queued when the transform ends.
-  assign start_ok = start && !run && !job_full && desc_valid[start_ant];
+  // A DFT_START that arrives while a transform runs, or while a discarded
+  // repetition's pages are still going back, is refused and takes no
+  // repetition. One that finds the result queue full, or a repetition of the
+  // other size, takes that repetition and discards it, so that every later
+  // command still meets the repetition it was issued for. One that finds no
+  // repetition is owed the next one to arrive, which capture discards.
+  assign idle = !run && !discard_busy && !(desc_pop && desc_discard);
+  assign start_ok = start && idle && !job_full && desc_valid[start_ant] && bc_cmd[2] == desc_long[start_ant];
+  assign start_discard = start && idle && desc_valid[start_ant] && (job_full || bc_cmd[2] != desc_long[start_ant]);
 
   logic [4:0] phase;
   logic       size_long;
-  logic [1:0] ant;
+  logic       own_group;                         // antenna bit 1, which sets the order of the working buffers
   logic       dropped;
   /* verilator lint_off UNUSEDSIGNAL */
   phase_t     params;                            // scaled is read from the next phase only
@@ -273,7 +283,7 @@ module dft_ctrl
       run <= 1'b0;
       phase <= '0;
       size_long <= 1'b0;
-      ant <= '0;
+      own_group <= 1'b0;
       dropped <= 1'b0;
       params <= '0;
       count <= '0;
@@ -281,30 +291,34 @@ module dft_ctrl
       exponent <= '0;
       desc_pop <= 1'b0;
       desc_pop_ant <= '0;
+      desc_discard <= 1'b0;
+      desc_owe <= 1'b0;
       err_overrun <= 1'b0;
       job_valid <= 1'b0;
       job_ant <= '0;
-      job_start <= '0;
+      job_page <= '0;
       job_long <= 1'b0;
       job_occ <= '0;
       job_rep <= '0;
     end else begin
-      desc_pop <= start_ok;
+      desc_pop <= start_ok || start_discard;
       desc_pop_ant <= start_ant;
+      desc_discard <= start_discard;
+      desc_owe <= start && idle && !desc_valid[start_ant];
       err_overrun <= start && !start_ok;
       job_valid <= phase_end && params.final_phase && !dropped;
       if (start_ok) begin
         run <= 1'b1;
         phase <= '0;
         size_long <= bc_cmd[2];
-        ant <= start_ant;
+        own_group <= start_ant[1];
         dropped <= desc_dropped[start_ant];
         params <= phase_params(5'd0, bc_cmd[2]);
         count <= '0;
         sh <= '0;
         exponent <= 6'd2;
         job_ant <= start_ant;
-        job_start <= desc_start[start_ant];
+        job_page <= desc_page[start_ant];
         job_long <= bc_cmd[2];
         job_occ <= desc_occ[start_ant];
         job_rep <= desc_rep[start_ant];
@@ -369,6 +383,33 @@ module dft_ctrl
     end
   end
 
+  // RING PAGES
+  // The chirp phases follow the repetition's pages in word order. The page
+  // before the current one is kept too, because the reads run a cycle and
+  // the writes up to twelve cycles behind the step walk.
+  logic       ring_phase;
+  logic       page_cross;
+  logic [5:0] walk_page;
+  logic [5:0] walk_prev;
+
+  assign ring_phase = params.ring_read || params.ring_write;
+  assign page_cross = step_end && ring_phase && (index[5:0] == 6'd62);
+  assign eng_page = walk_page;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_page <= '0;
+      walk_prev <= '0;
+    end else if (start_ok) begin
+      walk_page <= desc_page[start_ant];
+    end else if (phase_end && !params.final_phase && params_next.ring_write) begin
+      walk_page <= job_page;
+    end else if (page_cross) begin
+      walk_prev <= walk_page;
+      walk_page <= eng_next_page;
+    end
+  end
+
   // STEP REGISTER
   logic        s1_valid;
   logic        s1_sub;
@@ -387,17 +428,17 @@ module dft_ctrl
   end
 
   // READ ADDRESS
-  logic [7:0]  ring_word;
+  logic [5:0]  read_page;
   logic [8:0]  read_word;
   logic        read_group;
   logic        read_zero;
   logic [10:0] read_addr;
 
-  assign ring_word = job_start + s1_index[9:2];
+  assign read_page = (s1_index[9:6] == index[9:6]) ? walk_page : walk_prev;
   assign read_word = word_of(s1_index, params.read_bit);
-  assign read_group = ant[1] ^ phase[0];
+  assign read_group = own_group ^ phase[0];
   assign read_zero = params.first_stage && (s1_index[10:2] >= (size_long ? 9'd210 : 9'd35));
-  assign read_addr = params.ring_read ? {ant[1], ring_word[1:0], 1'b0, ant[0], ring_word[7:2]}
+  assign read_addr = params.ring_read ? {read_page[5], s1_index[3:2], 1'b0, read_page[4:0], s1_index[5:4]}
                                       : {read_group, read_word[1:0], 1'b1, read_word[8:2]};
 
   logic        s2_rd_en;
@@ -552,7 +593,7 @@ module dft_ctrl
   logic        odd;
   logic        single;
   logic        pairs;
-  logic [7:0]  ring_write_word;
+  logic [5:0]  write_page;
   logic [8:0]  write_word;
   logic [8:0]  second_word;
   logic        write_group;
@@ -564,11 +605,11 @@ module dft_ctrl
   assign single = (params.asm_mode == ASM_FWD) || (params.asm_mode == ASM_INV);
   assign pairs = (params.asm_mode == ASM_SWAP);
   assign odd = pairs ? ((wstep.index & params.swap_mask) != '0) : wstep.index[1];
-  assign ring_write_word = job_start + wstep.index[9:2];
+  assign write_page = (wstep.index[9:6] == index[9:6]) ? walk_page : walk_prev;
   assign write_word = pairs ? word_of(wstep.index, params.swap_bit) : wstep.index[10:2];
   assign second_word = word_of(wstep.index | params.pair_mask, params.swap_bit);
   assign write_group = !read_group;
-  assign first_addr = params.ring_write ? {ant[1], ring_write_word[1:0], 1'b0, ant[0], ring_write_word[7:2]}
+  assign first_addr = params.ring_write ? {write_page[5], wstep.index[3:2], 1'b0, write_page[4:0], wstep.index[5:4]}
                                         : {write_group, write_word[1:0], 1'b1, write_word[8:2]};
   assign second_addr = {write_group, second_word[1:0], 1'b1, second_word[8:2]};
 

@@ -194,6 +194,11 @@ module prach_part
   logic [3:0]         win_format;
   logic [7:0]         win_occ;
 
+  logic               flush;
+  logic [7:0]         next_occ;
+
+  assign flush = bc_cmd_q[7:5] == BC_FLUSH;
+
   cp_strip u_cp_strip (
     .clk(clk),
     .rst_n(rst_cp_n),
@@ -204,6 +209,7 @@ module prach_part
     .in_sos(word_sos),
     .occ_arm(occ_arm),
     .occ_long_cp(occ_long_cp),
+    .flush(flush),
     .cur_format(cur_format),
     .cur_cp_len(cur_cp_len),
     .cur_nco_inc(cur_nco_inc),
@@ -215,7 +221,8 @@ module prach_part
     .out_last(win_last),
     .out_inc(win_inc),
     .out_format(win_format),
-    .out_occ(win_occ)
+    .out_occ(win_occ),
+    .next_occ(next_occ)
   );
 
   logic               mix_valid;
@@ -287,15 +294,22 @@ module prach_part
   logic [127:0]       cap_data;
   logic               cap_gnt;
   logic [3:0]         desc_valid;
-  logic [3:0][7:0]    desc_start;
+  logic [3:0][5:0]    desc_page;
   logic [3:0]         desc_long;
   logic [3:0][7:0]    desc_occ;
   logic [3:0][3:0]    desc_rep;
   logic [3:0]         desc_dropped;
   logic               desc_pop;
   logic [1:0]         desc_pop_ant;
+  logic               desc_discard;
+  logic               desc_owe;
+  logic               discard_busy;
+  logic [5:0]         eng_page;
+  logic [5:0]         eng_next_page;
+  logic [5:0]         rd_page;
+  logic [5:0]         rd_next_page;
   logic               rel_valid;
-  logic [1:0]         rel_ant;
+  logic [5:0]         rel_page;
 
   capture_wr u_capture (
     .clk(clk),
@@ -309,21 +323,30 @@ module prach_part
     .in_last(dec_last),
     .in_long(dec_long),
     .in_occ(dec_occ),
+    .flush(flush),
+    .resume_occ(next_occ),
     .out_busy(cap_busy),
     .cap_req(cap_req),
     .cap_addr(cap_addr),
     .cap_data(cap_data),
     .cap_gnt(cap_gnt),
     .desc_valid(desc_valid),
-    .desc_start(desc_start),
+    .desc_page(desc_page),
     .desc_long(desc_long),
     .desc_occ(desc_occ),
     .desc_rep(desc_rep),
     .desc_dropped(desc_dropped),
     .desc_pop(desc_pop),
     .desc_pop_ant(desc_pop_ant),
+    .desc_discard(desc_discard),
+    .desc_owe(desc_owe),
+    .discard_busy(discard_busy),
+    .eng_page(eng_page),
+    .eng_next_page(eng_next_page),
+    .rd_page(rd_page),
+    .rd_next_page(rd_next_page),
     .rel_valid(rel_valid),
-    .rel_ant(rel_ant),
+    .rel_page(rel_page),
     .err_drop(err_drop)
   );
 
@@ -357,7 +380,7 @@ module prach_part
   logic [LANES-1:0][15:0] tw_im;
   logic                   job_valid;
   logic [1:0]             job_ant;
-  logic [7:0]             job_start;
+  logic [5:0]             job_page;
   logic                   job_long;
   logic [7:0]             job_occ;
   logic [3:0]             job_rep;
@@ -375,18 +398,23 @@ module prach_part
     .bc_word0(bc_word0_q),
     .bc_word1(bc_word1_q),
     .desc_valid(desc_valid),
-    .desc_start(desc_start),
+    .desc_page(desc_page),
     .desc_long(desc_long),
     .desc_occ(desc_occ),
     .desc_rep(desc_rep),
     .desc_dropped(desc_dropped),
     .desc_pop(desc_pop),
     .desc_pop_ant(desc_pop_ant),
+    .desc_discard(desc_discard),
+    .desc_owe(desc_owe),
+    .discard_busy(discard_busy),
     .err_overrun(err_overrun),
     .job_full(job_full),
+    .eng_page(eng_page),
+    .eng_next_page(eng_next_page),
     .job_valid(job_valid),
     .job_ant(job_ant),
-    .job_start(job_start),
+    .job_page(job_page),
     .job_long(job_long),
     .job_occ(job_occ),
     .job_rep(job_rep),
@@ -501,7 +529,7 @@ module prach_part
     .sts_flags(flags),
     .job_valid(job_valid),
     .job_ant(job_ant),
-    .job_start(job_start),
+    .job_page(job_page),
     .job_long(job_long),
     .job_occ(job_occ),
     .job_rep(job_rep),
@@ -516,8 +544,10 @@ module prach_part
     .res_last(result_last),
     .res_data(result_data),
     .res_credit(res_credit_q),
+    .rd_page(rd_page),
+    .rd_next_page(rd_next_page),
     .rel_valid(rel_valid),
-    .rel_ant(rel_ant)
+    .rel_page(rel_page)
   );
 
   // OUTPUT REGISTERS

@@ -9,7 +9,7 @@ module result_out
 
   input  logic         job_valid,
   input  logic [1:0]   job_ant,
-  input  logic [7:0]   job_start,
+  input  logic [5:0]   job_page,
   input  logic         job_long,
   input  logic [7:0]   job_occ,
   input  logic [3:0]   job_rep,
@@ -27,8 +27,11 @@ module result_out
   output logic [63:0]  res_data,
   input  logic         res_credit,
 
+  output logic [5:0]   rd_page,
+  input  logic [5:0]   rd_next_page,
+
   output logic         rel_valid,
-  output logic [1:0]   rel_ant
+  output logic [5:0]   rel_page
 );
 
   localparam int JOB_DEPTH = 4;
@@ -41,7 +44,7 @@ module result_out
   // JOB QUEUE
   typedef struct packed {
     logic [1:0] ant;
-    logic [7:0] start;
+    logic [5:0] page;
     logic       long_size;
     logic [7:0] occ;
     logic [3:0] rep;
@@ -69,7 +72,7 @@ module result_out
       job_count <= '0;
     end else begin
       if (job_push) begin
-        job_mem[job_wr_ptr] <= {job_ant, job_start, job_long, job_occ, job_rep, job_exp};
+        job_mem[job_wr_ptr] <= {job_ant, job_page, job_long, job_occ, job_rep, job_exp};
         job_wr_ptr <= job_wr_ptr + 2'd1;
       end
       if (job_pop) begin
@@ -139,29 +142,38 @@ module result_out
 
   // RING READS
   // A read is issued only while the buffer has a free entry counting the
-  // reads in flight, because read data cannot be held back.
-  logic [7:0] rd_ptr;
+  // reads in flight, because read data cannot be held back. The reads follow
+  // the repetition's pages, and each page goes back to the pool once its last
+  // word has been read.
+  logic [3:0] rd_word;                           // word within the page
   logic [7:0] rd_left;
   logic [2:0] buf_claimed;
   logic       rd_take;
+  logic       page_done;
   logic       buf_pop;
 
   assign rd_req = busy && (rd_left != 8'd0) && (buf_claimed != 3'(BUF_DEPTH));
-  assign rd_addr = {act_ant[1], rd_ptr[1:0], 1'b0, act_ant[0], rd_ptr[7:2]};
+  assign rd_addr = {rd_page[5], rd_word[1:0], 1'b0, rd_page[4:0], rd_word[3:2]};
   assign rd_take = rd_req && rd_gnt;
+  assign page_done = rd_take && (rd_word == 4'd15 || rd_left == 8'd1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rd_ptr <= '0;
+      rd_page <= '0;
+      rd_word <= '0;
       rd_left <= '0;
       buf_claimed <= '0;
     end else begin
       if (job_pop) begin
-        rd_ptr <= job_head.start;
+        rd_page <= job_head.page;
+        rd_word <= '0;
         rd_left <= job_head.long_size ? WORDS_LONG : WORDS_SHORT;
       end else if (rd_take) begin
-        rd_ptr <= rd_ptr + 8'd1;
+        rd_word <= rd_word + 4'd1;
         rd_left <= rd_left - 8'd1;
+        if (rd_word == 4'd15) begin
+          rd_page <= rd_next_page;
+        end
       end
       buf_claimed <= buf_claimed + 3'(rd_take) - 3'(buf_pop);
     end
@@ -264,15 +276,15 @@ module result_out
   assign res_last = last_word;
   assign res_data = header_due ? header : data_word;
 
-  // RELEASE
+  // PAGE RETURN
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rel_valid <= 1'b0;
-      rel_ant <= '0;
+      rel_page <= '0;
     end else begin
-      rel_valid <= block_done;
-      if (block_done) begin
-        rel_ant <= act_ant;
+      rel_valid <= page_done;
+      if (page_done) begin
+        rel_page <= rd_page;
       end
     end
   end

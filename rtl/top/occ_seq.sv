@@ -606,7 +606,7 @@ module occ_seq (
   assign job_room = 5'd16 - job_count;
   assign push_count = !push ? 3'd0 : (job_room < 5'd4) ? job_room[2:0] : 3'd4;
   assign push_lost = push && (job_room < 5'd4);
-  assign pop = (job_count != 5'd0) && (dft_wait == 15'd0) && !place;
+  assign pop = enable && (job_count != 5'd0) && (dft_wait == 15'd0) && !place;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -633,8 +633,32 @@ module occ_seq (
         dft_wait <= dft_wait - 15'd1;
       end
       job_count <= job_count + 5'(push_count) - {4'd0, pop};
+
+      // Disabled, the jobs are dropped. The spacing count runs on, because
+      // the last transform issued may still be running.
+      if (!enable) begin
+        held <= 1'b0;
+        job_read <= job_write + 4'(push_count);
+        job_count <= '0;
+      end
     end
   end
+
+  // FLUSH
+  // Clearing CTRL[0] sends one FLUSH, so that the partitions drop the
+  // repetitions whose jobs were dropped here.
+  logic enable_seen;
+  logic flush_due;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enable_seen <= 1'b0;
+    end else begin
+      enable_seen <= enable;
+    end
+  end
+
+  assign flush_due = enable_seen && !enable;
 
   // COMMANDS
   always_ff @(posedge clk) begin
@@ -642,8 +666,10 @@ module occ_seq (
       cmd_valid <= 1'b0;
       cmd <= '0;
     end else begin
-      cmd_valid <= place || pop;
-      if (place) begin
+      cmd_valid <= place || pop || flush_due;
+      if (flush_due) begin
+        cmd <= {BC_FLUSH, 5'b00000};
+      end else if (place) begin
         cmd <= {BC_OCC_START, 3'b000, long_prefix, sel_commit};
       end else begin
         cmd <= {BC_DFT_START, 2'b00, jobs[job_read]};

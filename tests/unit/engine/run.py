@@ -32,29 +32,42 @@ RTL = [
 
 # kind (0 transform, 1 no descriptor, 2 cut by a reset, 3 preceded by a stray
 # command, 4 preceded by a command refused while the result queue is full),
-# antenna, first ring word, dropped, read after the last transform, event
-# cycle (stray command or reset, from the previous or own start, or the cycles
-# that the queue stays full), reset length, input. Job 6's capture meets the
-# reads of antenna 1's first block on the same banks. A ring is never reloaded
-# while the block before it is read.
+# antenna, ring pages, dropped, read after the last transform, event cycle
+# (stray command or reset, from the previous or own start, or the cycles that
+# the queue stays full), reset length, input. The traced first transform has
+# every page in the group that its premultiply writes and its postmultiply
+# reads; the others mix both groups. A job's pages are never those of the two
+# jobs before it, whose blocks may still be read while it is loaded, nor those
+# of a job read after the last transform.
 def make_plan(n_points, lanes, rng):
     words = -(-n_points // 4)
+    count = -(-words // 16)
     length = czt.schedule_figures(n_points, lanes)["T"]
-    return [
-        (0, 0, 250, 0, 1, 0, 0, "random"),
-        (0, 3, 17, 0, 0, 0, 0, "tone"),
-        (0, 0, 250, 1, 0, 0, 0, None),
-        (1, 2, 0, 0, 0, 0, 0, None),
-        (0, 1, 100, 0, 0, 0, 0, "random"),
-        (0, 2, 200, 0, 0, 0, 0, "corner"),
-        (0, 1, (100 + words) % 256, 0, 0, 0, 0, "random"),
-        (3, 3, 60, 0, 0, rng.randint(length // 3, length - 2), 0, "random"),
-        (3, 2, (200 + words) % 256, 0, 0, length - 1, 0, "random"),
-        (2, 1, (100 + 2 * words) % 256, 0, 0, rng.randint(length // 5, length - 2), rng.randint(1, 4), "random"),
-        (0, 3, (60 + words) % 256, 0, 0, 0, 0, "random"),
-        (4, 2, (200 + 2 * words) % 256, 0, 0, rng.randint(8, 40), 0, "random"),
-        (0, 3, (60 + 2 * words) % 256, 0, 0, 0, 0, "random"),
+    plan = [
+        (0, 0, 0, 1, 0, 0, "random"),
+        (0, 3, 0, 0, 0, 0, "tone"),
+        (0, 0, 1, 0, 0, 0, None),
+        (1, 2, 0, 0, 0, 0, None),
+        (0, 1, 0, 0, 0, 0, "random"),
+        (0, 2, 0, 0, 0, 0, "corner"),
+        (0, 1, 0, 0, 0, 0, "random"),
+        (3, 3, 0, 0, rng.randint(length // 3, length - 2), 0, "random"),
+        (3, 2, 0, 0, length - 1, 0, "random"),
+        (2, 1, 0, 0, rng.randint(length // 5, length - 2), rng.randint(1, 4), "random"),
+        (0, 3, 0, 0, 0, 0, "random"),
+        (4, 2, 0, 0, rng.randint(8, 40), 0, "random"),
+        (0, 3, 0, 0, 0, 0, "random"),
     ]
+    chains = []
+    for number, (kind, antenna, _, late, *_rest) in enumerate(plan):
+        if number == 0:
+            pages = rng.sample(range(32, 64), count)
+        else:
+            kept = {p for chain in chains[-2:] for p in chain}
+            kept |= {p for chain, entry in zip(chains, plan) if entry[3] for p in chain}
+            pages = rng.sample([p for p in range(64) if p not in kept], count)
+        chains.append(pages)
+    return [(kind, antenna, pages, *rest) for (kind, antenna, *rest), pages in zip(plan, chains)]
 
 
 def samples_for(kind, n_points, rng):
@@ -111,8 +124,9 @@ def write_case(case, plan, n_points, rng):
     (case / "filter.hex").write_text("".join(f"{p:020x}\n" for p in table_pairs(spectrum)))
     expected = {}
     lines = [f"{1 if n_points == 839 else 0} {len(plan)}"]
-    for number, (kind, antenna, start, dropped, late, event, span, data) in enumerate(plan):
-        lines.append(f"{kind} {antenna} {start} {dropped} {late} {event} {span}")
+    for number, (kind, antenna, pages, dropped, late, event, span, data) in enumerate(plan):
+        padded = pages + [0] * (14 - len(pages))
+        lines.append(f"{kind} {antenna} {dropped} {late} {event} {span} " + " ".join(str(p) for p in padded))
         if data is None:
             continue
         values = samples_for(data, n_points, rng)
@@ -123,7 +137,7 @@ def write_case(case, plan, n_points, rng):
     return expected
 
 
-def check_accesses(antenna, ring_start, reads, writes, n_points, lanes):
+def check_accesses(antenna, pages, reads, writes, n_points, lanes):
     """Checks one transform's bank accesses phase by phase."""
     failures = []
     own_group = antenna >> 1
@@ -134,8 +148,9 @@ def check_accesses(antenna, ring_start, reads, writes, n_points, lanes):
     phases = czt.phase_plan(n_points)
 
     def ring_address(word):
-        word %= 256
-        return (own_group << 10) | ((word & 3) << 8) | ((antenna & 1) << 6) | (word >> 2)
+        page = pages[word // 16]
+        word %= 16
+        return ((page >> 5) << 10) | ((word & 3) << 8) | ((page & 31) << 2) | (word >> 2)
 
     def work_address(group, word):
         return (group << 10) | ((word & 3) << 8) | 128 | (word >> 2)
@@ -150,9 +165,9 @@ def check_accesses(antenna, ring_start, reads, writes, n_points, lanes):
         write_group = 1 - read_group
         if name == "premultiply":
             targets = [work_address(write_group, w) for w in range(ring_words)]
-            sources = {ring_address(ring_start + w) for w in range(ring_words)}
+            sources = {ring_address(w) for w in range(ring_words)}
         elif name == "postmultiply":
-            targets = [ring_address(ring_start + w) for w in range(ring_words)]
+            targets = [ring_address(w) for w in range(ring_words)]
             sources = {work_address(read_group, w) for w in range(ring_words)}
         else:
             targets = [work_address(write_group, w) for w in range(size // 4)]
@@ -177,6 +192,7 @@ def check(case, plan, n_points, expected, lanes):
     pops = []
     starts = {}
     strays = {}
+    busy_strays = {}
     resets = []
     held = {}
     busy = []
@@ -201,6 +217,8 @@ def check(case, plan, n_points, expected, lanes):
             starts[values[0]] = values[1]
         elif fields[0] == "stray":
             strays[values[0]] = values[1]
+        elif fields[0] == "busy_stray":
+            busy_strays[values[0]] = values[1]
         elif fields[0] == "reset":
             resets.append(tuple(values))
         elif fields[0] == "held":
@@ -241,12 +259,12 @@ def check(case, plan, n_points, expected, lanes):
     if sorted(jobs) != producing:
         failures.append(f"blocks for jobs {sorted(jobs)}, expected {producing}")
     for number in producing:
-        _, antenna, start, _, _, _, _, _ = plan[number]
+        _, antenna, pages, _, _, _, _, _ = plan[number]
         want_words, want_exp = expected[number]
         if number not in jobs:
             continue
         ant, first, long_size, occ, rep, exp, cycle = jobs[number]
-        want = [antenna, start, int(n_points == 839), (number * 17 + 3) & 255, number & 15, want_exp,
+        want = [antenna, pages[0], int(n_points == 839), (number * 17 + 3) & 255, number & 15, want_exp,
                 starts[number] + length]
         got = [ant, first, long_size, occ, rep, exp, cycle]
         if got != want:
@@ -256,22 +274,29 @@ def check(case, plan, n_points, expected, lanes):
             bad = [w for w in range(len(want_words)) if w >= len(got_words) or got_words[w] != want_words[w]]
             failures.append(f"job {number}: {len(bad)} of {len(want_words)} words differ, first at word {bad[:1]}")
 
-    # a command with no repetition, one sent into a running transform, or one
-    # that meets a full result queue is refused
+    # A command with no repetition, one sent into a running transform or
+    # while a discarded repetition's pages go back, or one that meets a full
+    # result queue is refused. Only the last takes a repetition, to discard it.
     want_overruns = sorted([starts[n] + 1 for n, p in enumerate(plan) if p[0] == 1]
                            + [strays[n] + 1 for n, p in enumerate(plan) if p[0] == 3]
-                           + [held[n][0] + 1 for n, p in enumerate(plan) if p[0] == 4 and n in held])
+                           + [held[n][0] + 1 for n, p in enumerate(plan) if p[0] == 4 and n in held]
+                           + [busy_strays[n] + 1 for n, p in enumerate(plan) if p[0] == 4 and n in busy_strays])
     if sorted(overruns) != want_overruns:
         failures.append(f"overrun pulses in cycles {sorted(overruns)}, expected {want_overruns}")
-    want_pops = [(p[1], starts[n] + 1) for n, p in enumerate(plan) if p[0] != 1]
+    want_pops = []
+    for n, p in enumerate(plan):
+        if p[0] == 4 and n in held:
+            want_pops.append((p[1], held[n][0] + 1, 1))
+        if p[0] != 1:
+            want_pops.append((p[1], starts[n] + 1, 0))
     if pops != want_pops:
         failures.append(f"descriptor pops {pops}, expected {want_pops}")
     for number in [n for n, p in enumerate(plan) if p[0] == 4]:
-        if number not in held:
+        if number not in held or number not in busy_strays:
             failures.append(f"job {number}: the full queue was never held")
             continue
         cycle, accesses, held_pops, active = held[number]
-        if accesses or held_pops or active:
+        if accesses or held_pops != 1 or active:
             failures.append(f"job {number}: {accesses} bank accesses, {held_pops} pops and clock enable "
                             f"{active} while the result queue was full")
         if starts[number] != cycle + plan[number][5]:

@@ -1,4 +1,4 @@
-// Unit testbench of the DFT engine: ring preload, broadcast schedule, result reads.
+// Unit testbench of the DFT engine: ring pages preloaded, broadcast schedule, result reads.
 `timescale 1ps / 100fs
 
 module tb_engine;
@@ -22,18 +22,22 @@ module tb_engine;
   logic [38:0]     bc_word0;
   logic [38:0]     bc_word1;
   logic [3:0]      desc_valid;
-  logic [3:0][7:0] desc_start;
+  logic [3:0][5:0] desc_page;
   logic [3:0]      desc_long;
   logic [3:0][7:0] desc_occ;
   logic [3:0][3:0] desc_rep;
   logic [3:0]      desc_dropped;
   logic            desc_pop;
   logic [1:0]      desc_pop_ant;
+  logic            desc_discard;
+  logic            discard_busy;
   logic            err_overrun;
   logic            job_full;
+  logic [5:0]      eng_page;
+  logic [5:0]      eng_next_page;
   logic            job_valid;
   logic [1:0]      job_ant;
-  logic [7:0]      job_start;
+  logic [5:0]      job_page;
   logic            job_long;
   logic [7:0]      job_occ;
   logic [3:0]      job_rep;
@@ -70,17 +74,33 @@ module tb_engine;
   logic [127:0] ring_mem [MAX_JOBS * 256];
   int           plan_kind [MAX_JOBS];
   int           plan_ant [MAX_JOBS];
-  int           plan_start [MAX_JOBS];
+  int           plan_pages [MAX_JOBS][14];
   int           plan_dropped [MAX_JOBS];
   int           plan_late [MAX_JOBS];
   int           plan_event [MAX_JOBS];
   int           plan_span [MAX_JOBS];
 
-  function automatic logic [10:0] ring_addr(int ant, int word);
-    logic [7:0] w;
-    w = 8'(word);
-    return {1'(ant >> 1), w[1:0], 1'b0, 1'(ant), w[7:2]};
+  // Word x of a job's repetition is word x mod 16 of its page x / 16.
+  function automatic logic [10:0] ring_addr(int job, int word);
+    logic [5:0] page;
+    logic [3:0] w;
+    page = 6'(plan_pages[job][word / 16]);
+    w = 4'(word % 16);
+    return {page[5], w[1:0], 1'b0, page[4:0], w[3:2]};
   endfunction
+
+  // PAGE LOOKUP
+  // The capture unit's links, set as each job's ring is loaded, answered in
+  // one slot of four.
+  logic [5:0] links [64];
+  logic [1:0] slot = 2'd0;
+
+  always @(posedge clk) begin
+    slot <= slot + 2'd1;
+    if (slot == 2'd0) begin
+      eng_next_page <= links[eng_page];
+    end
+  end
 
   // STATE
   int           cycle;
@@ -92,7 +112,7 @@ module tb_engine;
   int           rd_tag_pending [$];
   int           late_jobs [$];
   int           block_jobs [$];
-  int           queue_start [4][$];
+  int           queue_start [4][$];      // first page
   int           queue_dropped [4][$];
   int           queue_occ [4][$];
   int           queue_rep [4][$];
@@ -107,6 +127,7 @@ module tb_engine;
   int           rd_waits;
   int           rd_behind_cap;
   bit           full_wanted;
+  bit           busy_wanted;
   int           held_accesses;
   int           held_pops;
 
@@ -123,8 +144,11 @@ module tb_engine;
     end
     schedule_figures();
     for (int i = 0; i < job_count; i++) begin
-      code = $fscanf(fd, "%d %d %d %d %d %d %d\n", plan_kind[i], plan_ant[i], plan_start[i], plan_dropped[i],
-                     plan_late[i], plan_event[i], plan_span[i]);
+      code = $fscanf(fd, "%d %d %d %d %d %d", plan_kind[i], plan_ant[i], plan_dropped[i], plan_late[i],
+                     plan_event[i], plan_span[i]);
+      for (int k = 0; k < 14; k++) begin
+        code = $fscanf(fd, " %d", plan_pages[i][k]);
+      end
       if (plan_kind[i] != 1 && plan_dropped[i] == 0) begin
         $readmemh($sformatf("%s/ring_%0d.hex", dir, i), ring_mem, i * 256, i * 256 + words - 1);
       end
@@ -176,13 +200,14 @@ module tb_engine;
     // inputs
     for (int a = 0; a < 4; a++) begin
       desc_valid[a] = (queue_start[a].size() != 0);
-      desc_start[a] = (queue_start[a].size() != 0) ? 8'(queue_start[a][0]) : 8'($urandom);
+      desc_page[a] = (queue_start[a].size() != 0) ? 6'(queue_start[a][0]) : 6'($urandom);
       desc_dropped[a] = (queue_start[a].size() != 0) ? 1'(queue_dropped[a][0]) : 1'b0;
       desc_occ[a] = (queue_start[a].size() != 0) ? 8'(queue_occ[a][0]) : 8'($urandom);
       desc_rep[a] = (queue_start[a].size() != 0) ? 4'(queue_rep[a][0]) : 4'($urandom);
       desc_long[a] = 1'(long_size);
     end
     job_full = full_wanted;
+    discard_busy = busy_wanted;
 
     cap_req = (cap_queue_addr.size() != 0);
     cap_addr = (cap_queue_addr.size() != 0) ? cap_queue_addr[0] : 11'($urandom);
@@ -265,7 +290,7 @@ module tb_engine;
       $fdisplay(out_file, "overrun %0d", cycle);
     end
     if (desc_pop) begin
-      $fdisplay(out_file, "pop %0d %0d", desc_pop_ant, cycle);
+      $fdisplay(out_file, "pop %0d %0d %0d", desc_pop_ant, cycle, desc_discard);
       void'(queue_start[desc_pop_ant].pop_front());
       void'(queue_dropped[desc_pop_ant].pop_front());
       void'(queue_occ[desc_pop_ant].pop_front());
@@ -274,14 +299,14 @@ module tb_engine;
     if (job_valid) begin
       int owner;
       owner = block_jobs.pop_front();
-      $fdisplay(out_file, "job %0d %0d %0d %0d %0d %0d %0d %0d", owner, job_ant, job_start, job_long,
+      $fdisplay(out_file, "job %0d %0d %0d %0d %0d %0d %0d %0d", owner, job_ant, job_page, job_long,
                 job_occ, job_rep, job_exp, cycle);
       blocks_seen++;
       if (plan_late[owner] != 0) begin
         late_jobs.push_back(owner);
       end else begin
         for (int w = 0; w < words; w++) begin
-          rd_queue_addr.push_back(ring_addr(int'(job_ant), int'(job_start) + w));
+          rd_queue_addr.push_back(ring_addr(owner, w));
           rd_queue_tag.push_back(owner);
         end
       end
@@ -416,6 +441,7 @@ module tb_engine;
     rd_waits = 0;
     rd_behind_cap = 0;
     full_wanted = 1'b0;
+    busy_wanted = 1'b0;
     held_accesses = 0;
     held_pops = 0;
     blocks_seen = 0;
@@ -427,7 +453,7 @@ module tb_engine;
     bc_word0 = '0;
     bc_word1 = '0;
     desc_valid = '0;
-    desc_start = '0;
+    desc_page = '0;
     desc_long = '0;
     desc_occ = '0;
     desc_rep = '0;
@@ -464,8 +490,11 @@ module tb_engine;
     for (int i = 0; i < job_count; i++) begin
       // preload the ring through the capture port, beside the running transform
       if (plan_kind[i] != 1 && plan_dropped[i] == 0) begin
+        for (int k = 0; k + 1 < (words + 15) / 16; k++) begin
+          links[plan_pages[i][k]] = 6'(plan_pages[i][k + 1]);
+        end
         for (int w = 0; w < words; w++) begin
-          cap_queue_addr.push_back(ring_addr(plan_ant[i], plan_start[i] + w));
+          cap_queue_addr.push_back(ring_addr(i, w));
           cap_queue_data.push_back(ring_mem[i * 256 + w]);
         end
         done = 1'b0;
@@ -474,7 +503,7 @@ module tb_engine;
         end
       end
       if (plan_kind[i] != 1) begin
-        queue_start[plan_ant[i]].push_back(plan_start[i]);
+        queue_start[plan_ant[i]].push_back(plan_pages[i][0]);
         queue_dropped[plan_ant[i]].push_back(plan_dropped[i]);
         queue_occ[plan_ant[i]].push_back(i * 17 + 3);
         queue_rep[plan_ant[i]].push_back(i);
@@ -497,21 +526,35 @@ module tb_engine;
         $fdisplay(out_file, "stray %0d %0d", i, cycle);
       end
 
-      // a command refused while the result queue is full, from the cycle
-      // after the previous transform's length, then the real one
+      // A command refused while the result queue is full, from the cycle
+      // after the previous transform's length, takes a repetition queued
+      // ahead of the job's own and discards it. A second one, while that
+      // repetition's pages are still going back, takes nothing. Then the
+      // real one.
       if (plan_kind[i] == 4) begin
         while (cycle < next_start - 1) begin
           edge_step(0, 0, done);
         end
+        queue_start[plan_ant[i]].push_front(63);
+        queue_dropped[plan_ant[i]].push_front(0);
+        queue_occ[plan_ant[i]].push_front(255);
+        queue_rep[plan_ant[i]].push_front(15);
         full_wanted = 1'b1;
         held_accesses = 0;
         held_pops = 0;
         edge_step(2, plan_ant[i], done);
         held_start = cycle;
+        busy_wanted = 1'b1;
+        for (int k = 0; k < 4; k++) begin
+          edge_step(0, 0, done);
+        end
+        edge_step(2, plan_ant[i], done);
+        $fdisplay(out_file, "busy_stray %0d %0d", i, cycle);
         while (cycle < held_start + plan_event[i] - 1) begin
           edge_step(0, 0, done);
         end
         full_wanted = 1'b0;
+        busy_wanted = 1'b0;
         $fdisplay(out_file, "held %0d %0d %0d %0d %0d", i, held_start, held_accesses, held_pops,
                   u_dut.eng_active);
         next_start = cycle + 1;
@@ -553,7 +596,7 @@ module tb_engine;
       int owner;
       owner = late_jobs.pop_front();
       for (int w = 0; w < words; w++) begin
-        rd_queue_addr.push_back(ring_addr(plan_ant[owner], plan_start[owner] + w));
+        rd_queue_addr.push_back(ring_addr(owner, w));
         rd_queue_tag.push_back(owner);
       end
     end

@@ -17,15 +17,21 @@ module front_chain (
   output logic [127:0]      cap_data,
   input  logic              cap_gnt,
   output logic [3:0]        desc_valid,
-  output logic [3:0][7:0]   desc_start,
+  output logic [3:0][5:0]   desc_page,
   output logic [3:0]        desc_long,
   output logic [3:0][7:0]   desc_occ,
   output logic [3:0][3:0]   desc_rep,
   output logic [3:0]        desc_dropped,
   input  logic              desc_pop,
   input  logic [1:0]        desc_pop_ant,
+  input  logic              desc_discard,
+  output logic              discard_busy,
+  input  logic [5:0]        eng_page,
+  output logic [5:0]        eng_next_page,
+  input  logic [5:0]        rd_page,
+  output logic [5:0]        rd_next_page,
   input  logic              rel_valid,
-  input  logic [1:0]        rel_ant
+  input  logic [5:0]        rel_page
 );
 
   logic        word_valid;
@@ -68,6 +74,7 @@ module front_chain (
     .in_sos(word_sos),
     .occ_arm(occ_arm),
     .occ_long_cp(occ_long_cp),
+    .flush(1'b0),
     .cur_format(cur_format),
     .cur_cp_len(cur_cp_len),
     .cur_nco_inc(cur_nco_inc),
@@ -79,7 +86,8 @@ module front_chain (
     .out_last(u_last),
     .out_inc(u_inc),
     .out_format(u_format),
-    .out_occ(u_occ)
+    .out_occ(u_occ),
+    .next_occ()
   );
 
   logic               w_valid;
@@ -158,21 +166,30 @@ module front_chain (
     .in_last(s_last),
     .in_long(s_long),
     .in_occ(s_occ),
+    .flush(1'b0),
+    .resume_occ(8'd0),
     .out_busy(busy),
     .cap_req(cap_req),
     .cap_addr(cap_addr),
     .cap_data(cap_data),
     .cap_gnt(cap_gnt),
     .desc_valid(desc_valid),
-    .desc_start(desc_start),
+    .desc_page(desc_page),
     .desc_long(desc_long),
     .desc_occ(desc_occ),
     .desc_rep(desc_rep),
     .desc_dropped(desc_dropped),
     .desc_pop(desc_pop),
     .desc_pop_ant(desc_pop_ant),
+    .desc_discard(desc_discard),
+    .desc_owe(1'b0),
+    .discard_busy(discard_busy),
+    .eng_page(eng_page),
+    .eng_next_page(eng_next_page),
+    .rd_page(rd_page),
+    .rd_next_page(rd_next_page),
     .rel_valid(rel_valid),
-    .rel_ant(rel_ant),
+    .rel_page(rel_page),
     .err_drop(err_drop)
   );
 

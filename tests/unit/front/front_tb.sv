@@ -44,15 +44,21 @@ module front_tb;
   logic [127:0]      cap_data;
   logic              cap_gnt;
   logic [3:0]        desc_valid;
-  logic [3:0][7:0]   desc_start;
+  logic [3:0][5:0]   desc_page;
   logic [3:0]        desc_long;
   logic [3:0][7:0]   desc_occ;
   logic [3:0][3:0]   desc_rep;
   logic [3:0]        desc_dropped;
   logic              desc_pop;
   logic [1:0]        desc_pop_ant;
+  logic              desc_discard = 1'b0;
+  logic              discard_busy;
+  logic [5:0]        eng_page = '0;
+  logic [5:0]        eng_next_page;
+  logic [5:0]        rd_page;
+  logic [5:0]        rd_next_page;
   logic              rel_valid;
-  logic [1:0]        rel_ant;
+  logic [5:0]        rel_page;
 
   front_chain u_chain (.*);
 
@@ -150,21 +156,32 @@ module front_tb;
   always @(posedge clk) begin
     grant_roll <= ($urandom % 5) == 0;
     if (cap_req && cap_gnt) begin
-      $fdisplay(out_file, "W %0d %03x %032x", cycle, cap_addr, cap_data);
+      $fdisplay(out_file, "W %0d %0d %03x %032x", cycle, u_chain.u_capture_wr.hold_ant, cap_addr, cap_data);
+    end
+    if (u_chain.u_capture_wr.take_page) begin
+      $fdisplay(out_file, "T %0d %0d %0d", cycle, u_chain.u_capture_wr.pick_ant, u_chain.u_capture_wr.free_page);
+    end
+    if (u_chain.u_capture_wr.cut) begin
+      $fdisplay(out_file, "C %0d %0d", cycle, u_chain.u_capture_wr.pick_ant);
+    end
+    if (u_chain.u_capture_wr.walk_step) begin
+      $fdisplay(out_file, "F %0d %0d", cycle, u_chain.u_capture_wr.walk_page);
     end
     if (err_parity) $fdisplay(out_file, "E P %0d", cycle);
     if (err_sequence) $fdisplay(out_file, "E S %0d", cycle);
     if (err_drop) $fdisplay(out_file, "E D %0d", cycle);
   end
 
-  // DESCRIPTOR POP AND RELEASE
+  // DESCRIPTOR POP AND PAGE RETURN
+  // A popped repetition's pages go back rel_delay cycles later, one at a
+  // time along its chain, as the result reads return them.
   longint release_time [$];
-  int     release_ant [$];
+  int     release_page [$];
+  int     release_count [$];
   int     pop_turn = 0;
 
   always @(posedge clk) begin
     desc_pop <= 1'b0;
-    rel_valid <= 1'b0;
     if (rst_n) begin
       if (!desc_pop) begin
         for (int k = 0; k < 4; k++) begin
@@ -174,30 +191,48 @@ module front_tb;
             desc_pop <= 1'b1;
             desc_pop_ant <= 2'(a);
             pop_turn <= (a + 1) % 4;
-            $fdisplay(out_file, "D %0d %0d %0d %0d %0d %0d %0d", cycle, a, desc_start[a], desc_long[a],
+            $fdisplay(out_file, "D %0d %0d %0d %0d %0d %0d %0d", cycle, a, desc_page[a], desc_long[a],
                       desc_occ[a], desc_rep[a], desc_dropped[a]);
             if (!desc_dropped[a] && rel_delay > 0) begin
               release_time.push_back(cycle + longint'(rel_delay));
-              release_ant.push_back(a);
+              release_page.push_back(int'(desc_page[a]));
+              release_count.push_back(desc_long[a] ? 14 : 3);
             end
             break;
           end
         end
       end
-      if (release_time.size() > 0 && release_time[0] <= cycle) begin
-        rel_valid <= 1'b1;
-        rel_ant <= 2'(release_ant[0]);
-        void'(release_time.pop_front());
-        void'(release_ant.pop_front());
-      end
     end
   end
 
+  // The lookup answers within four cycles, so each page is returned six
+  // cycles after it is asked for. Inputs change on the falling edge.
   initial begin
     desc_pop = 1'b0;
     desc_pop_ant = 2'd0;
     rel_valid = 1'b0;
-    rel_ant = 2'd0;
+    rel_page = 6'd0;
+    rd_page = 6'd0;
+    forever begin
+      @(negedge clk);
+      if (release_time.size() > 0 && release_time[0] <= cycle) begin
+        logic [5:0] page;
+        int         count;
+        page = 6'(release_page.pop_front());
+        count = release_count.pop_front();
+        void'(release_time.pop_front());
+        for (int k = 0; k < count; k++) begin
+          rd_page = page;
+          repeat (6) @(negedge clk);
+          rel_valid = 1'b1;
+          rel_page = page;
+          $fdisplay(out_file, "R %0d %0d", cycle, page);
+          @(negedge clk);
+          rel_valid = 1'b0;
+          page = rd_next_page;
+        end
+      end
+    end
   end
 
 endmodule

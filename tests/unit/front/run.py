@@ -9,6 +9,7 @@ ROOT = Path(__file__).resolve().parents[3]
 sys.path.insert(0, str(ROOT / "model"))
 
 import frontend  # noqa: E402
+import partition  # noqa: E402
 
 BUILD = ROOT / "build" / "front"
 SOURCES = [
@@ -133,13 +134,16 @@ def _cos(turns):
 
 # EXPECTED RESULT
 
-def expected(words, arms, rel_delay):
+def expected(words, arms):
+    """Each antenna's repetitions in order, as (long, occasion, repetition, ring words), and the error pulses.
+
+    The bench pops every descriptor at once, so only the pool can drop a
+    repetition here. Which one it drops once the pool runs dry depends on the
+    cycles in which the antennas ask for pages, so the comparison checks the
+    drop rule against the pages in use instead of predicting the drops.
+    """
     stream = frontend.parse_stream(words)
-    writes = [[] for _ in range(4)]
-    descriptors = [[] for _ in range(4)]
-    pointer = [0] * 4
-    older = [0] * 4
-    drops = 0
+    reps = [[] for _ in range(4)]
     for number, (arm_word, code, prefix, long_prefix, increments) in enumerate(arms):
         fmt = frontend.FORMATS[code]
         # an arm is seen by groups whose antenna-0 word is at most three words older
@@ -149,25 +153,10 @@ def expected(words, arms, rel_delay):
         _, indices = start
         for antenna in range(4):
             u, _ = frontend.window(stream, antenna, indices[antenna], fmt, prefix, long_prefix)
-            reps = frontend.antenna_chain(u, fmt, increments[antenna])
-            for rep, samples in enumerate(reps):
-                words_of_rep = frontend.rep_words(samples)
-                dropped = False
-                for offset, value in enumerate(words_of_rep):
-                    if older[antenna] + offset >= frontend.RING_WORDS:
-                        dropped = True
-                        break
-                    writes[antenna].append(((pointer[antenna] + offset) % frontend.RING_WORDS, value))
-                descriptors[antenna].append((pointer[antenna], int(fmt.n_points == 839), number % 256, rep,
-                                             int(dropped)))
-                if dropped:
-                    drops += 1
-                    continue
-                pointer[antenna] = (pointer[antenna] + len(words_of_rep)) % frontend.RING_WORDS
-                if rel_delay == NEVER:
-                    older[antenna] += len(words_of_rep)
-    errors = {"P": len(stream.parity_errors), "S": len(stream.sequence_errors), "D": drops}
-    return writes, descriptors, errors
+            for rep, samples in enumerate(frontend.antenna_chain(u, fmt, increments[antenna])):
+                reps[antenna].append((int(fmt.n_points == 839), number % 256, rep, frontend.rep_words(samples)))
+    errors = {"P": len(stream.parity_errors), "S": len(stream.sequence_errors)}
+    return reps, errors
 
 
 # SIMULATION
@@ -191,63 +180,121 @@ def simulate(binary, name, words, arms, rel_delay, seed):
     subprocess.run([str(binary), "+stim=" + str(stim), "+arms=" + str(arm_file), "+out=" + str(out),
                     "+words=%d" % len(words), "+rel_delay=%d" % rel_delay, "+verilator+seed+%d" % seed],
                    check=True, cwd=BUILD, stdout=subprocess.DEVNULL)
-    writes = [[] for _ in range(4)]
-    descriptors = [[] for _ in range(4)]
+    log = []
     errors = {"P": 0, "S": 0, "D": 0}
     for line in out.read_text().splitlines():
         fields = line.split()
         if fields[0] == "W":
-            address = int(fields[2], 16)
-            value = int(fields[3], 16)
-            antenna = ((address >> 10) & 1) * 2 + ((address >> 6) & 1)
-            bank = (address >> 8) & 3
-            row = address & 0xFF
-            if row & 0x80:
+            address = int(fields[3], 16)
+            if address & 0x80:
                 raise ValueError("ring write outside the ring rows: %03x" % address)
-            writes[antenna].append((((row & 63) << 2) | bank, value))
+            page = ((address >> 10) << 5) | ((address >> 2) & 31)
+            word = ((address & 3) << 2) | ((address >> 8) & 3)
+            log.append((int(fields[1]), "W", int(fields[2]), page, word, int(fields[4], 16)))
         elif fields[0] == "D":
-            antenna, start, long_size, occ, rep, dropped = (int(x) for x in fields[2:8])
-            descriptors[antenna].append((start, long_size, occ, rep, dropped))
+            log.append((int(fields[1]), "D", *(int(x) for x in fields[2:8])))
+        elif fields[0] in ("R", "F", "C"):
+            log.append((int(fields[1]), fields[0], int(fields[2])))
+        elif fields[0] == "T":
+            log.append((int(fields[1]), "T", int(fields[2]), int(fields[3])))
         elif fields[0] == "E":
             errors[fields[1]] += 1
-    return writes, descriptors, errors
+    return log, errors
 
 
-def compare(name, got, want):
-    failures = 0
-    got_writes, got_descriptors, got_errors = got
-    want_writes, want_descriptors, want_errors = want
+def compare(name, got, want, drops):
+    """Checks the log against the repetitions and the drop rule.
+
+    Every page taken must be free, and a repetition may be cut only when no
+    page is free. Pages returned in a cycle are free from the next one. Each
+    repetition must write its words in order on its own pages, 16 to a page,
+    up to its end or its cut, and its descriptor must follow.
+    """
+    failures = []
+    log, got_errors = got
+    want_reps, want_errors = want
+    free = set(range(frontend.POOL_PAGES))
+    returned = []
+    state = [dict(index=0, written=0, pages=[], cut=False) for _ in range(4)]
+    cuts = 0
+
+    def current(antenna):
+        s = state[antenna]
+        return want_reps[antenna][s["index"]] if s["index"] < len(want_reps[antenna]) else None
+
+    for entry in sorted(log, key=lambda e: (e[0], e[1] in ("R", "F"))):
+        cycle, kind = entry[0], entry[1]
+        if returned and returned[0][0] < cycle:
+            free.update(page for when, page in returned if when < cycle)
+            returned = [(when, page) for when, page in returned if when >= cycle]
+        if kind in ("R", "F"):
+            if entry[2] in free or entry[2] in (page for _, page in returned):
+                failures.append("page %d returned while free (%s at cycle %d)" % (entry[2], kind, cycle))
+            returned.append((cycle, entry[2]))
+            continue
+        antenna = entry[2]
+        s = state[antenna]
+        rep = current(antenna)
+        if rep is None:
+            failures.append("antenna %d: %s at cycle %d after its last repetition" % (antenna, kind, cycle))
+            continue
+        if kind == "T":
+            if entry[3] not in free:
+                failures.append("antenna %d takes page %d at cycle %d, which is not free" % (antenna, entry[3], cycle))
+            if s["written"] != frontend.PAGE_WORDS * len(s["pages"]) or s["cut"]:
+                failures.append("antenna %d takes a page at word %d" % (antenna, s["written"]))
+            free.discard(entry[3])
+            s["pages"].append(entry[3])
+        elif kind == "C":
+            cuts += 1
+            s["cut"] = True
+            if free:
+                failures.append("antenna %d cut at cycle %d with %d pages free" % (antenna, cycle, len(free)))
+        elif kind == "W":
+            _, _, _, page, word, value = entry
+            x = s["written"]
+            if x >= len(rep[3]) or x // frontend.PAGE_WORDS >= len(s["pages"]):
+                failures.append("antenna %d word %d written without its page" % (antenna, x))
+                continue
+            if page != s["pages"][x // frontend.PAGE_WORDS] or word != x % frontend.PAGE_WORDS \
+                    or value != rep[3][x]:
+                failures.append("antenna %d repetition %d word %d: page %d word %d, %s, expected page %d, %s"
+                                % (antenna, rep[2], x, page, word, frontend.unpack_word(value),
+                                   s["pages"][x // frontend.PAGE_WORDS], frontend.unpack_word(rep[3][x])))
+            s["written"] += 1
+        else:
+            _, _, _, page, long_size, occ, rep_number, dropped = entry
+            complete = s["written"] == len(rep[3])
+            if [long_size, occ, rep_number] != list(rep[:3]) or dropped != int(s["cut"]) \
+                    or (not dropped and (not complete or page != s["pages"][0])):
+                failures.append("antenna %d descriptor %s on page %d, expected %s, %s, %d of %d words"
+                                % (antenna, [long_size, occ, rep_number, dropped], page, list(rep[:3]),
+                                   "cut" if s["cut"] else "whole", s["written"], len(rep[3])))
+            state[antenna] = dict(index=s["index"] + 1, written=0, pages=[], cut=False)
     for antenna in range(4):
-        if got_writes[antenna] != want_writes[antenna]:
-            failures += 1
-            print("%s: antenna %d writes differ (%d written, %d expected)"
-                  % (name, antenna, len(got_writes[antenna]), len(want_writes[antenna])))
-            for index, (g, w) in enumerate(zip(got_writes[antenna], want_writes[antenna])):
-                if g != w:
-                    print("  first difference at write %d:" % index)
-                    print("    got  %02x %s" % (g[0], frontend.unpack_word(g[1])))
-                    print("    want %02x %s" % (w[0], frontend.unpack_word(w[1])))
-                    break
-        if got_descriptors[antenna] != want_descriptors[antenna]:
-            failures += 1
-            print("%s: antenna %d descriptors differ" % (name, antenna))
-            print("    got  %s" % got_descriptors[antenna])
-            print("    want %s" % want_descriptors[antenna])
-    if got_errors != want_errors:
-        failures += 1
-        print("%s: error pulses %s, expected %s" % (name, got_errors, want_errors))
-    words = sum(len(w) for w in want_writes)
-    reps = sum(len(d) for d in want_descriptors)
-    print("%s: %s (%d words, %d repetitions, errors %s)" % (name, "PASS" if not failures else "FAIL", words,
-                                                             reps, want_errors))
-    return failures
+        if state[antenna]["index"] != len(want_reps[antenna]):
+            failures.append("antenna %d: %d descriptors, %d expected" % (antenna, state[antenna]["index"],
+                                                                         len(want_reps[antenna])))
+    if dict(got_errors, D=0) != dict(want_errors, D=0) or got_errors["D"] != cuts:
+        failures.append("error pulses %s, expected %s and %d drops" % (got_errors, want_errors, cuts))
+    if (cuts > 0) != drops:
+        failures.append("%d repetitions cut, %s expected" % (cuts, "some" if drops else "none"))
+    for message in failures[:12]:
+        print("%s: %s" % (name, message))
+    words = sum(len(r[3]) for reps in want_reps for r in reps)
+    print("%s: %s (%d words, %d repetitions, %d cut, errors %s)"
+          % (name, "PASS" if not failures else "FAIL", words, sum(len(r) for r in want_reps), cuts, got_errors))
+    return len(failures)
 
 
 def main():
+    global BUILD
     parser = argparse.ArgumentParser()
     parser.add_argument("cases", nargs="*", default=list(CASES))
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--work", type=Path, default=BUILD, help="build folder")
     args = parser.parse_args()
+    BUILD = args.work.resolve()
     BUILD.mkdir(parents=True, exist_ok=True)
     binary = build()
     failures = 0
@@ -255,9 +302,9 @@ def main():
         case = CASES[name]
         rng = random.Random("%s-%d" % (name, args.seed))
         words, arms = stream_words(case, rng)
-        want = expected(words, arms, case["rel_delay"])
+        want = expected(words, arms)
         got = simulate(binary, name, words, arms, case["rel_delay"], args.seed)
-        failures += compare(name, got, want)
+        failures += compare(name, got, want, case["rel_delay"] == NEVER)
     return 1 if failures else 0
 
 

@@ -15,14 +15,14 @@ FORMAT = 8
 CP_LEN = 288
 SYMBOL = 2192
 FIRST_START = 100        # sample instant of the first symbol start
-ARM_SAMPLE = 40          # OCC_START goes out while this instant streams
-STREAM_SAMPLES = 4700
+ARM_SAMPLES = (40, FIRST_START + SYMBOL + 32)   # OCC_START goes out while these instants stream
+STREAM_SAMPLES = (4700, 9100)                   # for one and for two occasions
 AMPLITUDE = 6000
 
 
-def stream_words(rng):
+def stream_words(rng, occasions):
     words = []
-    for instant in range(STREAM_SAMPLES):
+    for instant in range(STREAM_SAMPLES[occasions - 1]):
         start = instant >= FIRST_START and (instant - FIRST_START) % SYMBOL == 0
         for antenna in range(4):
             i = rng.randint(-AMPLITUDE, AMPLITUDE)
@@ -31,35 +31,40 @@ def stream_words(rng):
     return words
 
 
-def expected_blocks(words, increments):
+def expected_blocks(words, increments, occasions):
+    """Blocks in command order, and each antenna's ring words in capture order."""
     fmt = frontend.FORMATS[FORMAT]
     stream = frontend.parse_stream(words)
-    first_word, indices = frontend.symbol_start_after(stream, ARM_SAMPLE * 4 + 3)
     blocks = []
-    reps = []
-    for antenna in range(4):
-        u, _ = frontend.window(stream, antenna, indices[antenna], fmt, CP_LEN, False)
-        reps.append(frontend.antenna_chain(u, fmt, increments[antenna]))
-    ring = [frontend.ring_words(reps[antenna])[0] for antenna in range(4)]
-    for rep in range(fmt.reps):
+    ring = [[] for _ in range(4)]
+    for arm in ARM_SAMPLES[:occasions]:
+        _, indices = frontend.symbol_start_after(stream, arm * 4 + 3)
+        reps = []
         for antenna in range(4):
-            bins, exponent = czt.transform(reps[antenna][rep], fmt.n_points)
-            blocks.append((antenna, rep, exponent, bins))
+            u, _ = frontend.window(stream, antenna, indices[antenna], fmt, CP_LEN, False)
+            reps.append(frontend.antenna_chain(u, fmt, increments[antenna]))
+            for samples in reps[antenna]:
+                ring[antenna] += frontend.rep_words(samples)
+        for rep in range(fmt.reps):
+            for antenna in range(4):
+                bins, exponent = czt.transform(reps[antenna][rep], fmt.n_points)
+                blocks.append((antenna, rep, exponent, bins))
     return blocks, ring
 
 
 def main():
     parser = argparse.ArgumentParser(
-        description="Stimulus and expected blocks of the partition smoke test (format A1, one occasion).")
+        description="Stimulus and expected blocks of the partition smoke test (format A1, one or two occasions).")
     parser.add_argument("out", type=pathlib.Path)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--occasions", type=int, choices=(1, 2), default=1)
     args = parser.parse_args()
     args.out.mkdir(parents=True, exist_ok=True)
     rng = random.Random(args.seed)
 
     increments = [rng.randrange(1 << 24) for _ in range(4)]
-    words = stream_words(rng)
-    blocks, ring = expected_blocks(words, increments)
+    words = stream_words(rng, args.occasions)
+    blocks, ring = expected_blocks(words, increments, args.occasions)
 
     chirp, spectrum, _, _, _ = czt.engine_tables(139)
     chirp_words = tables.table_words([tuple(int(v) for v in e) for e in chirp])
@@ -74,11 +79,11 @@ def main():
     with open(args.out / "settings.hex", "w") as f:
         f.write(f"{FORMAT:08x}\n{CP_LEN:08x}\n")
         f.writelines(f"{inc:08x}\n" for inc in increments)
-        f.write(f"{ARM_SAMPLE:08x}\n")
+        f.writelines(f"{arm if n < args.occasions else 0:08x}\n" for n, arm in enumerate(ARM_SAMPLES))
+        f.write(f"{len(words):08x}\n")
     with open(args.out / "ring.hex", "w") as f:
         for antenna in range(4):
-            for writes in ring[antenna]:
-                f.writelines(f"{value:032x}\n" for _, value in writes)
+            f.writelines(f"{value:032x}\n" for value in ring[antenna])
     with open(args.out / "expect.hex", "w") as f:
         for antenna, rep, exponent, bins in blocks:
             f.write(f"{(antenna << 16) | (rep << 8) | exponent:016x}\n")

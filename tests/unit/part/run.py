@@ -23,6 +23,14 @@ BENCHES = {
     "prach_part": PARTITION,
 }
 
+# Runs of a bench with other stimulus: the bench, the stimulus options and the plusargs.
+VARIANTS = {
+    "prach_part_refuse": ("prach_part", ["--occasions", "2"], ["+refuse"]),
+    "prach_part_owe": ("prach_part", [], ["+owe"]),
+    "prach_part_mismatch": ("prach_part", [], ["+mismatch"]),
+    "prach_part_flush": ("prach_part", ["--occasions", "2"], ["+flush"]),
+}
+
 VERILATOR_FLAGS = [
     "--binary", "--timing", "-j", "2", "--timescale", "1ns/1ps",
     "-Wno-fatal", "-Wno-INITIALDLY", "-Wno-UNUSEDPARAM",
@@ -57,10 +65,11 @@ def build(name, lanes):
 
 
 def run(name, binary, seed):
-    command = [str(binary), f"+verilator+seed+{seed}", "+verilator+error+limit+50"]
-    if name == "prach_part":
-        data = BUILD / f"smoke_seed{seed}"
-        subprocess.run([sys.executable, str(HERE / "gen_smoke.py"), str(data), "--seed", str(seed)],
+    bench, options, plusargs = VARIANTS.get(name, (name, [], []))
+    command = [str(binary), f"+verilator+seed+{seed}", "+verilator+error+limit+50", *plusargs]
+    if bench == "prach_part":
+        data = BUILD / f"{name}_seed{seed}"
+        subprocess.run([sys.executable, str(HERE / "gen_smoke.py"), str(data), "--seed", str(seed), *options],
                        check=True, capture_output=True)
         command.append(f"+dir={data}")
     result = subprocess.run(command, capture_output=True, text=True)
@@ -69,16 +78,23 @@ def run(name, binary, seed):
 
 
 def main():
+    global BUILD
     parser = argparse.ArgumentParser(
         description="Build and run the partition unit testbenches and the partition smoke test in Verilator.")
-    parser.add_argument("benches", nargs="*", default=list(BENCHES))
+    parser.add_argument("benches", nargs="*", default=list(BENCHES) + list(VARIANTS))
     parser.add_argument("--seeds", type=int, default=5, help="runs per bench, seeds 1 to N")
     parser.add_argument("--lanes", type=int, choices=(1, 2), help="override LANES in a copy of the package")
+    parser.add_argument("--work", type=pathlib.Path, default=BUILD, help="build folder")
     args = parser.parse_args()
+    BUILD = args.work.resolve()
 
     failures = 0
+    binaries = {}
     for name in args.benches:
-        binary = build(name, args.lanes)
+        bench = VARIANTS.get(name, (name,))[0]
+        if bench not in binaries:
+            binaries[bench] = build(bench, args.lanes)
+        binary = binaries[bench]
         if binary is None:
             print(f"{name}: build failed")
             failures += 1

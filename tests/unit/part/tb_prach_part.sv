@@ -1,4 +1,4 @@
-// Partition smoke test: one A1 occasion on four antennas, eight blocks against the reference model.
+// Partition smoke test: A1 occasions on four antennas, their blocks against the reference model.
 module tb_prach_part;
 
   import prach_pkg::*;
@@ -30,28 +30,80 @@ module tb_prach_part;
   always #0.4521 clk = ~clk;
 
   // STIMULUS FILES
-  localparam int WORDS = 18800;
-  localparam int BLOCKS = 8;
+  // With +refuse the stream holds two occasions. The framer is stalled while
+  // the first one's eight transforms run, so the result queue fills after
+  // five blocks and the last three commands discard their repetitions. The
+  // second occasion's commands must then take their own repetitions.
+  //
+  // With +owe antenna 1's first command comes while its repetition is still
+  // being captured. It is refused, and the repetition is discarded when it
+  // arrives. With +mismatch antenna 2's first command has the long size and
+  // discards its repetition. With +flush (two occasions) the stream pauses
+  // in the first occasion's second repetition, with the second occasion
+  // armed. A FLUSH during antenna 1's transform drops the rest, a command
+  // then finds nothing, and a second FLUSH clears what it is owed. The
+  // second occasion is armed again and must come out whole.
+  localparam int MAX_WORDS = 36400;
+  localparam int MAX_BLOCKS = 16;
   localparam int BLOCK_WORDS = 71;
+  localparam int REP_WORDS = 35;
 
-  logic [35:0] stream [WORDS];
-  logic [38:0] chirp_words [140];
-  logic [38:0] filter_words [512];
-  logic [31:0] settings [7];
-  logic [63:0] expect_words [BLOCKS * BLOCK_WORDS];
-  logic [127:0] ring_words [4 * 70];
-  string       dir;
+  logic [35:0]  stream [MAX_WORDS];
+  logic [38:0]  chirp_words [140];
+  logic [38:0]  filter_words [512];
+  logic [31:0]  settings [9];
+  logic [63:0]  expect_words [MAX_BLOCKS * BLOCK_WORDS];
+  logic [127:0] ring_words [4 * 4 * REP_WORDS];
+  string        dir;
+  bit           refuse;
+  bit           owe;
+  bit           mismatch;
+  bit           flush;
+  int           flags_from;   // first block sent with the overrun flag
+  int           occasions;
+  int           words;
+  int           blocks_due;
+  int           block_order [MAX_BLOCKS];
 
   initial begin
     if (!$value$plusargs("dir=%s", dir)) begin
       dir = ".";
     end
+    refuse = $test$plusargs("refuse");
+    owe = $test$plusargs("owe");
+    mismatch = $test$plusargs("mismatch");
+    flush = $test$plusargs("flush");
     $readmemh({dir, "/stream.hex"}, stream);
     $readmemh({dir, "/chirp.hex"}, chirp_words);
     $readmemh({dir, "/filter.hex"}, filter_words);
     $readmemh({dir, "/settings.hex"}, settings);
     $readmemh({dir, "/expect.hex"}, expect_words);
     $readmemh({dir, "/ring.hex"}, ring_words);
+    occasions = (settings[7] != 0) ? 2 : 1;
+    words = int'(settings[8]);
+    flags_from = MAX_BLOCKS;
+    if (refuse) begin
+      blocks_due = 13;
+      block_order = '{0, 1, 2, 3, 4, 8, 9, 10, 11, 12, 13, 14, 15, 0, 0, 0};
+      flags_from = 1;
+    end else if (owe) begin
+      blocks_due = 8 * occasions - 1;
+      block_order = '{0, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 0};
+      flags_from = 0;
+    end else if (mismatch) begin
+      blocks_due = 8 * occasions - 1;
+      block_order = '{0, 1, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 0};
+      flags_from = 2;
+    end else if (flush) begin
+      blocks_due = 10;
+      block_order = '{0, 1, 8, 9, 10, 11, 12, 13, 14, 15, 0, 0, 0, 0, 0, 0};
+      flags_from = 2;
+    end else begin
+      blocks_due = 8 * occasions;
+      for (int b = 0; b < MAX_BLOCKS; b++) begin
+        block_order[b] = b;
+      end
+    end
   end
 
   // SCHEDULE FOR N = 139
@@ -63,23 +115,34 @@ module tb_prach_part;
   localparam int T_DFT = S_POST + PAIRS_CHIRP * C + DRAIN;
 
   // RESULT COLLECTION AND CREDITS
+  // Each word's credit comes back four cycles later, or once the stall ends.
   int         errors = 0;
   int         received = 0;
   logic [7:0] first_occ;
   logic [3:0] credit_line = '0;
+  bit         stall = 1'b0;
+  int         owed = 0;
 
   assign res_credit = credit_line[3];
 
   always @(posedge clk) begin
-    credit_line <= {credit_line[2:0], rst_n && res_valid};
+    logic give;
+    owed = owed + int'(rst_n && res_valid);
+    give = !stall && owed > 0;
+    owed = owed - int'(give);
+    credit_line <= {credit_line[2:0], give};
     if (rst_n && res_valid) begin
       int block;
       int word;
+      int source;
       logic [63:0] head;
+      logic [7:0]  want_flags;
       block = received / BLOCK_WORDS;
       word = received % BLOCK_WORDS;
-      head = expect_words[block * BLOCK_WORDS];
-      if (block >= BLOCKS) begin
+      source = block_order[block < MAX_BLOCKS ? block : 0];
+      head = expect_words[source * BLOCK_WORDS];
+      want_flags = (block >= flags_from) ? 8'h08 : 8'h00;
+      if (block >= blocks_due) begin
         $error("word after the last expected block");
         errors++;
       end else if (word == 0) begin
@@ -89,21 +152,21 @@ module tb_prach_part;
         $display("block %0d: antenna %0d rep %0d exponent %0d occasion %0d flags %h", block,
                  res_data[55:54], res_data[45:42], res_data[41:36], res_data[53:46], res_data[23:16]);
         if (res_data[63:56] !== {4'hA, 1'b0, part_id} || res_data[55:54] !== head[17:16] ||
-            res_data[53:46] !== first_occ || res_data[45:42] !== head[11:8] ||
+            res_data[53:46] !== first_occ + 8'(source / 8) || res_data[45:42] !== head[11:8] ||
             res_data[41:36] !== head[5:0] || res_data[35:24] !== 12'd139 ||
-            res_data[23:16] !== 8'h00 || res_data[15:0] !== 16'h0) begin
-          $error("block %0d header %h, expected antenna %0d rep %0d exponent %0d", block, res_data,
-                 head[17:16], head[11:8], head[5:0]);
+            res_data[23:16] !== want_flags || res_data[15:0] !== 16'h0) begin
+          $error("block %0d header %h, expected antenna %0d rep %0d exponent %0d occasion +%0d flags %h",
+                 block, res_data, head[17:16], head[11:8], head[5:0], source / 8, want_flags);
           errors++;
         end
-      end else if (res_data !== expect_words[block * BLOCK_WORDS + word]) begin
+      end else if (res_data !== expect_words[source * BLOCK_WORDS + word]) begin
         if (errors < 20) begin
           $error("block %0d word %0d: %h, expected %h", block, word, res_data,
-                 expect_words[block * BLOCK_WORDS + word]);
+                 expect_words[source * BLOCK_WORDS + word]);
         end
         errors++;
       end
-      if (block < BLOCKS && res_last !== (word == BLOCK_WORDS - 1)) begin
+      if (block < blocks_due && res_last !== (word == BLOCK_WORDS - 1)) begin
         $error("block %0d word %0d: res_last %b", block, word, res_last);
         errors++;
       end
@@ -113,31 +176,80 @@ module tb_prach_part;
 
   // CAPTURE CHECK
   // Ring writes are compared on the way in, so that a mismatch in the blocks
-  // can be put down to the front end or to the engine.
-  int capture_errors = 0;
-  int captured = 0;
+  // can be put down to the front end or to the engine. Each repetition must
+  // start on a page that no other repetition holds, and fill it in word order.
+  int         capture_errors = 0;
+  int         captured = 0;
+  int         written [4] = '{0, 0, 0, 0};
+  logic [5:0] page_of [4];
+  int         owner [64];
+  int         pages_taken = 0;
+
+  initial begin
+    for (int p = 0; p < 64; p++) begin
+      owner[p] = -1;
+    end
+  end
 
   always @(posedge clk) begin
+    if (rst_n) begin
+      for (int p = 0; p < 64; p++) begin
+        if (dut.u_capture.page_free[p]) begin
+          owner[p] = -1;
+        end
+      end
+    end
     if (rst_n && dut.cap_req && dut.cap_gnt) begin
-      logic [1:0] antenna;
-      logic [7:0] word;
-      antenna = {dut.cap_addr[10], dut.cap_addr[6]};
-      word = {dut.cap_addr[5:0], dut.cap_addr[9:8]};
+      int         antenna;
+      int         number;
+      int         x;
+      logic [5:0] page;
+      antenna = int'(dut.u_capture.hold_ant);
+      number = written[antenna];
+      x = number % REP_WORDS;
+      page = {dut.cap_addr[10], dut.cap_addr[6:2]};
       captured++;
-      if (word >= 70 || dut.cap_addr[7] !== 1'b0) begin
-        $error("capture write outside the expected ring words: address %h", dut.cap_addr);
+      if (number >= REP_WORDS * 2 * occasions || dut.cap_addr[7] !== 1'b0 ||
+          dut.cap_addr[9:8] !== 2'(x) || dut.cap_addr[1:0] !== 2'(x >> 2)) begin
+        $error("capture write %0d of antenna %0d at address %h", number, antenna, dut.cap_addr);
         capture_errors++;
-      end else if (dut.cap_data !== ring_words[antenna * 70 + word]) begin
+      end else if (dut.cap_data !== ring_words[antenna * 2 * occasions * REP_WORDS + number]) begin
         if (capture_errors < 10) begin
-          $error("capture antenna %0d word %0d: %h, expected %h", antenna, word, dut.cap_data,
-                 ring_words[antenna * 70 + word]);
+          $error("capture antenna %0d word %0d: %h, expected %h", antenna, number, dut.cap_data,
+                 ring_words[antenna * 2 * occasions * REP_WORDS + number]);
         end
         capture_errors++;
       end
+      if (x % 16 == 0) begin
+        if (owner[page] != -1) begin
+          $error("antenna %0d takes page %0d, which repetition %0d holds", antenna, page, owner[page]);
+          capture_errors++;
+        end
+        owner[page] = 4 * (number / REP_WORDS) + antenna;
+        page_of[antenna] = page;
+        pages_taken++;
+      end else if (page !== page_of[antenna]) begin
+        $error("antenna %0d word %0d on page %0d, its repetition is on page %0d", antenna, number, page,
+               page_of[antenna]);
+        capture_errors++;
+      end
+      written[antenna]++;
     end
   end
 
   // DRIVERS
+  // A command may be sent with the stream word at inject_index.
+  int         inject_index = -1;
+  logic [7:0] inject_cmd;
+
+  task automatic command(logic [7:0] value);
+    @(posedge clk);
+    bc_cmd <= value;
+    bc_valid <= 1'b0;
+    @(posedge clk);
+    bc_cmd <= 8'h00;
+  endtask
+
   task automatic cfg_write(logic [7:0] addr, logic [31:0] data);
     @(posedge clk);
     cfg_valid <= 1'b1;
@@ -147,16 +259,21 @@ module tb_prach_part;
     cfg_valid <= 1'b0;
   endtask
 
-  task automatic send_stream();
+  task automatic send_stream(int first_word, int end_word);
     int index;
-    index = 0;
-    while (index < WORDS) begin
+    index = first_word;
+    while (index < end_word) begin
       for (int phase = 0; phase < 9; phase++) begin
         @(posedge clk);
-        if ((phase == 0 || phase == 4) && index < WORDS) begin
+        if ((phase == 0 || phase == 4) && index < end_word) begin
           smp_valid <= 1'b1;
           smp_data <= stream[index];
-          bc_cmd <= (index == 4 * settings[6]) ? {BC_OCC_START, 5'b00001} : 8'h00;
+          if (index == inject_index) begin
+            bc_cmd <= inject_cmd;
+          end else begin
+            bc_cmd <= (index == 4 * settings[6] || (settings[7] != 0 && index == 4 * settings[7]))
+                      ? {BC_OCC_START, 5'b00001} : 8'h00;
+          end
           index++;
         end else begin
           smp_valid <= 1'b0;
@@ -171,12 +288,13 @@ module tb_prach_part;
 
   // Table pair k of a phase that starts at S must be driven S + 4 + k·C cycles
   // after DFT_START was driven, one cycle ahead of the input register.
-  task automatic transform(logic [1:0] antenna);
+  task automatic transform(logic [1:0] antenna, bit long_size = 1'b0, int flush_cycle = -1);
     for (int cycle = 0; cycle < T_DFT; cycle++) begin
       int offset;
       int pair;
       @(posedge clk);
-      bc_cmd <= (cycle == 0) ? {BC_DFT_START, 3'b000, antenna} : 8'h00;
+      bc_cmd <= (cycle == 0) ? {BC_DFT_START, 2'b00, long_size, antenna}
+                : (cycle == flush_cycle) ? {BC_FLUSH, 5'b00000} : 8'h00;
       bc_valid <= 1'b0;
       bc_word0 <= 'x;
       bc_word1 <= 'x;
@@ -204,6 +322,8 @@ module tb_prach_part;
   endtask
 
   initial begin
+    logic [7:0] want_flags;
+
     repeat (64) @(posedge clk);
     rst_n <= 1'b1;
     repeat (4) @(posedge clk);
@@ -219,35 +339,99 @@ module tb_prach_part;
       cfg_write({3'b000, part_id + 3'd1, 2'(a)}, 32'h00ffffff);
     end
 
-    send_stream();
-    repeat (6000) @(posedge clk);
+    if (owe) begin
+      inject_index = 4 * 500 + 1;
+      inject_cmd = {BC_DFT_START, 3'b000, 2'd1};
+    end
 
-    for (int rep = 0; rep < 2; rep++) begin
+    if (flush) begin
+      send_stream(0, 4 * 3400);
+      repeat (6000) @(posedge clk);
+      transform(2'd0);
+      transform(2'd1, 1'b0, 1000);
+      repeat (500) @(posedge clk);
+      command({BC_DFT_START, 3'b000, 2'd2});
+      repeat (500) @(posedge clk);
+      if (dut.u_capture.owed[2] != 3'd1) begin
+        $error("antenna 2 owes %0d repetitions, expected 1", dut.u_capture.owed[2]);
+        errors++;
+      end
+      command({BC_FLUSH, 5'b00000});
+      repeat (2000) @(posedge clk);
       for (int a = 0; a < 4; a++) begin
-        transform(2'(a));
+        if (dut.u_capture.queue_count[a] != 3'd0 || dut.u_capture.owed[a] != 3'd0) begin
+          $error("antenna %0d after the flush: %0d queued, %0d owed", a, dut.u_capture.queue_count[a],
+                 dut.u_capture.owed[a]);
+          errors++;
+        end
+        written[a] = 2 * REP_WORDS;
+      end
+      if (dut.u_capture.page_free !== '1) begin
+        $error("pages not returned by the flush: free map %h", dut.u_capture.page_free);
+        errors++;
+      end
+      inject_index = 4 * 3400;
+      inject_cmd = {BC_OCC_START, 5'b00001};
+      send_stream(4 * 3400, words);
+      repeat (6000) @(posedge clk);
+      for (int rep = 0; rep < 2; rep++) begin
+        for (int a = 0; a < 4; a++) begin
+          transform(2'(a));
+        end
+      end
+    end else begin
+      send_stream(0, words);
+      repeat (6000) @(posedge clk);
+
+      stall = refuse;
+      for (int occ = 0; occ < occasions; occ++) begin
+        for (int rep = 0; rep < 2; rep++) begin
+          for (int a = 0; a < 4; a++) begin
+            if (owe && occ == 0 && rep == 0 && a == 1) begin
+              continue;
+            end
+            if (mismatch && occ == 0 && rep == 0 && a == 2) begin
+              repeat (500) @(posedge clk);
+            end
+            transform(2'(a), mismatch && occ == 0 && rep == 0 && a == 2);
+          end
+        end
+        if (stall) begin
+          stall = 1'b0;
+          repeat (1500) @(posedge clk);
+        end
       end
     end
     @(posedge clk);
     bc_cmd <= 8'h00;
     bc_valid <= 1'b0;
-    repeat (2000) @(posedge clk);
+    repeat (3000) @(posedge clk);
 
-    if (captured != 4 * 70 || capture_errors != 0) begin
+    want_flags = (flags_from < MAX_BLOCKS) ? 8'h08 : 8'h00;
+    if (capture_errors != 0 || (!flush && captured != 4 * 2 * occasions * REP_WORDS)) begin
       $error("%0d ring words captured, %0d wrong", captured, capture_errors);
       errors++;
     end
-    if (received != BLOCKS * BLOCK_WORDS) begin
-      $error("%0d result words, expected %0d", received, BLOCKS * BLOCK_WORDS);
+    if (!flush && pages_taken != 4 * 2 * occasions * 3) begin
+      $error("%0d pages taken, expected %0d", pages_taken, 4 * 2 * occasions * 3);
       errors++;
     end
-    if (sts_flags !== 8'h00) begin
-      $error("status flags %h at the end", sts_flags);
+    if (dut.u_capture.page_free !== '1) begin
+      $error("pages not returned: free map %h", dut.u_capture.page_free);
+      errors++;
+    end
+    if (received != blocks_due * BLOCK_WORDS) begin
+      $error("%0d result words, expected %0d", received, blocks_due * BLOCK_WORDS);
+      errors++;
+    end
+    if (sts_flags !== want_flags) begin
+      $error("status flags %h at the end, expected %h", sts_flags, want_flags);
       errors++;
     end
     if (errors != 0) begin
       $fatal(1, "prach_part smoke: %0d errors", errors);
     end
-    $display("prach_part smoke: PASS, %0d blocks, LANES %0d", BLOCKS, LANES);
+    $display("prach_part smoke: PASS, %0d blocks, %0d occasion(s), LANES %0d", blocks_due, occasions, LANES);
     $finish;
   end
 

@@ -1,4 +1,4 @@
-// Unit testbench of result_out against a ring model, a result port model and a credit buffer.
+// Unit testbench of result_out against a page pool model, a result port model and a credit buffer.
 module tb_result_out;
 
   logic         clk = 1'b0;
@@ -7,7 +7,7 @@ module tb_result_out;
   logic [7:0]   sts_flags = 8'h00;
   logic         job_valid = 1'b0;
   logic [1:0]   job_ant = '0;
-  logic [7:0]   job_start = '0;
+  logic [5:0]   job_page = '0;
   logic         job_long = 1'b0;
   logic [7:0]   job_occ = '0;
   logic [3:0]   job_rep = '0;
@@ -22,8 +22,10 @@ module tb_result_out;
   logic         res_last;
   logic [63:0]  res_data;
   logic         res_credit;
+  logic [5:0]   rd_page;
+  logic [5:0]   rd_next_page;
   logic         rel_valid;
-  logic [1:0]   rel_ant;
+  logic [5:0]   rel_page;
 
   result_out dut (.*);
 
@@ -37,38 +39,54 @@ module tb_result_out;
   int blocks_done = 0;
   int gaps = 0;
 
-  // RING MODEL
-  logic [127:0] ring [4][256];
+  // POOL MODEL
+  // Each job's words lie on a chain of pages that the bench picks at random
+  // from the pages no other job holds.
+  logic [127:0] pool [64][16];
+  logic [5:0]   links [64];
+  bit           in_use [64];
 
   initial begin
-    for (int a = 0; a < 4; a++) begin
-      for (int w = 0; w < 256; w++) begin
-        ring[a][w] = {$urandom, $urandom, $urandom, $urandom};
+    for (int p = 0; p < 64; p++) begin
+      links[p] = 6'($urandom);
+      in_use[p] = 1'b0;
+      for (int w = 0; w < 16; w++) begin
+        pool[p][w] = {$urandom, $urandom, $urandom, $urandom};
       end
+    end
+  end
+
+  // The lookup answers in one slot of four, as in the capture unit.
+  logic [1:0] slot = 2'd0;
+
+  always @(posedge clk) begin
+    slot <= slot + 2'd1;
+    if (slot == 2'd1) begin
+      rd_next_page <= links[rd_page];
     end
   end
 
   // RESULT PORT MODEL
   logic       grant_roll;
   logic [2:0] rd_pipe_valid;
-  logic [1:0] rd_pipe_ant [3];
-  logic [7:0] rd_pipe_word [3];
-  logic [1:0] addr_ant;
-  logic [7:0] addr_word;
+  logic [5:0] rd_pipe_page [3];
+  logic [3:0] rd_pipe_word [3];
+  logic [5:0] addr_page;
+  logic [3:0] addr_word;
 
   assign rd_gnt = rd_req && grant_roll;
-  assign addr_ant = {rd_addr[10], rd_addr[6]};
-  assign addr_word = {rd_addr[5:0], rd_addr[9:8]};
+  assign addr_page = {rd_addr[10], rd_addr[6:2]};
+  assign addr_word = {rd_addr[1:0], rd_addr[9:8]};
   assign rd_valid = rd_pipe_valid[2];
-  assign rd_data = rd_valid ? ring[rd_pipe_ant[2]][rd_pipe_word[2]] : {4{32'hdead_beef}};
+  assign rd_data = rd_valid ? pool[rd_pipe_page[2]][rd_pipe_word[2]] : {4{32'hdead_beef}};
 
   always @(posedge clk) begin
     grant_roll <= ($urandom_range(99) < grant_percent);
     rd_pipe_valid <= {rd_pipe_valid[1:0], rd_req && rd_gnt};
-    rd_pipe_ant[0] <= addr_ant;
+    rd_pipe_page[0] <= addr_page;
     rd_pipe_word[0] <= addr_word;
     for (int i = 1; i < 3; i++) begin
-      rd_pipe_ant[i] <= rd_pipe_ant[i-1];
+      rd_pipe_page[i] <= rd_pipe_page[i-1];
       rd_pipe_word[i] <= rd_pipe_word[i-1];
     end
   end
@@ -76,7 +94,7 @@ module tb_result_out;
   // JOB RECORDS
   typedef struct {
     logic [1:0] ant;
-    logic [7:0] start;
+    logic [5:0] pages [14];
     logic       long_size;
     logic [7:0] occ;
     logic [3:0] rep;
@@ -86,25 +104,55 @@ module tb_result_out;
   job_rec_t issued [$];
   job_rec_t read_jobs [$];
   int       reads_done = 0;
+  logic     rel_due = 1'b0;
+  logic [5:0] rel_due_page;
+  int       pages_back = 0;
 
-  // Read addresses must walk the job's ring words in order, modulo 256.
+  // Reads must walk the job's pages in word order, and each page must come
+  // back in the cycle after the read of its last word.
   always @(posedge clk) begin
+    if (rel_valid !== rel_due) begin
+      $error("rel_valid %b, expected %b", rel_valid, rel_due);
+      errors++;
+    end else if (rel_valid && rel_page !== rel_due_page) begin
+      $error("page %0d returned, expected %0d", rel_page, rel_due_page);
+      errors++;
+    end
+    if (rel_valid) begin
+      in_use[rel_page] = 1'b0;
+      pages_back++;
+    end
+
+    // a page on its way back must no longer be the reader's page
+    if (rel_valid && rd_page === rel_page && dut.rd_left != 8'd0) begin
+      $error("page %0d returned while rd_page still names it", rel_page);
+      errors++;
+    end
+    rel_due <= 1'b0;
     if (rst_n && rd_req && rd_gnt) begin
       if (read_jobs.size() == 0) begin
         $error("read with no job pending");
         errors++;
       end else begin
+        logic [5:0] page;
+        int         words;
+        page = read_jobs[0].pages[reads_done / 16];
+        words = read_jobs[0].long_size ? 210 : 35;
         if (rd_addr[7] !== 1'b0) begin
-          $error("read address %h outside the rings", rd_addr);
+          $error("read address %h outside the ring rows", rd_addr);
           errors++;
         end
-        if (addr_ant !== read_jobs[0].ant || addr_word !== 8'(read_jobs[0].start + reads_done)) begin
-          $error("read %0d of job: antenna %0d word %0d, expected %0d word %0d", reads_done,
-                 addr_ant, addr_word, read_jobs[0].ant, 8'(read_jobs[0].start + reads_done));
+        if (addr_page !== page || addr_word !== 4'(reads_done % 16)) begin
+          $error("read %0d of job: page %0d word %0d, expected page %0d word %0d", reads_done,
+                 addr_page, addr_word, page, reads_done % 16);
           errors++;
+        end
+        if (reads_done % 16 == 15 || reads_done == words - 1) begin
+          rel_due <= 1'b1;
+          rel_due_page <= page;
         end
         reads_done++;
-        if (reads_done == (read_jobs[0].long_size ? 210 : 35)) begin
+        if (reads_done == words) begin
           void'(read_jobs.pop_front());
           reads_done = 0;
         end
@@ -151,15 +199,13 @@ module tb_result_out;
   int         word_index = 0;
   int         block_words = 0;
   logic [7:0] flags_seen [$];
-  logic       rel_due = 1'b0;
-  logic [1:0] rel_due_ant;
   logic       data_started = 1'b0;
 
   function automatic logic [63:0] expected_word(job_rec_t j, int index);
     logic [127:0] ring_word;
     int           data_index;
     data_index = index - 1;
-    ring_word = ring[j.ant][8'(j.start + data_index / 2)];
+    ring_word = pool[j.pages[data_index / 32]][(data_index / 2) % 16];
     if (data_index % 2 == 0) begin
       return ring_word[63:0];
     end
@@ -172,15 +218,6 @@ module tb_result_out;
   always @(posedge clk) begin
     if (rst_n) begin
       flags_seen.push_back(sts_flags);
-
-      if (rel_valid !== rel_due) begin
-        $error("rel_valid %b, expected %b", rel_valid, rel_due);
-        errors++;
-      end else if (rel_valid && rel_ant !== rel_due_ant) begin
-        $error("rel_ant %0d, expected %0d", rel_ant, rel_due_ant);
-        errors++;
-      end
-      rel_due = 1'b0;
 
       if (!res_valid && data_started) begin
         gaps++;
@@ -231,8 +268,6 @@ module tb_result_out;
         if (word_index == block_words) begin
           word_index = 0;
           blocks_done++;
-          rel_due = 1'b1;
-          rel_due_ant = cur.ant;
           data_started = 1'b0;
           flags_seen.delete();
           flags_seen.push_back(sts_flags);
@@ -278,22 +313,47 @@ module tb_result_out;
   end
 
   // STIMULUS
-  task automatic push_job(logic [1:0] ant, logic [7:0] start, logic long_size);
+  function automatic int free_pages();
+    int count;
+    count = 0;
+    foreach (in_use[p]) begin
+      count += int'(!in_use[p]);
+    end
+    return count;
+  endfunction
+
+  // The chain starts at the given page where it is free, and links pages of
+  // either group picked at random.
+  task automatic push_job(logic [1:0] ant, logic [5:0] first, logic long_size);
     job_rec_t j;
+    int       count;
+    logic [5:0] page;
     j.ant = ant;
-    j.start = start;
     j.long_size = long_size;
+    count = long_size ? 14 : 3;
+    while (issued.size() >= 4 || free_pages() < count) begin
+      @(posedge clk);
+    end
+    page = first;
+    for (int k = 0; k < count; k++) begin
+      while (in_use[page]) begin
+        page = 6'($urandom);
+      end
+      in_use[page] = 1'b1;
+      j.pages[k] = page;
+      if (k > 0) begin
+        links[j.pages[k - 1]] = page;
+      end
+      page = 6'($urandom);
+    end
     j.occ = 8'($urandom);
     j.rep = 4'($urandom);
     j.exp = 6'($urandom);
-    while (issued.size() >= 4) begin
-      @(posedge clk);
-    end
     issued.push_back(j);
     read_jobs.push_back(j);
     job_valid <= 1'b1;
     job_ant <= j.ant;
-    job_start <= j.start;
+    job_page <= j.pages[0];
     job_long <= j.long_size;
     job_occ <= j.occ;
     job_rep <= j.rep;
@@ -301,7 +361,7 @@ module tb_result_out;
     @(posedge clk);
     job_valid <= 1'b0;
     job_ant <= 'x;
-    job_start <= 'x;
+    job_page <= 'x;
     job_occ <= 'x;
   endtask
 
@@ -322,26 +382,26 @@ module tb_result_out;
     repeat (3) @(posedge clk);
 
     // Full rate: every read granted at once, credits back a cycle after each word.
-    push_job(2'd1, 8'd0, 1'b1);
+    push_job(2'd1, 6'd0, 1'b1);
     wait_idle();
     if (gaps != 0) begin
       $error("full-rate long block had %0d idle cycles after its first data word", gaps);
       errors++;
     end
     gaps = 0;
-    push_job(2'd3, 8'd250, 1'b0);
+    push_job(2'd3, 6'd58, 1'b0);
     wait_idle();
     if (gaps != 0) begin
       $error("full-rate short block had %0d idle cycles after its first data word", gaps);
       errors++;
     end
 
-    // Ring wraparound on every antenna, with the status flags moving.
-    push_job(2'd0, 8'd200, 1'b1);
-    push_job(2'd2, 8'd255, 1'b0);
+    // Chains through both groups on every antenna, with the status flags moving.
+    push_job(2'd0, 6'd40, 1'b1);
+    push_job(2'd2, 6'd63, 1'b0);
     sts_flags <= 8'h05;
-    push_job(2'd1, 8'd230, 1'b1);
-    push_job(2'd3, 8'd221, 1'b0);
+    push_job(2'd1, 6'd20, 1'b1);
+    push_job(2'd3, 6'd31, 1'b0);
     sts_flags <= 8'h0f;
     wait_idle();
 
@@ -349,8 +409,8 @@ module tb_result_out;
     grant_percent = 30;
     drain_percent = 20;
     credit_delay = 5;
-    push_job(2'd2, 8'd100, 1'b0);
-    push_job(2'd0, 8'd46, 1'b1);
+    push_job(2'd2, 6'd36, 1'b0);
+    push_job(2'd0, 6'd46, 1'b1);
     sts_flags <= 8'h02;
     wait_idle();
 
@@ -362,7 +422,7 @@ module tb_result_out;
       credit_delay = $urandom_range(8, 1);
       for (int k = 0; k < 2; k++) begin
         sts_flags <= 8'($urandom_range(15));
-        push_job(2'($urandom), 8'($urandom), 1'($urandom));
+        push_job(2'($urandom), 6'($urandom), 1'($urandom));
         repeat ($urandom_range(400)) @(posedge clk);
       end
       wait_idle();
@@ -375,12 +435,12 @@ module tb_result_out;
     credit_delay = 1;
     full_cycles = 0;
     arriving_full_cycles = 0;
-    push_job(2'd1, 8'd10, 1'b1);
+    push_job(2'd1, 6'd10, 1'b1);
     repeat (40) @(posedge clk);
-    push_job(2'd0, 8'd90, 1'b0);
-    push_job(2'd2, 8'd180, 1'b1);
-    push_job(2'd3, 8'd5, 1'b0);
-    push_job(2'd1, 8'd220, 1'b1);
+    push_job(2'd0, 6'd26, 1'b0);
+    push_job(2'd2, 6'd52, 1'b1);
+    push_job(2'd3, 6'd5, 1'b0);
+    push_job(2'd1, 6'd28, 1'b1);
     repeat (100) @(posedge clk);
     if (job_full !== 1'b1 || arriving_full_cycles != 1 || full_cycles < 100) begin
       $error("stalled queue: job_full %b, %0d full cycles, %0d with the fourth job arriving", job_full,
@@ -394,6 +454,10 @@ module tb_result_out;
       errors++;
     end
 
+    if (free_pages() != 64) begin
+      $error("%0d pages not returned", 64 - free_pages());
+      errors++;
+    end
     if (blocks_done != 37) begin
       $error("%0d blocks sent, expected 37", blocks_done);
       errors++;

@@ -514,9 +514,37 @@ module tb_seq;
     bad_parity_next = 1'b0;
 
     // DISABLE
+    // A1 in every slot. CTRL[0] is cleared while transforms wait, which must
+    // drop them and send exactly one FLUSH, and nothing after it.
+    write_cfg(CFG_FORMAT, 32'(FMT_A1));
+    write_cfg(CFG_OCC, {16'h0, 4'd0, 4'd0, 4'd1, 4'd2});
+    write_cfg(CFG_COMMIT, 32'd0);
+    wait_samples(2192 * 14);
+    while (dut.job_count < 2) @(negedge clk);
+    first = events.size();
     write_cfg(CFG_CTRL, 32'd0);
     repeat (5) @(posedge clk);
     check(!dut.locked, "lock kept after disable");
+    check(dut.job_count == 0, "jobs kept after disable");
+    check(events.size() > first && events[events.size() - 1].cmd == {BC_FLUSH, 5'd0},
+          "no FLUSH after CTRL[0] was cleared");
+    wait_samples(2192 * 3);
+    write_cfg(CFG_CTRL, 32'd0);
+    wait_samples(2192);
+    begin
+      automatic int flushes = 0;
+      automatic int others = 0;
+      for (int i = first; i < events.size(); i++) begin
+        if (events[i].cmd == {BC_FLUSH, 5'd0}) begin
+          flushes++;
+        end else if (flushes != 0) begin
+          others++;
+        end
+      end
+      check(flushes == 1, $sformatf("%0d FLUSH commands for one disable", flushes));
+      check(others == 0, $sformatf("%0d commands after the FLUSH", others));
+      $display("tb_seq: disable with %0d jobs waiting, %0d FLUSH", 2, flushes);
+    end
 
     $display("tb_seq: %0d commands, %0d errors", events.size(), errors);
     if (errors != 0) begin
