@@ -273,8 +273,8 @@ Formats 0 to 2 write a word every 4,213 cycles, and short repetitions take
 three pages, so they keep far larger margins: the pool holds 21 short
 repetitions, and back-to-back short occasions hold two per antenna at most.
 
-With 16-word pages the partition synthesizes to 37,621 cells, 766 more than
-with the four rings, of them 471 registers. We compared pages of 8 words.
+With 16-word pages, the owed counts and the flush, the partition synthesizes
+to 38,250 cells, 1,395 more than with the four rings, of them 508 registers. We compared pages of 8 words.
 Their margin is about 12,300 cycles, but their links take 128 × 7 flops
 against 64 × 6, and the free map, the search for the first free page and the
 page lookup double with them: about 1,400 cells more, over the 1,500 that we
@@ -466,8 +466,9 @@ with one, against a symbol of 36,864. The bench measures the figure from
 Lane count
 ~~~~~~~~~~
 
-``LANES`` is set from the first synthesis of the partition, to come nearest
-the planned 26,000 cells. Both values meet every throughput limit.
+``LANES`` was set from the first synthesis of the partition, to come nearest
+the 26,000 cells that the plan estimated. Both values meet every throughput
+limit.
 
 .. list-table::
    :header-rows: 1
@@ -492,6 +493,114 @@ The counts come from the synthesis script at the slow corner with registers
 kept, on the same RTL. We use one lane. The lane cycles are the schedule's
 transform length times the lane count; the bench's figures add the time for
 the block to leave the top.
+
+Size
+~~~~
+
+The plan estimated 26,000 cells for the partition and 15,000 for the top.
+With one lane the partition synthesizes to 38,250 cells and the top to
+27,468, without the partitions, scan or repair, and these are the planned
+sizes from here on. ``make cell-counts`` runs the same synthesis with every
+module kept (logic is still optimized across their borders) and
+``scripts/cell_counts.py`` sums each unit's cells. The sums differ from the
+flat counts by a few tens of cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition unit
+     - cells
+     - registers
+   * - ``decim_chain``
+     - 10,205
+     - 1,705
+   * - ``capture_wr``
+     - 5,572
+     - 1,561
+   * - ``bfly_lane``
+     - 5,310
+     - 692
+   * - ``bank_xbar``
+     - 5,204
+     - 1,559
+   * - ``nco_mixer``
+     - 2,845
+     - 469
+   * - ``cp_strip``
+     - 1,956
+     - 524
+   * - ``dft_ctrl``
+     - 1,910
+     - 466
+   * - ``result_out``
+     - 1,655
+     - 707
+   * - ``twiddle_rom``
+     - 1,006
+     - 76
+   * - ``part_cfg``
+     - 711
+     - 238
+   * - ``smp_in``
+     - 497
+     - 152
+   * - ``prach_part`` itself
+     - 1,338
+     - 244
+   * - total
+     - 38,209
+     - 8,393
+
+.. list-table::
+   :header-rows: 1
+
+   * - top unit
+     - cells
+     - registers
+   * - ``res_collect``
+     - 13,884
+     - 4,399
+   * - ``occ_seq``
+     - 4,281
+     - 835
+   * - ``ahb_regs``
+     - 2,921
+     - 875
+   * - ``smp_pipe``
+     - 1,778
+     - 888
+   * - ``tbl_bcast``
+     - 1,684
+     - 639
+   * - ``top_cfg_spine``
+     - 686
+     - 334
+   * - ``cfg_cdc``
+     - 583
+     - 215
+   * - ``rst_sync``
+     - 12
+     - 8
+   * - ``prach_top`` itself
+     - 1,569
+     - 10
+   * - total
+     - 27,398
+     - 8,203
+
+The partition's excess over the estimate is mostly in three places. The
+decimation chain is a quarter of the partition: its filter sums, the
+multiplier shared by the polyphase stages and the cubic resampler are
+datapath of 30 to 40 bits. The bank crossbar holds a 128-bit read register
+for each bank and the write assembly, about 1,550 registers that the
+estimate did not count. Capture holds four 128-bit word assemblies, the page
+links, the free map and the queues, about 1,560 registers.
+
+At the top, half the cells are the result path. Each partition has a
+four-word buffer of 65-bit words, and the spine carries the words through
+register slices with registered ready, which adds up to about 4,400
+registers. The sequencer, the register file and the sample pipeline's 36-bit
+stages take most of the rest.
 
 Sequencer and transform order
 -----------------------------
