@@ -66,6 +66,7 @@
       "tb/tb_stream_source.sv",
       "tb/tb_ahb_master.sv",
       "tb/tb_result_checker.sv",
+      "tb/tb_held_outputs.sv",
       "tb/prach_tb.sv"
     ],
     "inc": [],
@@ -75,9 +76,13 @@
     "seconds": 40,
     "plusargs": [
       "+test=ahb +seed=9",
+      "+test=drop +case=drop +seed=3",
       "+test=errors +case=errors +seed=5",
+      "+test=refuse +case=refuse",
+      "+test=flush +case=flush",
+      "+test=late +case=late",
       "+test=workload +case=change +ahb_resets=12",
-      "+test=drop +case=drop +seed=3"
+      "+test=fmt3 +case=fmt3"
     ]
   },
   "spec": "doc/spec.rst",

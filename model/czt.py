@@ -2,10 +2,66 @@ import functools
 
 import numpy as np
 
+import frontend
 import tables
 
 DRAIN = 16
 WRITE_LATENCY = 8
+RING_WRITE_LATENCY = 9          # last read of a word to its write, premultiply and postmultiply
+
+# SCALER
+# The frozen design truncates. The rounding change rounds half to even, which
+# removes truncation's bias of about -1/2 LSB (lecture "Basic Adders and
+# Counters", sections "Bias in two's complement truncation" and "Round to
+# Nearest Even").
+ROUNDINGS = ("truncate", "even")
+rounding = "truncate"
+tally = None
+ERROR_UNIT_BITS = 20               # tally unit: 2^-20 output LSB, exact for shifts up to 19
+
+
+def set_rounding(name):
+    global rounding
+    if name not in ROUNDINGS:
+        raise ValueError(f"rounding must be one of {ROUNDINGS}")
+    rounding = name
+
+
+class ScalerTally:
+    """Sum of the scaler's errors (result minus exact quotient) and count of values scaled.
+
+    Each transform's share is kept under its result, (exponent, bins), so
+    that a block can be looked up however often the model ran it.
+    """
+
+    def __init__(self):
+        self.total = 0
+        self.count = 0
+        self.by_result = {}
+
+    def add(self, kept, value, shift):
+        error = (kept << shift) - value
+        self.total += int(np.sum(error << (ERROR_UNIT_BITS - shift)))
+        self.count += int(np.size(value))
+
+
+def start_tally():
+    """Counts every value scaled from here on, and returns the tally."""
+    global tally
+    tally = ScalerTally()
+    return tally
+
+
+def scale(value, shift):
+    """The lanes' scaler: value / 2^shift to an integer, with the set rounding."""
+    kept = value >> shift
+    if rounding == "even":
+        dropped = value - (kept << shift)
+        half = 1 << (shift - 1)
+        kept = kept + ((dropped > half) | ((dropped == half) & ((kept & 1) == 1)))
+    if tally is not None:
+        tally.add(kept, value, shift)
+    return kept
 
 
 @functools.lru_cache(maxsize=None)
@@ -59,8 +115,8 @@ def run_phases(samples, n_points):
     re = np.zeros(size, dtype=np.int64)
     im = np.zeros(size, dtype=np.int64)
     pre_re, pre_im = cmul(x[:, 0], x[:, 1], chirp[:n_points, 0], chirp[:n_points, 1])
-    re[:n_points] = pre_re >> 18
-    im[:n_points] = pre_im >> 18
+    re[:n_points] = scale(pre_re, 18)
+    im[:n_points] = scale(pre_im, 18)
     check16("premultiply", re, im)
     yield "premultiply", 1, re, im
     written = largest(re[:count], im[:count])
@@ -76,8 +132,8 @@ def run_phases(samples, n_points):
         b_im = im.reshape(-1, 2, span)[:, 1, :]
         exponent = (np.arange(span) << (bits - 1 - bit)) * twiddle_step
         d_re, d_im = cmul(a_re - b_re, a_im - b_im, tw_re[exponent], tw_im[exponent])
-        out_re = np.stack([(a_re + b_re) >> sh, d_re >> (15 + sh)], axis=1).reshape(size)
-        out_im = np.stack([(a_im + b_im) >> sh, d_im >> (15 + sh)], axis=1).reshape(size)
+        out_re = np.stack([scale((a_re + b_re) << 15, 15 + sh), scale(d_re, 15 + sh)], axis=1).reshape(size)
+        out_im = np.stack([scale((a_im + b_im) << 15, 15 + sh), scale(d_im, 15 + sh)], axis=1).reshape(size)
         re, im = out_re, out_im
         check16(f"forward {stage}", re, im)
         yield f"forward {stage}", sh, re, im
@@ -89,8 +145,8 @@ def run_phases(samples, n_points):
     a_im, b_im = im[0::2], im[1::2]
     s_re, s_im = cmul(a_re + b_re, a_im + b_im, spectrum[0::2, 0], spectrum[0::2, 1])
     d_re, d_im = cmul(a_re - b_re, a_im - b_im, spectrum[1::2, 0], spectrum[1::2, 1])
-    re = np.stack([s_re >> (17 + sh), d_re >> (17 + sh)], axis=1).reshape(size)
-    im = np.stack([s_im >> (17 + sh), d_im >> (17 + sh)], axis=1).reshape(size)
+    re = np.stack([scale(s_re, 17 + sh), scale(d_re, 17 + sh)], axis=1).reshape(size)
+    im = np.stack([scale(s_im, 17 + sh), scale(d_im, 17 + sh)], axis=1).reshape(size)
     check16("filter", re, im)
     yield "filter", sh, re, im
     written = largest(re, im)
@@ -105,10 +161,10 @@ def run_phases(samples, n_points):
         b_im = im.reshape(-1, 2, span)[:, 1, :]
         exponent = (np.arange(span) << (bits - 1 - stage)) * twiddle_step
         u_re, u_im = cmul(b_re, b_im, tw_re[exponent], -tw_im[exponent])
-        out_re = np.stack([(a_re * 2**15 + u_re) >> (15 + sh),
-                           (a_re * 2**15 - u_re) >> (15 + sh)], axis=1).reshape(size)
-        out_im = np.stack([(a_im * 2**15 + u_im) >> (15 + sh),
-                           (a_im * 2**15 - u_im) >> (15 + sh)], axis=1).reshape(size)
+        out_re = np.stack([scale(a_re * 2**15 + u_re, 15 + sh),
+                           scale(a_re * 2**15 - u_re, 15 + sh)], axis=1).reshape(size)
+        out_im = np.stack([scale(a_im * 2**15 + u_im, 15 + sh),
+                           scale(a_im * 2**15 - u_im, 15 + sh)], axis=1).reshape(size)
         re, im = out_re, out_im
         check16(f"inverse {stage}", re, im)
         yield f"inverse {stage}", sh, re, im
@@ -118,8 +174,8 @@ def run_phases(samples, n_points):
     post_re, post_im = cmul(re[:n_points], im[:n_points], chirp[:n_points, 0], chirp[:n_points, 1])
     re = np.zeros(size, dtype=np.int64)
     im = np.zeros(size, dtype=np.int64)
-    re[:n_points] = post_re >> 18
-    im[:n_points] = post_im >> 18
+    re[:n_points] = scale(post_re, 18)
+    im[:n_points] = scale(post_im, 18)
     check16("postmultiply", re, im)
     yield "postmultiply", 1, re, im
 
@@ -132,10 +188,13 @@ def transform(samples, n_points, lanes=2):
     """
     if lanes not in (1, 2):
         raise ValueError("lanes must be 1 or 2")
+    before = (tally.total, tally.count) if tally is not None else None
     exponent = 0
     for _, sh, re, im in run_phases(samples, n_points):
         exponent += sh
     bins = list(zip(re[:n_points].tolist(), im[:n_points].tolist()))
+    if tally is not None:
+        tally.by_result[(exponent, tuple(bins))] = (tally.total - before[0], tally.count - before[1])
     return bins, exponent
 
 
@@ -151,11 +210,11 @@ def phase_trace(samples, n_points):
 # BANK LAYOUT
 
 def bank_address(kind, owner, word):
-    """Bank (0 to 7) and row of a ring word (owner = antenna) or a working-buffer word (owner = group)."""
+    """Bank (0 to 7) and row of a word of a pool page (owner = page) or of a working buffer (owner = group)."""
     if kind == "ring":
-        if not (0 <= owner < 4 and 0 <= word < 256):
+        if not (0 <= owner < frontend.POOL_PAGES and 0 <= word < frontend.PAGE_WORDS):
             raise ValueError("ring word out of range")
-        return 4 * (owner // 2) + (word & 3), 64 * (owner % 2) + (word >> 2)
+        return 4 * (owner >> 5) + (word & 3), 4 * (owner & 31) + (word >> 2)
     if kind == "work":
         if not (0 <= owner < 2 and 0 <= word < 512):
             raise ValueError("working-buffer word out of range")
@@ -222,7 +281,7 @@ def schedule_starts(n_points, lanes):
     return starts, start
 
 
-def check_schedule(n_points, lanes, antenna=0, ring_start=0):
+def check_schedule(n_points, lanes, antenna=0, pages=None):
     """Builds and checks the engine's word accesses for one transform.
 
     Access order assumed for the engine:
@@ -241,9 +300,14 @@ def check_schedule(n_points, lanes, antenna=0, ring_start=0):
       in its first cycles, C apart, and its writes follow C apart, starting
       WRITE_LATENCY cycles after the unit's first cycle, in increasing order
       of the written word.
-    * Cycles are counted from each phase's start. The premultiply reads ring
-      words ring_start + x (modulo 256) of the antenna, and the postmultiply
-      writes them.
+    * The premultiply and postmultiply follow the RTL's own timing, because a
+      ring page may lie in the group that they write or read: every step
+      reads its word, in each of its cycles, so a word is read in 2C cycles
+      in a row, and its write comes RING_WRITE_LATENCY cycles after its last
+      read.
+    * Cycles are counted from each phase's start. Ring word x of the
+      repetition is word x mod 16 of page pages[x // 16] (pages 0 onwards if
+      not given). The premultiply reads it and the postmultiply writes it.
 
     Returns a list of phases, each a dict with name, start, length, sh-free
     access lists "reads" and "writes" of (cycle, kind, owner, word, bank, row),
@@ -255,6 +319,13 @@ def check_schedule(n_points, lanes, antenna=0, ring_start=0):
     cycles_per_pair = 2 // lanes
     ring_words = -(-n_points // 4)
     own_group = antenna // 2
+    if pages is None:
+        pages = list(range(-(-ring_words // frontend.PAGE_WORDS)))
+    if len(pages) * frontend.PAGE_WORDS < ring_words or len(set(pages)) != len(pages):
+        raise ValueError("the pages do not hold the repetition")
+
+    def ring(word):
+        return "ring", pages[word // frontend.PAGE_WORDS], word % frontend.PAGE_WORDS
     starts, _ = schedule_starts(n_points, lanes)
     phases = []
     contents = {}                  # (group, word) -> indices held, as written by the previous phase
@@ -317,16 +388,18 @@ def check_schedule(n_points, lanes, antenna=0, ring_start=0):
         writes = []
         for number_in_phase, (read_words, write_words) in enumerate(units):
             base = number_in_phase * unit_cycles
-            for k, word in enumerate(read_words):
-                kind_read, owner, address = ("ring", antenna, (ring_start + word) % 256) \
-                    if name == "premultiply" else ("work", read_group, word)
-                reads.append((base + k * cycles_per_pair, kind_read, owner, address)
-                             + bank_address(kind_read, owner, address))
-            for k, word in enumerate(write_words):
-                kind_write, owner, address = ("ring", antenna, (ring_start + word) % 256) \
-                    if name == "postmultiply" else ("work", write_group, word)
-                writes.append((base + WRITE_LATENCY + k * cycles_per_pair, kind_write, owner, address)
-                              + bank_address(kind_write, owner, address))
+            if kind == "chirp":
+                read_at = [(base + k, read_words[0]) for k in range(unit_cycles)]
+                write_at = [(base + unit_cycles - 1 + RING_WRITE_LATENCY, write_words[0])]
+            else:
+                read_at = [(base + k * cycles_per_pair, word) for k, word in enumerate(read_words)]
+                write_at = [(base + WRITE_LATENCY + k * cycles_per_pair, word) for k, word in enumerate(write_words)]
+            for cycle, word in read_at:
+                kind_read, owner, address = ring(word) if name == "premultiply" else ("work", read_group, word)
+                reads.append((cycle, kind_read, owner, address) + bank_address(kind_read, owner, address))
+            for cycle, word in write_at:
+                kind_write, owner, address = ring(word) if name == "postmultiply" else ("work", write_group, word)
+                writes.append((cycle, kind_write, owner, address) + bank_address(kind_write, owner, address))
 
         # each phase reads what the one before wrote
         if name != "premultiply":
@@ -340,19 +413,19 @@ def check_schedule(n_points, lanes, antenna=0, ring_start=0):
                     contents[(write_group, word)] = word_indices(word, write_layout)
 
         # every target word exactly once
-        targets = [w[3] for w in writes]
-        expected = [(ring_start + w) % 256 for w in range(ring_words)] if name == "postmultiply" \
-            else list(range(ring_words)) if name == "premultiply" else list(range(size // 4))
+        targets = [(w[2], w[3]) for w in writes]
+        expected = [ring(w)[1:] for w in range(ring_words)] if name == "postmultiply" \
+            else [(write_group, w) for w in range(ring_words if name == "premultiply" else size // 4)]
         if sorted(targets) != sorted(expected):
             raise AssertionError(f"{name}: target words not written exactly once")
 
-        # at most one access per bank and per group in a cycle
+        # at most one access per bank in a cycle, and per group where no ring page is in use
         per_cycle = {}
         for cycle, _, _, _, bank, _ in reads + writes:
             per_cycle.setdefault(cycle, []).append(bank)
         for cycle, banks in per_cycle.items():
             groups = [bank // 4 for bank in banks]
-            if len(set(banks)) != len(banks) or len(set(groups)) != len(groups):
+            if len(set(banks)) != len(banks) or (kind != "chirp" and len(set(groups)) != len(groups)):
                 raise AssertionError(f"{name}: cycle {cycle} uses banks {banks}")
         last = max(w[0] for w in writes)
         if last >= length + DRAIN:

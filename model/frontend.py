@@ -6,7 +6,8 @@ from numpy.lib.stride_tricks import sliding_window_view
 import tables
 
 PHASE_MASK = (1 << 24) - 1
-RING_WORDS = 256
+PAGE_WORDS = 16
+POOL_PAGES = 64                    # all 1,024 ring words of both groups
 
 
 @dataclass(frozen=True)
@@ -42,6 +43,10 @@ class Format:
     @property
     def words(self):
         return -(-self.n_points // 4)
+
+    @property
+    def pages(self):
+        return -(-self.words // PAGE_WORDS)
 
 
 FORMATS = {
@@ -277,16 +282,13 @@ def rep_words(samples):
     return [pack_word(padded[x:x + 4]) for x in range(0, len(padded), 4)]
 
 
-def ring_words(reps, start_word=0):
-    """Ring writes of consecutive repetitions: per repetition a list of (ring word, 128-bit value).
+def page_writes(words, pages):
+    """Ring writes of one repetition on its pages: (page, word in page, 128-bit value) per word.
 
-    Returns the writes and the pointer after them. The drop rule needs the
-    send times of earlier blocks and is applied in the partition model.
+    Word x of a repetition is word x mod 16 of its page x div 16. Which pages
+    a repetition gets depends on the pool and is decided in the partition
+    model.
     """
-    pointer = start_word % RING_WORDS
-    writes = []
-    for samples in reps:
-        words = rep_words(samples)
-        writes.append([((pointer + x) % RING_WORDS, value) for x, value in enumerate(words)])
-        pointer = (pointer + len(words)) % RING_WORDS
-    return writes, pointer
+    if len(pages) * PAGE_WORDS < len(words):
+        raise ValueError("too few pages for the repetition")
+    return [(pages[x // PAGE_WORDS], x % PAGE_WORDS, value) for x, value in enumerate(words)]

@@ -11,7 +11,27 @@ from frontend import FORMATS
 FRONT_LATENCY = (20, 400)          # last input word of a capture word to its bank write
 COMMAND_LATENCY = 6                # sequencer decision to the partition's input register
 FLAG_LATENCY = (2, 12)
-SEND_PER_WORD = 8                  # result words leave at one per cycle, shared by eight partitions
+RETURN_LATENCY = (2, 150)          # a dropped or discarded repetition's pages back in the pool
+FLUSH_RETURN = (2, 1200)           # every page of the repetitions a flush drops or discards
+FLUSH_SPREAD = 100                 # a window start or capture event this near a flush is not decided
+JOB_QUEUE = 4                      # finished blocks that wait behind the one being sent
+OWED_MAX = 7
+
+# RESULT PATH
+# The partition sends four words per five cycles, the time its credits take
+# to come back, so a block of W words leaves in ceil(5W/4) cycles, and the
+# top starts its next block two cycles later. With blocks sent whole in round
+# robin, at most one block of each of the seven other partitions goes first.
+# They follow the same commands, so their blocks are taken as the same size.
+OTHER_PARTITIONS = 7
+BLOCK_GAP = 2
+SEND_LATENCY = 12                  # job hand-off to the first word, plus the top's slices
+
+# With one lane the next transform's premultiply reads each ring word for
+# four cycles, and a result read that meets its bank follows it at one ring
+# word (two result words) per four cycles. The first block of a round is read
+# at that rate, which delays the whole round by the difference.
+SLOW_CYCLES_PER_WORD = 2
 
 FLAG_PARITY = 0
 FLAG_SEQUENCE = 1
@@ -51,7 +71,7 @@ class Block:
         return words
 
 
-@dataclass
+@dataclass(eq=False)
 class Rep:
     occasion: int
     rep: int
@@ -59,10 +79,44 @@ class Rep:
     long: bool
     samples: list = None
     words: int = 0
+    pages: int = 0
+    start: tuple = (0, 0)                               # first sample into capture
     write_cycles: list = field(default_factory=list)   # (early, late) per word
     done: tuple = (0, 0)
     dropped: bool = False
-    release: tuple = (math.inf, math.inf)
+    held: int = 0                                       # pages taken so far
+    cut_at: int = None                                  # flush that ends the repetition's window
+
+
+@dataclass(eq=False)
+class Entry:
+    """A captured repetition in its antenna's queue."""
+    rep: Rep
+    pushed: tuple
+    dropped: bool
+    popped: int = None
+
+
+@dataclass
+class Pool:
+    """Page allocations and returns, each an (early, late) window, and the page events still to decide."""
+    taken: list = field(default_factory=list)
+    returned: list = field(default_factory=list)
+    waiting: dict = field(default_factory=dict)        # event number: (early, late, rep), pages undecided
+
+    def decide(self, early, late, rep, what):
+        """True if a page is surely free for a request in (early, late), False if surely none is."""
+        others = [w for w in self.waiting.values() if w[2] is not rep and not w[2].dropped and w[0] <= late]
+        held_most = sum(1 for t in self.taken if t[0] <= late) + len(others) \
+            - sum(1 for r in self.returned if r[1] < early)
+        held_least = sum(1 for t in self.taken if t[1] < early) \
+            - sum(1 for r in self.returned if r[0] <= late) \
+            - sum(w[2].held for w in others if w[0] + RETURN_LATENCY[0] <= late)
+        if held_most < frontend.POOL_PAGES:
+            return True
+        if held_least >= frontend.POOL_PAGES:
+            return False
+        raise Ambiguous(what)
 
 
 @dataclass
@@ -87,7 +141,35 @@ def last_input(fmt, rep, k):
     return 32 * i + 71 if fmt.two_stage else 8 * i + 15
 
 
-def run_partition(part_id, stream, word_cycle, occasions, jobs, config, lanes=2):
+def block_send(handoff, previous_end, words, stall_until=0, lanes=2):
+    """Windows of a block in the result path: leaving the job queue, its last word, its first word.
+
+    previous_end is the window of the partition's block before, or None.
+    Nothing leaves the top before stall_until, while the framer holds
+    res_ready low.
+    """
+    duration = -(-5 * words // 4)
+    slow = SLOW_CYCLES_PER_WORD * words - duration if lanes == 1 else 0
+    pop = (max(handoff + 1, previous_end[0] + 1 if previous_end else 0),
+           max(handoff + 1, previous_end[1] + 1 if previous_end else 0))
+    first = (max(pop[0], stall_until), max(pop[1], stall_until) + OTHER_PARTITIONS * (duration + BLOCK_GAP)
+             + slow + SEND_LATENCY)
+    return pop, (first[0] + words, first[1] + duration), first
+
+
+def page_returns(first, pop, words, stall_until=0):
+    """Window of each page's return: after the read of its last word, a few words ahead of the sends."""
+    returns = []
+    for page in range(-(-words // frontend.PAGE_WORDS)):
+        last = min(frontend.PAGE_WORDS * page + frontend.PAGE_WORDS - 1, words - 1)
+        early = max(pop[0] + 2 + last, stall_until + 2 * last - 24 if stall_until else 0)
+        late = first[1] + -(-5 * (2 * last + 2) // 4) + 2
+        returns.append((early, late))
+    return returns
+
+
+def run_partition(part_id, stream, word_cycle, occasions, jobs, config, lanes=2, stall_until=0, record=None,
+                  flushes=()):
     """Result blocks of one partition, in the order it sends them.
 
     stream is frontend.parse_stream() of the partition's words, word_cycle(w)
@@ -95,16 +177,23 @@ def run_partition(part_id, stream, word_cycle, occasions, jobs, config, lanes=2)
     commands as (decision word, cycle, apply, long prefix), jobs its
     DFT_START commands as (cycle, antenna, long), config the core-side
     configuration writes as (earliest cycle, latest cycle, cfg_addr, data),
-    in order.
+    in order. stall_until is the first cycle in which the framer takes a
+    word. flushes are the (earliest, latest) cycles in which FLUSH is in the
+    partition's input register. If record is a dict, it receives the repetitions, the drops and
+    the discards.
     """
     pending = PartitionSettings()
     current = PartitionSettings()
-    flag_events = [(word_cycle(w), FLAG_PARITY) for w in stream.parity_errors]
-    flag_events += [(word_cycle(w), FLAG_SEQUENCE) for w in stream.sequence_errors]
+    flag_events = [(word_cycle(w), word_cycle(w), FLAG_PARITY) for w in stream.parity_errors]
+    flag_events += [(word_cycle(w), word_cycle(w), FLAG_SEQUENCE) for w in stream.sequence_errors]
 
     # occasions and their captures
-    reps = [[] for _ in range(4)]
-    for number, (decision_word, cycle, apply, long_prefix) in enumerate(occasions):
+    # The occasion count moves on when a window opens, so an occasion that
+    # never opens takes no number. A flush ends the open windows and cancels
+    # a waiting one.
+    reps = []
+    number = 0
+    for arm, (decision_word, cycle, apply, long_prefix) in enumerate(occasions):
         arrival = cycle + COMMAND_LATENCY
         for early, late, address, data in config:
             if decide(early, late, arrival, arrival, f"configuration write against OCC_START {number}"):
@@ -119,6 +208,15 @@ def run_partition(part_id, stream, word_cycle, occasions, jobs, config, lanes=2)
         if start is None:
             continue
         _, indices = start
+        opens = word_cycle(start[0])
+        cut_at = None
+        for flush in flushes:
+            if flush[0] > cycle + COMMAND_LATENCY:
+                cut_at = flush
+                break
+        if cut_at is not None and not decide(opens - FLUSH_SPREAD, opens + FLUSH_SPREAD, cut_at[0], cut_at[1],
+                                             f"window of OCC_START {arm} against a flush"):
+            continue
         for antenna in range(4):
             if antenna not in indices:
                 continue
@@ -131,66 +229,161 @@ def run_partition(part_id, stream, word_cycle, occasions, jobs, config, lanes=2)
                 continue
             outputs = frontend.antenna_chain(samples, fmt, settings.nco[antenna], complete)
             for rep, values in enumerate(outputs):
-                entry = Rep(number, rep, antenna, fmt.long, values, fmt.words)
+                entry = Rep(number, rep, antenna, fmt.long, values, fmt.words, fmt.pages)
+                cycle_in = word_cycle(word_of[last_input(fmt, rep, 0)])
+                entry.start = (cycle_in + FRONT_LATENCY[0], cycle_in + FRONT_LATENCY[1])
                 for x in range(fmt.words):
                     k = min(4 * x + 3, fmt.n_points - 1)
                     cycle_in = word_cycle(word_of[last_input(fmt, rep, k)])
                     entry.write_cycles.append((cycle_in + FRONT_LATENCY[0], cycle_in + FRONT_LATENCY[1]))
                 entry.done = entry.write_cycles[-1]
-                reps[antenna].append(entry)
+                if cut_at is not None and entry.start[0] > cut_at[1] + FLUSH_SPREAD:
+                    continue
+                entry.cut_at = cut_at
+                reps.append(entry)
+        number += 1
 
-    # transforms, in command order
-    queues = [list(r) for r in reps]
-    owners = [[None] * frontend.RING_WORDS for _ in range(4)]
-    pointers = [0] * 4
-    captured = [[] for _ in range(4)]
+    # capture events, in time order: the queue check, each page's first word, the last word
+    events = []
+    for entry in reps:
+        events.append((entry.start, 0, entry.antenna, "start", entry, 0))
+        for page in range(entry.pages):
+            events.append((entry.write_cycles[frontend.PAGE_WORDS * page], 1, entry.antenna, "page", entry, page))
+        events.append((entry.done, 2, entry.antenna, "done", entry, 0))
+    for flush in flushes:
+        events.append((flush, 3, 0, "flush", None, 0))
+    events.sort(key=lambda e: (e[0][0], e[1], e[2]))
+    pool = Pool(waiting={n: (e[0][0], e[0][1], e[4]) for n, e in enumerate(events) if e[3] == "page"})
+    queues = [[] for _ in range(4)]
+    owed = [0] * 4
+    drops = []
+    discards = []
+    flushed = []
     blocks = []
+    sends = []                         # (hand-off, pop window) of every block taken by the job queue
+    previous_end = None
+    done_events = set()
+
+    def discard(entry, cycle, latency=RETURN_LATENCY):
+        discards.append(entry.rep)
+        if not entry.dropped:
+            pool.returned += [(cycle + latency[0], cycle + latency[1])] * entry.rep.held
+
+    def capture_until(limit):
+        for number, (window, _, antenna, kind, entry, page) in enumerate(events):
+            if number in done_events or window[1] >= limit:
+                continue
+            done_events.add(number)
+            if kind == "page":
+                del pool.waiting[number]
+            if kind == "flush":
+                for queue in queues:
+                    for waiting in queue:
+                        if waiting.popped is None:
+                            waiting.popped = window[0]
+                            discard(waiting, window[0], (FLUSH_RETURN[0], FLUSH_RETURN[1] + window[1] - window[0]))
+                for rep in reps:
+                    if rep.cut_at == window and not rep.dropped and rep.start[1] < window[0] <= rep.done[1]:
+                        rep.dropped = True
+                        flushed.append(rep)
+                        pool.returned += [(window[0] + FLUSH_RETURN[0], window[1] + FLUSH_RETURN[1])] * rep.held
+                owed[:] = [0] * 4
+                continue
+            if entry.cut_at is not None and not decide(window[0] - FLUSH_SPREAD, window[1] + FLUSH_SPREAD,
+                                                       entry.cut_at[0], entry.cut_at[1],
+                                                       f"capture of antenna {antenna} against a flush"):
+                continue
+            if entry.dropped:
+                continue
+            if kind == "start":
+                # a repetition that finds its queue full leaves no descriptor
+                if queue_full(queues[antenna], window, f"queue of antenna {antenna} at a repetition start"):
+                    entry.dropped = True
+                    flag_events.append((window[0], window[1], FLAG_DROP))
+                    drops.append(entry)
+            elif kind == "page":
+                if pool.decide(window[0], window[1], entry, f"page {page} of antenna {antenna}"):
+                    pool.taken.append(window)
+                    entry.held += 1
+                else:
+                    entry.dropped = True
+                    flag_events.append((window[0], window[1], FLAG_DROP))
+                    drops.append(entry)
+                    pool.returned += [(window[0] + RETURN_LATENCY[0], window[1] + RETURN_LATENCY[1])] * entry.held
+                    arrive(Entry(entry, window, True), window)
+            else:
+                arrive(Entry(entry, window, False), window)
+
+    def arrive(entry, window):
+        antenna = entry.rep.antenna
+        if owed[antenna]:
+            owed[antenna] -= 1
+            entry.popped = window[1]
+            discard(entry, window[1])
+        else:
+            queues[antenna].append(entry)
+
     for cycle, antenna, long in sorted(jobs):
         arrival = cycle + COMMAND_LATENCY
-        capture_until(queues[antenna], owners[antenna], pointers, antenna, captured[antenna],
-                      arrival, flag_events)
-        if not captured[antenna]:
-            flag_events.append((arrival, FLAG_OVERRUN))
+        capture_until(arrival)
+        waiting = [e for e in queues[antenna] if e.popped is None]
+        unsure = [e for number, e in enumerate(events) if number not in done_events and e[2] == antenna
+                  and e[3] in ("page", "done") and e[0][0] <= arrival]
+        if not waiting:
+            if unsure:
+                raise Ambiguous(f"capture of antenna {antenna} against DFT_START")
+            flag_events.append((arrival, arrival, FLAG_OVERRUN))
+            owed[antenna] = min(owed[antenna] + 1, OWED_MAX)
             continue
-        entry = captured[antenna].pop(0)
-        if entry.dropped:
+        head = waiting[0]
+        head.popped = arrival + 1
+        n_points = 839 if head.rep.long else 139
+
+        # four finished blocks waiting, or a repetition of the other size: the
+        # repetition is taken and discarded
+        queued = 0
+        for handoff, pop in sends:
+            if handoff <= arrival and not decide(pop[0], pop[1], arrival, arrival,
+                                                 f"result queue against DFT_START of antenna {antenna}"):
+                queued += 1
+        if queued >= JOB_QUEUE or head.rep.long != long:
+            flag_events.append((arrival, arrival, FLAG_OVERRUN))
+            discard(head, arrival + 1)
             continue
-        if entry.long != long:
-            raise NotImplementedError("transform size differs from the captured repetition")
-        n_points = 839 if entry.long else 139
+        if head.dropped:
+            continue
         handoff = arrival + czt.schedule_figures(n_points, lanes)["T"]
-        bins, exponent = czt.transform(entry.samples, n_points, lanes)
-        flags = 0
-        for event_cycle, bit in flag_events:
-            if decide(event_cycle + FLAG_LATENCY[0], event_cycle + FLAG_LATENCY[1], handoff, handoff,
-                      f"flag {bit} at the start of a block"):
-                flags |= 1 << bit
-        block = Block(part_id, antenna, entry.occasion, entry.rep, exponent, n_points, flags, bins)
-        length = len(block.words())
-        entry.release = (handoff + length, handoff + SEND_PER_WORD * length + 200)
+        bins, exponent = czt.transform(head.rep.samples, n_points, lanes)
+        block = Block(part_id, antenna, head.rep.occasion, head.rep.rep, exponent, n_points, 0, bins)
+        words = len(block.words())
+        pop, end, first = block_send(handoff, previous_end, words, stall_until, lanes)
+        previous_end = end
+        sends.append((handoff, pop))
+        pool.returned += page_returns(first, pop, head.rep.words, stall_until)
         blocks.append(block)
+    capture_until(math.inf)
+
+    # a header carries the flags as they stand when its block leaves the job queue
+    for block, (_, pop) in zip(blocks, sends):
+        for early, late, bit in flag_events:
+            if decide(early + FLAG_LATENCY[0], late + FLAG_LATENCY[1], pop[0], pop[1],
+                      f"flag {bit} at the start of a block"):
+                block.flags |= 1 << bit
+
+    if record is not None:
+        record.update(reps=reps, drops=drops, discards=discards, flushed=flushed, pool=pool)
     return blocks
 
 
-def capture_until(queue, owners, pointers, antenna, captured, cycle, flag_events):
-    """Captures every repetition of the antenna finished before cycle, with the drop rule."""
-    while queue and decide(queue[0].done[0], queue[0].done[1], cycle, cycle,
-                           f"capture of antenna {antenna} against DFT_START"):
-        entry = queue.pop(0)
-        start = pointers[antenna]
-        for x, (early, late) in enumerate(entry.write_cycles):
-            word = (start + x) % frontend.RING_WORDS
-            owner = owners[word]
-            if owner is not None and owner is not entry and not owner.dropped:
-                if decide(early, late, owner.release[0], owner.release[1],
-                          f"capture word {word} of antenna {antenna} against a block send"):
-                    entry.dropped = True
-                    flag_events.append((early, FLAG_DROP))
-                    break
-            owners[word] = entry
-        if not entry.dropped:
-            pointers[antenna] = (start + entry.words) % frontend.RING_WORDS
-        captured.append(entry)
+def queue_full(queue, window, what):
+    """Whether the antenna's queue holds four repetitions at some time in the window."""
+    surely = sum(1 for e in queue if e.pushed[1] < window[0] and (e.popped is None or e.popped > window[1]))
+    maybe = sum(1 for e in queue if e.pushed[0] <= window[1] and (e.popped is None or e.popped >= window[0]))
+    if maybe < 4:
+        return False
+    if surely >= 4:
+        return True
+    raise Ambiguous(what)
 
 
 def apply_config(settings, part_id, address, data):

@@ -3,12 +3,14 @@ from dataclasses import dataclass, field
 
 import czt
 from frontend import FORMATS
+from partition import Ambiguous
 
 SYMBOL0_LEN = 2224
 SYMBOL_LEN = 2192
 DECIDE_AT = 32                     # antenna-0 samples into the symbol before an occasion
 QUEUE_MARGIN = 32
 JOB_QUEUE = 16
+
 
 
 @dataclass(frozen=True)
@@ -65,6 +67,7 @@ class Job:
     queue_cycle: int = 0
     start_cycle: int = 0
     lost: bool = False
+    clear: tuple = None            # the clear of CTRL[0] that ends the job's span
 
 
 @dataclass
@@ -73,6 +76,8 @@ class SequencerResult:
     jobs: list = field(default_factory=list)
     slips: list = field(default_factory=list)
     lock_sample: int = None
+    dropped: list = field(default_factory=list)       # jobs that a clear of CTRL[0] took from the queue
+    flushes: list = field(default_factory=list)       # (earliest, latest) cycle of each FLUSH sent
 
 
 def occasion_symbols(settings):
@@ -84,17 +89,64 @@ def occasion_symbols(settings):
     return {settings.first_symbol + j * fmt.symbols for j in range(settings.count)}
 
 
-def run_sequencer(stream0, sample_cycle, settings_at, lanes, enable_cycle=0):
+def run_sequencer(stream0, sample_cycle, settings_at, lanes, enable_cycle=0, spans=None):
     """Symbol lock, occasion placement and transform jobs from stream 0.
 
     stream0 is frontend.parse_stream() of stream 0 and sample_cycle(n) the
     cycle of its antenna-0 sample n. settings_at(cycle) returns the pending
     settings as the core holds them at that cycle, whether a commit is
-    pending, and a function that marks that commit as taken.
+    pending, and a function that marks that commit as taken. spans are the
+    times with CTRL[0] set, each (enable cycle, (earliest, latest) cycle of
+    the clear or None); without them the sequencer is enabled from
+    enable_cycle on.
     """
     result = SequencerResult()
     samples = len(stream0.samples[0])
-    starts = [n for n in stream0.own_starts if sample_cycle(n) >= enable_cycle]
+    if spans is None:
+        spans = [(enable_cycle, None)]
+    state = {"current": None}
+    for enable, clear in spans:
+        place_occasions(stream0, sample_cycle, settings_at, enable, clear, samples, state, result)
+
+    # transform issue
+    # The spacing count runs on through a clear, since the last transform
+    # issued may still be running.
+    result.jobs = [job for job in result.jobs if job.queue_sample < samples]
+    result.jobs.sort(key=lambda job: (job.queue_sample, job.antenna))
+    issued = []
+    busy_until = 0
+    for job in result.jobs:
+        job.queue_cycle = sample_cycle(job.queue_sample)
+        clear = job.clear
+        waiting = [j for j in issued if not j.lost and j.start_cycle > job.queue_cycle]
+        if len(waiting) >= JOB_QUEUE:
+            job.lost = True
+            issued.append(job)
+            continue
+        start = max(job.queue_cycle, busy_until)
+        if clear is not None and decide_clear(start, clear, "DFT_START against a clear of CTRL[0]"):
+            result.dropped.append(job)
+            continue
+        job.start_cycle = start
+        busy_until = job.start_cycle + transform_length(job.long, lanes)
+        issued.append(job)
+    result.jobs = issued
+    return result
+
+
+def decide_clear(cycle, clear, what):
+    """True when the clear of CTRL[0] in the window clear surely reaches the sequencer before cycle."""
+    if cycle > clear[1]:
+        return True
+    if cycle < clear[0]:
+        return False
+    raise Ambiguous(what)
+
+
+def place_occasions(stream0, sample_cycle, settings_at, enable, clear, samples, state, result):
+    """Lock and occasions of one span with CTRL[0] set; the clear drops the lock and stops placing."""
+    starts = [n for n in stream0.own_starts if sample_cycle(n) >= enable
+              and (clear is None or not decide_clear(sample_cycle(n), clear, "symbol start against a clear"))]
 
     # lock
     lock = None
@@ -103,29 +155,34 @@ def run_sequencer(stream0, sample_cycle, settings_at, lanes, enable_cycle=0):
             lock = later
             break
     if lock is None:
-        return result
-    result.lock_sample = lock
+        return
+    if result.lock_sample is None:
+        result.lock_sample = lock
     stream_starts = set(starts)
+    end = samples
+    if clear is not None:
+        end = next((n for n in range(lock, samples) if sample_cycle(n) > clear[1]), samples)
 
     # symbol timeline
-    current = None
     slot, symbol, start = 0, 1, lock
     decided = False
     window_end = None              # end of the last repetition; the tail may overlap the next prefix
     tail_end = None
     slip = None
-    while start < samples:
+    while start < end:
         length = SYMBOL0_LEN if symbol == 0 else SYMBOL_LEN
 
         # decision for the next symbol
         decide = start + DECIDE_AT
-        if not decided and decide < samples:
+        if not decided and decide < end:
             decided = True
             next_symbol = 0 if symbol == 13 else symbol + 1
             next_slot = slot + 1 if symbol == 13 else slot
             next_start = start + length
+            if clear is not None and decide_clear(sample_cycle(decide), clear, "OCC_START against a clear"):
+                break
             pending, commit_pending, take = settings_at(sample_cycle(decide))
-            chosen = pending if commit_pending else current
+            chosen = pending if commit_pending else state["current"]
             if chosen is not None and next_symbol in occasion_symbols(chosen) \
                     and next_slot % chosen.period == chosen.offset \
                     and (window_end is None or next_start >= window_end) \
@@ -136,15 +193,19 @@ def run_sequencer(stream0, sample_cycle, settings_at, lanes, enable_cycle=0):
                 occasion = Occasion(len(result.occasions), next_slot, next_symbol, decide, next_start,
                                     commit_pending, long_prefix, chosen)
                 if commit_pending:
-                    current = pending
+                    state["current"] = pending
                     take()
                 result.occasions.append(occasion)
                 window_end = next_start + occasion.prefix + fmt.reps * fmt.rep_len
                 tail_end = window_end + fmt.tail
                 for rep in range(fmt.reps):
                     queue = next_start + occasion.prefix + (rep + 1) * fmt.rep_len + fmt.tail + QUEUE_MARGIN
+                    # a clear drops the occasion, so its later repetitions are never queued
+                    if clear is not None and queue < samples \
+                            and decide_clear(sample_cycle(queue), clear, "queue point against a clear"):
+                        break
                     for antenna in range(4):
-                        result.jobs.append(Job(occasion.number, rep, antenna, fmt.long, queue))
+                        result.jobs.append(Job(occasion.number, rep, antenna, fmt.long, queue, clear=clear))
 
         # a stream start off the prediction is a slip; two alike move the timeline
         moved = False
@@ -170,20 +231,8 @@ def run_sequencer(stream0, sample_cycle, settings_at, lanes, enable_cycle=0):
         symbol = 0 if symbol == 13 else symbol + 1
         slot += symbol == 0
         decided = False
-
-    # transform issue
-    result.jobs = [job for job in result.jobs if job.queue_sample < samples]
-    result.jobs.sort(key=lambda job: (job.queue_sample, job.antenna))
-    busy_until = 0
-    for number, job in enumerate(result.jobs):
-        job.queue_cycle = sample_cycle(job.queue_sample)
-        waiting = [j for j in result.jobs[:number] if not j.lost and j.start_cycle > job.queue_cycle]
-        if len(waiting) >= JOB_QUEUE:
-            job.lost = True
-            continue
-        job.start_cycle = max(job.queue_cycle, busy_until)
-        busy_until = job.start_cycle + transform_length(job.long, lanes)
-    return result
+    if clear is not None:
+        result.flushes.append(clear)
 
 
 def transform_length(long, lanes):

@@ -68,11 +68,27 @@ def sequencer_settings(writes):
     return apply
 
 
-def run_top(streams, regs, t0=0, lanes=2, update=None, update_word=None):
+def enable_spans(config):
+    """Times with CTRL[0] set, as (enable cycle, (earliest, latest) cycle of the clear or None)."""
+    spans = []
+    for early, late, address, data in config:
+        if address != 0x23:
+            continue
+        if data & 1 and (not spans or spans[-1][1] is not None):
+            spans.append((late, None))
+        elif not data & 1 and spans and spans[-1][1] is None:
+            spans[-1] = (spans[-1][0], (early, late))
+    return spans
+
+
+def run_top(streams, regs, t0=0, lanes=2, update=None, update_word=None, follow=None, follow_word=None,
+            stall_until=0):
     """Result blocks of all partitions from the eight streams and the AHB writes.
 
-    regs are written before the stream starts (cycle t0 is after them); update,
-    if given, is written from the cycle of stream word update_word on.
+    regs are written before the stream starts (cycle t0 is after them); update
+    and follow, if given, are written from the cycles of stream words
+    update_word and follow_word on. The framer holds res_ready low until
+    cycle stall_until.
     Returns (blocks per partition, sequencer result).
     """
     def word_cycle(word):
@@ -81,6 +97,8 @@ def run_top(streams, regs, t0=0, lanes=2, update=None, update_word=None):
     config = timed_writes(regs, t0 - WRITE_CYCLES * (len(regs) + 1))
     if update:
         config += timed_writes(update, word_cycle(update_word))
+    if follow:
+        config += timed_writes(follow, word_cycle(follow_word))
 
     parsed = {}
     for words in streams:
@@ -92,8 +110,7 @@ def run_top(streams, regs, t0=0, lanes=2, update=None, update_word=None):
     # sequencer view of the settings
     apply = sequencer_settings(config)
     taken = []
-    enable_cycle = min((late for early, late, address, data in config if address == 0x23 and data & 1),
-                       default=None)
+    spans = enable_spans(config)
 
     def settings_at(cycle):
         pending = sequencer.Settings()
@@ -110,17 +127,20 @@ def run_top(streams, regs, t0=0, lanes=2, update=None, update_word=None):
     def sample_cycle(n):
         return word_cycle(stream0.word_of[0][min(n, len(stream0.word_of[0]) - 1)])
 
-    if enable_cycle is None:
+    if not spans:
         return [[] for _ in streams], sequencer.SequencerResult()
-    seq = sequencer.run_sequencer(stream0, sample_cycle, settings_at, lanes, enable_cycle)
+    seq = sequencer.run_sequencer(stream0, sample_cycle, settings_at, lanes, spans=spans)
 
     # commands as the partitions see them
+    # FLUSH leaves the sequencer in the cycle after the clear reaches it.
     occasions = [(stream0.word_of[0][o.decide_sample], sample_cycle(o.decide_sample), o.apply, o.long_prefix)
                  for o in seq.occasions]
     jobs = [(job.start_cycle, job.antenna, job.long) for job in seq.jobs if not job.lost]
+    flushes = [(early + partition.COMMAND_LATENCY + 1, late + partition.COMMAND_LATENCY + 1)
+               for early, late in seq.flushes]
     partition_config = [c for c in config if c[2] < 0x20 or c[2] in (0x20, 0x21)]
     blocks = []
     for part, words in enumerate(streams):
         blocks.append(partition.run_partition(part, parsed[id(words)], word_cycle, occasions, jobs,
-                                              partition_config, lanes))
+                                              partition_config, lanes, stall_until=stall_until, flushes=flushes))
     return blocks, seq

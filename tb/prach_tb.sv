@@ -31,6 +31,7 @@ module prach_tb;
   localparam int READY_HIGH = 0;
   localparam int READY_NOISE = 1;
   localparam int READY_STALL = 2;
+  localparam int READY_LOW = 3;
 
   // CLOCKS AND RESETS
   real clk_period;
@@ -73,6 +74,7 @@ module prach_tb;
   int block_limit;                     // blocks per partition after which a workload run ends
   logic armed;
   int errors;
+  int error_limit;                     // errors after which a run stops
   int lanes;
 
   // CASE FILES
@@ -93,6 +95,7 @@ module prach_tb;
   int follow_word;
   int follow_blocks;
   logic follow_written;
+  int release_cycles;                  // framer held from the stream's start to this cycle, refuse case
 
   // STREAM DRIVER STATE
   int stream_mode;
@@ -194,6 +197,28 @@ module prach_tb;
     .res_ready(res_ready)
   );
 
+  tb_held_outputs u_held (
+    .clk(clk),
+    .rst_n(rst_n),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .armed(armed),
+    .test_mode(test_mode),
+    .res_valid(res_valid),
+    .res_last(res_last),
+    .res_data(res_data),
+    .res_ready(res_ready),
+    .hsel(hsel),
+    .haddr(haddr),
+    .hwrite(hwrite),
+    .htrans(htrans),
+    .hsize(hsize),
+    .hready(hready),
+    .hwdata(hwdata),
+    .hresp(hresp),
+    .hrdata(hrdata)
+  );
+
   for (genvar p = 0; p < 8; p++) begin : gen_stream
     tb_stream_source u_source ();
   end
@@ -256,7 +281,7 @@ module prach_tb;
   endfunction
 
   function automatic int total_errors();
-    return errors + u_ahb.errors + u_check.errors;
+    return errors + u_ahb.errors + u_check.errors + u_held.errors;
   endfunction
 
   task automatic finish_run();
@@ -367,6 +392,9 @@ module prach_tb;
       READY_NOISE: begin
         res_ready <= next_random(ready_state) % 2 == 0;
       end
+      READY_LOW: begin
+        res_ready <= 1'b0;
+      end
       READY_STALL: begin
         if (ready_left <= 0) begin
           case (next_random(ready_state) % 4)
@@ -412,7 +440,7 @@ module prach_tb;
                      u_check.required - u_check.required_seen));
       finish_run();
     end
-    if (total_errors() > MAX_ERRORS) begin
+    if (total_errors() > error_limit) begin
       fail("too many errors");
       finish_run();
     end
@@ -446,8 +474,9 @@ module prach_tb;
     change_word = int'(meta[5]);
     follow_word = int'(meta[6]);
     follow_blocks = int'(meta[7]);
-    if (stream_words == 0 || result_words == 0 || reg_count == 0) begin
-      fail($sformatf("case %s has no stream, results or settings (meta.hex missing?)", case_name));
+    release_cycles = int'(meta[8]);
+    if (stream_words == 0 || reg_count == 0) begin
+      fail($sformatf("case %s has no stream or settings (meta.hex missing?)", case_name));
       finish_run();
     end
     if (reg_count > 256 || table_count > 4096) begin
@@ -1254,19 +1283,35 @@ module prach_tb;
   endtask
 
   localparam logic [7:0] SILENT = 8'b0001_0110;    // partitions whose stream has no symbol start
+  localparam int IRQ_LATENCY = 30;                 // flag event to irq high, in clk cycles
 
-  // The sequencer is stopped once it has queued the transforms of the first
-  // repetition, and the partitions go on capturing the occasion. Repetitions 1
-  // to 4 fill every antenna's queue, so repetition 5 must be dropped as it
-  // starts, which sets the drop flag and the interrupt. The silent partitions
-  // capture nothing, so each DFT_START sets their overrun flag, and the other
-  // partitions' blocks must not wait for theirs. Only the blocks of repetition
-  // 0 may arrive.
+  // Format 3 with the framer holding res_ready low from the start. No block of
+  // repetition 0 can leave, so its 56 pages stay taken, and the first word of
+  // repetition 1's third page finds no free page, which sets the drop flag.
+  // The silent partitions capture nothing, so every DFT_START sets their
+  // overrun flag, which is read and cleared between the last command before
+  // the drop and the drop. The interrupt must then stay low until the drop is
+  // due and rise within the window that the model gives, plus IRQ_LATENCY for
+  // the flag latency (12) and the synchronizer (4 hclk cycles). No block may
+  // arrive while the framer is held.
   task automatic test_drop();
     logic [35:0] word;
     logic [7:0] expected [8];
-    longint stop_cycle;
-    longint drop_cycle;
+    longint first_command;
+    longint reads_from;
+    longint drop_early;
+    longint drop_late;
+    longint next_command;
+
+    first_command = longint'(meta[9]);
+    reads_from = longint'(meta[10]);
+    drop_early = longint'(meta[11]);
+    drop_late = longint'(meta[12]);
+    next_command = longint'(meta[13]);
+    if (first_command == 0 || next_command <= drop_late || drop_late < drop_early || drop_early <= reads_from) begin
+      fail("the drop case gives no drop window (meta.hex words 9 to 13)");
+      return;
+    end
 
     for (int p = 0; p < 8; p++) begin
       if (SILENT[p]) begin
@@ -1282,56 +1327,267 @@ module prach_tb;
     configure(1'b1);
     u_ahb.write(REG_CTRL, 32'h3);
     wait_core_idle();
-    u_check.require_only(1, ~SILENT);
     @(negedge clk);
+    ready_mode = READY_LOW;
     start_stream(stream_offset);
-    plan_occasions();
-    if (plan_count < 5) begin
-      fail($sformatf("the drop case plans %0d repetitions, expected 5", plan_count));
-      return;
-    end
-    set_watchdog(plan_cycle[4] + 400000 - cycle);
 
-    // stop the sequencer well after the last DFT_START of repetition 0
-    stop_cycle = plan_cycle[1] - 4000;
-    while (cycle < stop_cycle) begin
+    // nothing flagged before the first DFT_START
+    // The model's queue point can lie a sample after the sequencer's, so the
+    // check ends 100 cycles before the command that it gives.
+    while (cycle < stream_base + first_command - 100) begin
+      @(posedge clk);
+      if (irq !== 1'b0) begin
+        fail($sformatf("irq rose in cycle %0d, before the first DFT_START", cycle - stream_base));
+        break;
+      end
+    end
+    while (irq !== 1'b1 && cycle < stream_base + first_command + IRQ_LATENCY) begin
       @(posedge clk);
     end
-    @(negedge hclk);
-    u_ahb.write(REG_CTRL, 32'h2);
-    wait_required();
+    if (irq !== 1'b1) begin
+      fail("no interrupt from the silent partitions' first DFT_START");
+    end
+
+    // overrun of the silent partitions, between the commands
+    while (cycle < stream_base + reads_from) begin
+      @(posedge clk);
+    end
     for (int p = 0; p < 8; p++) begin
       expected[p] = SILENT[p] ? 8'h08 : 8'h00;
     end
     @(negedge hclk);
     check_status(expected);
+    if (cycle >= stream_base + drop_early) begin
+      fail($sformatf("the status reads before the drop ended in cycle %0d, inside its window", cycle - stream_base));
+    end
 
-    // repetition 5 starts where repetition 4 is queued, less the tail and 32 samples
-    drop_cycle = plan_cycle[4] - 95 * 18;
-    while (cycle < drop_cycle - 300 * 18) begin
+    // drop interrupt
+    while (cycle < stream_base + drop_early) begin
       @(posedge clk);
       if (irq !== 1'b0) begin
-        fail($sformatf("irq rose at cycle %0d, before repetition 5 started", cycle));
+        fail($sformatf("irq rose in cycle %0d, before the drop window %0d to %0d", cycle - stream_base, drop_early,
+                       drop_late));
         break;
       end
     end
-    while (irq !== 1'b1 && cycle < drop_cycle + 400 * 18) begin
+    while (irq !== 1'b1 && cycle < stream_base + drop_late + IRQ_LATENCY) begin
       @(posedge clk);
     end
     if (irq !== 1'b1) begin
-      fail("no interrupt from the dropped repetition");
+      fail($sformatf("no interrupt by cycle %0d, the drop window is %0d to %0d", cycle - stream_base, drop_early,
+                     drop_late));
+    end else begin
+      $display("drop: irq rose in cycle %0d, window %0d to %0d", cycle - stream_base, drop_early, drop_late);
     end
-    stop_stream_after(0);
+
+    // drop flag of the capturing partitions
     for (int p = 0; p < 8; p++) begin
       expected[p] = SILENT[p] ? 8'h00 : 8'h04;
     end
     @(negedge hclk);
     check_status(expected);
-    quiet_end();
-    if (u_check.received != u_check.required) begin
-      fail($sformatf("%0d blocks arrived, only the %0d of repetition 0 may", u_check.received,
-                     u_check.required));
+    if (cycle >= stream_base + next_command) begin
+      fail($sformatf("the status reads after the drop ended in cycle %0d, after the next DFT_START in %0d",
+                     cycle - stream_base, next_command));
     end
+    if (u_check.received != 0 || u_check.current_length != 0) begin
+      fail("result words arrived while the framer held res_ready low");
+    end
+    $display("drop: status read and cleared in cycle %0d, next DFT_START due in %0d", cycle - stream_base,
+             next_command);
+    stop_stream_after(0);
+  endtask
+
+  // Runs the stream once and waits until every block of the case has arrived,
+  // or until the last one is due, so that a missing block is listed rather
+  // than waited for. With release_cycles set, the framer holds res_ready low
+  // from the start of the stream until that many cycles after its first word.
+  // Each partition must send exactly the blocks of the case, and its status
+  // flags must read as in the headers of its blocks, which nothing clears
+  // during the run.
+  task automatic run_case_blocks();
+    logic [63:0] header;
+    logic [7:0] expected [8];
+    int held [8];
+    int sent [8];
+    string missing [8];
+
+    for (int p = 0; p < 8; p++) begin
+      expected[p] = 8'h00;
+      held[p] = 0;
+      sent[p] = 0;
+      missing[p] = "";
+    end
+
+    configure(1'b1);
+    @(negedge clk);
+    set_watchdog(longint'(stream_offset) + longint'(stream_words) * 9 / 2 + 400000);
+    if (release_cycles > 0) begin
+      ready_mode = READY_LOW;
+    end
+    start_stream(stream_offset);
+    while (u_check.required_seen < u_check.required
+           && !(stream_end_cycle >= 0 && cycle + 5000 > stream_end_cycle + drain_cycles)) begin
+      if (ready_mode == READY_LOW && cycle >= stream_base + longint'(release_cycles)) begin
+        ready_mode = READY_HIGH;
+      end
+      @(posedge clk);
+    end
+    quiet_end();
+
+    // missing and extra blocks
+    for (int b = 0; b < u_check.block_count; b++) begin
+      header = u_check.lines[u_check.block_start[b]][63:0];
+      held[header[58:56]]++;
+      expected[header[58:56]] |= header[23:16];
+      if (u_check.block_seen[b]) begin
+        sent[header[58:56]]++;
+      end else begin
+        missing[header[58:56]] = $sformatf("%s o%0dr%0da%0d", missing[header[58:56]], header[53:46],
+                                           header[45:42], header[55:54]);
+      end
+    end
+    for (int p = 0; p < 8; p++) begin
+      if (sent[p] == held[p]) begin
+        $display("%s: partition %0d sent all %0d blocks", test_name, p, held[p]);
+      end else begin
+        $display("%s: partition %0d sent %0d of %0d blocks, missing%s", test_name, p, sent[p], held[p],
+                 missing[p]);
+        fail($sformatf("partition %0d sent %0d of its %0d blocks", p, sent[p], held[p]));
+      end
+    end
+    if (u_check.received != u_check.required_seen) begin
+      fail($sformatf("%0d blocks arrived that the case does not hold",
+                     u_check.received - u_check.required_seen));
+    end
+
+    @(negedge hclk);
+    check_status(expected);
+  endtask
+
+  // Format 3 on every antenna of every partition, with the framer always
+  // ready. Each partition must send all four repetitions of its four antennas,
+  // in order and equal to the model, with no status flag set.
+  task automatic test_fmt3();
+    longint latency;
+
+    for (int p = 0; p < 8; p++) begin
+      for (int a = 0; a < 4; a++) begin
+        if (u_check.order_total[p][a] != 4) begin
+          fail($sformatf("the case holds %0d blocks of partition %0d antenna %0d, expected 4",
+                         u_check.order_total[p][a], p, a));
+        end
+      end
+    end
+
+    // the failing design sends many wrong headers, and every missing block is still listed
+    error_limit = 400;
+    run_case_blocks();
+    plan_occasions();
+
+    // time from each repetition's queue condition to its last block
+    for (int k = 0; k < plan_count; k++) begin
+      latency = repetition_latency(k, 1'b1);
+      if (latency < 0) begin
+        $display("fmt3: repetition %0d queued at cycle %0d, incomplete", plan_repetition[k], plan_cycle[k]);
+      end else begin
+        $display("fmt3: repetition %0d queued at cycle %0d, last block %0d cycles later", plan_repetition[k],
+                 plan_cycle[k], latency);
+      end
+    end
+  endtask
+
+  // The framer holds res_ready low while the first occasion's transforms fill
+  // every partition's result queue, so that DFT_START commands are refused and
+  // discard their repetitions, then takes words again. Every block sent must
+  // be one of the case, under its own occasion and repetition, the later
+  // repetitions and the next occasion must be sent whole, and every partition
+  // must show the overrun flag.
+  task automatic test_refuse();
+    if (release_cycles <= 0) begin
+      fail("the refuse case gives no release cycle (meta.hex word 8)");
+      return;
+    end
+    expect_case_flags(8'h08);
+    error_limit = 400;
+    run_case_blocks();
+  endtask
+
+  function automatic void expect_case_flags(input logic [7:0] expected);
+    logic [63:0] header;
+    logic [7:0] flags [8];
+    for (int p = 0; p < 8; p++) begin
+      flags[p] = 8'h00;
+    end
+    for (int b = 0; b < u_check.block_count; b++) begin
+      header = u_check.lines[u_check.block_start[b]][63:0];
+      flags[header[58:56]] |= header[23:16];
+    end
+    for (int p = 0; p < 8; p++) begin
+      if (flags[p] != expected) begin
+        fail($sformatf("the case gives partition %0d the flags 0x%02h, expected 0x%02h", p, flags[p], expected));
+      end
+    end
+  endfunction
+
+  // CTRL[0] is cleared during a short occasion, while one transform runs and
+  // the next repetition is being captured, and set again with a commit most of
+  // a slot later. The case holds the blocks of the transforms issued before
+  // the clear and the next occasion's, under the occasion count that follows
+  // the last window opened. Queued and capturing repetitions must send
+  // nothing, and no flag may be set, which a command after FLUSH would do.
+  task automatic test_flush();
+    if (reg2_count == 0 || reg3_count == 0) begin
+      fail("the flush case gives no clear or no second enable (regs2.hex, regs3.hex)");
+      return;
+    end
+    expect_case_flags(8'h00);
+    change_written = 1'b0;
+    follow_written = 1'b0;
+    fork
+      begin
+        while (stream_mode != STREAM_RUN || words_before(cycle) < change_word) begin
+          @(posedge clk);
+        end
+        @(negedge hclk);
+        write_settings(regs2, reg2_count);
+        change_written = 1'b1;
+
+        // flags once the flush is over
+        repeat (3000) @(posedge clk);
+        @(negedge hclk);
+        for (int p = 0; p < 8; p++) begin
+          u_ahb.check(REG_PART_STS + 16'(4 * p), 32'hFF, 32'h0);
+        end
+        if (words_before(cycle) >= follow_word) begin
+          fail("the status reads after the flush ran past the second enable");
+        end
+        while (words_before(cycle) < follow_word) begin
+          @(posedge clk);
+        end
+        @(negedge hclk);
+        write_settings(regs3, reg3_count);
+        follow_written = 1'b1;
+      end
+    join_none
+    run_case_blocks();
+    if (!change_written || !follow_written) begin
+      fail("CTRL[0] was not cleared and set again during the stream");
+    end
+  endtask
+
+  // Symbol starts move 100 samples late at an occasion's first symbol, so
+  // antenna 0's commands find no repetition and their repetitions are
+  // discarded as they arrive. Every other block of the case must arrive.
+  task automatic test_late();
+    for (int p = 0; p < 8; p++) begin
+      if (u_check.order_total[p][0] >= u_check.order_total[p][1]) begin
+        fail($sformatf("the case holds every block of partition %0d antenna 0", p));
+      end
+    end
+    expect_case_flags(8'h08);
+    error_limit = 400;
+    run_case_blocks();
   endtask
 
   // Core reset, or both resets, at their minimum lengths. The release falls in
@@ -1509,6 +1765,7 @@ module prach_tb;
     ready_duty = 100;
     watchdog_cycle = 2_000_000;
     drain_cycles = 0;
+    error_limit = MAX_ERRORS;
     plan_count = 0;
 
     test_name = "workload";
@@ -1550,6 +1807,10 @@ module prach_tb;
       "workload": test_workload();
       "errors": test_errors();
       "drop": test_drop();
+      "fmt3": test_fmt3();
+      "refuse": test_refuse();
+      "flush": test_flush();
+      "late": test_late();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

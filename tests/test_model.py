@@ -1,15 +1,20 @@
+import functools
 import pathlib
+import random
+import subprocess
 import sys
 
 import numpy as np
 import pytest
 
-sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent / "model"))
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
 
 import czt  # noqa: E402
 import frontend  # noqa: E402
 import partition  # noqa: E402
 import tables  # noqa: E402
+import top  # noqa: E402
 
 SCHEDULE = {(839, 2): (5717, 12565, 13001), (139, 2): (1239, 2807, 2893),
             (839, 1): (11257, 24761, 25617), (139, 1): (2333, 5309, 5465)}
@@ -17,16 +22,40 @@ SCHEDULE = {(839, 2): (5717, 12565, 13001), (139, 2): (1239, 2807, 2893),
 
 # ENGINE SCHEDULE
 
+def page_sets(count, rng):
+    """Ring pages in group A, in group B, alternating, and at random."""
+    return [list(range(count)), list(range(32, 32 + count)),
+            [k // 2 + (32 if k % 2 else 0) for k in range(count)]] + [rng.sample(range(64), count) for _ in range(3)]
+
+
 @pytest.mark.parametrize("n_points,lanes", sorted(SCHEDULE))
 def test_schedule(n_points, lanes):
     phases = czt.check_schedule(n_points, lanes)
     figures = czt.schedule_figures(n_points, lanes)
     assert (figures["S_filt"], figures["S_post"], figures["T"]) == SCHEDULE[(n_points, lanes)]
-    assert phases[0]["read_group"] == phases[-1]["write_group"] == 0
-    for antenna, start in ((1, 250), (2, 0), (3, 37)):
-        phases = czt.check_schedule(n_points, lanes, antenna, start)
-        assert phases[0]["reads"][-1][3] == (start + -(-n_points // 4) - 1) % 256
-        assert {r[4] // 4 for r in phases[0]["reads"]} == {antenna // 2}
+    rng = random.Random(n_points + lanes)
+    count = -(-(-(-n_points // 4)) // frontend.PAGE_WORDS)
+    for antenna in range(4):
+        for pages in page_sets(count, rng):
+            phases = czt.check_schedule(n_points, lanes, antenna, pages)
+            assert phases[0]["write_group"] == phases[-1]["read_group"] == 1 - antenna // 2
+            assert [r[2] for r in phases[0]["reads"][::4 // lanes]] == [p for p in pages for _ in range(16)][:-(-n_points // 4)]
+            assert {w[2] for w in phases[-1]["writes"]} == set(pages)
+
+
+def test_schedule_check_catches_a_page_bank_clash(monkeypatch):
+    # Ring words moved by one bank meet the working buffer on the same bank
+    # when the pages lie in the group that the premultiply writes.
+    layout = czt.bank_address
+
+    def moved(kind, owner, word):
+        bank, row = layout(kind, owner, word)
+        return ((bank & 4) | ((bank + 1) & 3), row) if kind == "ring" else (bank, row)
+
+    monkeypatch.setattr(czt, "bank_address", moved)
+    czt.check_schedule(839, 1, 0, list(range(14)))
+    with pytest.raises(AssertionError, match="premultiply"):
+        czt.check_schedule(839, 1, 0, list(range(32, 46)))
 
 
 def test_schedule_check_catches_a_wrong_layout(monkeypatch):
@@ -38,8 +67,9 @@ def test_schedule_check_catches_a_wrong_layout(monkeypatch):
 
 
 def test_bank_address():
-    assert czt.bank_address("ring", 1, 0x8B) == (3, 64 + 0x22)
-    assert czt.bank_address("ring", 2, 5) == (5, 1)
+    assert czt.bank_address("ring", 1, 11) == (3, 6)
+    assert czt.bank_address("ring", 63, 15) == (7, 127)
+    assert czt.bank_address("ring", 32, 4) == (4, 1)
     assert czt.bank_address("work", 1, 511) == (7, 255)
     assert czt.bank_address("work", 0, 4) == (0, 129)
 
@@ -125,6 +155,50 @@ def test_exponent_is_the_sum_of_shifts():
     assert len(trace) == 2 * 9 + 2
     for before, after in zip(trace, trace[1:-1]):
         assert after["sh"] == czt.scale_shift(before["max"])
+
+
+# SCALER ROUNDING
+
+@pytest.mark.parametrize("rounding,expected", [
+    ("truncate", [1, 2, 2, -2, -3, -3, 0, -1]),
+    ("even", [2, 2, 3, -2, -2, -2, 0, 0]),
+])
+def test_scaler_rounding(monkeypatch, rounding, expected):
+    # quarters: 1.5, 2.5, 2.75, -1.5, -2.5, -2.25, 0.25, -0.5
+    monkeypatch.setattr(czt, "rounding", rounding)
+    quarters = np.array([6, 10, 11, -6, -10, -9, 1, -2], dtype=np.int64)
+    assert czt.scale(quarters << 16, 18).tolist() == expected
+
+
+def test_rounding_keeps_full_scale_in_16_bits(monkeypatch):
+    monkeypatch.setattr(czt, "rounding", "even")
+    for n_points in (839, 139):
+        for value in (32767, -32768):
+            bins, _ = czt.transform([(value, value)] * n_points, n_points)
+            assert max(max(abs(i), abs(q)) for i, q in bins) < 2**15
+
+
+def workload_scaler_error(rounding, folder):
+    """Mean scaler error in LSB, and the values scaled, over the blocks of the bench's workload case."""
+    subprocess.run([sys.executable, str(ROOT / "scripts/gen_vectors.py"), "--rounding", rounding,
+                    "--out", str(folder), "change"], check=True, stdout=subprocess.DEVNULL)
+    lines = [int(line, 16) for line in (folder / "change/scaler.hex").read_text().splitlines()
+             if line and not line.startswith("//")]
+    total = sum((line & (2**64 - 1)) - ((line >> 63 & 1) << 64) for line in lines)
+    values = sum(line >> 64 for line in lines)
+    return total / 2.0 ** czt.ERROR_UNIT_BITS / values, values
+
+
+def test_round_half_to_even_mean_error_on_the_workload(tmp_path):
+    mean, values = workload_scaler_error("even", tmp_path)
+    assert values > 7_000_000
+    assert abs(mean) <= 1 / 256
+
+
+def test_truncation_bias_on_the_workload(tmp_path):
+    # Forward-stage sums scaled by sh = 0 lose nothing, so the mean stays above -1/2.
+    mean, _ = workload_scaler_error("truncate", tmp_path)
+    assert -0.5 < mean < -0.3
 
 
 # FRONT END
@@ -215,3 +289,149 @@ def test_chirp_tables_close_the_pairs():
         chirp, spectrum, exponent, _, _ = czt.engine_tables(n_points)
         assert len(chirp) == n_points + 1 and tuple(chirp[-1]) == (0, 0)
         assert np.max(np.abs(spectrum)) <= 2**17 and len(spectrum) == tables.SIZES[n_points]
+
+
+# CAPTURE POOL AND REFUSED TRANSFORMS
+
+SLOT = 30720
+
+
+def symbol_words(count, seed):
+    """Noise on four antennas for count sampling instants, with the slot's symbol starts."""
+    rng = random.Random(seed)
+    lengths = [2224] + [2192] * 13
+    starts = {slot * SLOT + sum(lengths[:s]) for slot in range(count // SLOT + 1) for s in range(14)}
+    return [frontend.make_word(rng.randint(-3000, 3000), rng.randint(-3000, 3000), antenna, n in starts)
+            for n in range(count) for antenna in range(4)]
+
+
+def settings(fmt, cp_len, occ):
+    increments = [(top.nco_address(p, a), (8192 * (a - 2) + 17 * p) & 0xFFFFFF) for p in range(8) for a in range(4)]
+    return increments + [(top.FORMAT, fmt), (top.CP_LEN, cp_len), (top.OCC, occ), (top.CTRL, 1), (top.COMMIT, 1)]
+
+
+@pytest.fixture(scope="module")
+def format3_stream():
+    # format 3 at symbol 0 of slot 1, ending just after the fourth repetition is queued
+    return symbol_words(SLOT + 6336 + 4 * 12288 + 64 + 32 + 16, 3)
+
+
+def test_format3_sends_every_repetition(format3_stream):
+    blocks, seq = top.run_top([format3_stream] * 8, settings(3, 6336, 0), lanes=1)
+    stream = frontend.parse_stream(format3_stream)
+    occasion = seq.occasions[0]
+    _, indices = frontend.symbol_start_after(stream, stream.word_of[0][occasion.decide_sample])
+    for part, sent in enumerate(blocks):
+        assert [(b.rep, b.antenna) for b in sent] == [(r, a) for r in range(4) for a in range(4)]
+        assert all(b.flags == 0 and b.occasion == 0 for b in sent)
+        for antenna in range(4):
+            u, _ = frontend.window(stream, antenna, indices[antenna], frontend.FORMATS[3], 6336, False)
+            reps = frontend.antenna_chain(u, 3, (8192 * (antenna - 2) + 17 * part) & 0xFFFFFF)
+            for block in sent[antenna::4]:
+                assert (block.bins, block.exponent) == czt.transform(reps[block.rep], 839)
+
+
+def test_format3_page_margin(format3_stream, monkeypatch):
+    # Every block's send may end 3,400 cycles later than the result path allows,
+    # with the first block of each round read at the premultiply's rate, and
+    # the pages are still back in time.
+    monkeypatch.setattr(partition, "SEND_LATENCY", partition.SEND_LATENCY + 3400)
+    blocks, _ = top.run_top([format3_stream], settings(3, 6336, 0), lanes=1)
+    assert len(blocks[0]) == 16
+
+
+def test_refused_transform_discards_its_repetition(monkeypatch):
+    # A2 at symbol 2 of slot 0, with the framer stalled from the start until
+    # shortly before repetition 2's transforms. The fifth block fills the job
+    # queue, so the commands of repetition 1 on antennas 1 to 3 are refused
+    # and take their repetitions with them.
+    words = symbol_words(2 * SLOT, 5)
+    regs = settings(9, 576, 2 | (1 << 4) | (1 << 8))
+    _, seq = top.run_top([words], regs, lanes=1)
+    starts = [job.start_cycle for job in seq.jobs if not job.lost]
+    record = {}
+    monkeypatch.setattr(partition, "run_partition", functools.partial(partition.run_partition, record=record))
+    blocks, _ = top.run_top([words], regs, lanes=1, stall_until=starts[8] - 6000)
+    sent = [(b.rep, b.antenna) for b in blocks[0]]
+    assert sent == [(0, a) for a in range(4)] + [(1, 0)] + [(r, a) for r in (2, 3) for a in range(4)]
+    assert [(r.rep, r.antenna) for r in record["discards"]] == [(1, 1), (1, 2), (1, 3)]
+    assert [b.flags >> partition.FLAG_OVERRUN & 1 for b in blocks[0]] == [0] + [1] * 12
+
+
+def a2_jobs_changed(monkeypatch, change, **options):
+    """A2 at symbol 2 of slot 0 with the sequencer's jobs changed by change(jobs)."""
+    words = symbol_words(2 * SLOT, 5)
+    regs = settings(9, 576, 2 | (1 << 4) | (1 << 8))
+    record = {}
+    run = partition.run_partition
+
+    def changed(part_id, stream, word_cycle, occasions, jobs, config, lanes=2, **rest):
+        jobs, flushes = change(sorted(jobs))
+        return run(part_id, stream, word_cycle, occasions, jobs, config, lanes, record=record, flushes=flushes,
+                   **options)
+
+    monkeypatch.setattr(partition, "run_partition", changed)
+    blocks, _ = top.run_top([words], regs, lanes=1)
+    return blocks[0], record
+
+
+def test_early_command_is_owed_the_next_repetition(monkeypatch):
+    # Antenna 1's first command comes 10,000 cycles before its queue point,
+    # while repetition 0 is still being captured. It is refused, repetition 0
+    # is discarded on arrival, and repetition 1's command takes repetition 1.
+    def early(jobs):
+        jobs[1] = (jobs[1][0] - 10000,) + jobs[1][1:]
+        return jobs, ()
+    blocks, record = a2_jobs_changed(monkeypatch, early)
+    assert [(b.rep, b.antenna) for b in blocks] == [(r, a) for r in range(4) for a in range(4) if (r, a) != (0, 1)]
+    assert [(r.rep, r.antenna) for r in record["discards"]] == [(0, 1)]
+    assert all(b.flags == 1 << partition.FLAG_OVERRUN for b in blocks)
+
+
+def test_size_mismatch_discards_the_repetition(monkeypatch):
+    # Antenna 2's first command has the long size. Later commands are moved
+    # 2,000 cycles on, so that antenna 1's block leaves before the flag is set.
+    def mismatch(jobs):
+        jobs = jobs[:2] + [(cycle + 2000, antenna, long) for cycle, antenna, long in jobs[2:]]
+        jobs[2] = (jobs[2][0], jobs[2][1], True)
+        return jobs, ()
+    blocks, record = a2_jobs_changed(monkeypatch, mismatch)
+    assert [(b.rep, b.antenna) for b in blocks] == [(r, a) for r in range(4) for a in range(4) if (r, a) != (0, 2)]
+    assert [(r.rep, r.antenna) for r in record["discards"]] == [(0, 2)]
+    assert [b.flags for b in blocks] == [0, 0] + [1 << partition.FLAG_OVERRUN] * 13
+
+
+def test_flush_drops_queued_and_captured_repetitions(monkeypatch):
+    # CTRL[0] is cleared 1,000 cycles into repetition 1's transform of antenna
+    # 1. That transform's block is sent, repetition 1 of antennas 2 and 3 is
+    # discarded from the queue, repetition 2 is dropped in capture and
+    # repetition 3 never starts. Every page comes back.
+    def flush(jobs):
+        at = jobs[5][0] + partition.COMMAND_LATENCY + 1000
+        return [job for job in jobs if job[0] < at], [(at, at)]
+    blocks, record = a2_jobs_changed(monkeypatch, flush)
+    assert [(b.rep, b.antenna) for b in blocks] == [(0, a) for a in range(4)] + [(1, 0), (1, 1)]
+    assert all(b.flags == 0 for b in blocks)
+    assert [(r.rep, r.antenna) for r in record["discards"]] == [(1, 2), (1, 3)]
+    assert sorted((r.rep, r.antenna) for r in record["flushed"]) == [(2, a) for a in range(4)]
+    assert not [r for r in record["reps"] if r.rep == 3]
+    pool = record["pool"]
+    assert len(pool.returned) == len(pool.taken)
+
+
+def test_clear_of_ctrl_flushes_and_a_new_enable_locks_again():
+    # A1 at symbols 2 and 4. CTRL[0] is cleared during repetition 0's transform
+    # of antenna 1 and set again with a commit in slot 1. The other antennas'
+    # jobs are dropped, the waiting second occasion takes no count, and slot 1's
+    # first occasion is sent whole as occasion 1.
+    words = symbol_words(SLOT + 4416 + 288 + 2 * 2048 + 112, 7)
+    regs = settings(8, 288, 2 | (2 << 4))
+    _, seq = top.run_top([words], regs, lanes=1)
+    clear_word = 2 * (seq.jobs[1].start_cycle + 500) // 9
+    blocks, seq = top.run_top([words], regs, lanes=1, update=[(top.CTRL, 0)], update_word=clear_word,
+                              follow=[(top.CTRL, 1), (top.COMMIT, 1)], follow_word=4 * (SLOT - 2000))
+    assert [(j.occasion, j.rep, j.antenna) for j in seq.dropped] == [(0, 0, 2), (0, 0, 3)]
+    assert len(seq.flushes) == 1
+    assert [(b.occasion, b.rep, b.antenna) for b in blocks[0]] == \
+        [(0, 0, 0), (0, 0, 1)] + [(1, r, a) for r in range(2) for a in range(4)]
+    assert all(b.flags == 0 for b in blocks[0])
