@@ -1,0 +1,64 @@
+# ROUNDING ECO: SYNTHESIS
+# The patched copy is synthesized as the frozen sources are. Its netlist is
+# what the ECO brings into the routed database, and what sign-off compares
+# the result with.
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(call design_files,designs/prach_part.json))
+
+$(ECO_WORK)/synth/prach_part.v: $(ECO_SRC)/patched constraints/prach_part.sdc tools/synth.tcl
+	mkdir -p $(@D)
+	SYNTH_TOP=prach_part SYNTH_FILES="$(ECO_RTL)" SYNTH_SDC=constraints/prach_part.sdc \
+	SYNTH_LIBS="$(SS_LIBS) $(PART_MACRO_LIBS)" SYNTH_OUT=$(@D) SYNTH_THREADS=$(THREADS) \
+	$(SYNTH) tools/synth.tcl > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	grep -h "FLOW-040" $(@D)/synth.log
+
+# ROUNDING ECO: LAYOUT
+# Each stage is a script of flow/eco, run in the flow's own environment on
+# the database of the stage before. The first starts from a copy of the
+# frozen routed partition, and the finish and the GDS are the flow's own.
+ECO_LAYOUT := $(CURDIR)/$(ECO_WORK)/layout
+ECO_RESULTS := $(ECO_LAYOUT)/results/asap7/prach_part/eco
+ECO_LOGS := $(ECO_LAYOUT)/logs/asap7/prach_part/eco
+ECO_FLOW_MAKE = $(MAKE) -C $(ECO_LAYOUT) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/part/config.mk WORK_HOME=$(ECO_LAYOUT) FLOW_VARIANT=eco \
+  OPENROAD_EXE=$(PNR) NUM_CORES=$(THREADS) SKIP_REPORT_METRICS=1 'DONT_USE_CELLS=$(DONT_USE)'
+eco_stage = ECO_SCOPE='$(ECO_SCOPE)' $(ECO_FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco/$(1).tcl \
+  RUN_LOG_NAME_STEM=$(2) > $(ECO_LAYOUT)/$(2).out 2>&1 || (tail -20 $(ECO_LAYOUT)/$(2).out; exit 1)
+
+# The flow's finish copies its SDC from 5_route.sdc, so the frozen one is
+# put there too.
+$(ECO_RESULTS)/eco_cones.txt: $(PART_RESULTS)/6_final.odb $(ECO_WORK)/synth/prach_part.v \
+  flow/eco/cones.tcl flow/eco/frozen_leaves.tcl flow/eco/patch_cones.tcl
+	rm -rf $(ECO_LAYOUT) && mkdir -p $(ECO_RESULTS)
+	cp $(PART_RESULTS)/6_final.odb $(ECO_RESULTS)/eco_0_frozen.odb
+	cp $(PART_RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_0_frozen.sdc
+	cp $(PART_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(ECO_WORK)/synth/prach_part.v $(ECO_RESULTS)/eco_synth.v
+	$(call eco_stage,frozen_leaves,eco_0_leaves)
+	$(call eco_stage,patch_cones,eco_0_cones)
+	grep -h "^Change\|^Left" $(ECO_LOGS)/eco_0_cones.log
+
+$(ECO_RESULTS)/eco_1_netlist.odb: $(ECO_RESULTS)/eco_cones.txt flow/eco/netlist.tcl
+	$(call eco_stage,netlist,eco_1_netlist)
+	grep -h "^ECO\|GRT-9010\|DPL-9537" $(ECO_LOGS)/eco_1_netlist.log
+
+$(ECO_RESULTS)/eco_2_route.odb: $(ECO_RESULTS)/eco_1_netlist.odb flow/eco/route.tcl
+	$(call eco_stage,route,eco_2_route)
+	grep -h "Number of violations\|ANT-0002" $(ECO_LOGS)/eco_2_route.log | tail -2
+
+$(ECO_RESULTS)/eco_3_repair.odb: $(ECO_RESULTS)/eco_2_route.odb flow/eco/repair.tcl flow/eco/report.tcl
+	$(call eco_stage,repair,eco_3_repair)
+	grep -h "^ECO\|^worst slack\|^tns" $(ECO_LOGS)/eco_3_repair.log
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/eco_3_repair.odb flow/eco/fill.tcl
+	$(call eco_stage,fill,eco_4_fill)
+
+$(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.def &: $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_FLOW_MAKE) do-6_final.sdc do-6_report do-gds > $(ECO_LAYOUT)/finish.out 2>&1 || (tail -20 $(ECO_LAYOUT)/finish.out; exit 1)
+	cp $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(ECO_WORK)/
+
+# The frozen database timed as the repair stage times the ECO, for the
+# figures before the change.
+$(ECO_LAYOUT)/frozen_timing.out: $(ECO_RESULTS)/eco_cones.txt flow/eco/timing.tcl flow/eco/report.tcl
+	ECO_TIMING_ODB=eco_0_frozen.odb $(ECO_FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco/timing.tcl \
+	  RUN_LOG_NAME_STEM=eco_0_timing > $@ 2>&1 || (tail -20 $@; exit 1)
+	grep -h "^worst slack\|^tns" $(ECO_LOGS)/eco_0_timing.log
