@@ -89,3 +89,47 @@ model-test:
 
 clean:
 	rm -rf build/part build/top
+
+# ROUNDING ECO
+# The ECO's sources are a copy of the frozen ones with eco/rounding.patch
+# applied, and its bench cases come from the model with the scaler rounding
+# half to even. The frozen sources are never touched. The layout stage, on
+# the frozen routed database, is in tools/eco.mk.
+ECO_WORK := build/eco
+ECO_SRC := $(ECO_WORK)/src
+ECO_COPIED := rtl tb tests model scripts designs doc
+
+# Only registers of the patched module's instances have their cones rebuilt.
+ECO_SCOPE := g_lane*.u_lane.*
+
+include tools/eco.mk
+
+.PHONY: eco-src eco-unit eco-layout eco-signoff
+
+eco-src: $(ECO_SRC)/patched
+
+$(ECO_SRC)/patched: eco/rounding.patch eco/design_json.py $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*')
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	patch -d $(ECO_SRC) -p1 --batch --no-backup-if-mismatch --reject-file=- < eco/rounding.patch
+	python3 $(ECO_SRC)/scripts/gen_vectors.py --rounding even --out $(ECO_SRC)/tests/cases
+	python3 eco/design_json.py designs/prach_part.json $(ECO_SRC) $(ECO_WORK)/prach_part.json
+	touch $@
+
+# The engine and partition unit benches on the patched copy, against the
+# model with the rounding change.
+eco-unit: $(ECO_SRC)/patched
+	python3 $(ECO_SRC)/tests/unit/engine/run.py --lanes 1 2 --sizes 839 139 --work $(CURDIR)/$(ECO_WORK)/unit-engine
+	python3 $(ECO_SRC)/tests/unit/part/run.py prach_part
+
+# The ECO on the frozen routed partition, to GDS, with the list of what it
+# changed for sign-off's [frozen] check.
+eco-layout: $(ECO_WORK)/6_final.def $(ECO_WORK)/frozen_except.toml $(ECO_LAYOUT)/frozen_timing.out
+
+$(ECO_WORK)/6_final.def $(ECO_WORK)/6_final.gds: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_WORK)/frozen_except.toml: $(ECO_RESULTS)/6_1_fill.odb eco/frozen_except.py
+	python3 eco/frozen_except.py $(ECO_RESULTS) $@
+
+eco-signoff: $(ECO_SRC)/patched $(ECO_WORK)/6_final.def $(ECO_WORK)/frozen_except.toml
+	signoff run signoff/prach_part_eco.toml --out build/signoff/prach_part_eco -j 8
