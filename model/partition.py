@@ -179,8 +179,8 @@ def run_partition(part_id, stream, word_cycle, occasions, jobs, config, lanes=2,
     configuration writes as (earliest cycle, latest cycle, cfg_addr, data),
     in order. stall_until is the first cycle in which the framer takes a
     word. flushes are the (earliest, latest) cycles in which FLUSH is in the
-    partition's input register. If record is a dict, it receives the repetitions, the drops and
-    the discards.
+    partition's input register. If record is a dict, it receives the repetitions, the drops, the
+    discards and the status flags that stand at the end.
     """
     pending = PartitionSettings()
     current = PartitionSettings()
@@ -371,7 +371,10 @@ def run_partition(part_id, stream, word_cycle, occasions, jobs, config, lanes=2,
                 block.flags |= 1 << bit
 
     if record is not None:
-        record.update(reps=reps, drops=drops, discards=discards, flushed=flushed, pool=pool)
+        flags = 0
+        for _, _, bit in flag_events:
+            flags |= 1 << bit
+        record.update(reps=reps, drops=drops, discards=discards, flushed=flushed, pool=pool, flags=flags)
     return blocks
 
 

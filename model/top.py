@@ -82,13 +82,14 @@ def enable_spans(config):
 
 
 def run_top(streams, regs, t0=0, lanes=2, update=None, update_word=None, follow=None, follow_word=None,
-            stall_until=0):
+            stall_until=0, records=None):
     """Result blocks of all partitions from the eight streams and the AHB writes.
 
     regs are written before the stream starts (cycle t0 is after them); update
     and follow, if given, are written from the cycles of stream words
     update_word and follow_word on. The framer holds res_ready low until
-    cycle stall_until.
+    cycle stall_until. If records is a list, it receives each partition's
+    record (see partition.run_partition).
     Returns (blocks per partition, sequencer result).
     """
     def word_cycle(word):
@@ -141,6 +142,10 @@ def run_top(streams, regs, t0=0, lanes=2, update=None, update_word=None, follow=
     partition_config = [c for c in config if c[2] < 0x20 or c[2] in (0x20, 0x21)]
     blocks = []
     for part, words in enumerate(streams):
+        options = {"stall_until": stall_until, "flushes": flushes}
+        if records is not None:
+            records.append({})
+            options["record"] = records[-1]
         blocks.append(partition.run_partition(part, parsed[id(words)], word_cycle, occasions, jobs,
-                                              partition_config, lanes, stall_until=stall_until, flushes=flushes))
+                                              partition_config, lanes, **options))
     return blocks, seq

@@ -93,6 +93,11 @@ def make_stream(count, long_from, seed, errors=(), late=None, cut=None):
     return words
 
 
+def silence(words):
+    """The stream with every symbol-start bit cleared and the parity kept."""
+    return [word ^ (0xC << 32) if word >> 34 & 1 else word for word in words]
+
+
 def increments(offset_steps=OFFSETS, extra=0):
     return [[(INC_PER_STEP * offset_steps[a] + PARTITION_STEP * p + extra) & 0xFFFFFF
              for a in range(4)] for p in range(PARTITIONS)]
@@ -128,12 +133,12 @@ def write_hex(path, values, digits):
 
 
 def write_case(directory, name, words, regs, entries, expect, update=None, update_word=None, follow=None,
-               release=None, drop=None):
+               release=None, drop=None, silent=None):
     case = directory / name
     case.mkdir(parents=True, exist_ok=True)
     for old in case.glob("*.hex"):
         old.unlink()
-    meta = [len(regs), len(entries), len(words), len(expect), 0, 0, 0, 0, 0, 0, 0, 0, 0, 0]
+    meta = [len(regs), len(entries), len(words), len(expect)] + [0] * 12
     if update is not None:
         meta[5] = update_word
         write_hex(case / "regs2.hex", [(a << 32) | d for a, d in update], 12)
@@ -145,6 +150,10 @@ def write_case(directory, name, words, regs, entries, expect, update=None, updat
         meta[8] = release
     if drop is not None:
         meta[9:14] = drop
+    if silent is not None:
+        parts, flags = silent
+        meta[14] = sum(1 << p for p in parts)
+        meta[15] = sum(f << (8 * p) for p, f in enumerate(flags))
     while len(meta) > 5 and meta[-1] == 0:
         meta.pop()
     write_hex(case / "meta.hex", meta, 8)
@@ -216,18 +225,30 @@ def every_repetition(words, seq, nco):
 
 
 def build(fmt, cp_len, occ, count, errors=(), update=None, update_word=None, sizes=(139,), seed=1,
-          long_from=None, release=None, follow=None, follow_word=None, late=None, cut=None):
-    """Stream, settings, tables and the model's blocks of one case, which must not depend on LANES."""
+          long_from=None, release=None, follow=None, follow_word=None, late=None, cut=None, silent=(),
+          flags=None):
+    """Stream, settings, tables and the model's blocks of one case, which must not depend on LANES.
+
+    The partitions in silent get the stream without symbol starts. If flags is
+    a list, it receives each partition's status flags at the end of the run.
+    """
     if long_from is None:
         long_from = 0 if fmt < 8 else count
     words = make_stream(count, long_from, seed, errors, late, cut)
+    quiet = silence(words)
+    streams = [quiet if p in silent else words for p in range(PARTITIONS)]
     nco = increments()
     regs = settings_writes(fmt, cp_len, occ, nco) + [(top.CTRL, 1), (top.COMMIT, 1)]
-    runs = [top.run_top([words] * PARTITIONS, regs, lanes=lanes, update=update, update_word=update_word,
-                        follow=follow, follow_word=follow_word, stall_until=release or 0)
-            for lanes in (2, 1)]
+    records = ([], [])
+    runs = [top.run_top(streams, regs, lanes=lanes, update=update, update_word=update_word, follow=follow,
+                        follow_word=follow_word, stall_until=release or 0, records=record)
+            for lanes, record in zip((2, 1), records)]
     if expected_words(runs[0][0]) != expected_words(runs[1][0]):
         raise SystemExit("the blocks differ between one and two lanes")
+    if [r["flags"] for r in records[0]] != [r["flags"] for r in records[1]]:
+        raise SystemExit("the status flags differ between one and two lanes")
+    if flags is not None:
+        flags[:] = [r["flags"] for r in records[0]]
     blocks, seq = runs[0]
     return words, regs, table_entries(sizes), blocks, seq
 
@@ -277,6 +298,7 @@ def main():
         follow = None
         release = None
         drop = None
+        silent = None
         if name == "errors":
             # B1 at symbol 2 of slot 0, its first repetition, with a parity error on a
             # symbol-start word and parity and tag errors inside the sequence. The
@@ -408,17 +430,26 @@ def main():
             # samples late. The sequencer ignores that one start, the first window opens
             # late and its repetition reaches capture after antenna 0's command, and
             # the second occasion is back on time.
+            # Partitions 1, 2 and 4 get no symbol start at all. They capture nothing,
+            # so every command is refused, sets their overrun flag and sends no block,
+            # while the others send theirs.
             count = symbol_start(4) + 1240 + 2048 + 64 + 32 + 16
+            quiet = (1, 2, 4)
+            flags = []
             words, regs, entries, blocks, seq = build(13, 1240, occ_field(2, 2, 1, 0), count,
-                                                      late=(symbol_start(2), 100))
+                                                      late=(symbol_start(2), 100), silent=quiet, flags=flags)
+            if any(blocks[p] or flags[p] != 1 << partition.FLAG_OVERRUN for p in quiet):
+                raise SystemExit(f"the silent partitions send {[len(blocks[p]) for p in quiet]} blocks "
+                                 f"with the flags {[flags[p] for p in quiet]}")
             missing = not_sent(words, seq, blocks)
-            if not any(missing):
+            if not any(missing[p] for p in range(PARTITIONS) if p not in quiet):
                 raise SystemExit("no command of the late occasion is refused")
             print(f"{name}: partition 0 sends no block of " + " ".join(f"o{o}r{r}a{a}" for o, r, a in missing[0]))
+            silent = (quiet, flags)
         else:
             raise SystemExit(f"unknown case {name}")
         expect = expected_words(blocks)
-        write_case(out, name, words, regs, entries, expect, update, update_word, follow, release, drop)
+        write_case(out, name, words, regs, entries, expect, update, update_word, follow, release, drop, silent)
         counts = [len(b) for b in blocks]
         print(f"{name}: {len(words)} stream words, {len(seq.occasions)} occasions, "
               f"{sum(counts)} blocks ({counts[0]} per partition), {len(expect)} result words")

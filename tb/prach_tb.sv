@@ -96,6 +96,8 @@ module prach_tb;
   int follow_blocks;
   logic follow_written;
   int release_cycles;                  // framer held from the stream's start to this cycle, refuse case
+  logic [7:0] silent;                  // partitions whose stream loses its symbol starts
+  logic [63:0] silent_flags;           // their status flags at the end, a byte each
 
   // STREAM DRIVER STATE
   int stream_mode;
@@ -259,6 +261,22 @@ module prach_tb;
     gen_stream[5].u_source.copy(gen_stream[0].u_source.words, count);
     gen_stream[6].u_source.copy(gen_stream[0].u_source.words, count);
     gen_stream[7].u_source.copy(gen_stream[0].u_source.words, count);
+  endtask
+
+  // Flips the parity bit with the symbol-start bit, so that the words keep
+  // good parity and set no flag of their own.
+  task automatic silence_streams(input logic [7:0] parts);
+    logic [35:0] word;
+    for (int p = 0; p < 8; p++) begin
+      if (parts[p]) begin
+        for (int w = 0; w < stream_words; w++) begin
+          word = stream_word(p, w);
+          if (word[34]) begin
+            put_word(p, w, word ^ 36'hC_0000_0000);
+          end
+        end
+      end
+    end
   endtask
 
   // RANDOM NUMBERS
@@ -475,6 +493,8 @@ module prach_tb;
     follow_word = int'(meta[6]);
     follow_blocks = int'(meta[7]);
     release_cycles = int'(meta[8]);
+    silent = meta[14][7:0];
+    silent_flags = meta[15];
     if (stream_words == 0 || reg_count == 0) begin
       fail($sformatf("case %s has no stream or settings (meta.hex missing?)", case_name));
       finish_run();
@@ -506,6 +526,7 @@ module prach_tb;
       end
     end
     load_streams($sformatf("%s/stream.hex", case_dir), stream_words);
+    silence_streams(silent);
     u_check.load(case_dir, result_words);
   endtask
 
@@ -676,11 +697,13 @@ module prach_tb;
     return flags;
   endfunction
 
+  // Polls on the falling edge, so that it never returns on a rising one,
+  // where the next AHB transfer would start.
   task automatic wait_irq(input logic level, input int cycles);
     int waited;
     waited = 0;
     while (irq !== level && waited < cycles) begin
-      @(posedge hclk);
+      @(negedge hclk);
       waited++;
     end
     if (irq !== level) begin
@@ -1295,7 +1318,6 @@ module prach_tb;
   // the flag latency (12) and the synchronizer (4 hclk cycles). No block may
   // arrive while the framer is held.
   task automatic test_drop();
-    logic [35:0] word;
     logic [7:0] expected [8];
     longint first_command;
     longint reads_from;
@@ -1313,17 +1335,7 @@ module prach_tb;
       return;
     end
 
-    for (int p = 0; p < 8; p++) begin
-      if (SILENT[p]) begin
-        for (int w = 0; w < stream_words; w++) begin
-          word = stream_word(p, w);
-          if (word[34]) begin
-            put_word(p, w, word ^ 36'hC_0000_0000);
-          end
-        end
-      end
-    end
-
+    silence_streams(SILENT);
     configure(1'b1);
     u_ahb.write(REG_CTRL, 32'h3);
     wait_core_idle();
@@ -1402,9 +1414,9 @@ module prach_tb;
   // or until the last one is due, so that a missing block is listed rather
   // than waited for. With release_cycles set, the framer holds res_ready low
   // from the start of the stream until that many cycles after its first word.
-  // Each partition must send exactly the blocks of the case, and its status
-  // flags must read as in the headers of its blocks, which nothing clears
-  // during the run.
+  // Each partition must send exactly the blocks of the case, which hold none
+  // of a silent partition, and its status flags must read as case_flags
+  // gives them.
   task automatic run_case_blocks();
     logic [63:0] header;
     logic [7:0] expected [8];
@@ -1439,7 +1451,6 @@ module prach_tb;
     for (int b = 0; b < u_check.block_count; b++) begin
       header = u_check.lines[u_check.block_start[b]][63:0];
       held[header[58:56]]++;
-      expected[header[58:56]] |= header[23:16];
       if (u_check.block_seen[b]) begin
         sent[header[58:56]]++;
       end else begin
@@ -1448,7 +1459,10 @@ module prach_tb;
       end
     end
     for (int p = 0; p < 8; p++) begin
-      if (sent[p] == held[p]) begin
+      expected[p] = case_flags(p);
+      if (silent[p] && held[p] == 0) begin
+        $display("%s: partition %0d is silent and sent %0d blocks", test_name, p, u_check.part_received[p]);
+      end else if (sent[p] == held[p]) begin
         $display("%s: partition %0d sent all %0d blocks", test_name, p, held[p]);
       end else begin
         $display("%s: partition %0d sent %0d of %0d blocks, missing%s", test_name, p, sent[p], held[p],
@@ -1513,19 +1527,30 @@ module prach_tb;
     run_case_blocks();
   endtask
 
-  function automatic void expect_case_flags(input logic [7:0] expected);
+  // Flags of a partition at the end of the case: those in the headers of its
+  // blocks, which nothing clears during the run, or the model's for a silent
+  // partition, which sends no block.
+  function automatic logic [7:0] case_flags(input int part);
     logic [63:0] header;
-    logic [7:0] flags [8];
-    for (int p = 0; p < 8; p++) begin
-      flags[p] = 8'h00;
+    logic [7:0] flags;
+    if (silent[part]) begin
+      return silent_flags[8 * part +: 8];
     end
+    flags = 8'h00;
     for (int b = 0; b < u_check.block_count; b++) begin
       header = u_check.lines[u_check.block_start[b]][63:0];
-      flags[header[58:56]] |= header[23:16];
+      if (int'(header[58:56]) == part) begin
+        flags |= header[23:16];
+      end
     end
+    return flags;
+  endfunction
+
+  function automatic void expect_case_flags(input logic [7:0] expected);
     for (int p = 0; p < 8; p++) begin
-      if (flags[p] != expected) begin
-        fail($sformatf("the case gives partition %0d the flags 0x%02h, expected 0x%02h", p, flags[p], expected));
+      if (case_flags(p) != expected) begin
+        fail($sformatf("the case gives partition %0d the flags 0x%02h, expected 0x%02h", p, case_flags(p),
+                       expected));
       end
     end
   endfunction
@@ -1579,9 +1604,20 @@ module prach_tb;
   // Symbol starts move 100 samples late at an occasion's first symbol, so
   // antenna 0's commands find no repetition and their repetitions are
   // discarded as they arrive. Every other block of the case must arrive.
+  // The silent partitions see no symbol start, so each command sets their
+  // overrun flag. The collector must not wait for their blocks. Partition 1
+  // is kept silent, so that a collector that holds partition 0's block until
+  // partition 1 has one hangs.
   task automatic test_late();
+    if (!silent[1] || silent[0]) begin
+      fail($sformatf("the late case silences partitions %08b, which must hold 1 and not 0 (meta.hex word 14)",
+                     silent));
+    end
     for (int p = 0; p < 8; p++) begin
-      if (u_check.order_total[p][0] >= u_check.order_total[p][1]) begin
+      if (silent[p] && u_check.order_total[p][0] + u_check.order_total[p][1] + u_check.order_total[p][2]
+                       + u_check.order_total[p][3] != 0) begin
+        fail($sformatf("the case holds blocks of silent partition %0d", p));
+      end else if (!silent[p] && u_check.order_total[p][0] >= u_check.order_total[p][1]) begin
         fail($sformatf("the case holds every block of partition %0d antenna 0", p));
       end
     end
@@ -1774,6 +1810,7 @@ module prach_tb;
     block_limit = 0;
     reg2_count = 0;
     reg3_count = 0;
+    silent = '0;
     change_written = 1'b0;
     seed = 1;
     void'($value$plusargs("test=%s", test_name));
