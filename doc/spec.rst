@@ -499,11 +499,11 @@ Size
 
 The plan estimated 26,000 cells for the partition and 15,000 for the top.
 With one lane the partition synthesizes to 38,250 cells and the top to
-27,468, without the partitions, scan or repair, and these are the planned
+27,540, without the partitions, scan or repair, and these are the planned
 sizes from here on. ``make cell-counts`` runs the same synthesis with every
 module kept (logic is still optimized across their borders) and
 ``scripts/cell_counts.py`` sums each unit's cells. The sums differ from the
-flat counts by a few tens of cells.
+flat counts by up to about 150 cells.
 
 .. list-table::
    :header-rows: 1

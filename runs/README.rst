@@ -261,6 +261,56 @@ run decided something.
      - 
      - 
      - 
+   * - hold-1
+     - both levels on the frozen RTL, chains along the clock tree, measured hold margins
+     - partition slack check and the top timed with sign-off's extraction, SS / FF
+     - +43.0 (partition), +42.6 flat
+     - 0
+     - +10.2 (partition), +7.6 (top and flat)
+     - 
+     - 
+     - 36,855
+     - 6,497 (partition)
+   * - part-route-3
+     - partition, page-pool RTL of aa925c7, flows of hold-1
+     - full sign-off at 0f3bd55, extracted, SS / FF: SIGNOFF PASS
+     - +22.4
+     - 0
+     - +9.2
+     - 
+     - 0 router, 0 deck
+     - 38,240
+     - 6,823
+   * - top-route-4
+     - top on part-route-3, flows of hold-1
+     - full sign-off at 259f3d8, extracted, SS / FF: SIGNOFF OPEN (mutants)
+     - +38.3
+     - 0
+     - +3.5
+     - 
+     - 0 router
+     - 27,468
+     - 6,166
+   * - flat-5
+     - both levels, from the full runs of top-route-4 and part-route-3
+     - flat timing, extracted, SS / FF
+     - +22.0
+     - 0
+     - +0.4 (shift mode, the AHB reset input); +6.4 functional
+     - 
+     - 
+     - 
+     - 
+   * - eco-1
+     - the rounding ECO on part-route-3
+     - ECO stage; slack, electrical and frozen checks
+     - +36.7
+     - 0
+     - +9.2
+     - 
+     - 0 router
+     - 500 added, 205 swept
+     - not recorded
 
 Records
 -------
@@ -300,6 +350,15 @@ Records
 - ``flat-3.rst``: both levels timed flat on top-route-3, the input hold miss
   and the margin that a later build gives it.
 - ``flat-4.rst``: both levels timed flat on the top's second full sign-off.
+- ``hold-1.rst``: the hold paths before repair, their causes, the chains
+  threaded along the clock tree and the measured margins.
+- ``capture-pool.rst``: format 3 and refused transforms on the frozen RTL,
+  and the shared page pool that mends them.
+- ``part-route-3.rst``: the partition with the page pool, and its full
+  sign-off (SIGNOFF PASS).
+- ``top-route-4.rst``: the top on part-route-3, and its full sign-off.
+- ``flat-5.rst``: both levels timed flat on those two runs.
+- ``eco-1.rst``: the rounding ECO's first run on the signed-off partition.
 
 ``signoff.csv`` is written by the sign-off command (``--record``) and holds
 the main figures of each level's last full run. ``excerpts/`` holds the

@@ -16,21 +16,21 @@ prach_part,synth_cells,38240
 prach_part,timed_endpoints,36178
 prach_part,wire_length_um,419421
 prach_top,bench_dft139_cycles,5615
-prach_top,bench_dft839_cycles,26467
+prach_top,bench_dft839_cycles,26451
 prach_top,bench_lanes,1
 prach_top,bench_symbol_cycles,22585
-prach_top,cell_area_um2,6939.28
+prach_top,cell_area_um2,6166.33
 prach_top,core_area_um2,40308.9
 prach_top,dft139_lane_cycles,5615
-prach_top,dft839_lane_cycles,26467
+prach_top,dft839_lane_cycles,26451
 prach_top,die_area_um2,349220
 prach_top,excepted_endpoints,2438
 prach_top,exceptions,10
-prach_top,hold_slack_ns,0.003851
+prach_top,hold_slack_ns,0.003466
 prach_top,max_delays_ns,5.9042
 prach_top,period_ns,0.9042
-prach_top,power_mw,405.645
-prach_top,setup_slack_ns,0.043256
-prach_top,synth_cells,27676
-prach_top,timed_endpoints,35888
-prach_top,wire_length_um,747487
+prach_top,power_mw,410.576
+prach_top,setup_slack_ns,0.038253
+prach_top,synth_cells,27530
+prach_top,timed_endpoints,35892
+prach_top,wire_length_um,729443
