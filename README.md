@@ -90,7 +90,7 @@ Open:
   +0.4 ps flat on the AHB reset input in shift mode;
 - the bench's eight runs take 130 to 170 s, far over the sign-off tool's
   40 s advice, so gate-level simulation and mutants fill most of each full
-  run, and CI takes about an hour instead of the 20 minutes aimed at;
+  run, and CI takes 47 minutes instead of the 20 aimed at;
 - the rounding ECO: the model, patch, layout stages and configuration are
   in place, and a first run passes the slack, electrical and frozen checks
   (eco-1). Its whole sign-off, the top with the ECO partition, flat timing
@@ -112,7 +112,7 @@ the top in `runs/excerpts/top-signoff-4.txt` (records `runs/part-route-3.rst`,
 
 | command | what it does |
 |---|---|
-| `make test` | the test command that CI runs: model and unit benches, sign-off front checks with coverage and mutants at both levels, the partition through placement, equivalence, early sign-off at both levels, the floorplan and scan check, and the self-tests of the own checks (about an hour: from a clean checkout the steps without the sign-off front checks took 8.6 minutes, and the top's front checks 43.5 minutes at -j 6, beside the partition's) |
+| `make test` | the test command that CI runs: model and unit benches, sign-off front checks with coverage and mutants at both levels, the partition through placement, equivalence, early sign-off at both levels, the floorplan and scan check, and the self-tests of the own checks (47 minutes from a clean checkout of commit f924b9b, 37 of them in the front checks of the two levels side by side) |
 | `make signoff` | both levels from a clean checkout to GDS, the full sign-off of each, the own checks of the routed layouts and flat timing |
 | `make part-final part-views` | the partition to GDS and its views |
 | `make top-final` | the top to GDS, with the partitions merged |
