@@ -77,9 +77,16 @@ proc db_net {name} {
   return $net
 }
 
+# New registers are scan flops of the same drive and Vt from the start, as
+# the frozen flow's are after its floorplan.
+set scan_enable [[$block findBTerm scan_en] getNet]
 foreach register $registers {
   lassign $register name master pins
-  add_inst $master $name
+  if {![regexp {^DFFHQN(x[0-9]+)_(ASAP7_75t_[A-Z]+)$} $master -> drive suffix]} {
+    error "new register $name is a $master, which has no scan twin"
+  }
+  set inst [add_inst SDFH${drive}_${suffix} $name]
+  [$inst findITerm SE] connect $scan_enable
 }
 foreach cell $cells {
   lassign $cell name master pins
@@ -279,6 +286,81 @@ foreach register $registers {
     touch $best
     puts "ECO: $name clocked from [$best getName]"
   }
+}
+
+# SCAN
+# A new register joins the chain behind the nearest scan flop on its own
+# clock leaf whose output feeds exactly one scan input, so that the added hop
+# stays short and shares the leaf's timing.
+set new_flops [lmap register $registers {$block findInst [lindex $register 0]}]
+foreach inst $new_flops {
+  set leaf [[$inst findITerm CLK] getNet]
+  lassign [$inst getLocation] x y
+  set best ""
+  foreach iterm [$leaf getITerms] {
+    set other [$iterm getInst]
+    if {$other in $new_flops || ![string match SDFH* [[$other getMaster] getName]]} {
+      continue
+    }
+    set output [[$other findITerm QN] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set successors {}
+    foreach sink [$output getITerms] {
+      if {[[$sink getMTerm] getName] eq "SI"} {
+        lappend successors $sink
+      }
+    }
+    if {[llength $successors] != 1 || [llength [$output getBTerms]] > 0} {
+      continue
+    }
+    lassign [$other getLocation] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $other
+      set best_distance $distance
+      set best_successor [lindex $successors 0]
+    }
+  }
+  if {$best eq ""} {
+    error "no scan flop on [$leaf getName] for [$inst getName] to follow"
+  }
+  set output [[$inst findITerm QN] getNet]
+  if {$output eq "NULL"} {
+    set output [odb::dbNet_create $block "eco_scan_[llength [dict keys $touched]]"]
+    [$inst findITerm QN] connect $output
+  }
+  set input [[$best findITerm QN] getNet]
+  [$inst findITerm SI] connect $input
+  $best_successor disconnect
+  $best_successor connect $output
+  touch $input
+  touch $output
+  puts "ECO: [$inst getName] scanned after [$best getName]"
+}
+
+# Chain lengths for the scan check. Timing repair left buffers and inverters
+# on the chains.
+for {set index 0} {$index < $::env(SCAN_CHAINS)} {incr index} {
+  set net [[$block findBTerm "scan_out\[$index\]"] getNet]
+  set flops 0
+  while {"scan_in\[$index\]" ni [lmap bterm [$net getBTerms] {$bterm getName}]} {
+    set driver [eco_driver $net]
+    if {$driver eq ""} {
+      error "scan chain $index: net [$net getName] has no driver"
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match SDFH* $master]} {
+      incr flops
+      set net [[[$driver getInst] findITerm SI] getNet]
+    } elseif {[regexp {^(BUF|INV)} $master]} {
+      set net [[[$driver getInst] findITerm A] getNet]
+    } else {
+      error "scan chain $index: [[$driver getInst] getName] ($master) on the chain"
+    }
+  }
+  puts "Scan chain $index: $flops flops"
 }
 
 # GLOBAL ROUTE
