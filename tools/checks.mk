@@ -72,6 +72,27 @@ check-clock-slew-top:
 check-broadcast:
 	python3 scripts/check_broadcast_latency.py --simulator '$(CHECK_SIM)' --work $(CHECKS_WORK)/broadcast
 
+# ROUNDING ECO
+# The partition's checks on the ECO layout. Its chains are counted where the
+# ECO stitches its new registers, and the placed layout is the frozen one.
+ECO_CHECKS_WORK := $(CHECKS_WORK)/eco
+.PHONY: checks-eco
+checks-eco:
+	python3 scripts/check_scan_shift.py --netlist $(ECO_RESULTS)/6_final.v --top prach_part \
+	  --stitch-log $(ECO_LOGS)/eco_1_netlist.log --simulator '$(CHECK_SIM)' --work $(ECO_CHECKS_WORK)/scan_part
+	python3 scripts/check_reset.py --top prach_part --design $(ECO_WORK)/prach_part.json \
+	  --simulator '$(CHECK_SIM)' --work $(ECO_CHECKS_WORK)/reset_part
+	python3 scripts/check_reset.py --top prach_part --netlist $(ECO_RESULTS)/6_final.v \
+	  --simulator '$(CHECK_SIM)' --work $(ECO_CHECKS_WORK)/reset_part_netlist
+	python3 scripts/check_vt_mix.py --def $(ECO_WORK)/6_final.def --level prach_part
+	python3 scripts/check_utilization.py --placed build/part/3_place.def --routed $(ECO_WORK)/6_final.def \
+	  --config flow/part/config.mk
+	python3 scripts/check_m6_tracks.py --def $(ECO_WORK)/6_final.def --reservation flow/part/m6_layer.tcl
+	python3 scripts/check_clock_slew.py --sdc constraints/prach_part.sdc --limits signoff/prach_part.limits.toml \
+	  --layout $(ECO_RESULTS)/6_final.odb --spef $(ECO_RESULTS)/6_final.spef \
+	  --corner slow "$(SS_LIBS) $(PART_MACRO_LIBS)" --corner typical "$(TT_LIBS) $(PART_MACRO_LIBS)" \
+	  --corner fast "$(FF_LIBS) $(PART_MACRO_LIBS)" --router '$(CHECK_PNR)' --work $(ECO_CHECKS_WORK)/clock_slew_part
+
 # SELF-TEST
 # Every check on its bad case in tests/cases/checks. The clock slew case
 # needs the placed partition, which CI builds.
