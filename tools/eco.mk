@@ -62,3 +62,27 @@ $(ECO_LAYOUT)/frozen_timing.out: $(ECO_RESULTS)/eco_cones.txt flow/eco/timing.tc
 	ECO_TIMING_ODB=eco_0_frozen.odb $(ECO_FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco/timing.tcl \
 	  RUN_LOG_NAME_STEM=eco_0_timing > $@ 2>&1 || (tail -20 $@; exit 1)
 	grep -h "^worst slack\|^tns" $(ECO_LOGS)/eco_0_timing.log
+
+# ROUNDING ECO: PARTITION VIEWS
+# As the frozen partition's, one corner a session, from the ECO database.
+ECO_VIEWS := $(ECO_WORK)/views
+ECO_VIEW_FILES := $(addprefix $(ECO_VIEWS)/,prach_part.lef prach_part_slow.lib prach_part_typical.lib prach_part_fast.lib)
+
+$(ECO_VIEW_FILES) &: $(ECO_RESULTS)/6_final.gds constraints/prach_part.sdc scripts/make_part_abstract.tcl
+	$(call part_views,$(ECO_RESULTS)/6_final.odb,$(ECO_VIEWS))
+
+# ROUNDING ECO: TOP
+# The frozen top's routed database is kept whole. Only its GDS is streamed
+# again, in a flow variant of its own, with the ECO partition's merged in.
+TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/prach_top/eco
+TOP_ECO_FLOW_MAKE = $(TOP_FLOW_MAKE) FLOW_VARIANT=eco PART_DIR=$(CURDIR)/$(ECO_VIEWS) \
+  PART_GDS=$(CURDIR)/$(ECO_WORK)/6_final.gds
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds $(ECO_VIEW_FILES)
+	rm -rf $(TOP_ECO_RESULTS) && mkdir -p $(TOP_ECO_RESULTS) $(TOP_WORK)/logs/asap7/prach_top/eco
+	for file in 6_final.def 6_final.v 6_final.odb 6_final.sdc 6_final.spef; do \
+	  cp $(TOP_RESULTS)/$$file $(TOP_ECO_RESULTS)/ || exit 1; \
+	done
+	$(TOP_ECO_FLOW_MAKE) do-gds > $(TOP_WORK)/eco_gds.out 2>&1 || (tail -20 $(TOP_WORK)/eco_gds.out; exit 1)
+	mkdir -p build/top_eco
+	cp $(TOP_ECO_RESULTS)/6_final.def $(TOP_ECO_RESULTS)/6_final.gds build/top_eco/
