@@ -2,7 +2,7 @@ include tools/flow.mk
 include tools/checks.mk
 include tools/flat.mk
 
-.PHONY: all synth part-place part-report part-views part-image check-floorplan part-cts part-grt part-route part-final part-handoff part-final-image part-signoff signoff top-place top-report top-image top-cts top-grt top-route top-final top-final-image equiv early design test model-test clean
+.PHONY: all synth part-place part-report part-views part-image check-floorplan part-cts part-grt part-route part-final part-final-image part-signoff signoff top-place top-report top-image top-cts top-grt top-route top-final top-final-image equiv early design test model-test clean
 
 all: part-place check-floorplan
 
@@ -24,20 +24,6 @@ part-cts: $(PART_RESULTS)/4_cts.odb
 part-grt: $(PART_RESULTS)/5_1_grt.odb
 part-route: $(PART_RESULTS)/5_route.odb
 part-final: build/part/6_final.def
-
-# HAND-OFF VIEWS
-# The routed partition as the top and chip integration take it: layout,
-# abstract, timing views a corner, netlist, parasitics and constraints.
-PART_HANDOFF := build/handoff/prach_part
-part-handoff: $(PART_VIEW_FILES) build/part/6_final.gds
-	mkdir -p $(PART_HANDOFF)
-	cp build/part/6_final.gds $(PART_HANDOFF)/prach_part.gds
-	cp build/part/6_final.def $(PART_HANDOFF)/prach_part.def
-	cp $(PART_RESULTS)/6_final.v $(PART_HANDOFF)/prach_part.v
-	cp $(PART_VIEW_FILES) $(PART_HANDOFF)/
-	for corner in slow typical fast; do cp $(PART_VIEWS)/prach_part_$$corner.spef $(PART_HANDOFF)/; done
-	cp constraints/prach_part.sdc $(PART_HANDOFF)/
-	ls $(PART_HANDOFF)
 
 check-floorplan: $(PART_RESULTS)/3_place.odb
 	python3 scripts/check_floorplan.py --def build/part/3_place.def --config flow/part/config.mk
@@ -104,7 +90,12 @@ ECO_SCOPE := g_lane*.u_lane.*
 
 include tools/eco.mk
 
-.PHONY: eco-src eco-unit eco-layout eco-signoff
+# HAND-OFF
+# make handoff collects the frozen and ECO designs of both levels, with a
+# manifest, from what the flows, sign-off runs and flat timing left.
+include tools/handoff.mk
+
+.PHONY: eco-src eco-unit eco-layout eco-views eco-top eco-flat eco-signoff
 
 eco-src: $(ECO_SRC)/patched
 
@@ -114,6 +105,7 @@ $(ECO_SRC)/patched: eco/rounding.patch eco/design_json.py $(shell find $(ECO_COP
 	patch -d $(ECO_SRC) -p1 --batch --no-backup-if-mismatch --reject-file=- < eco/rounding.patch
 	python3 $(ECO_SRC)/scripts/gen_vectors.py --rounding even --out $(ECO_SRC)/tests/cases
 	python3 eco/design_json.py designs/prach_part.json $(ECO_SRC) $(ECO_WORK)/prach_part.json
+	python3 eco/design_json.py designs/prach_top.json $(ECO_SRC) $(ECO_WORK)/prach_top.json
 	touch $@
 
 # The engine and partition unit benches on the patched copy, against the
@@ -131,5 +123,16 @@ $(ECO_WORK)/6_final.def $(ECO_WORK)/6_final.gds: $(ECO_RESULTS)/6_final.gds
 $(ECO_WORK)/frozen_except.toml: $(ECO_RESULTS)/6_1_fill.odb eco/frozen_except.py
 	python3 eco/frozen_except.py $(ECO_RESULTS) $@
 
-eco-signoff: $(ECO_SRC)/patched $(ECO_WORK)/6_final.def $(ECO_WORK)/frozen_except.toml
-	signoff run signoff/prach_part_eco.toml --out build/signoff/prach_part_eco -j 8
+# The ECO partition's views, and the frozen top with the ECO partition.
+eco-views: $(ECO_VIEW_FILES)
+eco-top: $(TOP_ECO_RESULTS)/6_final.gds
+
+# Flat timing across both levels with the ECO partition, from the two ECO
+# sign-off runs.
+eco-flat:
+	$(MAKE) flat-timing FLAT_OUT=build/flat_eco FLAT_PART_RUN=build/signoff/prach_part_eco \
+	  FLAT_TOP_RUN=build/signoff/prach_top_eco
+
+eco-signoff: $(ECO_SRC)/patched $(ECO_WORK)/6_final.def $(ECO_WORK)/frozen_except.toml $(TOP_ECO_RESULTS)/6_final.gds
+	signoff run signoff/prach_part_eco.toml --out build/signoff/prach_part_eco -j $(SIGNOFF_JOBS) --record
+	signoff run signoff/prach_top_eco.toml --out build/signoff/prach_top_eco -j $(SIGNOFF_JOBS) --record

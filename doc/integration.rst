@@ -1,95 +1,388 @@
 Integration notes
 =================
 
-These notes are for the chip integrator who places ``prach_top`` and for the
-team that hardens ``prach_part`` inside it. Ports, registers and reset
-behaviour are in ``doc/interface.rst``; the function, schedule and floorplan
-are in ``doc/spec.rst``.
+``prach_top`` is 343.2 x 1,017.6 um and holds eight copies of the hardened
+partition ``prach_part`` (146.6 x 244.4 um) in four stacked pairs beside a
+40 um spine. Pair k holds ``u_part(2k)`` on the west, R0, and
+``u_part(2k+1)`` on the east, MY, so every copy has its pin edge on the
+spine. The two table macros stand in the spine between pairs 1 and 2. These
+notes are for the chip integrator who places ``prach_top`` and for the team
+that takes the partition's views into it. Ports, registers and resets are in
+``doc/interface.rst``, and the function, floorplan and budgets in
+``doc/spec.rst``.
 
-Hand-off views
+The layouts described here are the partition of part-route-3 (full sign-off at
+0f3bd55, SIGNOFF PASS), the top built on its views in top-route-4 (full
+sign-off at 259f3d8, SIGNOFF OPEN on the mutants only) and the rounding ECO
+on that partition (see Rounding ECO below). Figures marked with a run name
+are measured in that run, whose record is in ``runs/``.
+
+Partition pins
 --------------
 
-``make`` builds every view from the committed files; nothing built is
-committed. ``make part-handoff`` collects the routed partition's views in
-``build/handoff/prach_part``:
+All 263 signal pins of ``prach_part`` are on its east edge, on M4, each
+0.024 um wide and 0.084 um deep. ``flow/part/pins.tcl`` puts the results
+towards the north end of the spine, the samples towards the south end and
+the broadcast and configuration inputs between them. Each chain's
+``scan_out`` stands at the height of the band of flops that the chain
+threads. The table gives the order from the south edge of an R0 copy, as
+the abstract of part-route-3 places them. In
+the MY copies the order is the same, on the edge that faces the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - height from the south edge (um)
+   * - ``scan_in[7:0]``
+     - 4.9 to 5.6
+   * - ``scan_out[0]`` to ``scan_out[3]``
+     - 34.0, 61.1, 92.5, 106.3
+   * - ``smp_valid``, ``smp_data``
+     - 108.9 to 112.3
+   * - ``clk``
+     - 116.4
+   * - ``test_mode``, ``scan_en``, ``scan_out[4]``, ``rst_n``
+     - 121.9 to 123.2
+   * - ``part_id``
+     - 126.8 to 127.0
+   * - ``bc_valid``, ``bc_cmd``, ``bc_word0``, ``bc_word1``, ``cfg_valid``,
+       ``cfg_addr``, ``cfg_data`` (interleaved)
+     - 127.1 to 175.9
+   * - ``res_credit``, ``res_data``, ``scan_out[5]``, ``res_last``, ``res_valid``
+     - 176.0 to 182.4
+   * - ``sts_flags``, ``scan_out[6]``
+     - 182.5 to 187.0
+   * - ``scan_out[7]``
+     - 210.3
+
+The supply pins are the partition's M6 supply wires (see Power).
+
+Top pins
+--------
+
+Every signal pin of ``prach_top`` is on M5 and lies within the spine's
+40 um (x = 151.6 to 191.5 um), on the north or the south edge
+(``flow/top/pins.tcl``). The scan ports are split by chain because the wire
+from a partition's last flop to the port has only the test budget less the
+partition's clock latency, so each half sits near its partitions. VDD and
+VSS are the M9 straps under the bumps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+   * - north
+     - ``clk``, ``rst_n``, ``hclk``, ``hresetn``, the result stream
+       (``res_valid``, ``res_last``, ``res_data``, ``res_ready``), the
+       AHB-Lite slave and ``irq``, ``scan_in`` and ``scan_out`` of chains 8
+       to 15
+     - 178
+   * - south
+     - ``smpK_valid`` and ``smpK_data`` for K = 0 to 7, ``scan_en``,
+       ``test_mode``, ``scan_in`` and ``scan_out`` of chains 0 to 7
+     - 314
+
+The top's port budgets (``constraints/prach_top.sdc``) are the delays
+outside the top. Each counts from the mean clock arrival of the top's
+registers at each corner, and the hold side is 0 throughout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - functional mode
+     - shift mode
+   * - ``smpK_valid``, ``smpK_data``
+     - 400 ps input
+     - 40% of 5.0 ns
+   * - ``res_ready`` / ``res_valid``, ``res_last``, ``res_data``
+     - 450 ps input / 450 ps output
+     - 40% of 5.0 ns
+   * - AHB-Lite and ``irq``
+     - 900 ps of the 2.5 ns ``hclk``
+     - 40% of 5.0 ns
+   * - ``scan_en``, ``test_mode``, scan chains 0 to 14
+     - 40% of the ``clk`` period
+     - 40% of 5.0 ns
+   * - ``scan_in[15]``, ``scan_out[15]`` (the ``hclk`` chain)
+     - 40% of the ``hclk`` period
+     - 40% of 5.0 ns
+   * - ``rst_n``, ``hresetn``
+     - none, the wire to the synchronizers is bounded to one ``clk`` cycle
+     - 40% of 5.0 ns, since the synchronizers are bypassed
+
+Partition budgets
+-----------------
+
+Every partition port is registered on both sides, ``rst_n`` included, so a
+port path is one register, its wire and the pin. The partition keeps 300 ps
+of the 904.2 ps cycle (33%) for its side, the port register and its wire
+to the pin. The top gets the other 604.2 ps (67%), because its spine stage
+drives about 420 um in the longest case, which placement timed at +160 ps
+or better. In shift mode the outside gets
+40% of the 5.0 ns period. Both levels count their budgets from the mean
+clock arrival of their own registers at each corner, so the partition's
+insertion delay falls in neither share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - period
+     - inside the partition
+     - input and output delay, max / min
+     - driver and load
+   * - ``func``
+     - 904.2 ps
+     - 300 ps
+     - 604.2 ps / 0
+     - ``BUFx4_ASAP7_75t_L``, 10 fF
+   * - ``shift``
+     - 5.0 ns
+     - 3,000 ps
+     - 2,000 ps (40%) / 0
+     - ``BUFx4_ASAP7_75t_L``, 10 fF
+
+The same budgets stand in ``constraints/prach_part.sdc`` and in the
+``[[timing.port]]`` entries of ``signoff/prach_part.toml`` and
+``signoff/prach_part_eco.toml``. Both modes take 27 ps of setup and 8 ps of
+hold uncertainty and 5% derates, with 10% on the memories. Flat timing of
+both levels (flat-5) reads +132.4 ps of setup and +32.7 ps of hold on the
+paths that cross a partition's edge.
+
+Partition clock latency
+-----------------------
+
+The partition's own tree lies behind its ``clk`` pin. Its timing views are
+written with the clock propagated (``scripts/make_part_abstract.tcl``), so
+they carry the insertion delay as the clock tree path from ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - mean arrival at the registers, sign-off (part-route-3)
+     - clock tree path in the view, min to max, rising ``clk`` at 20 ps
+       transition
+   * - SS
+     - 202.0 ps
+     - 173.7 to 212.8 ps
+   * - TT
+     - 151.0 ps
+     - 131.3 to 162.8 ps
+   * - FF
+     - 122.7 ps
+     - 107.0 to 135.8 ps
+
+The ECO partition keeps the clock tree, and its views in
+``build/eco/views`` give the same paths within 0.2 ps.
+
+The top's tree reads that latency from the views and reaches the
+partitions' clock pins early on purpose, so that the partitions' flops land
+with the top's own. In the top's flow report for top-route-4 the top's
+``clk`` registers see 620.6 to 661.1 ps at SS (mean 635.0 ps) and the eight
+partition pins 396.1 to 468.2 ps, and at FF 399.4 to 438.2 ps against
+267.5 to 320.2 ps. The top's sign-off reads a mean ``clk`` arrival of
+663.0 ps at SS.
+
+Clocks and resets
+-----------------
+
+- ``clk`` (904.2 ps) enters on the north edge at the spine, and its trunk
+  runs down the spine. Each partition has its own tree behind its pin.
+- ``hclk`` (2.5 ns) reaches only ``ahb_regs`` and the AHB side of
+  ``cfg_cdc`` at the north end. It is asynchronous to ``clk``, and every
+  path between the two is bounded to one ``clk`` cycle, with hold not
+  checked.
+- ``rst_n`` and ``hresetn`` may be asserted and released at any time, for
+  at least 64 ``clk`` and 16 ``hclk`` cycles. Each is synchronized in
+  ``rst_sync``. The core reset reaches the partitions through two
+  registered stages in the spine and two more inside the partition, so a
+  partition's units leave reset 4 cycles after the top's synchronizer.
+- In scan shift both clocks run at 5.0 ns. ``test_mode`` opens every clock
+  gate and makes the synchronized resets follow their pins. The partition
+  has eight chains, and the top's 16 chains pass through all 64 partition
+  chains. Chain 15 holds the ``hclk`` flops and no partition chain.
+
+Power
+-----
+
+The partition's supply nets are ``VDD`` and ``VSS``. It has M1 and M2 rails,
+M5 straps of 0.12 um every 2.7 um over cells and memories, which reach the
+memories' M4 supply bars, and M6 supply wires that are its supply pins
+(``flow/part/pdn.tcl``, ``flow/part/m6_layer.tcl``). Only a minimum-width
+wire (0.032 um) fits between two reserved M6 tracks, so each M6 strap is a
+group of four such wires, one in each gap, VDD in four gaps and VSS in the
+next four. The groups repeat every 5.76 um, which gives 168 wires per net
+across the core, each joined to the M5 straps below by single-cut vias.
+
+The top's grid (``flow/top/pdn.tcl``) runs M5 and M6 straps in the spine
+only. Over each partition it has M7 straps of its own, 0.544 um wide, in
+VDD and VSS pairs 0.4 um apart every 10.8 um, with one pair astride the
+partition's middle. The pattern is symmetric about that middle, so the R0
+and MY copies get the same straps. V6 cuts join these straps to every M6
+supply wire they cross, and V7 cuts join them to the M8 straps (2 um every
+6 um). M9 carries 2 um straps, a VDD and VSS pair 4.8 um apart under each
+bump column and a second pair midway between columns. While the grid is
+built, M5 and M6 obstructions over the partitions keep the spine's straps
+out, and ``flow/top/pdn_done.tcl`` takes them away again for the router.
+
+Supplies enter at micro-bumps with 16 um pads on a 40 um checkerboard, VDD
+where column and row add up to an even number. The grid step writes the
+feed points, three on the M9 strap of each bump, 300 per net, and the
+top's placement step copies them to ``signoff/prach_top.bumps.toml``, which
+the top's sign-off includes for its drop analysis. The drop analysis at the
+partition feeds the partition's own M6 pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - static drop limit
+     - measured
+     - power, workload run
+   * - partition
+     - 1.0%
+     - 0.50% on VDD and VSS (part-route-3)
+     - 49.58 mW (part-route-3)
+   * - top
+     - 2.0%
+     - 1.65% VDD, 1.59% VSS (top-route-4)
+     - 410.6 mW with the eight partitions (top-route-4)
+
+The two limits add up to the 3% allowed per rail. The top's analysis counts
+each partition with the 49.58 mW of its own run.
+
+Routing and reserved M6 tracks
+------------------------------
+
+The partition routes signals on M2 to M6, with the clock on M4 and up. The
+top routes on M2 to M7, and M8 and M9 carry power only. Over a partition the
+top uses no layer below M4. The abstract covers M1 to M3 whole, keeps the
+real shapes on M4 to M6 and leaves the reserved M6 tracks open. Wires that
+cross a partition north to south, such as the north pairs' sample buses,
+run on M7.
+
+Every third M6 track is the top's, 0.192 um apart from 0.016 um, 1,273
+tracks over the partition's height. M6 is the horizontal layer, so these
+tracks are what the top has for east-west wires over a partition. The
+partition flow puts a routing obstruction of one wire's width on each track
+across the whole outline, and the abstract frees them again
+(``scripts/make_part_abstract.tcl``). ``make check-m6`` reads the routed
+DEF and fails on any partition wire or via, signal or supply, on a reserved
+track. It passes on the frozen partition, and ``make checks-eco`` runs the
+same check on the ECO layout.
+
+Rounding ECO
+------------
+
+The scaler in the butterfly lane now rounds half to even instead of
+truncating (lecture "Basic Adders and Counters", sections "Bias in two's
+complement truncation" and "Round to Nearest Even"). Truncation biases the
+transform's output. Over the 7,851,904 values that the workload scales, the
+model gives a mean scaler error of -0.3998 LSB with truncation and
+-0.00018 LSB with round half to even, against a goal of 1/256 LSB.
+
+The change was made as an ECO on the routed, frozen partition.
+``make eco-src`` applies ``eco/rounding.patch`` to a copy of the sources
+under ``build/eco/``, and ``make eco-layout`` brings the patched netlist
+into a copy of the routed database: the affected cones are rebuilt, the new
+cells are placed with every other cell locked, and the nets are routed
+incrementally, repaired and filled. Four new one-bit round-decision
+registers per lane stand beside the scaler's last stage, so the increment
+stays in the scaler's own stage and its latency is unchanged. They are
+stitched into scan chain 5, which now holds 1,054 flops. Outline, pins,
+macro placement and clock tree are kept, and the ECO's sign-off
+(``signoff/prach_part_eco.toml``) checks that nothing else changed.
+
+The integrator takes the ECO partition's views from ``build/eco/views`` and
+its GDS. The top's layout is unchanged. ``make eco-top`` streams its GDS
+again with the ECO partition merged in. The first run of the ECO is
+recorded in ``runs/eco-1.rst``, and its sign-off figures will be in the
+record ``runs/eco-2.rst``.
+
+Hand-off
+--------
+
+``make handoff`` copies the four designs into ``build/handoff/``, one folder
+each: ``prach_part``, ``prach_part_eco``, ``prach_top`` and
+``prach_top_eco``. It rebuilds nothing and stops on any missing input, so
+the flows, the views, both sign-off runs of a pair and its flat timing must
+have run first. ``build/handoff/MANIFEST.csv`` lists every file with its
+size, SHA-256, the make target and step that made it, and its source.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - partition
-     - top
-   * - layout
-     - ``prach_part.gds`` and ``prach_part.def`` (``make part-final``)
-     - ``build/top/6_final.gds`` with the partitions and the table memories
-       merged, ``build/top/6_final.def`` (``make top-final``)
-   * - netlist
-     - ``prach_part.v``, the routed netlist
-     - the routed netlist in the top's flow results
+     - partition folders
+     - top folders
+   * - database, GDS, DEF, netlist
+     - ``DESIGN.odb``, ``.gds``, ``.def``, ``.v`` of the routed partition or
+       of the ECO
+     - the same for the routed top; the ECO top's database, DEF and netlist
+       are the frozen top's, and its GDS has the ECO partition merged in
    * - abstract
-     - ``prach_part.lef``, with the wires on M4 to M6 as obstructions, the
-       reserved M6 tracks left open, and M1 to M3 covered whole, since the
-       top routes nothing there over a partition
-     - 
+     - ``DESIGN.lef`` (M1 to M3 covered, M4 to M6 as drawn, reserved M6
+       tracks open, M6 supply pins)
+     - ``prach_part.lef``, the partition abstract that the top's GDS and
+       sign-off take (the ECO top was routed against the frozen one, and
+       the two differ only inside the partition)
    * - timing views
-     - ``prach_part_slow.lib``, ``prach_part_typical.lib``,
-       ``prach_part_fast.lib``, each written in a session of its own from the
-       extracted layout, with the partition's clock latency propagated and
-       without the SDC's port drivers
-     - 
+     - ``DESIGN_slow.lib``, ``_typical.lib``, ``_fast.lib``, each written in
+       a session of its own with the clock propagated and without the SDC's
+       port drivers
+     - none of its own
    * - parasitics
-     - ``prach_part_slow.spef`` and the other corners, extracted
-     - sign-off's extraction (``build/signoff/prach_top/parasitics``)
+     - ``DESIGN_slow.spef``, ``_typical.spef``, ``_fast.spef``, as the views
+       were extracted
+     - ``DESIGN_slow.spef`` and the other corners, extracted from the
+       handed-off database, one session a corner
    * - constraints
-     - ``prach_part.sdc`` (``constraints/prach_part.sdc``)
-     - ``constraints/prach_top.sdc``
+     - ``DESIGN.func.sdc`` and ``DESIGN.shift.sdc``: the level's SDC with the
+       port budgets and the mode's case analysis on ``scan_en`` and
+       ``test_mode``
+     - the same from ``constraints/prach_top.sdc``
+   * - flat timing
+     - ``flat/MODE.CORNER.paths.rpt``, ``.tsv`` and ``.log``, setup at SS
+       and hold at FF in both modes, from the frozen pair or the ECO pair
+     - as for the partition
 
-Flat timing of both levels together (``make flat-timing``) reads each level's
-final netlist and extracted parasitics from its sign-off run, with
-``read_spef -path`` for every partition copy.
-
-Clocks and resets
------------------
-
-- ``clk`` enters on the north edge at the spine and has one tree with its
-  trunk down the spine. Each partition has its own tree; the top balances its
-  spine registers against the latency that the partition's timing view gives.
-- ``hclk`` reaches only ``ahb_regs`` and the AHB side of ``cfg_cdc`` at the
-  north end.
-- ``rst_n`` and ``hresetn`` may be asserted and released at any time, each
-  for at least its minimum length. Each is synchronized in ``rst_sync``. The
-  core reset reaches the partitions through two registered stages in the
-  spine, so a partition's units leave reset 4 cycles after the top's
-  synchronizer.
-- In scan shift both clocks run at 5.0 ns. ``test_mode`` opens every clock
-  gate and makes the synchronized resets follow their pins.
-
-Power
------
-
-The top's grid runs on M7 to M9 and reaches each partition's M6 supply wires
-through M7. Supplies enter at micro-bumps on a 40 um checkerboard with 16 um
-pads; the source points for static drop follow that pattern. The drop limit
-of 3% per rail is shared as 1.0% inside the partition and 2.0% at the top.
-For analysis each 256x128 macro counts 3.0 mW, each 128x64 macro 1.5 mW and
-each 2048x39 macro 4.0 mW.
-
-Routing
--------
-
-The partition routes M2 to M6 and leaves every third M6 track (0.192 um
-apart) to the top, which uses them for east-west crossings. North-south wires
-over the partitions, such as the north pairs' sample buses, run on M7. M8 and
-M9 carry power only.
+ASAP7 has one set of extraction rules, so a design's three SPEF files differ
+little or not at all. The mode SDCs still source the sign-off tool's helper
+for the mean clock arrival, as the levels' SDCs do.
 
 Known limits
 ------------
 
-- Format 3 loses repetitions of the later antennas, because capture reaches
-  the previous repetition's words before its last block is sent (second
-  review, R-2).
-- The tables are written while the sequencer is disabled; a table write
-  during transforms takes effect at an undefined point.
-- The sequencer counts slots from the first slot it sees after it is enabled
-  and has found symbol 0, so occasion placement follows that count rather than
-  the frame number.
+- The memories have only a typical view. Timing takes them with a 10%
+  derate, and every timing, power and drop figure that includes them is an
+  estimate.
+- The memories' Liberty power is above the plan: 3.1 mW per 256x128 bank
+  against 3.0 mW, and 6.1 mW per 128x64 history file against 1.5 mW.
+  Sign-off counts the Liberty's figure, since it can only add to it.
+- In format 3 with one lane the page pool's margin is about 3,470 cycles. A
+  framer that holds ``res_ready`` low for longer during a format 3 occasion
+  can make repetitions drop, which the drop flag shows.
+- With every symbol start moved late, a window may open while the previous
+  one is still open. The model and the RTL then label the repetitions
+  differently, and the specification does not decide which is right. No
+  listed run covers it.
+- Hold at the top is thin, +3.5 ps at FF in its sign-off (top-route-4) and
+  +0.4 ps flat on ``hresetn`` in shift mode (flat-5).
+- The top is not signed off. Its mutant check catches 25 of 30 against the
+  85% goal, and the five survivors change nothing that the interface
+  defines (``signoff/pending``).
+- Tables must be written while ``CTRL[0]`` is clear. A table write during
+  transforms takes effect at an undefined point.
+- The sequencer counts slots from the first slot it sees after it is
+  enabled and has found symbol 0, so occasion placement follows that count
+  rather than the frame number.
+- The size-mismatch discard is covered by the model and the partition's
+  unit bench, not by a run at the top.
+- Antenna rules are not checked (the kit has none), the memories' own
+  layouts are black boxes, and the DRC deck ran on 75 of the partition's 375
+  windows and 714 of the top's 3,570.

@@ -134,17 +134,23 @@ Top ports
      - ``hclk``
      - north
      - AHB-Lite slave and interrupt
-   * - ``scan_en``, ``test_mode``, ``scan_in``
+   * - ``scan_en``, ``test_mode``
      - in
-     - 1, 1, 16
+     - 1, 1
      - 
      - south
+     - scan
+   * - ``scan_in``
+     - in
+     - 16
+     - 
+     - south for chains 0 to 7, north for 8 to 15
      - scan
    * - ``scan_out``
      - out
      - 16
      - 
-     - south
+     - south for chains 0 to 7, north for 8 to 15
      - scan
 
 Sample stream

@@ -1,0 +1,115 @@
+include = ["signoff/prach_top.limits.toml", "signoff/prach_top.bumps.toml"]
+design = "build/eco/prach_top.json"
+
+# The frozen top with the ECO partition (make eco-top): the scaler rounds
+# half to even. The top's own layout is the frozen one, and only its GDS is
+# streamed again with the ECO partition's. The bench runs the patched copy
+# of the sources against the model's cases for the change.
+patience = 2
+
+[files]
+synth = "build/top/synth/prach_top.v"
+def = "build/top_eco/6_final.def"
+gds = "build/top_eco/6_final.gds"
+
+
+# FROZEN
+# Nothing of the top's own layout changes: its netlist, placement, clock
+# tree, pins and every routing layer stay as signed off.
+[frozen]
+start = "build/top/6_final.def"
+keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
+
+# GOALS
+# The scaler's error over the workload, as at the partition, now measured
+# on all eight partitions' results.
+[[goal]]
+figure = "bench_scaler_mean_error_lsb"
+min = -0.00390625
+max = 0.00390625
+
+[[goal]]
+figure = "bench_scaler_values"
+min = 7000000
+
+[[mode]]
+name = "func"
+sdc = ["constraints/prach_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/prach_top.sdc"]
+
+# POWER
+# As at the partition, the workload run stops after twelve blocks a
+# partition, nine symbols of back-to-back short preambles.
+[power]
+workload = "test=workload,case=change,ahb_resets=12,cases=cases +blocks=12"
+
+# MACROS
+# The ECO partition, timed by its own views and signed off in its own run.
+[[macro]]
+name = "prach_part"
+gds = "build/eco/6_final.gds"
+lef = "build/eco/views/prach_part.lef"
+lib = { slow = "build/eco/views/prach_part_slow.lib", typical = "build/eco/views/prach_part_typical.lib", fast = "build/eco/views/prach_part_fast.lib" }
+report = "build/signoff/prach_part_eco/report.json"
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["tb/models/fakeram7_2048x39.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, "prach_part/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after global placement, through the partitions' chains, whose inputs the RTL ties low"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["hrdata[29]", "hrdata[31]"]
+reason = "no register reads 1 in bits 31 or 29: the widest setting is 24 bits and the capability register's identifier in bits 31 to 16 is 0x5052"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the AHB-Lite slave treats SEQ and NONSEQ alike, so only HTRANS[1] (a transfer) is decoded"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_sync.core_stage", "u_rst_sync.core_ahb_stage"]
+reason = "the core reset pin is synchronized into clk and into hclk, two stages each"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_rst_sync.ahb_stage", "u_rst_sync.ahb_core_stage"]
+reason = "the AHB reset pin is synchronized into hclk and into clk, two stages each"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+reason = "synthesis merged the test-mode reset multiplexer (ahb_rst_n = test_mode ? hresetn : synchronizer) into complex gates whose other inputs case analysis cannot resolve; with test_mode held at 0 the registers do not depend on the pin, which the equivalence check against the RTL proves"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.cfg_req", "u_cfg_cdc.cfg_ack", "u_cfg_cdc.sts_req", "u_cfg_cdc.sts_ack", "u_cfg_cdc.tbl_req", "u_cfg_cdc.tbl_ack", "u_cfg_spine.any_flag", "u_occ_seq.commit_pending", "u_occ_seq.slip_level"]
+reason = "request and acknowledge levels of the three handshakes, the status flag summary for the interrupt, and the commit and slip levels, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.held_cfg_addr", "u_cfg_cdc.held_cfg_data", "u_cfg_cdc.held_tbl_sel", "u_cfg_cdc.held_tbl_index", "u_cfg_cdc.held_tbl_i", "u_cfg_cdc.held_tbl_q", "u_cfg_cdc.held_sts_part", "u_cfg_cdc.held_sts_flags"]
+reason = "held data of the handshakes, loaded before the request toggles and taken on the other side only after the synchronized request"
