@@ -86,3 +86,5 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(ECO_RESULTS)/6_fina
 	$(TOP_ECO_FLOW_MAKE) do-gds > $(TOP_WORK)/eco_gds.out 2>&1 || (tail -20 $(TOP_WORK)/eco_gds.out; exit 1)
 	mkdir -p build/top_eco
 	cp $(TOP_ECO_RESULTS)/6_final.def $(TOP_ECO_RESULTS)/6_final.gds build/top_eco/
+	cmp build/top_eco/6_final.def build/top/6_final.def
+	@echo "ECO top: layout equal to the frozen top's, GDS with the ECO partition"
