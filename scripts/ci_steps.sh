@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Steps of the test command: model and unit benches, sign-off front checks
+# Steps of the test command: model and unit benches, the rounding ECO's
+# patched sources and their unit benches, sign-off front checks
 # with coverage and mutants, the partition through placement, equivalence,
 # early sign-off at both levels, the floorplan and scan check, and the
 # self-tests of the own checks. Routing and the checks of routed layouts are
@@ -34,6 +35,13 @@ step unit-engine python3 tests/unit/engine/run.py --lanes 1 2 --sizes 839 139 --
 step unit-front python3 tests/unit/front/run.py
 step unit-part python3 tests/unit/part/run.py
 step unit-top sh tests/unit/top/run.sh
+
+# ROUNDING ECO SOURCES
+# The patched copy and its unit benches against the model in the rounding
+# setting. The ECO's layout and sign-off need the routed partition, so they
+# are left to make eco-signoff.
+step eco-src make eco-src
+step eco-unit make eco-unit
 
 # SIGN-OFF FRONT CHECKS
 # Each level runs the bench, coverage and mutants, the two levels side by

@@ -14,12 +14,10 @@ gds = "build/top_eco/6_final.gds"
 
 
 # FROZEN
-# Nothing of the top's own layout changes: its netlist, placement, clock
-# tree, pins and every routing layer stay as signed off.
-[frozen]
-start = "build/top/6_final.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
+# The top's own layout is the frozen one, byte for byte: make eco-top
+# compares the DEF with the frozen top's and stops on any difference. A
+# [frozen] table cannot stand here, since sign-off refuses a start that is
+# the final layout itself.
 
 # GOALS
 # The scaler's error over the workload, as at the partition, now measured
