@@ -208,9 +208,13 @@ While ``res_valid`` is low, ``res_last`` and ``res_data`` keep the last word
 that moved, so they change only in a cycle in which ``res_valid`` is high. A
 core reset clears both to 0 in the cycle in which ``res_valid`` falls, and
 they stay 0 until the first word after the reset. This holds in functional
-mode only. With ``test_mode`` high every clock gate is open, so the result
-registers load in every cycle and the word may change while ``res_valid`` is
-low.
+mode only. With ``test_mode`` high (and ``scan_en`` low) every clock gate is
+open, so each result register that holds no word waiting for ``res_ready``
+loads in every cycle, and the word may change while ``res_valid`` is low. In
+that mode the last word of a block leaves the port once it has moved, so if
+``res_valid`` is low in the next cycle, ``res_last`` is 0 in that cycle.
+Transforms that run while ``test_mode`` is high give undefined results,
+since their gated registers load in every cycle too.
 
 A block is one header word followed by ceil(N/2) data words; ``res_last``
 marks its last word. Header fields:

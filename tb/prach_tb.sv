@@ -117,6 +117,12 @@ module prach_tb;
   longint watchdog_cycle;
   longint drain_cycles;
 
+  // RESULT WORDS MOVED
+  logic        moved_first;            // next word taken is a block header
+  int          moved_part;             // partition of the last block taken
+  logic        block_ended;            // a block's last word was taken in the previous cycle
+  int          gaps [8];               // block ends seen in test mode, by partition
+
   // FORKED BRANCHES
   // Forks end in join_none and a count of finished branches, since a fork
   // with join inside a long process does not compile once the simulator splits
@@ -445,6 +451,32 @@ module prach_tb;
     endcase
   end
 
+  // RESULT WORDS MOVED
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      moved_first <= 1'b1;
+    end else if (res_valid === 1'b1 && res_ready === 1'b1) begin
+      moved_first <= res_last;
+      if (moved_first) begin
+        moved_part <= int'(res_data[58:56]);
+      end
+    end
+  end
+
+  // With every gate open the slices of a block's partition load again as soon
+  // as its last word leaves them, so that word must be off the port in a gap
+  // that follows it.
+  always @(posedge clk) begin
+    if (armed && test_mode && block_ended && res_valid === 1'b0) begin
+      gaps[moved_part]++;
+      if (res_last !== 1'b0) begin
+        fail($sformatf("test mode: last word 0x%016h of partition %0d still on the port after it was taken",
+                       res_data, moved_part));
+      end
+    end
+    block_ended <= res_valid === 1'b1 && res_ready === 1'b1 && res_last === 1'b1;
+  end
+
   // WATCHDOG
   always @(posedge clk) begin
     if (cycle > watchdog_cycle) begin
@@ -610,6 +642,38 @@ module prach_tb;
 
   task automatic quiet_end();
     repeat (3000) @(posedge clk);
+  endtask
+
+  // TEST MODE IN RESULT TRAFFIC
+  // Test mode starts once the first block is on its way, when the transforms
+  // of the partitions are done and the blocks only move through the result
+  // path, and lasts until every partition has sent its first blocks. Each
+  // partition must have shown a gap after a block.
+  task automatic test_gates();
+    for (int p = 0; p < 8; p++) begin
+      gaps[p] = 0;
+    end
+    configure(1'b1);
+    @(negedge clk);
+    set_watchdog(longint'(stream_offset) + longint'(stream_words) * 9 / 2 + 400000);
+    start_stream(stream_offset);
+    while (moved_first) begin
+      @(posedge clk);
+    end
+    @(negedge clk);
+    test_mode = 1'b1;
+    while (!u_check.all_partitions_reached(block_limit > 0 ? block_limit : 1)) begin
+      @(posedge clk);
+    end
+    repeat (4) @(negedge clk);
+    test_mode = 1'b0;
+    for (int p = 0; p < 8; p++) begin
+      if (gaps[p] == 0) begin
+        fail($sformatf("test mode: no gap after a block of partition %0d", p));
+      end
+    end
+    $display("gates: gaps after blocks in test mode %0d %0d %0d %0d %0d %0d %0d %0d", gaps[0], gaps[1], gaps[2],
+             gaps[3], gaps[4], gaps[5], gaps[6], gaps[7]);
   endtask
 
   // POWER-ON
@@ -1848,6 +1912,7 @@ module prach_tb;
       "refuse": test_refuse();
       "flush": test_flush();
       "late": test_late();
+      "gates": test_gates();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
