@@ -16,6 +16,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("results", type=pathlib.Path, help="the ECO layout's results folder")
     parser.add_argument("out", type=pathlib.Path)
+    parser.add_argument("--reason", default="the rounding change adds registers to the lane's clock tree, sweeps the gates of "
+                        "the replaced cones that nothing reads any more, and may move a cell that its repair resizes")
     args = parser.parse_args()
 
     # New registers join the clock tree, swept gates leave the placement,
@@ -25,8 +27,7 @@ def main():
     moved = [name for name in names(args.results / "eco_moved.txt") if name not in added]
     listed = names(args.results / "eco_registers.txt") + names(args.results / "eco_swept.txt") + moved
     lines = ["[frozen]", "except = ["] + [f"  '{name}'," for name in listed] + ["]"]
-    lines.append('reason = "the rounding change adds registers to the lane\'s clock tree, sweeps the gates of '
-                 'the replaced cones that nothing reads any more, and may move a cell that its repair resizes"')
+    lines.append(f'reason = "{args.reason}"')
     args.out.parent.mkdir(parents=True, exist_ok=True)
     args.out.write_text("\n".join(lines) + "\n")
 

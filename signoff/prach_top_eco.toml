@@ -1,10 +1,10 @@
-include = ["signoff/prach_top.limits.toml", "signoff/prach_top.bumps.toml"]
+include = ["signoff/prach_top.limits.toml", "signoff/prach_top.bumps.toml", "build/top_eco/frozen_except.toml"]
 design = "build/eco/prach_top.json"
 
 # The frozen top with the ECO partition (make eco-top): the scaler rounds
-# half to even. The top's own layout is the frozen one, and only its GDS is
-# streamed again with the ECO partition's. The bench runs the patched copy
-# of the sources against the model's cases for the change.
+# half to even. The top keeps its routed layout, but for the driver of two
+# partition pins that the ECO partition's views need upsized. The bench runs
+# the patched copy of the sources against the model's cases for the change.
 patience = 2
 
 [files]
@@ -14,10 +14,10 @@ gds = "build/top_eco/6_final.gds"
 
 
 # FROZEN
-# The top's own layout is the frozen one, byte for byte: make eco-top
-# compares the DEF with the frozen top's and stops on any difference. A
-# [frozen] table cannot stand here, since sign-off refuses a start that is
-# the final layout itself.
+# Only the upsized driver and the wires of its nets change.
+[frozen]
+start = "build/top/6_final.def"
+keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 
 # GOALS
 # The scaler's error over the workload, as at the partition, now measured
