@@ -109,3 +109,10 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb
 	cp $(TOP_ECO_RESULTS)/6_final.def $(TOP_ECO_RESULTS)/6_final.gds build/top_eco/
 	python3 eco/frozen_except.py $(TOP_ECO_RESULTS) build/top_eco/frozen_except.toml \
 	  --reason "the upsized driver of the partition pins may move when it is legalized"
+
+# ROUNDING ECO: PICTURE
+# The routed ECO partition, drawn as the frozen one is.
+build/eco/prach_part_eco_routed.png: $(ECO_RESULTS)/6_final.gds flow/top/image.tcl
+	IMAGE_LEFS="$(CELL_LEFS) $(PLATFORM_LEF)/fakeram_256x128.lef $(PLATFORM_LEF)/fakeregfile_128x64.lef" \
+	IMAGE_DEF=$(ECO_WORK)/6_final.def IMAGE_PNG=$(CURDIR)/$@ $(DRAW_LAYOUT) > $(ECO_WORK)/image.log 2>&1 \
+	  || (tail -20 $(ECO_WORK)/image.log; exit 1)
