@@ -100,7 +100,7 @@ include tools/eco.mk
 # manifest, from what the flows, sign-off runs and flat timing left.
 include tools/handoff.mk
 
-.PHONY: eco-src eco-unit eco-layout eco-views eco-top eco-flat eco-signoff
+.PHONY: eco-src eco-unit eco-layout eco-views eco-top eco-image eco-flat eco-signoff
 
 eco-src: $(ECO_SRC)/patched
 
@@ -131,6 +131,7 @@ $(ECO_WORK)/frozen_except.toml: $(ECO_RESULTS)/6_1_fill.odb eco/frozen_except.py
 # The ECO partition's views, and the frozen top with the ECO partition.
 eco-views: $(ECO_VIEW_FILES)
 eco-top: $(TOP_ECO_RESULTS)/6_final.gds
+eco-image: build/eco/prach_part_eco_routed.png
 
 # Flat timing across both levels with the ECO partition, from the two ECO
 # sign-off runs.

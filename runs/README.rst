@@ -311,6 +311,16 @@ run decided something.
      - 0 router
      - 500 added, 205 swept
      - not recorded
+   * - eco-2
+     - the rounding ECO on part-route-3, round registers scanned
+     - ECO stage, full sign-off (SIGNOFF PASS)
+     - +37.0
+     - 0
+     - +9.2
+     - 
+     - 0 router, deck clean
+     - 512 added, 205 removed, 45 resized
+     - 6,858 (cell area, sign-off)
 
 Records
 -------
@@ -359,6 +369,8 @@ Records
 - ``top-route-4.rst``: the top on part-route-3, and its full sign-off.
 - ``flat-5.rst``: both levels timed flat on those two runs.
 - ``eco-1.rst``: the rounding ECO's first run on the signed-off partition.
+- ``eco-2.rst``: the rounding ECO with its round registers on the scan
+  chains, and its full sign-off (SIGNOFF PASS).
 
 ``signoff.csv`` is written by the sign-off command (``--record``) and holds
 the main figures of each level's last full run. ``excerpts/`` holds the

@@ -15,6 +15,24 @@ prach_part,setup_slack_ns,0.022406
 prach_part,synth_cells,38240
 prach_part,timed_endpoints,36178
 prach_part,wire_length_um,419421
+prach_part_eco,bench_dft139_cycles,5615
+prach_part_eco,bench_dft839_cycles,26451
+prach_part_eco,bench_lanes,1
+prach_part_eco,bench_scaler_mean_error_lsb,-0.0001843
+prach_part_eco,bench_scaler_values,7.8519e+06
+prach_part_eco,bench_symbol_cycles,22585
+prach_part_eco,cell_area_um2,6857.62
+prach_part_eco,core_area_um2,34971.3
+prach_part_eco,die_area_um2,35811
+prach_part_eco,excepted_endpoints,0
+prach_part_eco,exceptions,4
+prach_part_eco,hold_slack_ns,0.009186
+prach_part_eco,period_ns,0.9042
+prach_part_eco,power_mw,49.649
+prach_part_eco,setup_slack_ns,0.036967
+prach_part_eco,synth_cells,38506
+prach_part_eco,timed_endpoints,36194
+prach_part_eco,wire_length_um,428612
 prach_top,bench_dft139_cycles,5615
 prach_top,bench_dft839_cycles,26451
 prach_top,bench_lanes,1
