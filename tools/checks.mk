@@ -93,15 +93,17 @@ checks-eco:
 	  --corner slow "$(SS_LIBS) $(PART_MACRO_LIBS)" --corner typical "$(TT_LIBS) $(PART_MACRO_LIBS)" \
 	  --corner fast "$(FF_LIBS) $(PART_MACRO_LIBS)" --router '$(CHECK_PNR)' --work $(ECO_CHECKS_WORK)/clock_slew_part
 
-# The top's checks that read the partition, with the ECO partition. The
-# top's own layout is the frozen one, so its Vt mix is not measured again.
+# The ECO top: its netlist and layout with the ECO partition's netlist and
+# views. Its chains are the frozen top's, as that top's placement stitched
+# them.
 .PHONY: checks-top-eco
 checks-top-eco:
-	python3 scripts/check_scan_shift.py --netlist $(TOP_RESULTS)/6_final.v --top prach_top \
+	python3 scripts/check_scan_shift.py --netlist $(TOP_ECO_RESULTS)/6_final.v --top prach_top \
 	  --part-netlist $(ECO_RESULTS)/6_final.v --stitch-log $(TOP_STITCH_LOG) \
 	  --simulator '$(CHECK_SIM)' --work $(ECO_CHECKS_WORK)/scan_top
+	python3 scripts/check_vt_mix.py --def build/top_eco/6_final.def --level prach_top
 	python3 scripts/check_clock_slew.py --sdc constraints/prach_top.sdc --limits signoff/prach_top.limits.toml \
-	  --layout $(TOP_RESULTS)/6_final.odb --spef $(TOP_RESULTS)/6_final.spef \
+	  --layout $(TOP_ECO_RESULTS)/6_final.odb --spef $(TOP_ECO_RESULTS)/6_final.spef \
 	  --corner slow "$(SS_LIBS) $(TOP_MACRO_LIBS) $(ECO_VIEWS)/prach_part_slow.lib" \
 	  --corner typical "$(TT_LIBS) $(TOP_MACRO_LIBS) $(ECO_VIEWS)/prach_part_typical.lib" \
 	  --corner fast "$(FF_LIBS) $(TOP_MACRO_LIBS) $(ECO_VIEWS)/prach_part_fast.lib" \
