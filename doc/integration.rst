@@ -299,10 +299,14 @@ macro placement and clock tree are kept, and the ECO's sign-off
 (``signoff/prach_part_eco.toml``) checks that nothing else changed.
 
 The integrator takes the ECO partition's views from ``build/eco/views`` and
-its GDS. The top's layout is unchanged. ``make eco-top`` streams its GDS
-again with the ECO partition merged in. The first run of the ECO is
-recorded in ``runs/eco-1.rst``, and its sign-off figures will be in the
-record ``runs/eco-2.rst``.
+its GDS. The ECO view of ``test_mode`` has 0.03 fF more load and a slew
+limit 0.1 ps lower than the frozen view, and the frozen top drove that pin of
+``u_part6`` and ``u_part7`` with a BUFx2 at 269.7 ps against 270.0 ps. So
+``make eco-top`` runs a stage of its own on the frozen top's routed
+database: that buffer becomes a BUFx3 in place, every other cell stays
+locked, its two nets are routed again, and the GDS is streamed with the ECO
+partition merged in. The partition's sign-off is recorded in
+``runs/eco-2.rst`` and the top's in ``runs/top-eco-1.rst``.
 
 Hand-off
 --------
