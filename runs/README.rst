@@ -321,6 +321,16 @@ run decided something.
      - 0 router, deck clean
      - 512 added, 205 removed, 45 resized
      - 6,858 (cell area, sign-off)
+   * - top-eco-1
+     - top of top-route-4 with the ECO partition of eco-2
+     - ECO stage (one driver upsized), full sign-off (SIGNOFF PASS), flat timing (FLAT PASS)
+     - +39.4
+     - 0
+     - +4.6
+     - 
+     - 0 router, deck clean
+     - 1 resized
+     - 6,166 (cell area, sign-off)
 
 Records
 -------
@@ -371,6 +381,9 @@ Records
 - ``eco-1.rst``: the rounding ECO's first run on the signed-off partition.
 - ``eco-2.rst``: the rounding ECO with its round registers on the scan
   chains, and its full sign-off (SIGNOFF PASS).
+- ``top-eco-1.rst``: the top with the ECO partition, the slew miss that
+  called for its own ECO stage, its full sign-off (SIGNOFF PASS) and flat
+  timing with the ECO partition (FLAT PASS).
 
 ``signoff.csv`` is written by the sign-off command (``--record``) and holds
 the main figures of each level's last full run. ``excerpts/`` holds the
