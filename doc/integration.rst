@@ -13,8 +13,9 @@ that takes the partition's views into it. Ports, registers and resets are in
 
 The layouts described here are the partition of part-route-3 (full sign-off at
 0f3bd55, SIGNOFF PASS), the top built on its views in top-route-4 (full
-sign-off at 259f3d8, SIGNOFF OPEN on the mutants only) and the rounding ECO
-on that partition (see Rounding ECO below). Figures marked with a run name
+sign-off with the release bars at 107e2d0, SIGNOFF PASS) and the rounding
+ECO at both levels (eco-2 and top-eco-1, SIGNOFF PASS each; see Rounding
+ECO below). Figures marked with a run name
 are measured in that run, whose record is in ``runs/``.
 
 Partition pins
@@ -376,10 +377,10 @@ Known limits
   differently, and the specification does not decide which is right. No
   listed run covers it.
 - Hold at the top is thin, +3.5 ps at FF in its sign-off (top-route-4) and
-  +0.4 ps flat on ``hresetn`` in shift mode (flat-5).
-- The top is not signed off. Its mutant check catches 25 of 30 against the
-  85% goal, and the five survivors change nothing that the interface
-  defines (``signoff/pending``).
+  +0.4 ps flat on ``hresetn`` in shift mode (flat-5). With the ECO they are
+  +4.6 ps and +0.9 ps (top-eco-1).
+- Four mutants survive at the top (26 of 30 caught). None changes anything
+  that an input of the interface shows at the ports.
 - Tables must be written while ``CTRL[0]`` is clear. A table write during
   transforms takes effect at an undefined point.
 - The sequencer counts slots from the first slot it sees after it is

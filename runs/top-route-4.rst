@@ -70,3 +70,18 @@ Not checked: antenna rules (the kit has none) and the table memories' own
 layouts (black boxes, taken as their LEF pins). The deck ran on 714 of the
 die's 3,570 windows.
 Timing, power and drop figures that include the memories are estimates.
+
+Release run
+-----------
+
+The bench later gained a run in test mode (``gates``): it raises
+``test_mode`` while blocks move and requires every partition's last word
+off the port in the gap after it, since every clock gate is open in test
+mode. It catches the result slice whose clock gate ignores its test pin,
+one of the five survivors above. The same layout was then signed off again
+with ``signoff run signoff/prach_top.toml --release`` at commit 107e2d0:
+SIGNOFF PASS, 30 checks passed, release bars included, with mutants at 26
+of 30 (86.7%) and 19 of 20 in control logic, and nothing on the pending
+list. Slack, power and drop equal the first run's (setup +38.3 ps, hold
++3.5 ps, 410.6 mW, 1.65%), and the record check passes. The excerpt is in
+``excerpts/top-signoff-5.txt``.

@@ -17,45 +17,56 @@ their abstracts. The routed partition is in `runs/part-route-3.png`.
 
 ## Targets and results
 
-| target | limit | measured | run or check |
-|---|---|---|---|
-| setup at SS, placed, partition | WNS no worse than -45 ps (5%) | -35.7 ps | part-route-3, placement |
-| setup and hold, routed partition, extracted | 0 ps | setup +22.4 ps at SS, hold +9.2 ps at FF | part-route-3, full sign-off at 0f3bd55 (estimate: typical-only memory views) |
-| setup and hold, routed top, extracted | 0 ps | setup +38.3 ps at SS, hold +3.5 ps at FF | top-route-4, full sign-off at 259f3d8 (estimate: typical-only memory views) |
-| flat timing across both levels | 0 ps | setup +22.0 ps, hold +6.4 ps functional and +0.4 ps in shift mode, in both orientations; no net without parasitics | flat-5, `make flat-timing` |
-| scaler-to-write slack (DR-8) | 200 ps | +622.4 ps | part-route-3, placement |
-| 839-point DFT, cycles x lanes | 30,000 | 26,451 x 1 | bench, workload run |
-| 139-point DFT, cycles x lanes | 6,400 | 5,615 x 1 | bench, workload run |
-| four short transforms in a symbol | 36,864 cycles | 22,585 | bench, workload run |
-| format 3, every repetition of four antennas | all sent | 16 of 16 blocks in every partition, bit for bit | bench, fmt3 run |
-| broadcast latency, equal at all eight | 5 cycles | 5 at all eight, 13,932 pairs | `make check-broadcast` |
-| partition cells | 38,250 planned (one lane; the plan's first estimate was 26,000) | 38,250 | synthesis, `make cell-counts` by unit |
-| top cells | 27,540 planned (the plan's first estimate was 15,000) | 27,540 | synthesis, `make cell-counts` by unit |
-| partition utilization | 52% | 53.2% placed, 53.7% routed | `make check-utilization` |
-| hold buffers | | 1,485 partition, 4,307 top (were 6,462 and 13,366) | hold-1, final netlists |
-| SLVT share | 28% at most | 7.6% partition, 8.4% top | `make check-vt check-vt-top` |
-| static drop, partition | 1.0% | 0.50% VDD, 0.50% VSS | part-route-3, full sign-off (estimate) |
-| static drop, top | 2.0% | 1.65% VDD, 1.59% VSS, with each partition's 49.58 mW | top-route-4, full sign-off (estimate) |
-| channels between stacked partitions | 10 um | 9.86 um | top placement report |
-| partition ports | east edge only | all on the east edge | floorplan check |
-| reserved M6 tracks | every third track free | 1,273 tracks, no partition wire or via on them | `make check-m6` |
-| scan | every chain shifts | 8 partition chains and 16 top chains (through all 64 partition chains) shift a flush and a pattern | `make check-scan check-scan-top` |
-| reset from an unknown state | no control output unknown | none at either level, RTL and routed partition netlist | `make check-reset` |
-| coverage | 90% of lines and branches | partition 99.4% lines, 98.5% branches; top 98.7% lines, 97.6% branches | sign-off coverage, in CI |
-| mutants | 85% over all modules | partition 27 of 30, top 25 of 30 | sign-off mutants, in CI |
-| scaler mean error (rounding ECO) | 1/256 LSB | -0.40 LSB truncating (frozen), -0.00018 LSB rounding half to even, over 7,851,904 values | model, workload stimulus |
-| bins against an exact DFT | | -35 to -42 dB peak error | `model/float_ref.py` |
+The frozen design is the one signed off before the late change of the
+scaler's rounding. The ECO column is that change, made on the frozen
+routed layouts (records eco-2 and top-eco-1). Where the ECO column is
+empty the ECO changes nothing that the figure measures.
 
-Figures come from the partition's layout built from the RTL of commit
-aa925c7 with the flows of commit 331710b, signed off in full at commit
-0f3bd55, the top's layout built on it and signed off in full at commit
-259f3d8, flat timing on those two runs, and the own checks on those
-layouts. Each run is recorded in `runs/`, with excerpts of the sign-off
-reports in `runs/excerpts/`. Timing and power figures that include the
-memories rest on their single, typical view (with a 10% derate) and are
-estimates, and so are the drop figures: the memories count what their
-Liberty states, 3.1 mW a bank and 6.1 mW a history file, against the 3.0 and
-1.5 mW of the plan, since sign-off can only add to that.
+| target | limit | frozen | ECO | run or check |
+|---|---|---|---|---|
+| setup at SS, placed, partition | WNS no worse than -45 ps (5%) | -35.7 ps | | part-route-3, placement |
+| setup and hold, routed partition, extracted | 0 ps | setup +22.4 ps at SS, hold +9.2 ps at FF | setup +37.0 ps, hold +9.2 ps | full sign-offs at 0f3bd55 and 31882f5 (estimates: typical-only memory views) |
+| setup and hold, routed top, extracted | 0 ps | setup +38.3 ps at SS, hold +3.5 ps at FF | setup +39.4 ps, hold +4.6 ps | full sign-offs at 107e2d0 (release run) and d592e25 (estimates) |
+| flat timing across both levels | 0 ps | setup +22.0 ps, hold +6.4 ps functional and +0.4 ps in shift mode | setup +36.2 ps, hold +6.4 ps functional and +0.9 ps in shift mode | flat-5 and top-eco-1, `make flat-timing` and `make eco-flat`, both modes, SS and FF, all eight copies in both orientations |
+| scaler-to-write slack (DR-8) | 200 ps | +622.4 ps at placement, +603.1 ps at sign-off | +600.9 ps at sign-off | part-route-3, eco-2 |
+| scaler mean error over the workload | 1/256 LSB (ECO) | -0.3998 LSB, truncating (model) | -0.00018 LSB over 7,851,904 values, rounding half to even (bench, both levels; model -0.00018) | model test, sign-off goals of both ECO configurations |
+| ECO cells added | 600 at most (own bound) | | 512 added, 205 removed, 45 resized, 8 moved; top: 1 resized | sign-off frozen checks |
+| 839-point DFT, cycles x lanes | 30,000 | 26,451 x 1 | 26,451 x 1 | bench, workload run |
+| 139-point DFT, cycles x lanes | 6,400 | 5,615 x 1 | 5,615 x 1 | bench, workload run |
+| four short transforms in a symbol | 36,864 cycles | 22,585 | 22,585 | bench, workload run |
+| format 3, every repetition of four antennas | all sent | 16 of 16 blocks in every partition, bit for bit | as frozen | bench, fmt3 run |
+| broadcast latency, equal at all eight | 5 cycles | 5 at all eight, 13,932 pairs | | `make check-broadcast` |
+| partition cells | 38,250 planned (one lane; the plan's first estimate was 26,000) | 38,250 | 38,506 after synthesis of the patched RTL | synthesis, `make cell-counts` by unit |
+| top cells | 27,540 planned (the plan's first estimate was 15,000) | 27,540 | | synthesis, `make cell-counts` by unit |
+| partition utilization | 52% | 53.2% placed, 53.7% routed | 53.8% routed | `make check-utilization`, `make checks-eco` |
+| hold buffers | | 1,485 partition, 4,307 top (were 6,462 and 13,366) | 3 more in the partition | hold-1, eco-2 |
+| SLVT share | 28% at most | 7.6% partition, 8.4% top | 7.8% partition, 8.4% top | `make check-vt check-vt-top`, `make checks-eco checks-top-eco` |
+| static drop, partition | 1.0% | 0.50% VDD, 0.50% VSS | 0.50% | full sign-offs (estimates) |
+| static drop, top | 2.0% | 1.65% VDD, 1.59% VSS, with each partition's 49.58 mW | 1.65%, with each partition's 49.65 mW | full sign-offs (estimates) |
+| channels between stacked partitions | 10 um | 9.86 um | | top placement report |
+| partition ports | east edge only | all on the east edge | kept (sign-off frozen: pins, pin order) | floorplan check |
+| reserved M6 tracks | every third track free | 1,273 tracks, no partition wire or via on them | as frozen | `make check-m6`, `make checks-eco` |
+| scan | every chain shifts | 8 partition chains and 16 top chains (through all 64 partition chains) shift a flush and a pattern | the same, with the four round registers on chain 5 (1,054 flops) | `make check-scan check-scan-top`, `make checks-eco checks-top-eco` |
+| reset from an unknown state | no control output unknown | none at either level, RTL and routed partition netlist | none, patched RTL and ECO netlist | `make check-reset`, `make checks-eco` |
+| coverage | 90% of lines and branches | partition 99.4% lines, 98.5% branches; top 98.7% lines, 97.6% branches | the same | sign-off coverage, in CI |
+| mutants | 85% over all modules | partition 27 of 30, top 26 of 30 (25 before the bench's gates run) | partition 27 of 30, top 26 of 30 | sign-off mutants, in CI |
+| bins against an exact DFT | | -35 to -42 dB peak error | | `model/float_ref.py` |
+
+Figures of the frozen design come from the partition's layout built from
+the RTL of commit aa925c7 with the flows of commit 331710b, signed off in
+full at commit 0f3bd55, the top's layout built on it and signed off in full
+at commit 259f3d8 (and again, with the bench's gates run, at commit
+107e2d0, with `--release`), flat timing on those runs, and the own checks on those
+layouts. Figures of the ECO come from the ECO partition signed off in full
+at commit 31882f5 (layout from the netlist stage of commit ee6c388), the
+ECO top signed off in full at commit d592e25, flat timing on those two
+runs, and `make checks-eco checks-top-eco` on those layouts. Each run is
+recorded in `runs/`, with excerpts of the sign-off reports in
+`runs/excerpts/`. Timing and power figures that include the memories rest
+on their single, typical view (with a 10% derate) and are estimates, and so
+are the drop figures: the memories count what their Liberty states, 3.1 mW
+a bank and 6.1 mW a history file, against the 3.0 and 1.5 mW of the plan,
+since sign-off can only add to that.
 
 ## Status
 
@@ -68,62 +79,88 @@ The changed specification was reviewed before the RTL was written, and its
 findings (P-1 to P-7) are in `doc/design_review.rst`. A later RTL change
 needs a reason from a report, a review or a failing test.
 
+The late change of the requirements, the butterfly scaler rounding half to
+even instead of truncating (lecture "Basic Adders and Counters", sections
+"Bias in two's complement truncation" and "Round to Nearest Even"), is an
+ECO on the frozen routed partition. `eco/rounding.patch` is applied by make
+to a copy of the sources under `build/eco`, and the frozen sources, flows
+and layouts stay as they are. The scaler's latency is unchanged: the
+decision to round up is taken a cycle early into four one-bit registers
+beside the last stage, which are scan flops on chain 5. The lane's outputs
+are registered ports, so the increment sits in the scaler's own stage and
+the carry does not reach the scaler-to-write paths. The top takes the ECO
+partition's views and GDS, and a stage of its own upsizes one buffer whose
+slew the ECO view no longer allowed (record top-eco-1).
+
 Closed: the specification and interface, the design review table, the
-bit-accurate reference model, the full RTL of both levels at full size (one
-lane, chosen to come nearest the first estimate of cells), the
-self-checking bench, constraints by mode, both levels placed and routed to
-GDS, the partition signed off in full (SIGNOFF PASS), the top's full
-sign-off (SIGNOFF OPEN: every check passes but the mutants, open on
-their pending row), flat timing across both levels (FLAT PASS),
-coverage and mutants in CI, hold buffers cut at their cause (the chains
-threaded along the clock tree, margins from the measured loss), the cell
-count by unit, and the project's own checks (scan shift, four-state reset,
-Vt mix, utilization, clock slew, M6 tracks, broadcast latency), each shown
-to fail on a bad input.
+bit-accurate reference model with the scaler's rounding as a setting, the
+full RTL of both levels at full size (one lane, chosen to come nearest the
+first estimate of cells), the self-checking bench, constraints by mode,
+both levels placed and routed to GDS, the frozen partition signed off in
+full (SIGNOFF PASS), the frozen top signed off in full (SIGNOFF PASS, and its release run passes),
+the ECO partition and the ECO top signed off in full (SIGNOFF PASS each,
+with the scaler's mean error and the ECO's size as goals and `[frozen]`
+against the frozen layouts), flat timing across both levels for the frozen
+design and for the ECO (FLAT PASS each, both modes, SS and FF, both
+orientations), the hand-off (`make handoff`: both levels, frozen and ECO,
+with a manifest), coverage and mutants in CI, hold buffers cut at their
+cause (the chains threaded along the clock tree, margins from the measured
+loss), the cell count by unit, and the project's own checks (scan shift,
+four-state reset, Vt mix, utilization, clock slew, M6 tracks, broadcast
+latency) on the frozen and the ECO layouts, each check shown to fail on a
+bad input.
 
 Open:
 
-- the top's mutant check catches 25 of 30 against 26. The five survivors
-  change nothing that the interface defines (see `signoff/pending`), so the
-  top is not signed off;
-- the hold margins at the top are thin: +3.5 ps at FF in its sign-off and
-  +0.4 ps flat on the AHB reset input in shift mode;
-- the bench's eight runs take 130 to 170 s, far over the sign-off tool's
+- release 1.0: `signoff run --release` passed on the frozen top (commit
+  107e2d0). The frozen partition, the ECO partition and the ECO top passed
+  their full sign-offs (SIGNOFF PASS) but have had no release run, since
+  each is a whole sign-off of 80 to 90 minutes and the runs go one at a
+  time. Release 1.0 is therefore not declared;
+- the hold margins at the top are thin: +3.5 ps at FF in the frozen top's
+  sign-off (+4.6 ps with the ECO), and +0.4 ps (+0.9 ps) flat on the AHB
+  reset input in shift mode;
+- four mutants survive at the top and three in the partition. The top's
+  four change nothing that any input of the interface shows: capture's fill
+  count reset, capture's word assembly reset, the stage-1 accumulator's reset
+  address and the history memory's inverted write clock;
+- the bench's nine runs take 170 to 190 s, far over the sign-off tool's
   40 s advice, so gate-level simulation and mutants fill most of each full
-  run, and CI takes 47 minutes instead of the 20 aimed at;
-- the rounding ECO: the model, patch, layout stages and configuration are
-  in place, and a first run passes the slack, electrical and frozen checks
-  (eco-1). Its whole sign-off, the top with the ECO partition, flat timing
-  with it, the hand-off views and the release are not done, and its four
-  new round registers are outside the scan chains;
+  run, and CI takes about 50 minutes instead of the 20 aimed at;
 - where a window opens while the previous one is still open (every symbol
   start moved late), the model and the RTL label the repetitions
   differently, and the specification does not say which is right. A bench
   trial showed it; no listed run covers it;
 - the size-mismatch discard is covered by the model and the partition's
-  unit bench, not by a run at the top.
+  unit bench, not by a run at the top;
+- the ECO's layout stages repeat a few lines (locking cells around
+  legalization) in three scripts.
 
-Sign-off excerpts: the partition in `runs/excerpts/part-signoff-3.txt` and
-the top in `runs/excerpts/top-signoff-4.txt` (records `runs/part-route-3.rst`,
-`runs/top-route-4.rst`, `runs/flat-5.rst`, `runs/hold-1.rst` and
-`runs/capture-pool.rst`).
+Sign-off excerpts: the frozen partition in `runs/excerpts/part-signoff-3.txt`,
+the frozen top in `runs/excerpts/top-signoff-5.txt`, the ECO partition in
+`runs/excerpts/eco-part-signoff-2.txt` and the ECO top in
+`runs/excerpts/eco-top-signoff-1.txt` (records `runs/part-route-3.rst`,
+`runs/top-route-4.rst`, `runs/flat-5.rst`, `runs/eco-2.rst`,
+`runs/top-eco-1.rst`, `runs/hold-1.rst` and `runs/capture-pool.rst`).
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make test` | the test command that CI runs: model and unit benches, sign-off front checks with coverage and mutants at both levels, the partition through placement, equivalence, early sign-off at both levels, the floorplan and scan check, and the self-tests of the own checks (47 minutes from a clean checkout of commit f924b9b, 37 of them in the front checks of the two levels side by side) |
-| `make signoff` | both levels from a clean checkout to GDS, the full sign-off of each, the own checks of the routed layouts and flat timing |
+| `make test` | the test command that CI runs: model and unit benches, sign-off front checks with coverage and mutants at both levels, the partition through placement, equivalence, early sign-off at both levels, the floorplan and scan check, and the self-tests of the own checks (47 minutes from a clean checkout of commit f924b9b, 37 of them in the front checks of the two levels side by side; the ECO's source copy and unit benches have since added about 3 minutes) |
+| `make signoff` | both levels from a clean checkout to GDS, the full sign-off of each, the own checks of the routed layouts and flat timing; then the rounding ECO at both levels, their sign-off, own checks and flat timing, and the hand-off |
 | `make part-final part-views` | the partition to GDS and its views |
 | `make top-final` | the top to GDS, with the partitions merged |
 | `make part-signoff` | the partition's whole sign-off |
 | `make checks checks-top` | the project's own checks of both routed levels |
 | `make flat-timing` | both levels timed flat from their sign-off runs |
-| `make part-handoff` | the partition's hand-off views |
 | `make equiv` | the placed partition proved equal to the RTL |
 | `make cell-counts` | synthesis with every module kept, for the cell count by unit (`scripts/cell_counts.py`) |
 | `make eco-src eco-layout` | the rounding ECO: the patched copy of the sources and the ECO on the frozen routed partition |
-| `make eco-signoff` | the ECO partition's sign-off (`signoff/prach_part_eco.toml`) |
+| `make eco-views eco-top` | the ECO partition's views, and the top's ECO stage on the frozen routed top with the ECO partition |
+| `make checks-eco checks-top-eco eco-flat` | the own checks on both ECO layouts, and flat timing from the two ECO sign-off runs |
+| `make eco-signoff` | the sign-off of the ECO partition and the ECO top (`signoff/prach_part_eco.toml`, `signoff/prach_top_eco.toml`) |
+| `make handoff` | the four designs (frozen and ECO, partition and top) into `build/handoff`, with views, parasitics per corner, SDC by mode, flat timing reports and a manifest |
 | `python3 scripts/gen_vectors.py` | the bench cases from the reference model |
 
 | folder | contents |
@@ -139,6 +176,7 @@ the top in `runs/excerpts/top-signoff-4.txt` (records `runs/part-route-3.rst`,
 | `signoff/` | sign-off configuration, locked limits and pending items |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the table of runs, records of those that decided something, pictures and report excerpts |
+| `eco/` | the rounding ECO's patch, the script that writes its design files, and the list of what its layout changed for sign-off's frozen check |
 
 ## Tools
 
