@@ -60,13 +60,19 @@ check-clock-slew:
 	  --corner slow "$(SS_LIBS) $(PART_MACRO_LIBS)" --corner typical "$(TT_LIBS) $(PART_MACRO_LIBS)" \
 	  --corner fast "$(FF_LIBS) $(PART_MACRO_LIBS)" --router '$(CHECK_PNR)' --work $(CHECKS_WORK)/clock_slew_part
 
-check-clock-slew-top:
+# Arguments: the top's flow results, the partition's views and the work
+# folder.
+define top_clock_slew
 	python3 scripts/check_clock_slew.py --sdc constraints/prach_top.sdc --limits signoff/prach_top.limits.toml \
-	  --layout $(TOP_RESULTS)/6_final.odb --spef $(TOP_RESULTS)/6_final.spef \
-	  --corner slow "$(SS_LIBS) $(TOP_MACRO_LIBS) $(PART_VIEWS)/prach_part_slow.lib" \
-	  --corner typical "$(TT_LIBS) $(TOP_MACRO_LIBS) $(PART_VIEWS)/prach_part_typical.lib" \
-	  --corner fast "$(FF_LIBS) $(TOP_MACRO_LIBS) $(PART_VIEWS)/prach_part_fast.lib" \
-	  --router '$(CHECK_PNR)' --work $(CHECKS_WORK)/clock_slew_top
+	  --layout $(1)/6_final.odb --spef $(1)/6_final.spef \
+	  --corner slow "$(SS_LIBS) $(TOP_MACRO_LIBS) $(2)/prach_part_slow.lib" \
+	  --corner typical "$(TT_LIBS) $(TOP_MACRO_LIBS) $(2)/prach_part_typical.lib" \
+	  --corner fast "$(FF_LIBS) $(TOP_MACRO_LIBS) $(2)/prach_part_fast.lib" \
+	  --router '$(CHECK_PNR)' --work $(3)
+endef
+
+check-clock-slew-top:
+	$(call top_clock_slew,$(TOP_RESULTS),$(PART_VIEWS),$(CHECKS_WORK)/clock_slew_top)
 
 # BROADCAST LATENCY
 check-broadcast:
@@ -102,12 +108,7 @@ checks-top-eco:
 	  --part-netlist $(ECO_RESULTS)/6_final.v --stitch-log $(TOP_STITCH_LOG) \
 	  --simulator '$(CHECK_SIM)' --work $(ECO_CHECKS_WORK)/scan_top
 	python3 scripts/check_vt_mix.py --def build/top_eco/6_final.def --level prach_top
-	python3 scripts/check_clock_slew.py --sdc constraints/prach_top.sdc --limits signoff/prach_top.limits.toml \
-	  --layout $(TOP_ECO_RESULTS)/6_final.odb --spef $(TOP_ECO_RESULTS)/6_final.spef \
-	  --corner slow "$(SS_LIBS) $(TOP_MACRO_LIBS) $(ECO_VIEWS)/prach_part_slow.lib" \
-	  --corner typical "$(TT_LIBS) $(TOP_MACRO_LIBS) $(ECO_VIEWS)/prach_part_typical.lib" \
-	  --corner fast "$(FF_LIBS) $(TOP_MACRO_LIBS) $(ECO_VIEWS)/prach_part_fast.lib" \
-	  --router '$(CHECK_PNR)' --work $(ECO_CHECKS_WORK)/clock_slew_top
+	$(call top_clock_slew,$(TOP_ECO_RESULTS),$(ECO_VIEWS),$(ECO_CHECKS_WORK)/clock_slew_top)
 
 # SELF-TEST
 # Every check on its bad case in tests/cases/checks. The clock slew case
