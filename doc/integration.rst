@@ -357,8 +357,8 @@ size, SHA-256, the make target and step that made it, and its source.
      - as for the partition
 
 ASAP7 has one set of extraction rules, so a design's three SPEF files differ
-little or not at all. The mode SDCs still source the sign-off tool's helper
-for the mean clock arrival, as the levels' SDCs do.
+little or not at all. The mode SDCs still source the sign-off tool's SDC
+procedures for the mean clock arrival, as the levels' SDCs do.
 
 Known limits
 ------------
