@@ -113,10 +113,11 @@ bad input.
 Open:
 
 - release 1.0: `signoff run --release` passed on the frozen top (commit
-  107e2d0). The frozen partition, the ECO partition and the ECO top passed
-  their full sign-offs (SIGNOFF PASS) but have had no release run, since
-  each is a whole sign-off of 80 to 90 minutes and the runs go one at a
-  time. Release 1.0 is therefore not declared;
+  107e2d0). A release run of the ECO top was started at commit fce84e7 and
+  stopped unfinished for lack of time, and the frozen and the ECO partition
+  passed their full sign-offs (SIGNOFF PASS) but have had no release run,
+  since each is a whole sign-off of 80 to 90 minutes and the runs go one at
+  a time. Release 1.0 is therefore not declared;
 - the hold margins at the top are thin: +3.5 ps at FF in the frozen top's
   sign-off (+4.6 ps with the ECO), and +0.4 ps (+0.9 ps) flat on the AHB
   reset input in shift mode;
