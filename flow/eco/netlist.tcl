@@ -5,6 +5,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_0_frozen.odb eco_0_frozen.sdc
 source [file join [file dirname [info script]] cones.tcl]
+source [file join [file dirname [info script]] legalize.tcl]
 set block [ord::get_db_block]
 set results $::env(RESULTS_DIR)
 
@@ -215,25 +216,7 @@ while {[llength $waiting]} {
   set waiting $left
 }
 
-set new [dict create]
-foreach inst $added {
-  dict set new $inst 1
-}
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new $inst]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-set_placement_padding -global \
-  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_only $block $added
 
 # CLOCK
 # A new register takes the leaf of its clock's tree whose driver is nearest.

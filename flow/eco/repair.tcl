@@ -5,6 +5,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_2_route.odb eco_2_route.sdc
 source [file join [file dirname [info script]] report.tcl]
+source [file join [file dirname [info script]] legalize.tcl]
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -34,29 +35,16 @@ repair_timing -setup -setup_margin 30 -verbose
 repair_timing -hold -hold_margin 0 -verbose
 
 # PLACEMENT
-set locked {}
-set movable 0
+set movable {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED"} {
-    continue
-  }
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  } else {
-    incr movable
+  if {[$inst getPlacementStatus] eq "PLACED"
+      && !([dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName])} {
+    lappend movable $inst
   }
 }
-set_placement_padding -global \
-  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-puts "ECO repair: $movable new or resized cells placed"
+legalize_only $block $movable
+puts "ECO repair: [llength $movable] new or resized cells placed"
 
 set moved {}
 foreach inst [$block getInsts] {

@@ -5,6 +5,7 @@
 # while it is legalized. Wires of the nets on its pins are drawn again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_0_frozen.odb eco_0_frozen.sdc
+source [file join [file dirname [info script]] legalize.tcl]
 set block [ord::get_db_block]
 set db [ord::get_db]
 set_propagated_clock [all_clocks]
@@ -56,22 +57,10 @@ foreach pin $pins {
 
 # PLACEMENT
 set places [dict create]
-set locked {}
 foreach inst [$block getInsts] {
   dict set places [$inst getName] [$inst getLocation]
-  if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $resized} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
 }
-set_placement_padding -global \
-  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_only $block [lmap name $resized {$block findInst $name}]
 
 set moved {}
 foreach name $resized {
