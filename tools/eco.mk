@@ -43,7 +43,7 @@ $(ECO_RESULTS)/eco_cones.txt: $(PART_RESULTS)/6_final.odb $(ECO_WORK)/synth/prac
 	$(call eco_stage,patch_cones,eco_0_cones)
 	grep -h "^Change\|^Left" $(ECO_LOGS)/eco_0_cones.log
 
-$(ECO_RESULTS)/eco_1_netlist.odb: $(ECO_RESULTS)/eco_cones.txt flow/eco/netlist.tcl
+$(ECO_RESULTS)/eco_1_netlist.odb: $(ECO_RESULTS)/eco_cones.txt flow/eco/netlist.tcl flow/eco/legalize.tcl
 	$(call eco_stage,netlist,eco_1_netlist)
 	grep -h "^ECO\|GRT-9010\|DPL-9537" $(ECO_LOGS)/eco_1_netlist.log
 
@@ -51,7 +51,7 @@ $(ECO_RESULTS)/eco_2_route.odb: $(ECO_RESULTS)/eco_1_netlist.odb flow/eco/route.
 	$(call eco_stage,route,eco_2_route)
 	grep -h "Number of violations\|ANT-0002" $(ECO_LOGS)/eco_2_route.log | tail -2
 
-$(ECO_RESULTS)/eco_3_repair.odb: $(ECO_RESULTS)/eco_2_route.odb flow/eco/repair.tcl flow/eco/report.tcl
+$(ECO_RESULTS)/eco_3_repair.odb: $(ECO_RESULTS)/eco_2_route.odb flow/eco/repair.tcl flow/eco/report.tcl flow/eco/legalize.tcl
 	$(call eco_stage,repair,eco_3_repair)
 	grep -h "^ECO\|^worst slack\|^tns" $(ECO_LOGS)/eco_3_repair.log
 
@@ -91,7 +91,7 @@ TOP_ECO_FLOW_MAKE = $(TOP_FLOW_MAKE) FLOW_VARIANT=eco PART_DIR=$(CURDIR)/$(ECO_V
   PART_GDS=$(CURDIR)/$(ECO_WORK)/6_final.gds
 
 $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds $(ECO_VIEW_FILES) \
-  flow/eco/top_drivers.tcl
+  flow/eco/top_drivers.tcl flow/eco/legalize.tcl
 	rm -rf $(TOP_ECO_RESULTS) $(TOP_ECO_LOGS) && mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_LOGS)
 	for file in odb sdc spef; do \
 	  cp $(TOP_RESULTS)/6_final.$$file $(TOP_ECO_RESULTS)/eco_0_frozen.$$file || exit 1; \
