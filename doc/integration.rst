@@ -372,10 +372,45 @@ Known limits
 - In format 3 with one lane the page pool's margin is about 3,470 cycles. A
   framer that holds ``res_ready`` low for longer during a format 3 occasion
   can make repetitions drop, which the drop flag shows.
-- With every symbol start moved late, a window may open while the previous
-  one is still open. The model and the RTL then label the repetitions
-  differently, and the specification does not decide which is right. No
-  listed run covers it.
+- A symbol start marked late can make a window open while the previous one
+  is still open. The specification then drops the previous window's
+  unfinished repetitions with a dropped descriptor each and sets the drop
+  flag, so that every header names its own samples and later commands stay
+  in step. Neither the model nor the RTL follows it yet, and no listed run
+  covers it. We ran A1 at symbols 2 and 4 with the start of symbol 3 marked
+  200 samples late on every stream, which moves occasion 1's u[0] 280
+  samples into occasion 0's repetition 1. The blocks per partition were
+  (oXrY is occasion X, repetition Y):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - outcome
+       - blocks
+       - flags
+       - pages free at the end
+     * - rule
+       - o0r0, o1r0 and o1r1 on every antenna (12)
+       - drop
+       - 64
+     * - model
+       - o0r0, o0r1, o1r0 and o1r1 on every antenna (16)
+       - none
+       - 64
+     * - RTL
+       - o0r0 and o1r1 on every antenna, o1r0 on antennas 1 to 3 (11)
+       - overrun
+       - 60
+
+  The model captures both windows whole, as if each had a chain of its own.
+  The RTL follows the newer window as the rule does, but the cut repetition
+  leaves no descriptor, and one page per antenna is not returned. The
+  commands issued for o0r1 then take o1r0 on antennas 1 to 3. On antenna 0
+  the command comes before o1r0 is complete and is refused, so o1r0 is
+  discarded as owed. The commands of o1r0 take o1r1, and those of o1r1 are
+  refused. Every antenna ends owing one repetition,
+  which the owed count takes from the next occasion, and each such cut
+  leaves the pool one page per antenna smaller.
 - Hold at the top is thin, +3.5 ps at FF in its sign-off (top-route-4) and
   +0.4 ps flat on ``hresetn`` in shift mode (flat-5). With the ECO they are
   +4.6 ps and +0.9 ps (top-eco-1).
@@ -387,7 +422,20 @@ Known limits
   enabled and has found symbol 0, so occasion placement follows that count
   rather than the frame number.
 - The size-mismatch discard is covered by the model and the partition's
-  unit bench, not by a run at the top.
+  unit bench, not by a run at the top. The sequencer keeps commands and
+  captures in step, and the owed count discards a repetition that arrives
+  after its command was refused, so a command meets a repetition of the
+  other size only when the sequencer and the partitions place one occasion
+  with different formats. That takes a format write that reaches the
+  sequencer after it has chosen the occasion's settings and the partitions
+  before its ``OCC_START``, which we measured as a window of 6 to 10 cycles.
+  In a bench trial on the ``fmt3`` stream, code 8 written so that it reached
+  the sequencer 2 cycles after its decision made every partition capture
+  A1 under the format 3 commands. The commands of repetitions 0 and 1
+  discarded the two A1 repetitions of each antenna, those of repetitions 2
+  and 3 were refused, and every page came back. The model cannot place a
+  write that closely, and the first format 3 command comes about 0.8 ms
+  into a stream, so we added no run.
 - Antenna rules are not checked (the kit has none), the memories' own
   layouts are black boxes, and the DRC deck ran on 75 of the partition's 375
   windows and 714 of the top's 3,570.

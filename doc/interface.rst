@@ -491,9 +491,11 @@ issues the next ``DFT_START`` no earlier than the cycle after the previous
 transform's length.
 
 A repetition is dropped when its first sample finds its antenna's queue of
-four captured repetitions full, or when it needs a page of ring space and none
-is free. For a dropped repetition the transform runs in step but writes
-nothing back to the ring and sends no block.
+four captured repetitions full, when it needs a page of ring space and none
+is free, or when the next occasion's window takes the chain before its last
+sample (a symbol start marked late, see the specification). For a dropped
+repetition the transform runs in step but writes nothing back to the ring and
+sends no block.
 
 A ``DFT_START`` is refused, and sets the overrun flag, in these cases:
 
@@ -595,8 +597,8 @@ Status flags
    * - 2
      - drop
      - a repetition was dropped: its first sample found its antenna's queue
-       of four captured repetitions full, or it needed a page of ring space
-       and none was free
+       of four captured repetitions full, it needed a page of ring space
+       and none was free, or the next window took the chain before its end
    * - 3
      - overrun
      - a ``DFT_START`` was refused: no captured repetition of its antenna, a

@@ -238,6 +238,25 @@ repetition's first sample, so a repetition that ends after the next window
 has opened still carries its own count. An ``OCC_START`` that is replaced or
 flushed before its symbol start takes no count.
 
+The sequencer places no occasion whose window would overlap the repetitions
+of the one before, but a symbol start that is marked late on the streams can
+make a window open a symbol early, while the previous window of its antenna
+still takes samples. The antenna has one chain, so the newer window takes it
+from its u[0], and the previous window ends there:
+
+- a repetition of the previous window that is complete by then keeps its
+  block;
+- every repetition of the previous window that is not complete is dropped.
+  Its pages go back, its descriptor is queued as dropped, so that the
+  command issued for it takes it and sends no block, and the drop flag is
+  set;
+- the newer window's repetitions carry its own occasion count and their own
+  numbers.
+
+The framer therefore reads from each header the occasion and repetition
+whose samples the block holds, a repetition that was cut leaves a gap in its
+occasion's numbers, and the commands of later occasions stay in step.
+
 The pool is sized by format 3 with one lane, whose repetitions write a word
 every 1,053 cycles, four times as often as formats 0 to 2:
 

@@ -128,12 +128,25 @@ Open:
 - the bench's nine runs take 170 to 190 s, far over the sign-off tool's
   40 s advice, so gate-level simulation and mutants fill most of each full
   run, and CI takes about 50 minutes instead of the 20 aimed at;
-- where a window opens while the previous one is still open (every symbol
-  start moved late), the model and the RTL label the repetitions
-  differently, and the specification does not say which is right. A bench
-  trial showed it; no listed run covers it;
+- where a window opens while the previous one is still open (a symbol
+  start marked late), the specification now drops the previous window's
+  unfinished repetitions, each with a dropped descriptor and the drop flag.
+  Neither the model nor the RTL does so, and no listed run covers it. In a
+  bench trial (A1 at symbols 2 and 4, the start of symbol 3 marked 200
+  samples late on every stream) the model sends all 16 blocks of each
+  partition, occasion 0 repetition 1 among them, where the rule gives 12
+  with the drop flag. The RTL loses that repetition with no descriptor and
+  does not return one page per antenna (60 of 64 free at the end). Its
+  commands take occasion 1 repetition 0 on antennas 1 to 3, antenna 0's is
+  refused and that antenna's occasion 1 repetition 0 discarded, the
+  commands of occasion 1 repetition 0 take repetition 1, and the last four
+  are refused. Each partition sends 11 blocks with the overrun flag and
+  ends owing one repetition on every antenna (`doc/integration.rst`);
 - the size-mismatch discard is covered by the model and the partition's
-  unit bench, not by a run at the top;
+  unit bench, not by a run at the top. From the ports it needs a format
+  write timed into the few cycles between the sequencer's decision and the
+  partitions' `OCC_START`, which a bench trial showed but the model cannot
+  place (`doc/integration.rst`);
 - the ECO's layout stages repeat a few lines (locking cells around
   legalization) in three scripts.
 
