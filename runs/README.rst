@@ -331,6 +331,16 @@ run decided something.
      - 0 router, deck clean
      - 1 resized
      - 6,166 (cell area, sign-off)
+   * - top-slew-1
+     - top of top-route-4, test nets repaired at global route
+     - global route to GDS, sign-off of slack and electrical, extracted, SS / FF
+     - +46.9
+     - 0
+     - +8.1
+     - 
+     - 0 router
+     - 27,468
+     - not read
 
 Records
 -------
@@ -384,6 +394,9 @@ Records
 - ``top-eco-1.rst``: the top with the ECO partition, the slew miss that
   called for its own ECO stage, its full sign-off (SIGNOFF PASS) and flat
   timing with the ECO partition (FLAT PASS).
+- ``top-slew-1.rst``: the test nets that the flow's timer held constant,
+  their repair at global route, and the ECO top's upsizing that it makes
+  unnecessary.
 
 ``signoff.csv`` is written by the sign-off command (``--record``) and holds
 the main figures of each level's last full run. ``excerpts/`` holds the

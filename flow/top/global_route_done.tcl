@@ -13,7 +13,18 @@ source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
+# ELECTRICAL REPAIR
+# The flow's timer gives a net that case analysis holds constant no
+# transition from its driver, where sign-off's takes the driver's full
+# transition in every mode. The test_mode and scan_en nets were therefore
+# never repaired, and u_part7/test_mode met its limit of 270.0 ps at
+# sign-off by 0.3 ps. Case analysis on both ports is lifted for this repair,
+# and the SDC is read again after it.
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design_helper
+source $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

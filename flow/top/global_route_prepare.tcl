@@ -13,3 +13,8 @@ set_global_routing_layer_adjustment M7 0.10
 # missed setup. Hold is repaired here with a margin of 5 ps and setup with 20 ps.
 set ::env(HOLD_SLACK_MARGIN) 5
 set ::env(SETUP_SLACK_MARGIN) 20
+
+# Slew is repaired to 5% under each limit. The partition pins' limits come
+# from the views and move by a few tenths of a ps with each build of the
+# partition, which the top's layout must absorb without a repair of its own.
+set ::env(SLEW_MARGIN) 5
