@@ -300,13 +300,14 @@ macro placement and clock tree are kept, and the ECO's sign-off
 (``signoff/prach_part_eco.toml``) checks that nothing else changed.
 
 The integrator takes the ECO partition's views from ``build/eco/views`` and
-its GDS. The ECO view of ``test_mode`` has 0.03 fF more load and a slew
-limit 0.1 ps lower than the frozen view, and the frozen top drove that pin of
-``u_part6`` and ``u_part7`` with a BUFx2 at 269.7 ps against 270.0 ps. So
-``make eco-top`` runs a stage of its own on the frozen top's routed
-database: that buffer becomes a BUFx3 in place, every other cell stays
-locked, its two nets are routed again, and the GDS is streamed with the ECO
-partition merged in. The partition's sign-off is recorded in
+its GDS. The top itself does not change: ``make eco-top`` takes the frozen
+top's routed database, runs the flow's finish with the ECO partition's views
+and streams the GDS with the ECO partition merged in, and the ECO top's DEF
+is the frozen top's. The ECO view of ``test_mode`` has a slew limit 0.1 ps
+lower than the frozen view, which the top meets with its own margin (62 ps
+at ``u_part7/test_mode`` against 270 ps, record top-slew-1). An earlier top,
+which met that limit by 0.3 ps, needed one buffer upsized by an ECO stage
+(record top-eco-1). The partition's sign-off is recorded in
 ``runs/eco-2.rst`` and the top's in ``runs/top-eco-1.rst``.
 
 Hand-off

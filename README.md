@@ -89,8 +89,7 @@ decision to round up is taken a cycle early into four one-bit registers
 beside the last stage, which are scan flops on chain 5. The lane's outputs
 are registered ports, so the increment sits in the scaler's own stage and
 the carry does not reach the scaler-to-write paths. The top takes the ECO
-partition's views and GDS, and a stage of its own upsizes one buffer whose
-slew the ECO view no longer allowed (record top-eco-1).
+partition's views and GDS and keeps its own layout unchanged.
 
 Closed: the specification and interface, the design review table, the
 bit-accurate reference model with the scaler's rounding as a setting, the
