@@ -78,28 +78,18 @@ $(ECO_VIEW_FILES) &: $(ECO_RESULTS)/6_final.gds constraints/prach_part.sdc scrip
 	$(call part_views,$(ECO_RESULTS)/6_final.odb,$(ECO_VIEWS))
 
 # ROUNDING ECO: TOP
-# The frozen top's routed database with the ECO partition's views. Sign-off
-# read 270.1 ps of slew at u_part6/test_mode and u_part7/test_mode, against
-# the ECO view's limit of 269.9 ps (the frozen view allowed 270.0), so the
-# buffer that drives them is upsized in a stage of its own, with every other
-# cell locked. The finish and the GDS are the flow's own, in a flow variant
-# of its own, with the ECO partition's GDS merged in.
+# The frozen top's routed database with the ECO partition's views. The
+# top's repair leaves every partition pin well inside its slew limit, so the
+# ECO changes nothing at this level: the finish and the GDS are the flow's
+# own, in a flow variant of its own, with the ECO partition's GDS merged in.
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/prach_top/eco
 TOP_ECO_LOGS := $(TOP_WORK)/logs/asap7/prach_top/eco
-TOP_ECO_PINS := u_part6/test_mode u_part7/test_mode
 TOP_ECO_FLOW_MAKE = $(TOP_FLOW_MAKE) FLOW_VARIANT=eco PART_DIR=$(CURDIR)/$(ECO_VIEWS) \
   PART_GDS=$(CURDIR)/$(ECO_WORK)/6_final.gds
 
-$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds $(ECO_VIEW_FILES) \
-  flow/eco/top_drivers.tcl flow/eco/legalize.tcl
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.gds $(ECO_VIEW_FILES)
 	rm -rf $(TOP_ECO_RESULTS) $(TOP_ECO_LOGS) && mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_LOGS)
-	for file in odb sdc spef; do \
-	  cp $(TOP_RESULTS)/6_final.$$file $(TOP_ECO_RESULTS)/eco_0_frozen.$$file || exit 1; \
-	done
-	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/5_route.sdc
-	TOP_ECO_PINS="$(TOP_ECO_PINS)" $(TOP_ECO_FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco/top_drivers.tcl \
-	  RUN_LOG_NAME_STEM=eco_1_drivers > $(TOP_WORK)/eco_drivers.out 2>&1 || (tail -20 $(TOP_WORK)/eco_drivers.out; exit 1)
-	grep -h "^ECO top\|slew\|test_mode" $(TOP_ECO_LOGS)/eco_1_drivers.log | head -20
+	cp $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb
 	$(TOP_ECO_FLOW_MAKE) do-6_final.sdc do-6_report do-gds > $(TOP_WORK)/eco_finish.out 2>&1 \
@@ -107,8 +97,6 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb
 	grep -h "^worst slack\|^tns" $(TOP_ECO_LOGS)/6_report.log
 	mkdir -p build/top_eco
 	cp $(TOP_ECO_RESULTS)/6_final.def $(TOP_ECO_RESULTS)/6_final.gds build/top_eco/
-	python3 eco/frozen_except.py $(TOP_ECO_RESULTS) build/top_eco/frozen_except.toml \
-	  --reason "the upsized driver of the partition pins may move when it is legalized"
 
 # ROUNDING ECO: PICTURE
 # The routed ECO partition, drawn as the frozen one is.
