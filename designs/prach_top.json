@@ -80,7 +80,6 @@
       "+test=errors +case=errors +seed=5",
       "+test=refuse +case=refuse",
       "+test=flush +case=flush",
-      "+test=gates +case=flush",
       "+test=late +case=late",
       "+test=workload +case=change +ahb_resets=12",
       "+test=fmt3 +case=fmt3"

@@ -500,6 +500,16 @@ module prach_tb;
     watchdog_cycle = cycle + cycles;
   endtask
 
+  // Transform length of the largest size whose tables the case loads.
+  function automatic longint longest_transform();
+    for (int i = 0; i < table_count; i++) begin
+      if (tables[i][51:50] == 2'd0) begin
+        return lanes == 1 ? 25617 : 13001;
+      end
+    end
+    return lanes == 1 ? 5465 : 2893;
+  endfunction
+
   // IRQ
   always @(posedge hclk) begin
     if (armed && hresetn && u_ahb.reset_edges > 3 && $isunknown(irq)) begin
@@ -629,7 +639,7 @@ module prach_tb;
   // Runs the stream from word 0 and waits for every required block.
   task automatic run_pass();
     @(negedge clk);
-    set_watchdog(longint'(stream_offset) + longint'(stream_words) * 9 / 2 + 400000);
+    set_watchdog(longint'(stream_offset) + longint'(stream_words) * 9 / 2 + drain_cycles);
     start_stream(stream_offset);
     wait_required();
   endtask
@@ -642,38 +652,6 @@ module prach_tb;
 
   task automatic quiet_end();
     repeat (3000) @(posedge clk);
-  endtask
-
-  // TEST MODE IN RESULT TRAFFIC
-  // Test mode starts once the first block is on its way, when the transforms
-  // of the partitions are done and the blocks only move through the result
-  // path, and lasts until every partition has sent its first blocks. Each
-  // partition must have shown a gap after a block.
-  task automatic test_gates();
-    for (int p = 0; p < 8; p++) begin
-      gaps[p] = 0;
-    end
-    configure(1'b1);
-    @(negedge clk);
-    set_watchdog(longint'(stream_offset) + longint'(stream_words) * 9 / 2 + 400000);
-    start_stream(stream_offset);
-    while (moved_first) begin
-      @(posedge clk);
-    end
-    @(negedge clk);
-    test_mode = 1'b1;
-    while (!u_check.all_partitions_reached(block_limit > 0 ? block_limit : 1)) begin
-      @(posedge clk);
-    end
-    repeat (4) @(negedge clk);
-    test_mode = 1'b0;
-    for (int p = 0; p < 8; p++) begin
-      if (gaps[p] == 0) begin
-        fail($sformatf("test mode: no gap after a block of partition %0d", p));
-      end
-    end
-    $display("gates: gaps after blocks in test mode %0d %0d %0d %0d %0d %0d %0d %0d", gaps[0], gaps[1], gaps[2],
-             gaps[3], gaps[4], gaps[5], gaps[6], gaps[7]);
   endtask
 
   // POWER-ON
@@ -1317,7 +1295,7 @@ module prach_tb;
       return;
     end
     @(negedge clk);
-    set_watchdog(longint'(stream_offset) + longint'(stream_words) * 9 / 2 + 400000);
+    set_watchdog(longint'(stream_offset) + longint'(stream_words) * 9 / 2 + drain_cycles);
     start_stream(stream_offset);
     while (!u_check.all_partitions_reached(limit)) begin
       @(posedge clk);
@@ -1340,7 +1318,7 @@ module prach_tb;
     ready_mode = READY_STALL;
     configure(1'b1);
     @(negedge clk);
-    set_watchdog(longint'(stream_offset) + longint'(stream_words) * 9 / 2 + 400000);
+    set_watchdog(longint'(stream_offset) + longint'(stream_words) * 9 / 2 + drain_cycles);
     start_stream(stream_offset);
     target = random_range(stream_words / 20 * 11, stream_words / 20 * 15);
     while (words_before(cycle) < target) begin
@@ -1349,7 +1327,7 @@ module prach_tb;
     reset_in_traffic(1'b1);
 
     @(negedge clk);
-    set_watchdog(longint'(stream_offset) + longint'(stream_words) * 9 / 2 + 400000);
+    set_watchdog(longint'(stream_offset) + longint'(stream_words) * 9 / 2 + drain_cycles);
     start_stream(stream_offset);
     while (u_check.required_seen < u_check.required * 3 / 4 || u_check.current_length == 0) begin
       @(posedge clk);
@@ -1497,7 +1475,7 @@ module prach_tb;
 
     configure(1'b1);
     @(negedge clk);
-    set_watchdog(longint'(stream_offset) + longint'(stream_words) * 9 / 2 + 400000);
+    set_watchdog(longint'(stream_offset) + longint'(stream_words) * 9 / 2 + drain_cycles);
     if (release_cycles > 0) begin
       ready_mode = READY_LOW;
     end
@@ -1625,6 +1603,8 @@ module prach_tb;
   // the clear and the next occasion's, under the occasion count that follows
   // the last window opened. Queued and capturing repetitions must send
   // nothing, and no flag may be set, which a command after FLUSH would do.
+  // Test mode is then held over the last round of blocks, as in
+  // test_mode_in_results.
   task automatic test_flush();
     if (reg2_count == 0 || reg3_count == 0) begin
       fail("the flush case gives no clear or no second enable (regs2.hex, regs3.hex)");
@@ -1633,6 +1613,7 @@ module prach_tb;
     expect_case_flags(8'h00);
     change_written = 1'b0;
     follow_written = 1'b0;
+    test_mode_in_results(u_check.required / 8);
     fork
       begin
         while (stream_mode != STREAM_RUN || words_before(cycle) < change_word) begin
@@ -1663,6 +1644,46 @@ module prach_tb;
     if (!change_written || !follow_written) begin
       fail("CTRL[0] was not cleared and set again during the stream");
     end
+    check_gaps();
+  endtask
+
+  // TEST MODE IN RESULT TRAFFIC
+  // Test mode rises once the first block of each partition's last round is on
+  // its way, when every transform is done and the blocks only move through the
+  // result path, and lasts until every partition has sent that block. Each
+  // partition must then have shown a gap after a block.
+  task automatic test_mode_in_results(input int blocks);
+    for (int p = 0; p < 8; p++) begin
+      gaps[p] = 0;
+    end
+    fork
+      begin
+        while (!u_check.all_partitions_reached(blocks - 1)) begin
+          @(posedge clk);
+        end
+        @(posedge clk);
+        while (moved_first) begin
+          @(posedge clk);
+        end
+        @(negedge clk);
+        test_mode = 1'b1;
+        while (!u_check.all_partitions_reached(blocks)) begin
+          @(posedge clk);
+        end
+        repeat (4) @(negedge clk);
+        test_mode = 1'b0;
+      end
+    join_none
+  endtask
+
+  task automatic check_gaps();
+    for (int p = 0; p < 8; p++) begin
+      if (gaps[p] == 0) begin
+        fail($sformatf("test mode: no gap after a block of partition %0d", p));
+      end
+    end
+    $display("gaps after blocks in test mode %0d %0d %0d %0d %0d %0d %0d %0d", gaps[0], gaps[1], gaps[2], gaps[3],
+             gaps[4], gaps[5], gaps[6], gaps[7]);
   endtask
 
   // Symbol starts move 100 samples late at an occasion's first symbol, so
@@ -1891,7 +1912,7 @@ module prach_tb;
     if (case_name != "") begin
       load_case();
       stream_length = stream_words;
-      watchdog_cycle = longint'(stream_words) * 9 / 2 + 2_000_000;
+      watchdog_cycle = longint'(stream_words) * 9 / 2 + longint'(table_count) * 40 + 200_000;
     end else if (test_name != "ahb") begin
       fail($sformatf("test %s needs +case", test_name));
       finish_run();
@@ -1900,8 +1921,8 @@ module prach_tb;
     power_on();
     $display("FIGURE lanes %0d", lanes);
 
-    // four long transforms and their blocks may follow the last stream word
-    drain_cycles = 4 * (lanes == 1 ? 25617 : 13001) + 40000;
+    // the last repetition's four transforms and their blocks may follow the last stream word
+    drain_cycles = 4 * longest_transform() + 20000;
 
     case (test_name)
       "ahb": test_ahb();
@@ -1912,7 +1933,6 @@ module prach_tb;
       "refuse": test_refuse();
       "flush": test_flush();
       "late": test_late();
-      "gates": test_gates();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
