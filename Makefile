@@ -52,21 +52,14 @@ design:
 part-signoff: build/part/6_final.def
 	signoff run signoff/prach_part.toml --out build/signoff/prach_part -j 8
 
-# Both levels from their sources to GDS, each signed off in full (the top's
-# levels check reads the partition's run), the own checks of the routed
-# layouts and flat timing across the hierarchy; then the rounding ECO at both
-# levels in the same way, and the hand-off of all four.
+# The release run: both levels of the frozen design and of the ECO from
+# their sources to GDS, each signed off with the release bars (the top's
+# levels check reads its partition's run), the own checks of the routed
+# layouts, flat timing and the hand-off. The frozen and ECO chains run side by
+# side at 7 cores each, and build/release/times.csv gives each stage's time.
 SIGNOFF_JOBS ?= 13
 signoff:
-	$(MAKE) part-final part-views part-final-image
-	signoff run signoff/prach_part.toml -j $(SIGNOFF_JOBS) --record
-	$(MAKE) top-final top-final-image
-	signoff run signoff/prach_top.toml -j $(SIGNOFF_JOBS) --record
-	$(MAKE) checks checks-top flat-timing
-	$(MAKE) eco-src eco-layout eco-views eco-top
-	$(MAKE) eco-signoff
-	$(MAKE) checks-eco checks-top-eco eco-flat
-	$(MAKE) handoff
+	SIGNOFF_JOBS=7 THREADS=8 bash scripts/signoff_release.sh
 
 early: $(PART_RESULTS)/3_place.odb $(PART_PLACED_VIEW_FILES) build/top/synth/prach_top.v
 	signoff run signoff/prach_part.toml --early build/part/3_place.def

@@ -1,0 +1,85 @@
+#!/usr/bin/env bash
+# Release run: both levels of the frozen design and of the rounding ECO from
+# their sources to GDS, each signed off with the release bars, then the own
+# checks, flat timing and the hand-off. Stage times go to build/release.
+set -u
+cd "$(dirname "$0")/.."
+
+OUT=build/release
+JOBS=${SIGNOFF_JOBS:-7}
+FLOW_THREADS=${THREADS:-8}
+mkdir -p "$OUT"
+rm -f "$OUT"/*.rc "$OUT"/*.log "$OUT/times.csv"
+echo "stage,start,end,seconds,result" > "$OUT/times.csv"
+
+# STAGES
+# A stage runs once the stages it names have passed, and is skipped if any
+# of them failed. Each writes its log and its exit code under build/release.
+stage() {
+  local name=$1 needs=$2
+  shift 2
+  local need
+  for need in $needs; do
+    while [ ! -f "$OUT/$need.rc" ]; do
+      sleep 20
+    done
+    if [ "$(cat "$OUT/$need.rc")" != 0 ]; then
+      echo "skipped: $need failed" > "$OUT/$name.log"
+      echo "$name,,,,skipped" >> "$OUT/times.csv"
+      echo skip > "$OUT/$name.rc"
+      return
+    fi
+  done
+  local start end rc
+  start=$(date +%s)
+  "$@" > "$OUT/$name.log" 2>&1
+  rc=$?
+  end=$(date +%s)
+  echo "$name,$(date -u -d @"$start" +%FT%TZ),$(date -u -d @"$end" +%FT%TZ),$((end - start)),$rc" >> "$OUT/times.csv"
+  echo "$rc" > "$OUT/$name.rc"
+  echo "$(date -u +%TZ) $name: exit $rc after $((end - start)) s"
+}
+
+# A release run passes only with the verdict PASS under the release bars.
+release() {
+  local config=$1
+  local name
+  name=$(basename "$config" .toml)
+  signoff run "$config" --release -j "$JOBS" --out "build/signoff/$name" || return 1
+  python3 -c '
+import json, sys
+report = json.load(open(sys.argv[1]))
+sys.exit(0 if report["verdict"] == "PASS" and report["release"] is True else 1)' "build/signoff/$name/report.json"
+}
+
+# LAYOUTS
+# The flows run one after another at a pinned thread count, ahead of the
+# sign-off runs, so that no two of them share the cores.
+stage part-layout "" make part-final part-views part-final-image THREADS="$FLOW_THREADS"
+stage eco-layout "part-layout" make eco-src eco-layout eco-views eco-image THREADS="$FLOW_THREADS"
+stage top-layout "part-layout" make top-final top-final-image THREADS="$FLOW_THREADS"
+stage eco-top-layout "eco-layout top-layout" make eco-top THREADS="$FLOW_THREADS"
+
+# SIGN-OFF
+# The frozen and ECO chains run side by side, each top after its own
+# partition, since the top's levels check reads the partition's run.
+( stage part-signoff "top-layout eco-top-layout" release signoff/prach_part.toml
+  stage top-signoff "part-signoff" release signoff/prach_top.toml
+  stage checks "top-signoff" make checks checks-top flat-timing ) &
+( stage eco-part-signoff "top-layout eco-top-layout" release signoff/prach_part_eco.toml
+  stage eco-top-signoff "eco-part-signoff" release signoff/prach_top_eco.toml
+  stage eco-checks "eco-top-signoff" make checks-eco checks-top-eco eco-flat ) &
+wait
+
+# HAND-OFF
+stage handoff "checks eco-checks" make handoff
+
+failed=0
+for rc in "$OUT"/*.rc; do
+  if [ "$(cat "$rc")" != 0 ]; then
+    echo "not passed: $(basename "$rc" .rc) ($(cat "$rc"))"
+    failed=1
+  fi
+done
+cat "$OUT/times.csv"
+[ "$failed" -eq 0 ]
