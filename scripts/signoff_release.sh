@@ -14,17 +14,22 @@ echo "stage,start,end,seconds,result" > "$OUT/times.csv"
 
 # STAGES
 # A stage runs once the stages it names have passed, and is skipped if any
-# of them failed. Each writes its log and its exit code under build/release.
+# of them failed. A name that ends in ~ only has to have ended, so that a
+# top is still signed off, and its checks run, after a failed run below it.
+# Each stage writes its log and its exit code under build/release.
 stage() {
   local name=$1 needs=$2
   shift 2
   local need
   for need in $needs; do
-    while [ ! -f "$OUT/$need.rc" ]; do
+    local base=${need%"~"}
+    while [ ! -f "$OUT/$base.rc" ]; do
       sleep 20
     done
-    if [ "$(cat "$OUT/$need.rc")" != 0 ]; then
-      echo "skipped: $need failed" > "$OUT/$name.log"
+    local result
+    result=$(cat "$OUT/$base.rc")
+    if [ "$result" = skip ] || { [ "$need" = "$base" ] && [ "$result" != 0 ]; }; then
+      echo "skipped: $base did not pass" > "$OUT/$name.log"
       echo "$name,,,,skipped" >> "$OUT/times.csv"
       echo skip > "$OUT/$name.rc"
       return
@@ -64,15 +69,15 @@ stage eco-top-layout "eco-layout top-layout" make eco-top THREADS="$FLOW_THREADS
 # The frozen and ECO chains run side by side, each top after its own
 # partition, since the top's levels check reads the partition's run.
 ( stage part-signoff "top-layout eco-top-layout" release signoff/prach_part.toml
-  stage top-signoff "part-signoff" release signoff/prach_top.toml
-  stage checks "top-signoff" make checks checks-top flat-timing ) &
+  stage top-signoff "part-signoff~" release signoff/prach_top.toml
+  stage checks "top-signoff~" make checks checks-top flat-timing ) &
 ( stage eco-part-signoff "top-layout eco-top-layout" release signoff/prach_part_eco.toml
-  stage eco-top-signoff "eco-part-signoff" release signoff/prach_top_eco.toml
-  stage eco-checks "eco-top-signoff" make checks-eco checks-top-eco eco-flat ) &
+  stage eco-top-signoff "eco-part-signoff~" release signoff/prach_top_eco.toml
+  stage eco-checks "eco-top-signoff~" make checks-eco checks-top-eco eco-flat ) &
 wait
 
 # HAND-OFF
-stage handoff "checks eco-checks" make handoff
+stage handoff "checks~ eco-checks~" make handoff
 
 failed=0
 for rc in "$OUT"/*.rc; do
