@@ -345,11 +345,13 @@ size, SHA-256, the make target and step that made it, and its source.
    * - parasitics
      - ``DESIGN_slow.spef``, ``_typical.spef``, ``_fast.spef``, as the views
        were extracted
-     - ``DESIGN_slow.spef`` and the other corners, extracted from the
-       handed-off database, one session a corner
+     - ``DESIGN_slow.spef`` and the other corners, the sign-off run's own
+       extraction
    * - constraints
-     - ``DESIGN.func.sdc`` and ``DESIGN.shift.sdc``: the level's SDC with the
-       port budgets and the mode's case analysis on ``scan_en`` and
+     - ``DESIGN.func.sdc`` and ``DESIGN.shift.sdc``: the level's SDC in that
+       mode as sta read it on the handed-off netlist, parasitics and Liberty,
+       with every value literal (ps and fF), the port delays' reference
+       register named and the mode's case analysis on ``scan_en`` and
        ``test_mode``
      - the same from ``constraints/prach_top.sdc``
    * - flat timing
@@ -358,8 +360,65 @@ size, SHA-256, the make target and step that made it, and its source.
      - as for the partition
 
 ASAP7 has one set of extraction rules, so a design's three SPEF files differ
-little or not at all. The mode SDCs still source the sign-off tool's SDC
-procedures for the mean clock arrival, as the levels' SDCs do.
+little or not at all.
+
+Hand-off constraints
+^^^^^^^^^^^^^^^^^^^^
+
+The levels' SDCs count their port delays from the mean clock arrival at
+their registers, which the sign-off tool's SDC procedures find anew in each
+of its sessions. Chip integration has no such procedures, so the hand-off
+SDCs name the reference register instead. ``make handoff`` reads each
+level's SDC in sta at SS, TT and FF on the design's handed-off netlist, SPEF
+and Liberty, and takes the register clock pin whose clock arrival is nearest
+the mean at all three corners. Macros are left out of the mean, as in
+sign-off. The SS session then writes the SDC back with every value literal:
+clocks, the mode's case analysis, drivers, loads, derates, exceptions and the
+port delays with their reference pin. The first lines of each file name that
+pin with its arrival and the mean at each corner, and the pins that the
+sign-off run took at each of its own corners. The last line sets on-chip
+variation, which the early and late derates need. ``make handoff-sdc`` redoes
+only this step and the manifest on a hand-off already in place.
+
+Sign-off takes a register near the mean at each corner on its own, so the
+pins differ from corner to corner and from ours. Ours is within 0.6 ps of
+the mean at every corner, at both levels and for both clocks.
+
+The partition's port budgets are set in its SDC. The ``[[timing.port]]``
+entries of its sign-off configuration only bound them, so the hand-off SDC
+carries the delays that sign-off timed (604.2 ps in functional mode and
+2,000 ps in shift mode, 0 on the hold side).
+
+Plain timing of the hand-off
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make handoff-sta`` times each design in sta from its hand-off folder
+alone: the netlist, the SPEF, the mode SDC and the Liberty of the kit, the
+memories and, at the top, the partition's from the partition's hand-off
+folder. The kit's register libraries are the run-time copies that flat
+timing reads, without the clock gate's condition. Recovery and removal
+checks and clock-gating checks are turned on in each session, as sign-off
+does, since they are settings of the timer and not of the SDC. The target
+reports setup at SS and hold at FF in both modes and fails when a figure is
+more than 1.5 ps from the sign-off run's (``HANDOFF_TOLERANCE``), when the
+timer finds no object for a name in the SDC or the SPEF, and when the SDC
+sources a file or calls the sign-off procedures. ``make
+handoff-sta-selftest`` shows the last on
+``tests/cases/handoff/sources_signoff.sdc``.
+
+The partition's Liberty views were written from the router's extraction,
+which reads its setup about 7 ps worse than sign-off's and the top's clock
+arrival up to 28 ps earlier. The hand-off therefore carries each sign-off
+run's own SPEF files, so that the hand-off times as sign-off did.
+
+The tolerance is 1.5 ps. Sign-off takes its reference register anew at each
+corner of each run, while a hand-off SDC names one register for all
+corners, and at the top two registers near the mean can differ by about
+1 ps in late arrival. Its frozen and ECO tops show this: their worst setup
+was once the same path from ``res_ready`` with the same capture clock, 38.3
+ps against 39.4 ps, because the reference register arrived at 713.1 ps in
+one run and 712.0 ps in the other. The figures of the last hand-off are in
+the release run's record.
 
 Known limits
 ------------

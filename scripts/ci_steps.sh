@@ -86,6 +86,7 @@ step floorplan make check-floorplan
 # Each check on its bad case; the clock slew case reads the placed partition.
 step checks-selftest make checks-selftest
 step flat-selftest make flat-selftest
+step handoff-selftest make handoff-sta-selftest
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

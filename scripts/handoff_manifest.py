@@ -5,8 +5,10 @@ import hashlib
 import os
 import re
 import shutil
+import subprocess
 import sys
 import tomllib
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 LEDGER_FIELDS = ["file", "target", "step", "source", "note"]
@@ -42,18 +44,24 @@ def record(args, dest, step, source, note=""):
         fail(f"{dest} was not written or is empty")
     ledger = ledger_path(args.handoff, args.design)
     ledger.parent.mkdir(parents=True, exist_ok=True)
-    new = not ledger.exists()
-    with open(ledger, "a", newline="") as out:
+    name = os.path.relpath(dest, args.handoff)
+
+    # A file written again replaces its earlier entry.
+    entries = []
+    if ledger.exists():
+        with open(ledger, newline="") as stream:
+            entries = [entry for entry in csv.DictReader(stream, delimiter="\t") if entry["file"] != name]
+    entries.append({
+        "file": name,
+        "target": args.target,
+        "step": step,
+        "source": " ".join(relative(part) for part in source.split()),
+        "note": note,
+    })
+    with open(ledger, "w", newline="") as out:
         writer = csv.DictWriter(out, LEDGER_FIELDS, delimiter="\t")
-        if new:
-            writer.writeheader()
-        writer.writerow({
-            "file": os.path.relpath(dest, args.handoff),
-            "target": args.target,
-            "step": step,
-            "source": " ".join(relative(part) for part in source.split()),
-            "note": note,
-        })
+        writer.writeheader()
+        writer.writerows(entries)
 
 
 # COPY
@@ -79,6 +87,13 @@ def made(args):
 
 
 # MODE SDC
+SIGNOFF_WORDS = re.compile(r"^\s*source\b|at_mean_arrival|mean_clock_arrival|/opt/signoff", re.MULTILINE)
+BUDGET = re.compile(r"^(set_input_delay|set_output_delay|set_driving_cell|set_load) (.*) \[get_ports \{([^{}]+)\}\]$")
+BANNER = re.compile(r"^#{20,}\n# (.*)\n#{20,}\n", re.MULTILINE)
+CASE = re.compile(r"^set_case_analysis ([01]) \[get_ports \{(\S+)\}\]$", re.MULTILINE)
+REFERENCE = re.compile(r"-clock \[get_clocks \{(\S+)\}\].* -reference_pin \[get_pins \{([^}]+)\}\]")
+
+
 def parse_holds(text):
     holds = {}
     for item in text.split():
@@ -89,7 +104,7 @@ def parse_holds(text):
     return holds
 
 
-def mode_sdc(args):
+def mode_config(args):
     for path in (args.config, args.sdc):
         if not Path(path).is_file():
             fail(f"missing input {path} for {args.design}")
@@ -115,30 +130,158 @@ def mode_sdc(args):
                 if holds.get(port) != value:
                     fail(f"{args.config} holds {port} at {value} in the inserted logic, "
                          f"but mode {args.mode} holds it at {holds.get(port, 'nothing')}")
+    return holds
 
+
+# The level's SDC with its mode fixed and without the sign-off tool's SDC
+# procedures, whose at_mean_arrival scripts/handoff_sdc.tcl defines in its own
+# way.
+def level_copy(args, work):
     text = Path(args.sdc).read_text()
     found = len(MODE_SELECT.findall(text))
     if found != 1:
         fail(f"{args.sdc} selects its mode {found} times where once is expected")
     text = MODE_SELECT.sub(f"set mode {args.mode}\n", text)
+    text = re.sub(r"^source /opt/signoff/sdc\.tcl\n", "", text, flags=re.MULTILINE)
+    if re.search(r"^\s*source\b", text, re.MULTILINE):
+        fail(f"{args.sdc} sources a file other than the sign-off tool's SDC procedures")
+    copy = work / "level.sdc"
+    copy.write_text(text)
+    return copy
 
-    inputs = len(re.findall(r"^\s*set_input_delay\b", text, re.MULTILINE))
-    outputs = len(re.findall(r"^\s*set_output_delay\b", text, re.MULTILINE))
+
+def run_corner(args, work, level, corner, final, others):
+    name, spef, libs, macros = corner
+    env = dict(os.environ,
+               HANDOFF_WORK=str(work), HANDOFF_CORNER=name, HANDOFF_LIBS=libs,
+               HANDOFF_MACRO_LIBS=macros, HANDOFF_NETLIST=args.netlist,
+               HANDOFF_TOP=args.top, HANDOFF_SPEF=spef, HANDOFF_SDC=str(level))
+    if final:
+        env["HANDOFF_OUT"] = str(work / "resolved.sdc")
+        env["HANDOFF_OTHER_CORNERS"] = " ".join(others)
+    log = work / f"{name}.log"
+    with open(log, "w") as stream:
+        status = subprocess.run(args.sta.split() + ["-no_splash", "-exit", args.script],
+                                env=env, stdout=stream, stderr=subprocess.STDOUT).returncode
+    if status:
+        tail = "".join(log.read_text().splitlines(keepends=True)[-10:])
+        fail(f"{args.design} {args.mode} {name}: sta stopped with {status}, see {log}\n{tail}")
+
+
+def signoff_pins(run, mode, corners):
+    found = {}
+    for corner in corners:
+        path = Path(run) / "timing" / mode / corner / "effective.sdc"
+        if not path.is_file():
+            fail(f"missing {path}")
+        for clock, pin in sorted(set(REFERENCE.findall(path.read_text()))):
+            found.setdefault(clock, []).append(f"{pin} at {corner}")
+    return found
+
+
+def compact(text):
+    lines = []
+    groups = {}
+    for line in text.splitlines():
+        match = BUDGET.match(line)
+        if not match:
+            lines.append(line)
+            continue
+        key = f"{match.group(1)} {match.group(2)}"
+        if key not in groups:
+            groups[key] = []
+            lines.append(key)
+        groups[key].append(match.group(3))
+    out = []
+    for line in lines:
+        if line not in groups:
+            out.append(line)
+            continue
+        names = groups[line]
+        if len(names) == 1:
+            out.append(f"{line} [get_ports {{{names[0]}}}]")
+            continue
+        out.append(f"{line} [get_ports {{")
+        row = " "
+        for name in names:
+            if len(row) + len(name) > 100:
+                out.append(row)
+                row = " "
+            row += f" {name}"
+        out.append(row + "}]")
+    return "\n".join(out)
+
+
+def mode_sdc(args):
+    holds = mode_config(args)
+    work = Path(args.handoff) / ".work" / "sdc" / f"{args.design}.{args.mode}"
+    shutil.rmtree(work, ignore_errors=True)
+    work.mkdir(parents=True)
+    level = level_copy(args, work)
+
+    # Every corner but the first writes its clock arrivals, --threads sessions at a time;
+    # the first then picks the reference pins and writes the SDC.
+    corners = args.corner
+    others = [corner[0] for corner in corners[1:]]
+    with ThreadPoolExecutor(max_workers=max(1, args.threads)) as pool:
+        for job in [pool.submit(run_corner, args, work, level, corner, False, others) for corner in corners[1:]]:
+            job.result()
+    run_corner(args, work, level, corners[0], True, others)
+
+    text = (work / "resolved.sdc").read_text()
+    if SIGNOFF_WORDS.search(text):
+        fail(f"{work / 'resolved.sdc'} still names the sign-off tool's SDC procedures")
+    cases = {port: int(value) for value, port in CASE.findall(text)}
+    if cases != holds:
+        fail(f"{args.sdc} in mode {args.mode} sets case analysis {cases}, where the hand-off holds {holds}")
+    inputs = len(re.findall(r"^set_input_delay\b", text, re.MULTILINE))
+    outputs = len(re.findall(r"^set_output_delay\b", text, re.MULTILINE))
     if not inputs or not outputs:
         fail(f"{args.sdc} sets no port budgets ({inputs} input, {outputs} output delays)")
 
-    lines = [f"# Mode {args.mode} of {args.sdc}", text.rstrip("\n"), "", "# MODE HOLDS"]
-    lines += [f"set_case_analysis {value} [get_ports {port}]" for port, value in holds.items()]
+    text = re.sub(r"^current_design .*\n", "", BANNER.sub(lambda match: f"\n# {match.group(1).upper()}\n", text),
+                  flags=re.MULTILINE)
+    text = re.sub(r"\n# CREATED BY WRITE_SDC\n", "", text)
+    text = re.sub(r"\n# [A-Z ]+\n+$", "\n", text.rstrip("\n") + "\n")
+
+    names = [corner[0] for corner in corners]
+    listed = f"{', '.join(names[:-1])} and {names[-1]}" if len(names) > 1 else names[0]
+    header = [
+        f"# Mode {args.mode} of {args.design} from {args.sdc}, in ps and fF",
+        f"# Values resolved in sta on this hand-off's netlist, Liberty and parasitics at {listed}",
+    ]
+    references = {}
+    for path in sorted(work.glob("*.pin")):
+        pin, *times = path.read_text().strip().split("\t")
+        references[path.stem] = pin
+        arrivals = [f"{float(at):.2f} at {corner} (mean {float(mean):.2f})"
+                    for corner, at, mean in (time.split() for time in times)]
+        arrivals = f"{', '.join(arrivals[:-1])} and {arrivals[-1]}" if len(arrivals) > 1 else arrivals[0]
+        header.append(f"# Port delays on {path.stem} count from {pin}, whose clock arrives at {arrivals}")
+    if args.signoff_run:
+        for clock, pins in signoff_pins(args.signoff_run, args.mode, names).items():
+            pins = f"{', '.join(pins[:-1])} and {pins[-1]}" if len(pins) > 1 else pins[0]
+            header.append(f"# Sign-off run {relative(args.signoff_run)} counted those on {clock} from {pins}")
+    missing = [clock for clock in re.findall(r"^create_clock -name (\S+)", text, re.MULTILINE) if clock not in references]
+    if missing and "-reference_pin" in text:
+        fail(f"no reference pin recorded for {', '.join(missing)}")
+
+    analysis = [
+        "",
+        "# ANALYSIS",
+        "# The early and late derates hold only under on-chip variation, which sign-off times.",
+        "set_operating_conditions -analysis_type on_chip_variation",
+    ]
+    body = compact(text.strip("\n"))
     Path(args.dest).parent.mkdir(parents=True, exist_ok=True)
-    Path(args.dest).write_text("\n".join(lines) + "\n")
+    Path(args.dest).write_text("\n".join(header) + "\n\n" + body + "\n" + "\n".join(analysis) + "\n")
 
     held = ", ".join(f"{port}={value}" for port, value in holds.items())
-    note = (f"mode {args.mode}: {held}; port budgets carried in this SDC "
-            f"({inputs} set_input_delay and {outputs} set_output_delay lines)")
-    if "at_mean_arrival" in text:
-        note += ", counted from the mean clock arrival by at_mean_arrival of /opt/signoff/sdc.tcl"
-    record(args, args.dest, f"mode SDC ({args.config})", args.sdc, note)
-    print(f"{os.path.relpath(args.dest, args.handoff)} <- {args.sdc}, {held}")
+    note = (f"mode {args.mode}: {held}; {inputs} input and {outputs} output delays (a port and side each), "
+            f"counted from {', '.join(references.values()) or 'the clock edge'}")
+    sources = [args.sdc, args.config, args.netlist] + [corner[1] for corner in corners]
+    record(args, args.dest, "mode SDC resolved in sta (scripts/handoff_sdc.tcl)", " ".join(sources), note)
+    print(f"{os.path.relpath(args.dest, args.handoff)} <- {args.sdc}, {held}, {note.split('; ')[1]}")
 
 
 # MANIFEST
@@ -228,6 +371,14 @@ def main():
     command.add_argument("--config", required=True)
     command.add_argument("--mode", required=True)
     command.add_argument("--hold", required=True)
+    command.add_argument("--netlist", required=True)
+    command.add_argument("--top", required=True)
+    command.add_argument("--corner", nargs=4, action="append", required=True,
+                         metavar=("NAME", "SPEF", "LIBS", "MACRO_LIBS"))
+    command.add_argument("--signoff-run")
+    command.add_argument("--sta", default="sta")
+    command.add_argument("--script", default="scripts/handoff_sdc.tcl")
+    command.add_argument("--threads", type=int, default=2)
     command.add_argument("sdc")
     command.add_argument("dest")
     command.set_defaults(run=mode_sdc)
