@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Release run: both levels of the frozen design and of the rounding ECO from
 # their sources to GDS, each signed off with the release bars, then the own
-# checks, flat timing and the hand-off. Stage times go to build/release.
+# checks, flat timing and the hand-off with its plain timing check. Stage
+# times go to build/release.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -77,7 +78,7 @@ stage eco-top-layout "eco-layout top-layout" make eco-top THREADS="$FLOW_THREADS
 wait
 
 # HAND-OFF
-stage handoff "checks~ eco-checks~" make handoff
+stage handoff "checks~ eco-checks~" make handoff handoff-sta
 
 failed=0
 for rc in "$OUT"/*.rc; do
