@@ -394,6 +394,9 @@ Records
 - ``top-eco-1.rst``: the top with the ECO partition, the slew miss that
   called for its own ECO stage, its full sign-off (SIGNOFF PASS) and flat
   timing with the ECO partition (FLAT PASS).
+- ``bench-time.rst``: where the bench's cycles go, the gates run folded
+  into the flush run, time-outs that follow the case, and the faults that
+  the changed runs still catch.
 - ``top-slew-1.rst``: the test nets that the flow's timer held constant,
   their repair at global route, and the ECO top's upsizing that it makes
   unnecessary.

@@ -49,7 +49,7 @@ empty the ECO changes nothing that the figure measures.
 | scan | every chain shifts | 8 partition chains and 16 top chains (through all 64 partition chains) shift a flush and a pattern | the same, with the four round registers on chain 5 (1,054 flops) | `make check-scan check-scan-top`, `make checks-eco checks-top-eco` |
 | reset from an unknown state | no control output unknown | none at either level, RTL and routed partition netlist | none, patched RTL and ECO netlist | `make check-reset`, `make checks-eco` |
 | coverage | 90% of lines and branches | partition 99.4% lines, 98.5% branches; top 98.7% lines, 97.6% branches | the same | sign-off coverage, in CI |
-| mutants | 85% over all modules | partition 27 of 30, top 26 of 30 (25 before the bench's gates run) | partition 27 of 30, top 26 of 30 | sign-off mutants, in CI |
+| mutants | 85% over all modules | partition 27 of 30, top 26 of 30 (25 before the bench's test-mode check, now in the flush run) | partition 27 of 30, top 26 of 30 | sign-off mutants, in CI |
 | bins against an exact DFT | | -35 to -42 dB peak error | | `model/float_ref.py` |
 
 Figures of the frozen design come from the partition's layout built from
@@ -124,9 +124,11 @@ Open:
   four change nothing that any input of the interface shows: capture's fill
   count reset, capture's word assembly reset, the stage-1 accumulator's reset
   address and the history memory's inverted write clock;
-- the bench's nine runs take 170 to 190 s, far over the sign-off tool's
-  40 s advice, so gate-level simulation and mutants fill most of each full
-  run, and CI takes about 50 minutes instead of the 20 aimed at;
+- the bench's eight runs take 175 to 190 s, far over the sign-off tool's
+  40 s advice, because nearly all of each run is the stream that its case
+  needs (`runs/bench-time.rst`), so gate-level simulation and mutants fill
+  most of each full run, and CI takes about 50 minutes instead of the 20
+  aimed at;
 - where a window opens while the previous one is still open (a symbol
   start marked late), the specification now drops the previous window's
   unfinished repetitions, each with a dropped descriptor and the drop flag.
