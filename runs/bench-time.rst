@@ -171,8 +171,14 @@ while other jobs loaded the machine, which printed 190 s for the top and
 176 s for the partition. Wall time at RTL moved by up to a third between
 runs of the same cycles (drop 22.6 s before, 34.3 s after), so the cycle
 counts are the measure here. The final netlist column gives the seed 1
-start of the last full sign-offs, and the after figures of gate-level
-simulation come with the next one.
+start of the last full sign-offs.
+
+In the release run (``release-1.rst``), where two sign-offs ran side by
+side at ``-j 7`` each, the partition's final-netlist runs from seed 1 took
+4.3 s (ahb), 993 s (drop), 424 s (errors), 372 s (flush), 2,133 s (fmt3),
+248 s (late), 614 s (refuse) and 2,198 s (workload), 6,987 s in all,
+against 4,583 s at ``-j 8`` alone before. The cycles are the same, so the
+difference is the load on the machine.
 
 The front checks of the top with this bench, in
 ``build/benchcut/top_front``:
