@@ -10,27 +10,28 @@ register file, the occasion sequencer, the chirp and filter tables (two
 2048x39 macros, broadcast to all partitions in lockstep) and the result
 stream to the fronthaul framer.
 
-![The routed top: eight partitions in mirrored pairs beside the spine, with the table macros in the middle of the spine](runs/top-route-4.png)
+![The routed top: eight partitions in mirrored pairs beside the spine, with the table macros in the middle of the spine](runs/release-1-top.png)
 
-The picture is the routed top (run top-route-4), with the partitions drawn as
-their abstracts. The routed partition is in `runs/part-route-3.png`.
+The picture is the routed top of the release run (release-1), with the
+partitions drawn as their abstracts. The routed partition is in `runs/part-route-3.png`.
 
 ## Targets and results
 
 The frozen design is the one signed off before the late change of the
 scaler's rounding. The ECO column is that change, made on the frozen
-routed layouts (records eco-2 and top-eco-1). Where the ECO column is
-empty the ECO changes nothing that the figure measures.
+routed partition (record eco-2); the ECO top is the frozen top's layout with
+the ECO partition. Where the ECO column is empty the ECO changes nothing
+that the figure measures.
 
 | target | limit | frozen | ECO | run or check |
 |---|---|---|---|---|
 | setup at SS, placed, partition | WNS no worse than -45 ps (5%) | -35.7 ps | | part-route-3, placement |
-| setup and hold, routed partition, extracted | 0 ps | setup +22.4 ps at SS, hold +9.2 ps at FF | setup +37.0 ps, hold +9.2 ps | full sign-offs at 0f3bd55 and 31882f5 (estimates: typical-only memory views) |
-| setup and hold, routed top, extracted | 0 ps | setup +38.3 ps at SS, hold +3.5 ps at FF | setup +39.4 ps, hold +4.6 ps | full sign-offs at 107e2d0 (release run) and d592e25 (estimates) |
-| flat timing across both levels | 0 ps | setup +22.0 ps, hold +6.4 ps functional and +0.4 ps in shift mode | setup +36.2 ps, hold +6.4 ps functional and +0.9 ps in shift mode | flat-5 and top-eco-1, `make flat-timing` and `make eco-flat`, both modes, SS and FF, all eight copies in both orientations |
+| setup and hold, routed partition, extracted | 0 ps | setup +22.4 ps at SS, hold +9.2 ps at FF | setup +37.0 ps, hold +9.2 ps | release-1, `--release` at d883087 (estimates: typical-only memory views) |
+| setup and hold, routed top, extracted | 0 ps | setup +46.9 ps at SS, hold +8.1 ps at FF | not signed off on this top (+39.4 and +4.6 ps at d592e25 on the earlier top) | release-1, `--release` at d883087 (estimates) |
+| flat timing across both levels | 0 ps | setup +22.0 ps, hold +6.3 ps in both modes | setup +36.2 ps, hold +5.6 ps in both modes | release-1, `make flat-timing` and the same with the ECO partition, both modes, SS and FF, all eight copies in both orientations |
 | scaler-to-write slack (DR-8) | 200 ps | +622.4 ps at placement, +603.1 ps at sign-off | +600.9 ps at sign-off | part-route-3, eco-2 |
 | scaler mean error over the workload | 1/256 LSB (ECO) | -0.3998 LSB, truncating (model) | -0.00018 LSB over 7,851,904 values, rounding half to even (bench, both levels; model -0.00018) | model test, sign-off goals of both ECO configurations |
-| ECO cells added | 600 at most (own bound) | | 512 added, 205 removed, 45 resized, 8 moved; top: 1 resized | sign-off frozen checks |
+| ECO cells added | 600 at most (own bound) | | 512 added, 205 removed, 45 resized, 8 moved; none at the top | sign-off frozen check, release-1 |
 | 839-point DFT, cycles x lanes | 30,000 | 26,451 x 1 | 26,451 x 1 | bench, workload run |
 | 139-point DFT, cycles x lanes | 6,400 | 5,615 x 1 | 5,615 x 1 | bench, workload run |
 | four short transforms in a symbol | 36,864 cycles | 22,585 | 22,585 | bench, workload run |
@@ -40,29 +41,27 @@ empty the ECO changes nothing that the figure measures.
 | top cells | 27,540 planned (the plan's first estimate was 15,000) | 27,540 | | synthesis, `make cell-counts` by unit |
 | partition utilization | 52% | 53.2% placed, 53.7% routed | 53.8% routed | `make check-utilization`, `make checks-eco` |
 | hold buffers | | 1,485 partition, 4,307 top (were 6,462 and 13,366) | 3 more in the partition | hold-1, eco-2 |
-| SLVT share | 28% at most | 7.6% partition, 8.4% top | 7.8% partition, 8.4% top | `make check-vt check-vt-top`, `make checks-eco checks-top-eco` |
-| static drop, partition | 1.0% | 0.50% VDD, 0.50% VSS | 0.50% | full sign-offs (estimates) |
-| static drop, top | 2.0% | 1.65% VDD, 1.59% VSS, with each partition's 49.58 mW | 1.65%, with each partition's 49.65 mW | full sign-offs (estimates) |
+| SLVT share | 28% at most | 7.6% partition, 9.0% top | 7.8% partition, 9.0% top | `make check-vt check-vt-top`, `make checks-eco checks-top-eco`, release-1 |
+| static drop, partition | 1.0% | 0.50% VDD, 0.50% VSS | 0.50% | release-1 (estimates) |
+| static drop, top | 2.0% | 1.65%, with each partition's 49.58 mW | not signed off on this top (1.65% at d592e25) | release-1 (estimates) |
 | channels between stacked partitions | 10 um | 9.86 um | | top placement report |
 | partition ports | east edge only | all on the east edge | kept (sign-off frozen: pins, pin order) | floorplan check |
 | reserved M6 tracks | every third track free | 1,273 tracks, no partition wire or via on them | as frozen | `make check-m6`, `make checks-eco` |
 | scan | every chain shifts | 8 partition chains and 16 top chains (through all 64 partition chains) shift a flush and a pattern | the same, with the four round registers on chain 5 (1,054 flops) | `make check-scan check-scan-top`, `make checks-eco checks-top-eco` |
 | reset from an unknown state | no control output unknown | none at either level, RTL and routed partition netlist | none, patched RTL and ECO netlist | `make check-reset`, `make checks-eco` |
 | coverage | 90% of lines and branches | partition 99.4% lines, 98.5% branches; top 98.7% lines, 97.6% branches | the same | sign-off coverage, in CI |
-| mutants | 85% over all modules | partition 27 of 30, top 26 of 30 (25 before the bench's test-mode check, now in the flush run) | partition 27 of 30, top 26 of 30 | sign-off mutants, in CI |
+| mutants | 85% over all modules | partition 27 of 30, top 26 of 30 (25 before the bench's test-mode check, now in the flush run) | partition 27 of 30, top 26 of 30 (d592e25) | release-1, sign-off mutants, in CI |
 | bins against an exact DFT | | -35 to -42 dB peak error | | `model/float_ref.py` |
 
-Figures of the frozen design come from the partition's layout built from
-the RTL of commit aa925c7 with the flows of commit 331710b, signed off in
-full at commit 0f3bd55, the top's layout built on it and signed off in full
-at commit 259f3d8 (and again, with the bench's gates run, at commit
-107e2d0, with `--release`), flat timing on those runs, and the own checks on those
-layouts. Figures of the ECO come from the ECO partition signed off in full
-at commit 31882f5 (layout from the netlist stage of commit ee6c388), the
-ECO top signed off in full at commit d592e25, flat timing on those two
-runs, and `make checks-eco checks-top-eco` on those layouts. Each run is
-recorded in `runs/`, with excerpts of the sign-off reports in
-`runs/excerpts/`. Timing and power figures that include the memories rest
+Figures come from the release run (record release-1), where the run column
+names no other: `make signoff` from
+a clean checkout of commit d883087, in which both partitions and the frozen
+top were signed off with `--release`, with flat timing, the own checks and
+the hand-off on those runs. The ECO top, whose layout is the frozen top's
+with the ECO partition, was not signed off in that run for lack of time;
+its last sign-off (d592e25) was on the earlier top of top-route-4. The
+frozen top's layout is that of top-slew-1. Each run is recorded in `runs/`,
+with excerpts of the sign-off reports in `runs/excerpts/`. Timing and power figures that include the memories rest
 on their single, typical view (with a 10% derate) and are estimates, and so
 are the drop figures: the memories count what their Liberty states, 3.1 mW
 a bank and 6.1 mW a history file, against the 3.0 and 1.5 mW of the plan,
@@ -95,31 +94,32 @@ Closed: the specification and interface, the design review table, the
 bit-accurate reference model with the scaler's rounding as a setting, the
 full RTL of both levels at full size (one lane, chosen to come nearest the
 first estimate of cells), the self-checking bench, constraints by mode,
-both levels placed and routed to GDS, the frozen partition signed off in
-full (SIGNOFF PASS), the frozen top signed off in full (SIGNOFF PASS, and its release run passes),
-the ECO partition and the ECO top signed off in full (SIGNOFF PASS each,
-with the scaler's mean error and the ECO's size as goals and `[frozen]`
-against the frozen layouts), flat timing across both levels for the frozen
-design and for the ECO (FLAT PASS each, both modes, SS and FF, both
-orientations), the hand-off (`make handoff`: both levels, frozen and ECO,
-with a manifest), coverage and mutants in CI, hold buffers cut at their
-cause (the chains threaded along the clock tree, margins from the measured
-loss), the cell count by unit, and the project's own checks (scan shift,
-four-state reset, Vt mix, utilization, clock slew, M6 tracks, broadcast
-latency) on the frozen and the ECO layouts, each check shown to fail on a
-bad input.
+both levels placed and routed to GDS, the release run (`make signoff` from
+a clean checkout, record release-1) in which the frozen partition, the ECO
+partition and the frozen top pass sign-off with the release bars
+(SIGNOFF PASS, with the scaler's mean error and the ECO's size as goals and
+`[frozen]` against the frozen partition), flat timing across both levels for
+the frozen design and for the ECO (FLAT PASS each, both modes, SS and FF,
+both orientations), the own checks on every layout of that run, the
+hand-off (`make handoff`, with resolved SDCs and the sign-off runs'
+parasitics, timed again in plain sta by `make handoff-sta`), coverage and
+mutants in CI, hold buffers cut at their cause (the chains threaded along
+the clock tree, margins from the measured loss), the test nets' slew
+repaired in the top's flow (top-slew-1), the cell count by unit, and the
+project's own checks (scan shift, four-state reset, Vt mix, utilization,
+clock slew, M6 tracks, broadcast latency), each shown to fail on a bad
+input.
 
 Open:
 
-- release 1.0: `signoff run --release` passed on the frozen top (commit
-  107e2d0). A release run of the ECO top was started at commit fce84e7 and
-  stopped unfinished for lack of time, and the frozen and the ECO partition
-  passed their full sign-offs (SIGNOFF PASS) but have had no release run,
-  since each is a whole sign-off of 80 to 90 minutes and the runs go one at
-  a time. Release 1.0 is therefore not declared;
-- the hold margins at the top are thin: +3.5 ps at FF in the frozen top's
-  sign-off (+4.6 ps with the ECO), and +0.4 ps (+0.9 ps) flat on the AHB
-  reset input in shift mode;
+- release 1.0 is not declared. The release run of the ECO top has not run:
+  in release-1 the two partitions took 153 minutes side by side, and the
+  ECO top would have ended after the session. Its layout is the frozen
+  top's, byte for byte, with the ECO partition, and flat timing with the
+  ECO partition passes. The whole `make signoff` needs about five hours;
+- the ECO designs have no hand-off from the release run, since the ECO
+  top was not signed off in it. The frozen designs' hand-off passes its
+  plain timing check within 0.5 ps of sign-off;
 - four mutants survive at the top and three in the partition. The top's
   four change nothing that any input of the interface shows: capture's fill
   count reset, capture's word assembly reset, the stage-1 accumulator's reset
@@ -147,23 +147,22 @@ Open:
   unit bench, not by a run at the top. From the ports it needs a format
   write timed into the few cycles between the sequencer's decision and the
   partitions' `OCC_START`, which a bench trial showed but the model cannot
-  place (`doc/integration.rst`);
-- the ECO's layout stages repeat a few lines (locking cells around
-  legalization) in three scripts.
+  place (`doc/integration.rst`).
 
-Sign-off excerpts: the frozen partition in `runs/excerpts/part-signoff-3.txt`,
-the frozen top in `runs/excerpts/top-signoff-5.txt`, the ECO partition in
-`runs/excerpts/eco-part-signoff-2.txt` and the ECO top in
-`runs/excerpts/eco-top-signoff-1.txt` (records `runs/part-route-3.rst`,
-`runs/top-route-4.rst`, `runs/flat-5.rst`, `runs/eco-2.rst`,
-`runs/top-eco-1.rst`, `runs/hold-1.rst` and `runs/capture-pool.rst`).
+Sign-off excerpts of the release run: `runs/excerpts/part-release-1.txt`,
+`runs/excerpts/eco-part-release-1.txt` and `runs/excerpts/top-release-1.txt`
+(record `runs/release-1.rst`). Earlier runs: the ECO top in
+`runs/excerpts/eco-top-signoff-1.txt`, and the records `runs/part-route-3.rst`,
+`runs/top-route-4.rst`, `runs/top-slew-1.rst`, `runs/flat-5.rst`,
+`runs/eco-2.rst`, `runs/top-eco-1.rst`, `runs/hold-1.rst`,
+`runs/capture-pool.rst` and `runs/bench-time.rst`.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make test` | the test command that CI runs: model and unit benches, sign-off front checks with coverage and mutants at both levels, the partition through placement, equivalence, early sign-off at both levels, the floorplan and scan check, and the self-tests of the own checks (47 minutes from a clean checkout of commit f924b9b, 37 of them in the front checks of the two levels side by side; the ECO's source copy and unit benches have since added about 3 minutes) |
-| `make signoff` | both levels from a clean checkout to GDS, the full sign-off of each, the own checks of the routed layouts and flat timing; then the rounding ECO at both levels, their sign-off, own checks and flat timing, and the hand-off |
+| `make test` | the test command that CI runs: model and unit benches, the ECO's source copy and unit benches, sign-off front checks with coverage and mutants at both levels, the partition through placement, equivalence, early sign-off at both levels, the floorplan and scan check, and the self-tests of the own checks and of the hand-off's timing check (about 50 minutes: 3,032 s in CI at the last landing, most of it in the front checks of the two levels side by side) |
+| `make signoff` | the release run: the four layouts from a clean checkout, then the frozen and ECO chains side by side at 7 cores each, every configuration signed off with `--release` (each top after its partition), the own checks, flat timing, the hand-off and its plain timing check; stage times in `build/release/times.csv` (release-1: layouts 9 minutes, each partition 153 minutes side by side, a top about 80 minutes alone at 14 cores) |
 | `make part-final part-views` | the partition to GDS and its views |
 | `make top-final` | the top to GDS, with the partitions merged |
 | `make part-signoff` | the partition's whole sign-off |
@@ -175,7 +174,7 @@ the frozen top in `runs/excerpts/top-signoff-5.txt`, the ECO partition in
 | `make eco-views eco-top` | the ECO partition's views, and the top's ECO stage on the frozen routed top with the ECO partition |
 | `make checks-eco checks-top-eco eco-flat` | the own checks on both ECO layouts, and flat timing from the two ECO sign-off runs |
 | `make eco-signoff` | the sign-off of the ECO partition and the ECO top (`signoff/prach_part_eco.toml`, `signoff/prach_top_eco.toml`) |
-| `make handoff` | the four designs (frozen and ECO, partition and top) into `build/handoff`, with views, parasitics per corner, SDC by mode, flat timing reports and a manifest |
+| `make handoff handoff-sta` | the four designs (frozen and ECO, partition and top) into `build/handoff`, with views, the sign-off runs' parasitics per corner, resolved SDC by mode, flat timing reports and a manifest; then each design timed from its hand-off alone in plain sta against its sign-off run |
 | `python3 scripts/gen_vectors.py` | the bench cases from the reference model |
 
 | folder | contents |
