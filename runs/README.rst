@@ -394,6 +394,9 @@ Records
 - ``top-eco-1.rst``: the top with the ECO partition, the slew miss that
   called for its own ECO stage, its full sign-off (SIGNOFF PASS) and flat
   timing with the ECO partition (FLAT PASS).
+- ``release-1.rst``: ``make signoff`` from a clean checkout, the release
+  runs of both partitions and the frozen top (SIGNOFF PASS each), flat
+  timing, the own checks and the frozen hand-off, and what did not fit.
 - ``bench-time.rst``: where the bench's cycles go, the gates run folded
   into the flush run, time-outs that follow the case, and the faults that
   the changed runs still catch.
