@@ -471,9 +471,9 @@ Known limits
   refused. Every antenna ends owing one repetition,
   which the owed count takes from the next occasion, and each such cut
   leaves the pool one page per antenna smaller.
-- Hold at the top is thin, +3.5 ps at FF in its sign-off (top-route-4) and
-  +0.4 ps flat on ``hresetn`` in shift mode (flat-5). With the ECO they are
-  +4.6 ps and +0.9 ps (top-eco-1).
+- Hold at the top is +8.1 ps at FF in its release sign-off and +6.3 ps
+  flat in both modes (+5.6 ps with the ECO partition), on ``res_ready``
+  into the north result slice (release-1).
 - Four mutants survive at the top (26 of 30 caught). None changes anything
   that an input of the interface shows at the ports.
 - Tables must be written while ``CTRL[0]`` is clear. A table write during
