@@ -471,6 +471,67 @@ Known limits
   refused. Every antenna ends owing one repetition,
   which the owed count takes from the next occasion, and each such cut
   leaves the pool one page per antenna smaller.
+
+  Recovery. We repeated the trial on the RTL with the stream run on into
+  slot 1: once every block of slot 0 had left, ``CTRL[0]`` was cleared
+  (stream sample 16,000), the stream skipped to 300 samples before slot 1,
+  ``CTRL[0]`` was set again with a commit, and slot 1's first occasion
+  (o2, A1 at symbol 2) was sent whole. This and the run below were trials
+  on a copy of the bench that prints every header and each partition's
+  pool; they are not among the bench's runs, which hold no case of
+  overlapping windows. Every partition gave the same figures:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - point
+       - pages free
+       - owed per antenna
+       - flags
+     * - at the clear
+       - 60
+       - 1, 1, 1, 1
+       - overrun
+     * - after the flush and the new enable
+       - 60
+       - 0, 0, 0, 0
+       - overrun
+     * - at the end of the run
+       - 60
+       - 0, 0, 0, 0
+       - overrun (read from ``PART_STS``)
+
+  The flush brings commands and repetitions back in step: each partition
+  sent o2r0 and o2r1 on all four antennas (8 blocks), equal bit for bit to
+  the model's blocks of that occasion except the header's overrun bit,
+  which stays set in ``PART_STS`` and in the headers until software clears
+  it. The flush does not return the lost pages: the pool stays at 60 of 64
+  pages per partition. Format 3 with one lane holds 56 pages and needs the
+  other 8 as its margin, so after such a cut a format 3 occasion can drop
+  repetitions (not run).
+
+  A core reset returns them. In a second run the same flush was followed by
+  a core reset of the minimum length, then software cleared
+  ``STATUS.CORE_RESET`` and ``PART_STS``, repeated every configuration
+  write and committed with ``CTRL[0]`` set. Every partition had 64 pages
+  free and owed nothing after the reset and at the end, and slot 1's
+  occasion sent its 8 blocks with no flag set, equal bit for bit to the
+  model's, and ``PART_STS`` read 0 at the end. What the reset loses: the occasion count, which starts again at
+  0 (the headers of slot 1's occasion read o0, not o2); the core's
+  settings, which software writes again from the register file; the status
+  flags; and every repetition and block still in the core (none in this
+  run, since the reset came after the last block had left). The tables are
+  kept. The stream ran on through the reset, and every partition set the
+  sequence flag as it came out of reset, so software clears ``PART_STS``
+  after the reset, as above.
+
+  The blocks of occasion 1 in slot 0 that the RTL sends (o1r0 on antennas 1
+  to 3, o1r1 on all four) are not the model's blocks of those repetitions:
+  the exponents agree, but their bins differ from the model's by a
+  relative error of 0.87 (normalized correlation 0.62) on each block, so
+  they do not hold the samples that the model takes for those repetitions.
+  Only slot 0's o0r0 blocks, and every block after the flush, equal the
+  model's.
 - Hold at the top is +8.1 ps at FF in its release sign-off and +6.3 ps
   flat in both modes (+5.6 ps with the ECO partition), on ``res_ready``
   into the north result slice (release-1).

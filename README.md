@@ -142,7 +142,12 @@ Open:
   refused and that antenna's occasion 1 repetition 0 discarded, the
   commands of occasion 1 repetition 0 take repetition 1, and the last four
   are refused. Each partition sends 11 blocks with the overrun flag and
-  ends owing one repetition on every antenna (`doc/integration.rst`);
+  ends owing one repetition on every antenna. Clearing and setting
+  `CTRL[0]` (a flush) clears what is owed, and the next occasion's 8 blocks
+  come back in step and equal the model's but for the overrun bit in
+  their headers, while the pool stays at 60 of 64
+  pages; only a core reset returns them, at the cost of the occasion count,
+  the core's settings and the flags (`doc/integration.rst`);
 - the size-mismatch discard is covered by the model and the partition's
   unit bench, not by a run at the top. From the ports it needs a format
   write timed into the few cycles between the sequencer's decision and the
