@@ -507,8 +507,13 @@ Known limits
   which stays set in ``PART_STS`` and in the headers until software clears
   it. The flush does not return the lost pages: the pool stays at 60 of 64
   pages per partition. Format 3 with one lane holds 56 pages and needs the
-  other 8 as its margin, so after such a cut a format 3 occasion can drop
-  repetitions (not run).
+  other 8 as its margin. In a third trial, the same slot 0 and flush were
+  followed by format 3 at symbol 0 of slot 1 with the framer ready: its
+  repetition 1 found no free page on antennas 0 and 2 of partition 0 (the
+  partition watched), and every partition's format 3 blocks carried the
+  drop flag, though the blocks of repetition 0 equalled the model's. The
+  same run without the late symbol start had 64 pages at the flush and
+  sent every block with no flag, equal to the model's.
 
   A core reset returns them. In a second run the same flush was followed by
   a core reset of the minimum length, then software cleared

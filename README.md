@@ -146,7 +146,8 @@ Open:
   `CTRL[0]` (a flush) clears what is owed, and the next occasion's 8 blocks
   come back in step and equal the model's but for the overrun bit in
   their headers, while the pool stays at 60 of 64
-  pages; only a core reset returns them, at the cost of the occasion count,
+  pages, so that a format 3 occasion after it drops repetitions (a trial);
+  only a core reset returns them, at the cost of the occasion count,
   the core's settings and the flags (`doc/integration.rst`);
 - the size-mismatch discard is covered by the model and the partition's
   unit bench, not by a run at the top. From the ports it needs a format
