@@ -417,8 +417,44 @@ corners, and at the top two registers near the mean can differ by about
 1 ps in late arrival. Its frozen and ECO tops show this: their worst setup
 was once the same path from ``res_ready`` with the same capture clock, 38.3
 ps against 39.4 ps, because the reference register arrived at 713.1 ps in
-one run and 712.0 ps in the other. The figures of the last hand-off are in
-the release run's record.
+one run and 712.0 ps in the other.
+
+Release 1.0
+^^^^^^^^^^^
+
+Release 1.0 is commit 5ad39aa. ``make signoff`` from a fresh clone of it
+(record ``runs/release-2.rst``) signed off ``prach_part``,
+``prach_part_eco``, ``prach_top`` and ``prach_top_eco`` with the release
+bars, passed the own checks and flat timing of both designs, and wrote the
+hand-off that integration takes: 94 files, 2.19 GB in all
+(``build/handoff/MANIFEST.csv``: 25 files and 0.48 GB for ``prach_part``, 25
+and 0.49 GB for ``prach_part_eco``, 22 and 0.61 GB for each top). The plain
+sta check timed each design from its hand-off alone within 0.54 ps of its
+sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - setup at SS, func / shift
+     - hold at FF, both modes
+     - sign-off (setup / hold)
+   * - ``prach_part``
+     - +22.41 / +2,746.13 ps
+     - +9.19 ps
+     - +22.41 / +9.19 ps
+   * - ``prach_part_eco``
+     - +36.97 / +2,746.10 ps
+     - +9.19 ps
+     - +36.97 / +9.19 ps
+   * - ``prach_top``
+     - +46.86 / +1,273.29 ps
+     - +8.43 ps
+     - +46.93 / +8.12 ps
+   * - ``prach_top_eco``
+     - +46.86 / +1,273.29 ps
+     - +8.43 ps
+     - +46.93 / +8.12 ps
 
 Known limits
 ------------
@@ -539,7 +575,7 @@ Known limits
   model's.
 - Hold at the top is +8.1 ps at FF in its release sign-off and +6.3 ps
   flat in both modes (+5.6 ps with the ECO partition), on ``res_ready``
-  into the north result slice (release-1).
+  into the north result slice (release-2, release 1.0).
 - Four mutants survive at the top (26 of 30 caught). None changes anything
   that an input of the interface shows at the ports.
 - Tables must be written while ``CTRL[0]`` is clear. A table write during

@@ -12,8 +12,8 @@ stream to the fronthaul framer.
 
 ![The routed top: eight partitions in mirrored pairs beside the spine, with the table macros in the middle of the spine](runs/release-1-top.png)
 
-The picture is the routed top of the release run (release-1), with the
-partitions drawn as their abstracts. The routed partition is in `runs/part-route-3.png`.
+The picture is the routed top of the release runs (release-1, and byte for
+byte release-2), with the partitions drawn as their abstracts. The routed partition is in `runs/part-route-3.png`.
 
 ## Targets and results
 
@@ -26,12 +26,12 @@ that the figure measures.
 | target | limit | frozen | ECO | run or check |
 |---|---|---|---|---|
 | setup at SS, placed, partition | WNS no worse than -45 ps (5%) | -35.7 ps | | part-route-3, placement |
-| setup and hold, routed partition, extracted | 0 ps | setup +22.4 ps at SS, hold +9.2 ps at FF | setup +37.0 ps, hold +9.2 ps | release-1, `--release` at d883087 (estimates: typical-only memory views) |
-| setup and hold, routed top, extracted | 0 ps | setup +46.9 ps at SS, hold +8.1 ps at FF | not signed off on this top (+39.4 and +4.6 ps at d592e25 on the earlier top) | release-1, `--release` at d883087 (estimates) |
-| flat timing across both levels | 0 ps | setup +22.0 ps, hold +6.3 ps in both modes | setup +36.2 ps, hold +5.6 ps in both modes | release-1, `make flat-timing` and the same with the ECO partition, both modes, SS and FF, all eight copies in both orientations |
+| setup and hold, routed partition, extracted | 0 ps | setup +22.4 ps at SS, hold +9.2 ps at FF | setup +37.0 ps, hold +9.2 ps | release-2, `--release` at 5ad39aa (estimates: typical-only memory views) |
+| setup and hold, routed top, extracted | 0 ps | setup +46.9 ps at SS, hold +8.1 ps at FF | setup +46.9 ps, hold +8.1 ps | release-2, `--release` at 5ad39aa (estimates) |
+| flat timing across both levels | 0 ps | setup +22.0 ps, hold +6.3 ps in both modes | setup +36.2 ps, hold +5.6 ps in both modes | release-2, `make flat-timing` and `make eco-flat`, both modes, SS and FF, all eight copies in both orientations |
 | scaler-to-write slack (DR-8) | 200 ps | +622.4 ps at placement, +603.1 ps at sign-off | +600.9 ps at sign-off | part-route-3, eco-2 |
-| scaler mean error over the workload | 1/256 LSB (ECO) | -0.3998 LSB, truncating (model) | -0.00018 LSB over 7,851,904 values, rounding half to even (bench, both levels; model -0.00018) | model test, sign-off goals of both ECO configurations |
-| ECO cells added | 600 at most (own bound) | | 512 added, 205 removed, 45 resized, 8 moved; none at the top | sign-off frozen check, release-1 |
+| scaler mean error over the workload | 1/256 LSB (ECO) | -0.3998 LSB, truncating (model) | -0.00018 LSB over 7,851,904 values, rounding half to even (bench, both levels; model -0.00018) | model test, sign-off goals of both ECO configurations, release-2 |
+| ECO cells added | 600 at most (own bound) | | 512 added, 205 removed, 45 resized, 8 moved; none at the top | sign-off frozen check, release-2 |
 | 839-point DFT, cycles x lanes | 30,000 | 26,451 x 1 | 26,451 x 1 | bench, workload run |
 | 139-point DFT, cycles x lanes | 6,400 | 5,615 x 1 | 5,615 x 1 | bench, workload run |
 | four short transforms in a symbol | 36,864 cycles | 22,585 | 22,585 | bench, workload run |
@@ -41,26 +41,25 @@ that the figure measures.
 | top cells | 27,540 planned (the plan's first estimate was 15,000) | 27,540 | | synthesis, `make cell-counts` by unit |
 | partition utilization | 52% | 53.2% placed, 53.7% routed | 53.8% routed | `make check-utilization`, `make checks-eco` |
 | hold buffers | | 1,485 partition, 4,307 top (were 6,462 and 13,366) | 3 more in the partition | hold-1, eco-2 |
-| SLVT share | 28% at most | 7.6% partition, 9.0% top | 7.8% partition, 9.0% top | `make check-vt check-vt-top`, `make checks-eco checks-top-eco`, release-1 |
-| static drop, partition | 1.0% | 0.50% VDD, 0.50% VSS | 0.50% | release-1 (estimates) |
-| static drop, top | 2.0% | 1.65%, with each partition's 49.58 mW | not signed off on this top (1.65% at d592e25) | release-1 (estimates) |
+| SLVT share | 28% at most | 7.6% partition, 9.0% top | 7.8% partition, 9.0% top | `make check-vt check-vt-top`, `make checks-eco checks-top-eco`, release-2 |
+| static drop, partition | 1.0% | 0.50% VDD, 0.50% VSS | 0.50% | release-2 (estimates) |
+| static drop, top | 2.0% | 1.65%, with each partition's 49.58 mW | 1.65%, with each partition's 49.65 mW | release-2 (estimates) |
 | channels between stacked partitions | 10 um | 9.86 um | | top placement report |
 | partition ports | east edge only | all on the east edge | kept (sign-off frozen: pins, pin order) | floorplan check |
 | reserved M6 tracks | every third track free | 1,273 tracks, no partition wire or via on them | as frozen | `make check-m6`, `make checks-eco` |
 | scan | every chain shifts | 8 partition chains and 16 top chains (through all 64 partition chains) shift a flush and a pattern | the same, with the four round registers on chain 5 (1,054 flops) | `make check-scan check-scan-top`, `make checks-eco checks-top-eco` |
 | reset from an unknown state | no control output unknown | none at either level, RTL and routed partition netlist | none, patched RTL and ECO netlist | `make check-reset`, `make checks-eco` |
 | coverage | 90% of lines and branches | partition 99.4% lines, 98.5% branches; top 98.7% lines, 97.6% branches | the same | sign-off coverage, in CI |
-| mutants | 85% over all modules | partition 27 of 30, top 26 of 30 (25 before the bench's test-mode check, now in the flush run) | partition 27 of 30, top 26 of 30 (d592e25) | release-1, sign-off mutants, in CI |
+| mutants | 85% over all modules | partition 27 of 30, top 26 of 30 (25 before the bench's test-mode check, now in the flush run) | partition 27 of 30, top 26 of 30 | release-2, sign-off mutants, in CI |
 | bins against an exact DFT | | -35 to -42 dB peak error | | `model/float_ref.py` |
 
-Figures come from the release run (record release-1), where the run column
-names no other: `make signoff` from
-a clean checkout of commit d883087, in which both partitions and the frozen
-top were signed off with `--release`, with flat timing, the own checks and
-the hand-off on those runs. The ECO top, whose layout is the frozen top's
-with the ECO partition, was not signed off in that run for lack of time;
-its last sign-off (d592e25) was on the earlier top of top-route-4. The
-frozen top's layout is that of top-slew-1. Each run is recorded in `runs/`,
+Figures come from the release run of release 1.0 (record release-2),
+where the run column names no other: `make signoff` from a fresh clone of
+commit 5ad39aa, in which all four configurations (both partitions, the
+frozen top and the ECO top) were signed off with `--release`, with flat
+timing, the own checks and the hand-off of all four designs on those runs.
+The frozen top's layout is that of top-slew-1, and the ECO top's is the
+same with the ECO partition. Each run is recorded in `runs/`,
 with excerpts of the sign-off reports in `runs/excerpts/`. Timing and power figures that include the memories rest
 on their single, typical view (with a 10% derate) and are estimates, and so
 are the drop figures: the memories count what their Liberty states, 3.1 mW
@@ -68,6 +67,13 @@ a bank and 6.1 mW a history file, against the 3.0 and 1.5 mW of the plan,
 since sign-off can only add to that.
 
 ## Status
+
+Release 1.0 is commit 5ad39aa: `make signoff` from a fresh clone of it
+(record release-2) gave SIGNOFF PASS with the release bars for
+`prach_part`, `prach_part_eco`, `prach_top` and `prach_top_eco`, the own
+checks and flat timing passed for both designs, and `make handoff
+handoff-sta` completed for all four. The commits after it add the release
+record, its excerpts and documents, and change no design, flow or check.
 
 The RTL was frozen at commit 395b613 and changed once after that, at commit
 aa925c7, for the second review's finding R-2: format 3 lost repetitions of
@@ -94,9 +100,9 @@ Closed: the specification and interface, the design review table, the
 bit-accurate reference model with the scaler's rounding as a setting, the
 full RTL of both levels at full size (one lane, chosen to come nearest the
 first estimate of cells), the self-checking bench, constraints by mode,
-both levels placed and routed to GDS, the release run (`make signoff` from
-a clean checkout, record release-1) in which the frozen partition, the ECO
-partition and the frozen top pass sign-off with the release bars
+both levels placed and routed to GDS, release 1.0 (`make signoff` from
+a fresh clone of 5ad39aa, record release-2), in which both partitions and
+both tops pass sign-off with the release bars
 (SIGNOFF PASS, with the scaler's mean error and the ECO's size as goals and
 `[frozen]` against the frozen partition), flat timing across both levels for
 the frozen design and for the ECO (FLAT PASS each, both modes, SS and FF,
@@ -112,14 +118,9 @@ input.
 
 Open:
 
-- release 1.0 is not declared. The release run of the ECO top has not run:
-  in release-1 the two partitions took 153 minutes side by side, and the
-  ECO top would have ended after the session. Its layout is the frozen
-  top's, byte for byte, with the ECO partition, and flat timing with the
-  ECO partition passes. The whole `make signoff` needs about five hours;
-- the ECO designs have no hand-off from the release run, since the ECO
-  top was not signed off in it. The frozen designs' hand-off passes its
-  plain timing check within 0.5 ps of sign-off;
+- `make signoff` takes about six hours (6.2 in release-2), most of it in
+  the sign-off runs' gate-level simulation and mutants, which the long
+  bench makes slow (below);
 - four mutants survive at the top and three in the partition. The top's
   four change nothing that any input of the interface shows: capture's fill
   count reset, capture's word assembly reset, the stage-1 accumulator's reset
@@ -155,10 +156,12 @@ Open:
   partitions' `OCC_START`, which a bench trial showed but the model cannot
   place (`doc/integration.rst`).
 
-Sign-off excerpts of the release run: `runs/excerpts/part-release-1.txt`,
-`runs/excerpts/eco-part-release-1.txt` and `runs/excerpts/top-release-1.txt`
-(record `runs/release-1.rst`). Earlier runs: the ECO top in
-`runs/excerpts/eco-top-signoff-1.txt`, and the records `runs/part-route-3.rst`,
+Sign-off excerpts of the release run: `runs/excerpts/part-release-2.txt`,
+`runs/excerpts/eco-part-release-2.txt`, `runs/excerpts/top-release-2.txt`
+and `runs/excerpts/eco-top-release-2.txt` (record `runs/release-2.rst`).
+Earlier runs: release-1 (`runs/release-1.rst`, without the ECO top), the
+ECO top on the earlier top in `runs/excerpts/eco-top-signoff-1.txt`, and
+the records `runs/part-route-3.rst`,
 `runs/top-route-4.rst`, `runs/top-slew-1.rst`, `runs/flat-5.rst`,
 `runs/eco-2.rst`, `runs/top-eco-1.rst`, `runs/hold-1.rst`,
 `runs/capture-pool.rst` and `runs/bench-time.rst`.
@@ -168,7 +171,7 @@ Sign-off excerpts of the release run: `runs/excerpts/part-release-1.txt`,
 | command | what it does |
 |---|---|
 | `make test` | the test command that CI runs: model and unit benches, the ECO's source copy and unit benches, sign-off front checks with coverage and mutants at both levels, the partition through placement, equivalence, early sign-off at both levels, the floorplan and scan check, and the self-tests of the own checks and of the hand-off's timing check (about 50 minutes: 3,032 s in CI at the last landing, most of it in the front checks of the two levels side by side) |
-| `make signoff` | the release run: the four layouts from a clean checkout, then the frozen and ECO chains side by side at 7 cores each, every configuration signed off with `--release` (each top after its partition), the own checks, flat timing, the hand-off and its plain timing check; stage times in `build/release/times.csv` (release-1: layouts 9 minutes, each partition 153 minutes side by side, a top about 80 minutes alone at 14 cores) |
+| `make signoff` | the release run: the four layouts from a clean checkout, then the frozen and ECO chains side by side at 7 cores each, every configuration signed off with `--release` (each top after its partition), the own checks, flat timing, the hand-off and its plain timing check; stage times in `build/release/times.csv` (release-2: layouts 10 minutes, the partitions 168 minutes side by side, the tops 170 minutes side by side, checks and flat timing 6 minutes, the hand-off 19 minutes; 6.2 hours in all) |
 | `make part-final part-views` | the partition to GDS and its views |
 | `make top-final` | the top to GDS, with the partitions merged |
 | `make part-signoff` | the partition's whole sign-off |
