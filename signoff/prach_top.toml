@@ -25,6 +25,11 @@ sdc = ["constraints/prach_top.sdc"]
 [power]
 workload = "test=workload,case=change,ahb_resets=12 +blocks=12"
 
+# Each table macro counts 4.0 mW. Its Liberty gives 1.345 pJ on each clock
+# edge and 0.129 mW of leakage, 3.10 mW at 904.2 ps with the clock running
+# in every cycle, so sign-off adds the remaining 0.9 mW to each instance.
+macro_mw.fakeram7_2048x39 = 0.9
+
 # MACROS
 # The partition is timed by its views, one Liberty file a corner.
 [[macro]]
