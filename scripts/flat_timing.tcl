@@ -249,53 +249,58 @@ if {$flat::stage eq "session"} {
   puts $facts "annotation\t$bare\t$partial\t$unloaded"
 
   # SLACK
-  set worst [sta::worst_slack_cmd $side]
-  set total [sta::total_negative_slack_cmd $side]
-  # The sign goes with the figure, since a slack of -0.04 ps prints as -0.0.
-  puts $facts "slack\t[flat::ps $worst]\t[flat::ps $total]\t[expr {$worst < 0}]"
+  # Setup and hold at SS, hold at FF, each with its own facts and paths.
+  set sides [expr {$corner eq "SS" ? {max min} : {min}}]
+  foreach side $sides {
+    set worst [sta::worst_slack_cmd $side]
+    set total [sta::total_negative_slack_cmd $side]
+    # The sign goes with the figure, since a slack of -0.04 ps prints as -0.0.
+    puts $facts "slack\t$side\t[flat::ps $worst]\t[flat::ps $total]\t[expr {$worst < 0}]"
 
-  # Worst path to each endpoint, kept by the levels that it starts and ends in.
-  set ends [find_timing_paths -path_delay $side -group_path_count 100000000 -endpoint_path_count 1 -sort_by_slack]
-  puts $facts "endpoints\t[llength $ends]"
-  array unset found
-  array unset pins
-  foreach end $ends {
-    set from [get_full_name [get_property $end startpoint]]
-    set to [get_full_name [get_property $end endpoint]]
-    set start [flat::scope $from]
-    set finish [flat::scope $to]
-    if {$start eq $finish} {
-      set keys [list within,$start]
-    } else {
-      set keys [list crossing,all]
-      foreach scope [list $start $finish] {
-        if {$scope ne "top"} {
-          lappend keys crossing,$scope
+    # Worst path to each endpoint, kept by the levels that it starts and ends in.
+    set ends [find_timing_paths -path_delay $side -group_path_count 100000000 -endpoint_path_count 1 -sort_by_slack]
+    puts $facts "endpoints\t$side\t[llength $ends]"
+    array unset found
+    array unset pins
+    foreach end $ends {
+      set from [get_full_name [get_property $end startpoint]]
+      set to [get_full_name [get_property $end endpoint]]
+      set start [flat::scope $from]
+      set finish [flat::scope $to]
+      if {$start eq $finish} {
+        set keys [list within,$start]
+      } else {
+        set keys [list crossing,all]
+        foreach scope [list $start $finish] {
+          if {$scope ne "top"} {
+            lappend keys crossing,$scope
+          }
+        }
+      }
+      if {$start eq $finish} {
+        lappend keys within,all
+      }
+      foreach key $keys {
+        if {![info exists found($key)]} {
+          set found($key) [list [flat::ps [$end slack]] $from $to]
+          set pins($key) [list [get_property $end startpoint] [get_property $end endpoint]]
         }
       }
     }
-    if {$start eq $finish} {
-      lappend keys within,all
+    foreach key [lsort [array names found]] {
+      lassign [split $key ,] kind scope
+      puts $facts "worst\t$side\t$kind\t$scope\t[join $found($key) \t]"
     }
-    foreach key $keys {
-      if {![info exists found($key)]} {
-        set found($key) [list [flat::ps [$end slack]] $from $to]
-        set pins($key) [list [get_property $end startpoint] [get_property $end endpoint]]
-      }
-    }
-  }
-  foreach key [lsort [array names found]] {
-    lassign [split $key ,] kind scope
-    puts $facts "worst\t$kind\t$scope\t[join $found($key) \t]"
-  }
 
-  report_checks -path_delay $side -group_path_count 5 -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 1 > $flat::out/$mode.$corner.paths.rpt
-  foreach key {within,all crossing,all} {
-    if {[info exists pins($key)]} {
-      lassign $pins($key) from to
-      report_checks -path_delay $side -through $from -to $to -format full_clock_expanded \
-        -fields {slew cap} -digits 1 >> $flat::out/$mode.$corner.paths.rpt
+    set report $flat::out/$mode.$corner.$side.paths.rpt
+    report_checks -path_delay $side -group_path_count 5 -format full_clock_expanded \
+      -fields {slew cap fanout} -digits 1 > $report
+    foreach key {within,all crossing,all} {
+      if {[info exists pins($key)]} {
+        lassign $pins($key) from to
+        report_checks -path_delay $side -through $from -to $to -format full_clock_expanded \
+          -fields {slew cap} -digits 1 >> $report
+      }
     }
   }
 
@@ -383,21 +388,13 @@ if {[string trim [join [dict values $flat::orient]]] ne ""} {
   lappend flat::lines [format $flat::row "" "" "" "" "" "" "" "" {*}[dict values $flat::orient]]
 }
 set flat::paths {}
-set flat::negative 0
 foreach mode $flat::modes {
   foreach corner $flat::corners {
-    set check [expr {$corner eq "SS" ? "setup ($corner)" : "hold ($corner)"}]
-    set worst -
-    set total -
-    set below_zero 0
+    set facts [dict get $flat::results $mode $corner]
     set bare -
-    array unset cell
-    foreach fact [dict get $flat::results $mode $corner] {
+    foreach fact $facts {
       set fields [split $fact \t]
       switch -- [lindex $fields 0] {
-        slack {
-          lassign $fields - worst total below_zero
-        }
         annotation {
           set bare [expr {[lindex $fields 1] + [lindex $fields 2]}]
           if {$bare} {
@@ -407,27 +404,45 @@ foreach mode $flat::modes {
         unmatched {
           lappend flat::problems "$mode $corner: nothing matches [lindex $fields 1]"
         }
-        worst {
-          lassign $fields - kind scope slack from to
-          set cell($kind,$scope) $slack
-          if {$scope eq "all"} {
-            lappend flat::paths [format "%-6s %-12s %-9s %9s  %s -> %s" $mode $check $kind $slack $from $to]
+      }
+    }
+    foreach side [expr {$corner eq "SS" ? {max min} : {min}}] {
+      set check [expr {$side eq "max" ? "setup ($corner)" : "hold ($corner)"}]
+      set worst -
+      set total -
+      set below_zero 0
+      array unset cell
+      foreach fact $facts {
+        set fields [split $fact \t]
+        if {[lindex $fields 1] ne $side} continue
+        switch -- [lindex $fields 0] {
+          slack {
+            lassign $fields - - worst total below_zero
+          }
+          worst {
+            lassign $fields - - kind scope slack from to
+            set cell($kind,$scope) $slack
+            if {$scope eq "all"} {
+              lappend flat::paths [format "%-6s %-12s %-9s %9s  %s -> %s" $mode $check $kind $slack $from $to]
+            }
           }
         }
       }
-    }
-    if {$worst eq "-" || $below_zero} {
-      set flat::negative 1
-    }
-    foreach kind {within crossing} {
-      set values {}
-      foreach scope [list all top {*}$flat::copies] {
-        lappend values [expr {[info exists cell($kind,$scope)] ? $cell($kind,$scope) : "-"}]
+      if {$worst eq "-"} {
+        lappend flat::problems "no $check slack in $mode"
+      } elseif {$below_zero} {
+        lappend flat::problems "negative slack, $check in $mode: $worst ps"
       }
-      if {$kind eq "within"} {
-        lappend flat::lines [format $flat::row $mode $check $worst $total $bare $kind {*}$values]
-      } else {
-        lappend flat::lines [format $flat::row "" "" "" "" "" $kind {*}$values]
+      foreach kind {within crossing} {
+        set values {}
+        foreach scope [list all top {*}$flat::copies] {
+          lappend values [expr {[info exists cell($kind,$scope)] ? $cell($kind,$scope) : "-"}]
+        }
+        if {$kind eq "within"} {
+          lappend flat::lines [format $flat::row $mode $check $worst $total $bare $kind {*}$values]
+        } else {
+          lappend flat::lines [format $flat::row "" "" "" "" "" $kind {*}$values]
+        }
       }
     }
   }
@@ -444,9 +459,6 @@ puts ""
 puts "Worst paths (within: start and end at one level; crossing: across a partition boundary)"
 puts [join $flat::paths \n]
 puts ""
-if {$flat::negative} {
-  lappend flat::problems "negative slack"
-}
 foreach problem $flat::problems {
   puts "FLAT FAIL: $problem"
 }

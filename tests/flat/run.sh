@@ -36,7 +36,8 @@ check missing_spef "missing $cases/gone/SS.spef" FLAT_PART_PARASITICS=$cases/gon
 check wrong_instance "holds parasitics of 'mini_top', not of mini_part" FLAT_PART_PARASITICS=$cases/top
 check unannotated "2 drivers without parasitics" FLAT_PART_PARASITICS=$cases/part_short
 check stale_constraint "nothing matches get_ports old_din" FLAT_SDC=$cases/stale.sdc
-check negative_slack "negative slack" FLAT_SDC=$cases/tight.sdc
+check negative_slack "negative slack, setup (SS)" FLAT_SDC=$cases/tight.sdc
+check slow_hold "negative slack, hold (SS)" FLAT_SDC=$cases/slow_hold.sdc
 
 sed -n '/^Flat timing/,/^FLAT PASS/p' "$out/good.log"
 exit $failed

@@ -19,6 +19,6 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 set_input_delay -clock clk -max [expr {0.4 * $period}] [get_ports din]
-set_input_delay -clock clk -min 40 [get_ports din]
+set_input_delay -clock clk -min 60 [get_ports din]
 set_output_delay -clock clk -max [expr {0.4 * $period}] [get_ports dout]
 set_output_delay -clock clk -min 0 [get_ports dout]
