@@ -203,12 +203,13 @@ cases through the specification with an event model of the written rules.
      - unit bench ``tb_result_out``, partition unit bench page ownership
        check
    * - P-4
-     - With one lane the next transform's premultiply holds the result reads
-       to one ring word per four cycles, so the format 3 margin is about
-       3,470 cycles, not 3,800.
+     - With one lane the result reads meet the engine in every stage, so a
+       format 3 block takes 524 to 974 cycles and the margin is about 2,900
+       cycles, not 3,800.
      - minor
-     - Margin derived at that rate. The model reads the first block of each
-       round at that rate and is checked with 3,400 cycles added.
+     - Margin derived from the measured block times. The model reads the
+       first block of each round at the premultiply's rate and is checked
+       with 3,400 cycles added.
      - model test ``test_format3_page_margin``
    * - P-5
      - The return time of a discarded repetition's pages was given as 150

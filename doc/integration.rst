@@ -465,9 +465,9 @@ Known limits
 - The memories' Liberty power is above the plan: 3.1 mW per 256x128 bank
   against 3.0 mW, and 6.1 mW per 128x64 history file against 1.5 mW.
   Sign-off counts the Liberty's figure, since it can only add to it.
-- In format 3 with one lane the page pool's margin is about 3,470 cycles. A
-  framer that holds ``res_ready`` low for longer during a format 3 occasion
-  can make repetitions drop, which the drop flag shows.
+- In format 3 with one lane the page pool's margin is about 2,900 cycles
+  (2.6 µs). A framer that holds ``res_ready`` low for longer during a format
+  3 occasion can make repetitions drop, which the drop flag shows.
 - A symbol start marked late can make a window open while the previous one
   is still open. The specification then drops the previous window's
   unfinished repetitions with a dropped descriptor each and sets the drop

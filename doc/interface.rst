@@ -247,8 +247,9 @@ marks its last word. Header fields:
 
 Data word j holds bin 2j in bits 31:0 and bin 2j+1 in bits 63:32, each as
 I in the low 16 bits and Q in the high 16 bits. The bin after bin N-1 in the
-last word is 0. A bin's value times 2^E is the chirp-z output as defined in the
-specification.
+last word is 0. A bin's value times 2^(E + E_H)/M approximates X[k], the DFT
+defined in the specification, where E_H, from the specification's filter
+tables, is 6 for M = 2048 and 5 for M = 512.
 
 AHB-Lite
 ~~~~~~~~
@@ -294,8 +295,9 @@ Register map
    * - 0x004
      - ``CTRL``
      - RW
-     - [0] sequencer enable (to core), clearing it flushes the partitions;
-       [1] interrupt enable
+     - [0] sequencer enable (to core), clearing it flushes the partitions,
+       and writing 1 while it is 1 changes nothing in the core (the sequencer
+       keeps its lock); [1] interrupt enable
    * - 0x008
      - ``COMMIT``
      - WO
@@ -303,8 +305,13 @@ Register map
    * - 0x00C
      - ``STATUS``
      - RO, W1C
-     - [0] commit pending, [1] CORE_RESET (set when a core reset was seen,
-       write 1 to clear), [2] SYNC_SLIP (W1C), [3] core write busy
+     - [0] commit pending, 1 from the cycle after a ``COMMIT`` write until
+       the occasion start that applies it (seen within 3 ``hclk`` cycles),
+       cleared by a core reset; [1] CORE_RESET, set while the AHB side is out
+       of reset and sees the core reset asserted, write 1 to clear (after
+       power-up it reads 1 when ``rst_n`` was released after ``hresetn``, and
+       either value when the two were released within an ``hclk`` cycle of
+       each other); [2] SYNC_SLIP (W1C); [3] core write busy
    * - 0x010
      - ``FORMAT``
      - RW

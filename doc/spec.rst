@@ -120,8 +120,9 @@ no occasion.
 
 Occasions in the slot: a short format's occasion spans 2 (A1, B1, C0), 4 (A2),
 6 (A3, C2) or 12 (B4) symbols, and ``OCC`` gives the first symbol and the
-number of occasions, which follow each other. A long-format occasion starts at
-symbol 0 of its slot. An occasion is held in every slot whose count modulo
+number of occasions, which follow each other. An occasion that would start
+beyond symbol 13 is not placed. A long-format occasion starts at symbol 0 of
+its slot. An occasion is held in every slot whose count modulo
 (slot period) equals the slot offset. Slots are counted from the first slot
 that the sequencer sees after it is enabled and has found symbol 0.
 
@@ -165,9 +166,12 @@ All shifts are arithmetic (floor). sat18 clamps to [-2^17, 2^17 - 1].
 - v[q] is y2[q] for formats 0 to 2 and y1[q] otherwise. Sample v[q] is centred
   on u[D·q], D = 32 or 8, and sequence sample 0 on v[q0], q0 = P/D = 8.
 
-The coefficients come from the table generator in ``model/`` (windowed sinc,
-rounded, centre tap adjusted to make the sum exact) and are built into the RTL
-as a generated file.
+The taps are the sinc 2fc·sinc(2fc(t - c)), with sinc(x) = sin(πx)/(πx)
+and c the centre tap, times a Kaiser window of the filter's length: h1 with
+fc = 1/16 and beta 5, h2 with fc = 1/8 and beta 4. Each filter is scaled to a
+sum of 1 and rounded half away from zero at 2^17, and the centre tap takes the
+remainder. They come from ``model/tables.py``, and ``scripts/gen_coef_pkg.py``
+writes them into the RTL's coefficient package.
 
 Fractional resampler
 ~~~~~~~~~~~~~~~~~~~~
@@ -262,27 +266,31 @@ every 1,053 cycles, four times as often as formats 0 to 2:
 
 - When repetition r is queued, its 56 pages are held on the four antennas.
   The 8 free pages cover the first two pages of repetition r + 1 on every
-  antenna, and the third is needed 33,246 cycles after the queue point.
+  antenna, and the four antennas take their third pages 33,439 to 33,505
+  cycles after the queue point at the pins.
 - Antenna 0's transform ends 25,617 cycles after its ``DFT_START``, which
-  reaches the partition about 6 cycles after the queue point. A 421-word block
+  reaches the partition 12 cycles after the queue point. A 421-word block
   then takes 526 cycles, since a partition sends four words per five cycles
   against its credits, and the top takes blocks whole in round robin with 2
   cycles between them.
-- The hand-off starts antenna 1's transform at once. Its premultiply reads
-  each ring word on one bank for four cycles, and with lowest-free allocation
-  antenna 1's pages lie in the same groups as antenna 0's. A result read
-  that meets the engine's bank waits, and then meets it again on the next
-  bank, so the reads follow the engine at one ring word per four cycles. The
-  first block of the round takes about 843 cycles instead of 526, and the
-  premultiply is over before the second.
-- The eighth partition in that order starts its block about 4,009 cycles
-  after the hand-off and has read its fourth page after about 4,154.
-- The pages are therefore back about 29,777 cycles after the queue point, some
-  3,469 cycles (3.1 µs) before they are needed. The reference model reads the
-  first block of every round at the premultiply's rate and keeps every
-  capture decision clear with 3,400 cycles added to every block's send.
-- The next page that needs a block sent is the sixth, 83,934 cycles after the
-  queue point, which antenna 1's block meets with 28,800 cycles to spare.
+- The hand-off starts antenna 1's transform at once. The engine has the
+  first claim on every bank, and result reads meet it in every stage, so the
+  blocks of a format 3 round take 524 to 974 cycles. The eighth partition in
+  that order starts its block 4,684 to 5,052 cycles after the first (4,764 at
+  most in the rounds of antenna 0) and has read its fourth page about 230
+  cycles later.
+- The pages are therefore back about 30,630 cycles after the queue point, some
+  2,900 cycles (2.6 µs) before they are needed. With one format 3 occasion
+  and the framer held once for 2,000 to 3,500 cycles, starting between 1,200
+  cycles before and 5,000 cycles after the first hand-off, no hold of up to
+  2,903 cycles dropped a repetition and every hold from 3,014 cycles did. The
+  reference model reads only the first block of every round at the
+  premultiply's rate, so its blocks leave earlier than the design's, and its
+  test keeps every capture decision clear with 3,400 cycles added to every
+  block's send.
+- The next page that needs a block sent is the sixth, taken 84,127 to 84,193
+  cycles after the queue point, which antenna 1's block meets with about
+  27,800 cycles to spare.
 
 A framer that holds ``res_ready`` low for longer than that margin during a
 format 3 occasion can make repetitions drop, which the drop flag shows. Two
@@ -308,12 +316,12 @@ nk = (n² + k² - (k - n)²)/2:
 
 - c[n] = e^(-jπn²/N), the chirp, and h[m] = e^(+jπm²/N) for m = 0 to N-1,
   h[M - m] = h[m] for m = 1 to N-1, zero elsewhere, and H = FFT_M(h).
-- X[k] = c[k] · IFFT_M(FFT_M(x·c) · H)[k], with the inverse FFT unscaled.
+- X[k] = c[k] · IFFT_M(FFT_M(x·c) · H)[k], with the inverse FFT scaled by 1/M.
 
 Table entries are 19-bit I and Q:
 
 - chirp: C[n] = round(2^17·c[n]) per component, for n < N;
-- filter: with E_H = ceil(log2(max_k |H[k]|)), F[p] = round(2^(17 - E_H) ·
+- filter: with E_H = ceil(log2(max_k \|H[k]\|)), F[p] = round(2^(17 - E_H) ·
   H[bitrev(p)]) per component, for p < M, stored in bit-reversed order.
 
 Twiddles: TW[e] = (round(32767·cos(2πe/2048)), round(-32767·sin(2πe/2048)))
@@ -343,7 +351,7 @@ sh = 0 if m < 2^13, 1 if m < 2^14, else 2.
 Complex products are formed exactly before the shift: (aI + j·aQ)(bI + j·bQ)
 gives I = aI·bI - aQ·bQ and Q = aI·bQ + aQ·bI. The block exponent is
 E = 2 + the sum of every stage's sh, and X_hw[k]·2^E approximates
-X[k]·M·2^(-E_H). The bound on |a ± b·W| keeps every value inside 16 bits, so
+X[k]·M·2^(-E_H). The bound on \|a ± b·W\| keeps every value inside 16 bits, so
 there is no saturation.
 
 Bank layout
@@ -626,7 +634,9 @@ Sequencer and transform order
 
 ``occ_seq`` follows stream 0 as seen after the centre stage of ``smp_pipe``,
 through a parse register of its own. It counts antenna-0 words (samples) and takes a symbol start from
-a good antenna-0 word with the symbol-start bit set.
+a good antenna-0 word with the symbol-start bit set. A word with bad parity
+counts for the antenna that the order predicts, as in a partition, so a bad
+antenna-0 word is still a sample.
 
 - Lock. After ``CTRL[0]`` is set, the sequencer measures the distance between
   symbol starts. When it measures 2,224 samples, the symbol that began at the
@@ -634,7 +644,9 @@ a good antenna-0 word with the symbol-start bit set.
   (2,224 samples after the start of symbol 0, 2,192 after any other), counts
   symbols 0 to 13 and slots from 0, and treats stream symbol starts as in
   ``doc/interface.rst`` (ignored and counted as a slip where they disagree,
-  followed after two agreeing slips). Clearing ``CTRL[0]`` stops it and drops
+  followed after two agreeing slips). An occasion already placed opens its
+  window at the next symbol start that the sequencer takes, so it follows
+  such a move. Clearing ``CTRL[0]`` stops it and drops
   the lock, and no new command is issued; transforms already queued still run.
 - Occasions. With settings period Pd, offset O, first symbol F and count K, an
   occasion starts in slot s at symbol F + j·Dsym (j < K, short formats, Dsym
