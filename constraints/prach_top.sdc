@@ -102,6 +102,10 @@ set_max_delay -ignore_clock_latency -from $reset_ports -to $synchronizers $clk_p
 # A synchronizer takes its clear at any time, so hold (removal) is not checked.
 set_false_path -hold -from $reset_ports -to $synchronizers
 
+# Each synchronizer ends in a register without clear, so the resets that the
+# other registers see start at a clock pin and are timed as ordinary paths of
+# their own clock. Nothing here excepts them.
+
 # CLOCK CROSSINGS
 # clk and hclk are asynchronous. Every path between them is a four-phase
 # handshake or a synchronizer in cfg_cdc whose held data is stable for at

@@ -588,16 +588,11 @@ Known limits
   captures in step, and the owed count discards a repetition that arrives
   after its command was refused, so a command meets a repetition of the
   other size only when the sequencer and the partitions place one occasion
-  with different formats. That takes a format write that reaches the
-  sequencer after it has chosen the occasion's settings and the partitions
-  before its ``OCC_START``, which we measured as a window of 6 to 10 cycles.
-  In a bench trial on the ``fmt3`` stream, code 8 written so that it reached
-  the sequencer 2 cycles after its decision made every partition capture
-  A1 under the format 3 commands. The commands of repetitions 0 and 1
-  discarded the two A1 repetitions of each antenna, those of repetitions 2
-  and 3 were refused, and every page came back. The model cannot place a
-  write that closely, and the first format 3 command comes about 0.8 ms
-  into a stream, so we added no run.
+  with different formats. The settings hold rules that out: no configuration
+  write reaches the core from the sample before the sequencer's decision
+  until its ``OCC_START`` has reached every partition, which the top's unit
+  bench checks for writes ending at every cycle from 50 before the decision
+  to 50 after it. The top therefore gives the discard no case.
 - Antenna rules are not checked (the kit has none), the memories' own
   layouts are black boxes, and the DRC deck ran on 75 of the partition's 375
   windows and 714 of the top's 3,570.

@@ -24,15 +24,19 @@ Clocks and resets
      - ``ahb_regs`` and the AHB side of ``cfg_cdc``
 
 The two clocks are asynchronous. ``rst_n`` and ``hresetn`` are active low and
-are asserted and released asynchronously at the top. Each goes through its own
-two-stage synchronizer in ``rst_sync``, and every other register resets
-synchronously to the synchronized reset of its domain. The synchronized core
-reset is registered twice in the top (a root copy, then one copy per spine
-region, centre unit and pair) and twice more in each partition (at the port,
-then one copy per unit). The top's units leave reset 2 cycles and the
-partitions' units 4 cycles after the synchronizer; the result stream's north
-slice takes the synchronized reset directly, so ``res_valid`` falls in the
-second cycle of a core reset.
+are asserted and released asynchronously at the top. In ``rst_sync`` each pin
+enters each clock domain through a two-stage synchronizer with an asynchronous
+clear, followed by one register without clear. The synchronized reset of a
+domain therefore changes only at an edge of that domain's clock: it is
+asserted at the first edge after the pin falls and released at the third edge
+after the pin rises. Every other register resets synchronously to the
+synchronized reset of its domain, on an ordinary timed path. The synchronized
+core reset is registered twice in the top (a root copy, then one copy per
+spine region, centre unit and pair) and twice more in each partition (at the
+port, then one copy per unit). The top's units leave reset 2 cycles and the
+partitions' units 4 cycles after the synchronized reset; the result stream's
+north slice takes the synchronized reset directly, so ``res_valid`` falls at
+the second ``clk`` edge of a core reset.
 
 Minimum reset lengths, measured on the pin:
 
@@ -44,13 +48,13 @@ Minimum reset lengths, measured on the pin:
      - reason
    * - ``rst_n``
      - 64 ``clk`` cycles
-     - two synchronizer stages, then the longest core pipeline (broadcast
+     - three synchronizer stages, then the longest core pipeline (broadcast
        spine, result slices and the lane pipeline) clears in under 40 cycles
    * - ``hresetn``
      - 16 ``hclk`` cycles
-     - two synchronizer stages, then the handshake flops on both sides; the
+     - three synchronizer stages, then the handshake flops on both sides; the
        ``clk`` side samples the AHB reset through a synchronizer of its own
-       in at most 3 ``clk`` cycles
+       in at most 4 ``clk`` cycles
 
 A partition's ``rst_n`` is the top's synchronized core reset, delayed by the
 top's reset registers, so it is held for as many cycles as the pin, and at
@@ -75,10 +79,16 @@ are loaded only through a data multiplexer that is blocked while either side
 is in reset, so a reset never changes a word that the other side may still be
 capturing.
 
-No port accepts a transfer while the logic behind it is in reset:
-``hreadyout`` is low on the AHB side while ``hresetn`` is synchronized low or
-while the core side is in reset and an access needs it, ``res_valid`` is low
-during a core reset, and sample words are ignored during a core reset.
+No port accepts a transfer while the logic behind it is in reset. On the AHB
+side ``hreadyout`` is high during an AHB reset, as AMBA requires. A transfer
+whose address phase comes while the register file is still in reset (the first
+3 ``hclk`` cycles after ``hresetn`` rises) is recorded, and its data phase is
+held with ``hreadyout`` low until the register file is out of reset. It then
+completes with OKAY: a write takes effect and a read returns the value after
+the reset. In the first cycle after the rise this takes 3 wait states. An
+access that needs the core side is held in the same way while the core side is
+in reset. ``res_valid`` is low during a core reset, and sample words are
+ignored during a core reset.
 
 Top ports
 ---------
@@ -259,9 +269,16 @@ other size or an address outside the map gives a two-cycle ERROR response.
 Writes complete with zero wait states in the register file. A write that goes
 to the core (settings, tables, status clear, commit) is posted: it is accepted
 at once unless the previous core write has not been taken yet, in which case
-``hreadyout`` stays low until it has. A read of a core register (partition
-status) holds ``hreadyout`` low until the core has answered, which takes at
-most 12 ``hclk`` cycles. Core writes reach the core in the order they were
+``hreadyout`` stays low until it has. The core takes no configuration write
+(any core write but a table entry) while the sequencer places an occasion,
+from the antenna-0 sample before its decision until the occasion's
+``OCC_START`` has reached every partition: 24 ``clk`` cycles at the nominal
+sample rate and at most 69. A write that arrives then waits in ``cfg_cdc``
+with ``STATUS[3]`` set, so the next core write or partition status read waits
+too. ``STATUS[0]`` reads 1 from the data phase of a commit until the occasion
+that applies it, also while the commit waits. A read of a core register
+(partition status) holds ``hreadyout`` low until the core has answered, which
+takes at most 12 ``hclk`` cycles. Core writes reach the core in the order they were
 accepted. Reads of write-only registers return 0 and writes of read-only registers are
 ignored, both with an OKAY response. A read of a core register (partition
 status) first waits for every posted core write to be taken, so a read never
@@ -275,8 +292,8 @@ after an AHB reset it is ``ID``. The value follows the register: in the data
 phase of a write it is the value before the write, and from the next cycle the
 value written, as a read would return it (0 for ``COMMIT`` and ``TBL_Q``). For
 ``PART_STS`` it is the answer of the last partition status read, and for
-``STATUS`` it follows the status bits. Outside a data phase ``hreadyout`` is
-high and ``hresp`` low.
+``STATUS`` it follows the status bits. Outside a data phase, also during
+reset, ``hreadyout`` is high and ``hresp`` low.
 
 Register map
 ~~~~~~~~~~~~

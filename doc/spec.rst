@@ -668,6 +668,21 @@ antenna-0 word is still a sample.
   occasion is placed with the pending settings, ``OCC_START`` carries the apply
   bit, and the pending settings become current in the sequencer too. Without
   any commit since the core reset, no occasion is started.
+- Settings hold. The sequencer takes the settings it places an occasion with
+  in the cycle before its decision, and each partition applies its pending
+  copy when the ``OCC_START`` reaches it, 9 cycles after the decision. A
+  configuration write leaves ``cfg_cdc`` 2 cycles before it reaches the
+  sequencer's pending copy and 4 cycles before it reaches a partition's, so
+  one that left in the 8 cycles from 2 before the decision to 5 after it
+  would reach only the partitions in time. The sequencer therefore raises a
+  hold at the antenna-0 sample before the decision sample, at least 4 cycles
+  ahead, and keeps it until 6 cycles after the decision sample, and
+  ``cfg_cdc`` passes no configuration write while it is high. Every write
+  then lands on the same side of the occasion start in the sequencer and in
+  all eight partitions. The hold is released if no sample comes within 63
+  cycles, so that a stopped stream cannot stall the bus, and the decision
+  then waits for the next sample, which raises the hold again; its
+  ``OCC_START`` comes a sample late.
 - Transforms. The window of an occasion opens at the start of its first
   symbol. For repetition r the sequencer queues the four antennas'
   transforms, in order 0 to 3, once CP' + (r + 1)·L + T + 32 samples of the
@@ -699,8 +714,9 @@ Top units
 - ``cfg_cdc``: three four-phase handshakes from ``hclk`` to ``clk``
   (configuration writes, table writes, status reads). Held data is loaded from
   the ungated clock through a multiplexer that is blocked during either reset.
-- ``occ_seq``: symbol tracking, slot and occasion counting, commit, issue of
-  ``OCC_START`` and ``DFT_START``.
+  A configuration write waits while the sequencer's settings hold is high.
+- ``occ_seq``: symbol tracking, slot and occasion counting, commit, the
+  settings hold, issue of ``OCC_START`` and ``DFT_START``.
 - ``tbl_bcast``: the table address register, ``u_tbl0`` (even entries) and
   ``u_tbl1`` (odd entries), read register, centre spine register and one pair
   register per partition pair; with the partition's input register that is 5
@@ -796,7 +812,16 @@ Budgets
 Clocks, resets and test
 -----------------------
 
-Every register resets synchronously except those of the reset synchronizers.
+Every register resets synchronously to the synchronized reset of its domain,
+with these exceptions. The first two stages of each reset synchronizer clear
+asynchronously, and its last stage has no reset. The held data of ``cfg_cdc``
+has no reset and loads only through a multiplexer that is closed in reset.
+The AHB slave's bus registers (``hreadyout``, ``hresp`` and the flags of
+the data phase) have no reset either: each is loaded from ``htrans``, ``hsel``
+and ``hready`` in every cycle, which a master holds idle during reset, so
+their values are known a few cycles into every reset. With the address of the
+data phase, which takes a transfer ahead of its reset, they record a transfer
+before the register file leaves reset.
 Clock gates (``clk_gate``, an ICG with test enable) are held open while their
 domain's synchronized reset is asserted, so every flop sees the reset edges.
 Full scan: flops are replaced by scan flops after the floorplan and stitched by

@@ -325,7 +325,7 @@ module tb_result_checker #(
         cut_blocks++;
       end
       current_length = 0;
-      if (armed && reset_edges > 0 && res_valid !== 1'b0) begin
+      if (armed && reset_edges > 1 && res_valid !== 1'b0) begin
         fail("res_valid not low during a core reset");
       end
       if (reset_edges < 1000) begin

@@ -101,47 +101,57 @@ module ahb_regs (
   endfunction
 
   // ADDRESS PHASE
+  // The bus registers take the address phase even while ahb_rst_n is low, so
+  // that a transfer in the first cycles after hresetn rises is recorded and
+  // its data phase waits for the register file. They have no reset. Each is
+  // loaded from HTRANS, HSEL and HREADY in every cycle (data_active holds
+  // while HREADY is low), and a master keeps HTRANS at IDLE during reset, so
+  // they are known a few cycles into every reset.
   logic       transfer;
+  logic       good_transfer;
   logic       bad_access;
   logic       data_active;
   logic       data_write;
   reg_t       data_reg;
   logic [4:0] data_index;          // NCO {part, antenna} or partition number
   logic       error_first;
+  logic [3:0] early_wait;          // a transfer recorded in reset, by cycles since
   logic       data_done;
 
   assign transfer = hsel && hready && htrans[1];
   assign bad_access = (hsize != 3'd2) || (haddr[1:0] != 2'b00) || !addr_hit;
+  assign good_transfer = transfer && !bad_access;
 
   always_ff @(posedge hclk) begin
-    if (!ahb_rst_n) begin
-      data_active <= 1'b0;
+    error_first <= transfer && bad_access;
+    hresp <= error_first || (transfer && bad_access);
+    early_wait <= {early_wait[2:0], good_transfer && !ahb_rst_n};
+    if (hready) begin
+      data_active <= good_transfer;
+    end
+  end
+
+  // The register shown on hrdata is ID after a reset, unless a transfer
+  // recorded in reset names another.
+  always_ff @(posedge hclk) begin
+    if (good_transfer) begin
+      data_write <= hwrite;
+      data_reg <= addr_reg;
+      data_index <= haddr[6:2];
+    end else if (!ahb_rst_n && hready) begin
       data_write <= 1'b0;
       data_reg <= REG_ID;
       data_index <= '0;
-      error_first <= 1'b0;
-      hresp <= 1'b0;
-    end else begin
-      hresp <= error_first || (transfer && bad_access);
-      if (error_first) begin
-        error_first <= 1'b0;
-      end else if (transfer && bad_access) begin
-        error_first <= 1'b1;
-        data_active <= 1'b0;
-      end else if (transfer) begin
-        data_active <= 1'b1;
-        data_write <= hwrite;
-        data_reg <= addr_reg;
-        data_index <= haddr[6:2];
-      end else if (data_done) begin
-        data_active <= 1'b0;
-      end
     end
   end
 
   // DATA PHASE
-  // hreadyout is a register, set from the transfer whose data phase comes
-  // next. A core write is accepted at once only while the write channel is
+  // hreadyout is a register without reset, set from the transfer whose data
+  // phase comes next. It is high during reset except in the data phase of a
+  // transfer recorded in reset, which waits until ahb_rst_n is high. The
+  // synchronizer takes at most 3 cycles after such an address phase, and
+  // early_wait allows 4. A data phase cut by a reset ends in it and writes
+  // nothing. A core write is accepted at once only while the write channel is
   // free and no core write is being passed on in the same cycle.
   logic core_write;
   logic core_read;
@@ -158,7 +168,7 @@ module ahb_regs (
   assign core_read = data_active && !data_write && (data_reg == REG_PART_STS);
   assign read_wait = core_read && !sts_have;
   assign data_done = data_active && hreadyout;
-  assign write_now = data_done && data_write;
+  assign write_now = data_done && data_write && ahb_rst_n;
   assign channel_free = wr_ready && !(write_now && core_write);
   assign sts_arrives = sts_done && sts_started && !sts_have;
 
@@ -166,26 +176,24 @@ module ahb_regs (
     if (error_first) begin
       ready_next = 1'b1;
     end else if (transfer) begin
-      if (bad_access) begin
+      if (bad_access || !ahb_rst_n) begin
         ready_next = 1'b0;
       end else if (hwrite) begin
         ready_next = !to_core(addr_reg) || channel_free;
       end else begin
         ready_next = (addr_reg != REG_PART_STS);
       end
+    end else if (!ahb_rst_n) begin
+      ready_next = (early_wait == 4'd0);
     end else if (data_active && !hreadyout) begin
-      ready_next = data_write ? channel_free : sts_arrives;
+      ready_next = data_write ? (!core_write || channel_free) : (!core_read || sts_arrives);
     end else begin
       ready_next = 1'b1;
     end
   end
 
   always_ff @(posedge hclk) begin
-    if (!ahb_rst_n) begin
-      hreadyout <= 1'b0;
-    end else begin
-      hreadyout <= ready_next;
-    end
+    hreadyout <= ready_next;
   end
 
   // status read through the core

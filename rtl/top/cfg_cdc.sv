@@ -24,6 +24,7 @@ module cfg_cdc (
   input  logic             clk,
   input  logic             rst_n,            // core reset in clk
   input  logic             ahb_rst_n_core,   // AHB reset seen in clk
+  input  logic             cfg_hold,         // the sequencer is placing an occasion
   output logic             cfg_valid,
   output logic [7:0]       cfg_addr,
   output logic [31:0]      cfg_data,
@@ -144,7 +145,7 @@ module cfg_cdc (
   sync_cell u_tbl_req_sync (.clk(clk), .rst_n(core_side_rst_n), .d(tbl_req), .q(tbl_req_sync));
   sync_cell u_sts_req_sync (.clk(clk), .rst_n(core_side_rst_n), .d(sts_req), .q(sts_req_sync));
 
-  // configuration write
+  // configuration write, held back while the sequencer places an occasion
   always_ff @(posedge clk) begin
     if (!core_side_rst_n) begin
       cfg_ack <= 1'b0;
@@ -153,7 +154,7 @@ module cfg_cdc (
       cfg_data <= '0;
     end else begin
       cfg_valid <= 1'b0;
-      if (cfg_req_sync && !cfg_ack) begin
+      if (cfg_req_sync && !cfg_ack && !cfg_hold) begin
         cfg_valid <= 1'b1;
         cfg_addr <= held_cfg_addr;
         cfg_data <= held_cfg_data;

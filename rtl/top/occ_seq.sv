@@ -10,7 +10,8 @@ module occ_seq (
   output logic        cmd_valid,
   output logic [7:0]  cmd,
   output logic        commit_pending,
-  output logic        sync_slip         // held for several cycles per event
+  output logic        sync_slip,        // held for several cycles per event
+  output logic        cfg_hold          // cfg_cdc passes no configuration write
 );
 
   import prach_pkg::*;
@@ -19,6 +20,7 @@ module occ_seq (
   localparam int SYM0_LEN = 2224;
   localparam int SYM_LEN = 2192;
   localparam int ARM_POS = 32;          // antenna-0 samples into the symbol before the occasion
+  localparam int ARM_LATEST = 63;       // last sample a held-up decision may take
 
   // SETTINGS
   logic        enable;
@@ -106,7 +108,8 @@ module occ_seq (
   logic [11:0]  next_len;          // length of the symbol after this one
   logic         predicted;         // the coming sample starts the next symbol
   logic signed [12:0] offset;      // of the coming sample from the nearest symbol start
-  logic         at_arm;
+  logic         at_arm;            // the coming sample may take the decision
+  logic         near_arm;          // the coming sample is the one before
   logic         at_lock;
   logic         at_limit;
   logic         slip_valid;
@@ -117,6 +120,8 @@ module occ_seq (
   logic         slip_event;
   logic         lock_now;
   logic         decided;
+  logic         decide_now;
+  logic         hold_live;
   logic         decide;            // sample ARM_POS of the symbol
   logic         decide_next;
   logic         decide_late;       // placement
@@ -131,13 +136,15 @@ module occ_seq (
       slip_match <= 1'b0;
       offset <= '0;
       at_arm <= 1'b0;
+      near_arm <= 1'b0;
       at_lock <= 1'b0;
       at_limit <= 1'b0;
     end else begin
       predicted <= (to_next == 12'd1);
       slip_match <= slip_valid && (slip_offset == offset);
       offset <= (index < (symbol_len >> 1)) ? $signed({1'b0, index}) : 13'sd1 - $signed({1'b0, to_next});
-      at_arm <= (index == 12'(ARM_POS));
+      at_arm <= (index >= 12'(ARM_POS)) && (index <= 12'(ARM_LATEST));
+      near_arm <= (index == 12'(ARM_POS - 1));
       at_lock <= (index == 12'(SYM0_LEN));
       at_limit <= (index == 12'hFFF);
     end
@@ -164,6 +171,8 @@ module occ_seq (
       end
     end
   end
+
+  assign decide_now = enable && sample && locked && !advance && !restart && at_arm && !decided && hold_live;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -204,7 +213,7 @@ module occ_seq (
             slip_valid <= 1'b1;
             slip_offset <= offset;
           end
-          if (!advance && !restart && at_arm && !decided) begin
+          if (decide_now) begin
             decide <= 1'b1;
             decided <= 1'b1;
           end
@@ -224,6 +233,50 @@ module occ_seq (
           end
         end
       end
+    end
+  end
+
+  // SETTINGS HOLD
+  // cfg_cdc passes no configuration write while cfg_hold is high, so that each
+  // write lands on the same side of an occasion start here and in all eight
+  // partitions. A write leaves cfg_cdc 2 cycles before the pending settings
+  // here see it and 4 before the partitions' do. The settings here are frozen
+  // from the cycle before decide, and the partitions apply theirs 9 cycles
+  // after decide, so the hold must be high from 3 cycles before decide to 4
+  // after. It is raised at the sample before the decision sample, at least 4
+  // cycles ahead. It is dropped if no sample follows within HOLD_WAIT cycles,
+  // so that a stalled stream cannot stop the bus, and the decision then waits
+  // for the next sample, which raises the hold again.
+  localparam int HOLD_WAIT = 63;
+  localparam int HOLD_TAIL = 6;         // cycles after the decision sample, one spare
+
+  logic [5:0] hold_count;
+  logic [5:0] hold_next;
+  logic       hold_arm;
+  logic       hold_drop;
+
+  assign hold_live = (hold_count != 6'd0);
+  assign hold_arm = enable && sample && locked && !advance && !restart && !decided && (near_arm || at_arm);
+  assign hold_drop = enable && sample && locked && (advance || restart) && !decided;
+
+  always_comb begin
+    hold_next = hold_live ? hold_count - 6'd1 : 6'd0;
+    if (decide_now) begin
+      hold_next = 6'(HOLD_TAIL);
+    end else if (hold_arm) begin
+      hold_next = 6'(HOLD_WAIT);
+    end else if (hold_drop) begin
+      hold_next = 6'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_count <= '0;
+      cfg_hold <= 1'b0;
+    end else begin
+      hold_count <= hold_next;
+      cfg_hold <= (hold_next != 6'd0);
     end
   end
 

@@ -126,6 +126,7 @@ module prach_top (
   logic        any_flag;
   logic        commit_pending;
   logic        sync_slip;
+  logic        cfg_hold;
 
   ahb_regs u_ahb_regs (
     .hclk(hclk),
@@ -195,6 +196,7 @@ module prach_top (
     .clk(clk),
     .rst_n(rst_north_n),
     .ahb_rst_n_core(ahb_rst_n_core),
+    .cfg_hold(cfg_hold),
     .cfg_valid(cfg_valid),
     .cfg_addr(cfg_addr),
     .cfg_data(cfg_data),
@@ -291,7 +293,8 @@ module prach_top (
     .cmd_valid(cmd_valid),
     .cmd(cmd),
     .commit_pending(commit_pending),
-    .sync_slip(sync_slip)
+    .sync_slip(sync_slip),
+    .cfg_hold(cfg_hold)
   );
 
   tbl_bcast u_tbl_bcast (
@@ -320,7 +323,7 @@ module prach_top (
   logic [7:0]       part_credit;
 
   // The north slice takes the synchronized reset itself, so res_valid falls at
-  // the first clock edge of a core reset. It sits beside the synchronizer.
+  // the second clock edge of a core reset. It sits beside the synchronizer.
   res_collect u_res_collect (
     .clk(clk),
     .rst_north_n(core_rst_n),

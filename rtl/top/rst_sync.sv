@@ -15,6 +15,10 @@ module rst_sync (
   logic [1:0] ahb_stage;
   logic [1:0] ahb_core_stage;
   logic [1:0] core_ahb_stage;
+  logic       core_last;
+  logic       ahb_last;
+  logic       ahb_core_last;
+  logic       core_ahb_last;
 
   // CORE RESET IN CLK
   always_ff @(posedge clk or negedge rst_n) begin
@@ -52,10 +56,24 @@ module rst_sync (
     end
   end
 
+  // LAST STAGES
+  // Each synchronizer ends in a register without clear, so that the reset
+  // which every other register sees is asserted as well as released by an
+  // edge of its own clock, on a timed path.
+  always_ff @(posedge clk) begin
+    core_last <= core_stage[1];
+    ahb_core_last <= ahb_core_stage[1];
+  end
+
+  always_ff @(posedge hclk) begin
+    ahb_last <= ahb_stage[1];
+    core_ahb_last <= core_ahb_stage[1];
+  end
+
   // In test mode the pins drive the resets directly, so scan controls them.
-  assign core_rst_n = test_mode ? rst_n : core_stage[1];
-  assign ahb_rst_n = test_mode ? hresetn : ahb_stage[1];
-  assign ahb_rst_n_core = test_mode ? hresetn : ahb_core_stage[1];
-  assign core_rst_n_ahb = test_mode ? rst_n : core_ahb_stage[1];
+  assign core_rst_n = test_mode ? rst_n : core_last;
+  assign ahb_rst_n = test_mode ? hresetn : ahb_last;
+  assign ahb_rst_n_core = test_mode ? hresetn : ahb_core_last;
+  assign core_rst_n_ahb = test_mode ? rst_n : core_ahb_last;
 
 endmodule

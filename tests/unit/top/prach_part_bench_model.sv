@@ -1,7 +1,9 @@
 // Bench model of the partition for the top-level unit benches, never synthesized.
 // It registers every input like the real partition, keeps a parity flag from its
 // sample stream, clears flags through the configuration bus, and sends result
-// blocks of random length against credits when the bench enables it.
+// blocks of random length against credits when the bench enables it. The
+// partition's own settings unit runs on the registered inputs, so that benches
+// can compare its applied settings with the sequencer's.
 module prach_part (
   input  logic        clk,
   input  logic        rst_n,
@@ -63,6 +65,34 @@ module prach_part (
       credit_q <= res_credit;
     end
   end
+
+  // SETTINGS
+  logic             occ_arm;
+  logic             occ_long_cp;
+  logic [3:0]       cur_format;
+  logic [15:0]      cur_cp_len;
+  logic [3:0][23:0] cur_nco_inc;
+  logic [7:0]       cfg_flags;
+
+  part_cfg u_part_cfg (
+    .clk(clk),
+    .rst_n(rst_n),
+    .part_id(part_id),
+    .cfg_valid(cfg_valid_q),
+    .cfg_addr(cfg_addr_q),
+    .cfg_data(cfg_data_q),
+    .bc_cmd(bc_cmd_q),
+    .err_parity(1'b0),
+    .err_sequence(1'b0),
+    .err_drop(1'b0),
+    .err_overrun(1'b0),
+    .occ_arm(occ_arm),
+    .occ_long_cp(occ_long_cp),
+    .cur_format(cur_format),
+    .cur_cp_len(cur_cp_len),
+    .cur_nco_inc(cur_nco_inc),
+    .sts_flags(cfg_flags)
+  );
 
   // STATUS FLAGS
   logic [7:0] flags;

@@ -9,7 +9,7 @@ rtl="rtl/top/top_sched_pkg.sv rtl/common/sync_cell.sv rtl/common/clk_gate.sv
   rtl/top/rst_sync.sv rtl/top/ahb_regs.sv rtl/top/cfg_cdc.sv rtl/top/top_cfg_spine.sv
   rtl/top/smp_pipe.sv rtl/top/occ_seq.sv rtl/top/tbl_ram.sv rtl/top/tbl_bcast.sv
   rtl/top/top_res_buffer.sv rtl/top/top_res_slice.sv rtl/top/res_collect.sv
-  rtl/top/prach_top.sv tb/models/fakeram7_2048x39.sv tb/models/ICGx1_ASAP7_75t_L.sv"
+  rtl/top/prach_top.sv rtl/part/part_cfg.sv tb/models/fakeram7_2048x39.sv tb/models/ICGx1_ASAP7_75t_L.sv"
 model=tests/unit/top/prach_part_bench_model.sv
 
 # name, extra sources, run arguments
@@ -20,7 +20,8 @@ tb_seq::
 tb_cdc::+seed=1
 tb_cdc::+seed=2
 tb_cdc::+seed=3
-tb_top:$model:"
+tb_top:$model:
+tb_apply:$model:"
 
 for lanes in 2 1; do
   dir=$build/lanes$lanes

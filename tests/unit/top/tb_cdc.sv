@@ -1,5 +1,6 @@
 // Crossing bench: random clock phase, each reset alone and both together in
-// every cycle of a transfer, held data checked under every reset.
+// every cycle of a transfer, held data checked under every reset, resets that
+// change only on their own clock's edges, and a random configuration hold.
 `timescale 1ns / 1ps
 module tb_cdc;
 
@@ -36,6 +37,7 @@ module tb_cdc;
   logic [18:0] tbl_i;
   logic [18:0] tbl_q;
   logic        tbl_ready = 1'b0;
+  logic        cfg_hold = 1'b0;
   logic [7:0][7:0] sts_flags;
 
   // CLOCKS WITH A RANDOM PHASE
@@ -65,6 +67,60 @@ module tb_cdc;
   always @(negedge clk) tbl_ready <= ($urandom_range(0, 3) != 0);
 
   int errors = 0;
+
+  // CONFIGURATION HOLD
+  // Holds of 1 to 40 cycles at random. No configuration write may leave in
+  // the cycle after one in which the hold was high.
+  int hold_left = 0;
+  logic hold_last = 1'b0;
+
+  always @(negedge clk) begin
+    if (hold_left > 0) begin
+      hold_left--;
+    end else if ($urandom_range(0, 59) == 0) begin
+      hold_left = $urandom_range(1, 40);
+    end
+    cfg_hold <= (hold_left > 0);
+  end
+
+  always @(posedge clk) begin
+    if (cfg_valid && hold_last) begin
+      $error("configuration write passed during the hold");
+      errors++;
+    end
+    hold_last = cfg_hold;
+  end
+
+  // RESET EDGES
+  // Every reset that the domain's registers see changes only at a rising edge
+  // of the domain's clock, whenever the pin changes.
+  realtime clk_edge = -1.0;
+  realtime hclk_edge = -1.0;
+  int clk_resets_changed = 0;
+  int hclk_resets_changed = 0;
+
+  always @(posedge clk) clk_edge = $realtime;
+  always @(posedge hclk) hclk_edge = $realtime;
+
+  always @(core_rst_n or ahb_rst_n_core or dut.core_side_rst_n) begin
+    if ($realtime > 10.0) begin
+      clk_resets_changed++;
+      if ($realtime != clk_edge) begin
+        $error("a clk domain reset changed %0.3f ns after the clk edge", $realtime - clk_edge);
+        errors++;
+      end
+    end
+  end
+
+  always @(ahb_rst_n or core_rst_n_ahb or dut.ahb_side_rst_n) begin
+    if ($realtime > 10.0) begin
+      hclk_resets_changed++;
+      if ($realtime != hclk_edge) begin
+        $error("an hclk domain reset changed %0.3f ns after the hclk edge", $realtime - hclk_edge);
+        errors++;
+      end
+    end
+  end
 
   // HELD DATA UNDER RESET
   logic [51:0] held_tbl_last;
@@ -288,7 +344,12 @@ module tb_cdc;
         errors++;
       end
     end
-    $display("tb_cdc: %0d writes, %0d delivered, %0d reads, %0d errors", sent.size(), delivered, reads, errors);
+    if (clk_resets_changed == 0 || hclk_resets_changed == 0) begin
+      $error("reset edges not checked");
+      errors++;
+    end
+    $display("tb_cdc: %0d writes, %0d delivered, %0d reads, %0d reset changes checked, %0d errors",
+             sent.size(), delivered, reads, clk_resets_changed + hclk_resets_changed, errors);
     if (errors != 0) begin
       $display("FAIL");
       $fatal(1);

@@ -1,4 +1,4 @@
-// Sequencer bench: synthetic stream 0, lock, slips, occasions and transform issue.
+// Sequencer bench: synthetic stream 0, lock, slips, occasions, transform issue and the settings hold.
 `timescale 1ns / 1ps
 module tb_seq;
 
@@ -16,6 +16,7 @@ module tb_seq;
   logic [7:0] cmd;
   logic commit_pending;
   logic sync_slip;
+  logic cfg_hold;
 
   always #0.4521ns clk = !clk;
 
@@ -41,6 +42,7 @@ module tb_seq;
   longint sample_cycle [$];       // cycle of every antenna-0 sample
   int     pace = 0;
   bit     fast = 1'b0;
+  int     stall = 0;              // cycles with no word
 
   function automatic logic [35:0] word(input logic [1:0] a, input logic sos, input logic [31:0] iq, input bit bad);
     logic [34:0] body;
@@ -51,7 +53,10 @@ module tb_seq;
   always @(negedge clk) begin
     logic sos;
     pace = (pace == 8) ? 0 : pace + 1;
-    if (rst_n && (fast || pace == 0 || pace == 4)) begin
+    if (stall > 0) begin
+      stall--;
+      smp_valid <= 1'b0;
+    end else if (rst_n && (fast || pace == 0 || pace == 4)) begin
       smp_valid <= 1'b1;
       sos = 1'b0;
       if (ant == 2'd0) begin
@@ -87,6 +92,29 @@ module tb_seq;
       if (dut.position != 0 || int'(dut.symbol) != start_symbol[$]) begin
         $error("stream symbol %0d at sample %0d: sequencer symbol %0d position %0d",
                start_symbol[$], start_sample[$], dut.symbol, dut.position);
+        errors++;
+      end
+    end
+  end
+
+  // SETTINGS HOLD
+  // The hold must be high from 3 cycles before each decide to 4 cycles after
+  // it, and no hold may last longer than the stall limit and the tail allow.
+  logic [7:0] hold_history = '0;  // bit i: cfg_hold in the cycle i cycles ago
+  logic [4:0] decide_history = '0;
+  int hold_run = 0;
+  int hold_longest = 0;
+  int decisions = 0;
+
+  always @(posedge clk) begin
+    hold_history = {hold_history[6:0], cfg_hold};
+    decide_history = {decide_history[3:0], dut.decide};
+    hold_run = cfg_hold ? hold_run + 1 : 0;
+    if (hold_run > hold_longest) hold_longest = hold_run;
+    if (decide_history[4]) begin
+      decisions++;
+      if (hold_history != 8'hFF) begin
+        $error("hold %b around a decision", hold_history);
         errors++;
       end
     end
@@ -512,6 +540,33 @@ module tb_seq;
     bad_parity_next = 1'b1;
     wait_samples(2192 * 3);
     bad_parity_next = 1'b0;
+
+    // STALLED STREAM
+    // The stream stops for 200 cycles after the sample before a decision.
+    // The hold falls during the stop, so the decision waits for the next
+    // sample, which raises it again, and the OCC_START comes a sample late.
+    write_cfg(CFG_FORMAT, 32'(FMT_A1));
+    write_cfg(CFG_CP_LEN, 32'd288);
+    write_cfg(CFG_OCC, {16'h0, 4'd0, 4'd0, 4'd1, 4'd4});
+    write_cfg(CFG_COMMIT, 32'd0);
+    wait_samples(2192 * 14);
+    while (!(dut.locked && dut.symbol == 4'd3 && dut.position == 12'd31)) @(negedge clk);
+    first = events.size();
+    stall = 200;
+    begin
+      automatic bit dropped = 1'b0;
+      repeat (200) begin
+        @(negedge clk);
+        if (!cfg_hold) dropped = 1'b1;
+      end
+      check(dropped, "hold kept through a stalled stream");
+    end
+    while (events.size() == first) @(negedge clk);
+    check(events[first].cmd[7:5] == BC_OCC_START && events[first].at_sample == start_sample[$] + 34,
+          $sformatf("OCC_START after the stall at sample %0d of the symbol", events[first].at_sample - start_sample[$]));
+    check(hold_longest <= 70, $sformatf("hold lasted %0d cycles", hold_longest));
+    check(decisions > 100, $sformatf("hold checked at %0d decisions", decisions));
+    $display("tb_seq: hold checked at %0d decisions, longest %0d cycles", decisions, hold_longest);
 
     // DISABLE
     // A1 in every slot. CTRL[0] is cleared while transforms wait, which must

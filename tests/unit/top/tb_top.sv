@@ -20,6 +20,7 @@ module tb_top;
   logic [1:0] htrans = '0;
   logic [2:0] hsize = 3'd2;
   logic [31:0] hwdata = '0;
+  logic hready;
   logic hreadyout;
   logic hresp;
   logic [31:0] hrdata;
@@ -44,7 +45,7 @@ module tb_top;
     .smp7_valid(smp_valid[7]), .smp7_data(smp_data[7]),
     .res_valid(res_valid), .res_last(res_last), .res_data(res_data), .res_ready(1'b1),
     .hsel(hsel), .haddr(haddr), .hwrite(hwrite), .htrans(htrans), .hsize(hsize),
-    .hready(hreadyout), .hwdata(hwdata), .hreadyout(hreadyout), .hresp(hresp),
+    .hready(hready), .hwdata(hwdata), .hreadyout(hreadyout), .hresp(hresp),
     .hrdata(hrdata), .irq(irq),
     .scan_en(1'b0), .test_mode(1'b0), .scan_in('0), .scan_out(scan_out)
   );
@@ -57,6 +58,29 @@ module tb_top;
       errors++;
     end
   endtask
+
+  // INTERCONNECT
+  // HREADY is the slave's hreadyout in the slave's data phases and high
+  // otherwise, also during reset. Outside a data phase hreadyout must be high.
+  logic slave_data = 1'b0;
+  int   bus_edges = 0;
+
+  assign hready = slave_data ? hreadyout : 1'b1;
+
+  always @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      slave_data <= 1'b0;
+    end else if (hready) begin
+      slave_data <= hsel && htrans[1];
+    end
+  end
+
+  always @(negedge hclk) begin
+    bus_edges++;
+    if (bus_edges > 10) begin
+      check(slave_data || hreadyout === 1'b1, $sformatf("hreadyout %b outside a data phase, hresetn %b", hreadyout, hresetn));
+    end
+  end
 
   // AHB MASTER
   // One transfer at a time. Signals change on the falling edge and are read
@@ -75,7 +99,7 @@ module tb_top;
     hwrite = write;
     htrans = 2'b10;
     hsize = size;
-    while (!hreadyout) @(negedge hclk);
+    while (!hready) @(negedge hclk);
     @(negedge hclk);
     hsel = 1'b0;
     htrans = 2'b00;
@@ -398,6 +422,31 @@ module tb_top;
     hresetn = 1'b1;
     expect_read(16'h010, 32'd0);
     check(dut.u_occ_seq.pend_format == 4'd9, "core settings lost on an AHB reset");
+
+    // FIRST TRANSFERS AFTER AN AHB RESET
+    // A transfer whose address phase is in the first hclk cycle after
+    // hresetn rises waits for the register file and is then done.
+    @(posedge hclk);
+    #0.2ns hresetn = 1'b0;
+    repeat (16) @(posedge hclk);
+    #0.2ns hresetn = 1'b1;
+    begin
+      logic [31:0] unused;
+      bit error;
+      ahb(16'h010, 1'b1, 32'd4, 3'd2, unused, error);
+      check(!error, "first write after the AHB reset gave ERROR");
+      $display("tb_top: first write after the AHB reset took %0d wait states", stalls);
+    end
+    expect_read(16'h010, 32'd4);
+    repeat (20) @(negedge clk);
+    check(dut.u_occ_seq.pend_format == 4'd4, "first write after the AHB reset did not reach the core");
+    @(posedge hclk);
+    #0.2ns hresetn = 1'b0;
+    repeat (16) @(posedge hclk);
+    #0.2ns hresetn = 1'b1;
+    read(16'h010, data);
+    check(data == 32'd0, $sformatf("first read after the AHB reset returned %h", data));
+    $display("tb_top: first read after the AHB reset took %0d wait states", stalls);
 
     check(bcast_stopped > 1000, $sformatf("broadcast clock stopped for %0d cycles", bcast_stopped));
     $display("tb_top: %0d pairs checked, %0d short and %0d long transforms, %0d errors",
