@@ -14,6 +14,7 @@
     "rtl/part/nco_mixer.sv",
     "rtl/part/decim_chain.sv",
     "rtl/part/capture_wr.sv",
+    "rtl/part/cmd_cursor.sv",
     "rtl/part/dft_ctrl.sv",
     "rtl/part/bfly_lane.sv",
     "rtl/part/twiddle_rom.sv",
@@ -51,6 +52,7 @@
       "rtl/part/nco_mixer.sv",
       "rtl/part/decim_chain.sv",
       "rtl/part/capture_wr.sv",
+      "rtl/part/cmd_cursor.sv",
       "rtl/part/dft_ctrl.sv",
       "rtl/part/bfly_lane.sv",
       "rtl/part/twiddle_rom.sv",

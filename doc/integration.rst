@@ -469,110 +469,20 @@ Known limits
   (2.6 µs). A framer that holds ``res_ready`` low for longer during a format
   3 occasion can make repetitions drop, which the drop flag shows.
 - A symbol start marked late can make a window open while the previous one
-  is still open. The specification then drops the previous window's
-  unfinished repetitions with a dropped descriptor each and sets the drop
-  flag, so that every header names its own samples and later commands stay
-  in step. Neither the model nor the RTL follows it yet, and no listed run
-  covers it. We ran A1 at symbols 2 and 4 with the start of symbol 3 marked
-  200 samples late on every stream, which moves occasion 1's u[0] 280
-  samples into occasion 0's repetition 1. The blocks per partition were
-  (oXrY is occasion X, repetition Y):
-
-  .. list-table::
-     :header-rows: 1
-
-     * - outcome
-       - blocks
-       - flags
-       - pages free at the end
-     * - rule
-       - o0r0, o1r0 and o1r1 on every antenna (12)
-       - drop
-       - 64
-     * - model
-       - o0r0, o0r1, o1r0 and o1r1 on every antenna (16)
-       - none
-       - 64
-     * - RTL
-       - o0r0 and o1r1 on every antenna, o1r0 on antennas 1 to 3 (11)
-       - overrun
-       - 60
-
-  The model captures both windows whole, as if each had a chain of its own.
-  The RTL follows the newer window as the rule does, but the cut repetition
-  leaves no descriptor, and one page per antenna is not returned. The
-  commands issued for o0r1 then take o1r0 on antennas 1 to 3. On antenna 0
-  the command comes before o1r0 is complete and is refused, so o1r0 is
-  discarded as owed. The commands of o1r0 take o1r1, and those of o1r1 are
-  refused. Every antenna ends owing one repetition,
-  which the owed count takes from the next occasion, and each such cut
-  leaves the pool one page per antenna smaller.
-
-  Recovery. We repeated the trial on the RTL with the stream run on into
-  slot 1: once every block of slot 0 had left, ``CTRL[0]`` was cleared
-  (stream sample 16,000), the stream skipped to 300 samples before slot 1,
-  ``CTRL[0]`` was set again with a commit, and slot 1's first occasion
-  (o2, A1 at symbol 2) was sent whole. This and the run below were trials
-  on a copy of the bench that prints every header and each partition's
-  pool; they are not among the bench's runs, which hold no case of
-  overlapping windows. Every partition gave the same figures:
-
-  .. list-table::
-     :header-rows: 1
-
-     * - point
-       - pages free
-       - owed per antenna
-       - flags
-     * - at the clear
-       - 60
-       - 1, 1, 1, 1
-       - overrun
-     * - after the flush and the new enable
-       - 60
-       - 0, 0, 0, 0
-       - overrun
-     * - at the end of the run
-       - 60
-       - 0, 0, 0, 0
-       - overrun (read from ``PART_STS``)
-
-  The flush brings commands and repetitions back in step: each partition
-  sent o2r0 and o2r1 on all four antennas (8 blocks), equal bit for bit to
-  the model's blocks of that occasion except the header's overrun bit,
-  which stays set in ``PART_STS`` and in the headers until software clears
-  it. The flush does not return the lost pages: the pool stays at 60 of 64
-  pages per partition. Format 3 with one lane holds 56 pages and needs the
-  other 8 as its margin. In a third trial, the same slot 0 and flush were
-  followed by format 3 at symbol 0 of slot 1 with the framer ready: its
-  repetition 1 found no free page on antennas 0 and 2 of partition 0 (the
-  partition watched), and every partition's format 3 blocks carried the
-  drop flag, though the blocks of repetition 0 equalled the model's. The
-  same run without the late symbol start had 64 pages at the flush and
-  sent every block with no flag, equal to the model's.
-
-  A core reset returns them. In a second run the same flush was followed by
-  a core reset of the minimum length, then software cleared
-  ``STATUS.CORE_RESET`` and ``PART_STS``, repeated every configuration
-  write and committed with ``CTRL[0]`` set. Every partition had 64 pages
-  free and owed nothing after the reset and at the end, and slot 1's
-  occasion sent its 8 blocks with no flag set, equal bit for bit to the
-  model's, and ``PART_STS`` read 0 at the end. What the reset loses: the occasion count, which starts again at
-  0 (the headers of slot 1's occasion read o0, not o2); the core's
-  settings, which software writes again from the register file; the status
-  flags; and every repetition and block still in the core (none in this
-  run, since the reset came after the last block had left). The tables are
-  kept. The stream ran on through the reset, and every partition set the
-  sequence flag as it came out of reset, so software clears ``PART_STS``
-  after the reset, as above.
-
-  The blocks of occasion 1 in slot 0 that the RTL sends (o1r0 on antennas 1
-  to 3, o1r1 on all four) are not the model's blocks of those repetitions:
-  the exponents agree, but their bins differ from the model's by a
-  relative error of 0.87 (normalized correlation 0.62) on each block, so
-  they do not hold the samples that the model takes for those repetitions.
-  Only slot 0's o0r0 blocks, and every block after the flush, equal the
-  model's.
+  is still open. The partition then cuts the previous window's open
+  repetition when the newer window's first repetition reaches capture: its
+  pages go back, its dropped descriptor runs in step with its command and
+  sends no block, and the drop flag is set. Repetitions of the previous
+  window that had not started are lost, and their commands are refused,
+  which sets the overrun flag. The partition's unit bench covers the case
+  in ``prach_part_cut``: A1 at two symbol starts with the second marked
+  200 samples late, so that the second window opens 280 samples into the
+  first one's repetition 1. The partition sends o0r0, o1r0 and o1r1 (oXrY
+  is occasion X, repetition Y) on every antenna, 12 blocks, each equal to
+  the model's block of the window that holds its samples, with the drop
+  flag alone, and ends with all 64 pages free. ``prach_part_replace`` covers two symbol starts lost in
+  a row: the commands of the replaced occasion are refused, and the
+  replacing occasion is sent whole under count 1.
 - Hold at the top is +8.1 ps at FF in its release sign-off and +6.3 ps
   flat in both modes (+5.6 ps with the ECO partition), on ``res_ready``
   into the north result slice (release-2, release 1.0).
@@ -585,10 +495,10 @@ Known limits
   rather than the frame number.
 - The size-mismatch discard is covered by the model and the partition's
   unit bench, not by a run at the top. The sequencer keeps commands and
-  captures in step, and the owed count discards a repetition that arrives
-  after its command was refused, so a command meets a repetition of the
-  other size only when the sequencer and the partitions place one occasion
-  with different formats. The settings hold rules that out: no configuration
+  captures in step, and a command takes only the repetition that it was
+  issued for, so a command meets a repetition of the other size only when
+  the sequencer and the partitions place one occasion with different
+  formats. The settings hold rules that out: no configuration
   write reaches the core from the sample before the sequencer's decision
   until its ``OCC_START`` has reached every partition, which the top's unit
   bench checks for writes ending at every cycle from 50 before the decision

@@ -241,8 +241,9 @@ marks its last word. Header fields:
    * - 55:54
      - antenna
    * - 53:46
-     - occasion count, modulo 256: the windows the partition has opened
-       since reset before the one that holds the repetition's first sample
+     - occasion count, modulo 256: the ``OCC_START`` commands with a known
+       format code that the partition has received since reset before the
+       one that armed the window holding the repetition's first sample
    * - 45:42
      - repetition within the occasion
    * - 41:36
@@ -488,7 +489,10 @@ settings; a configuration write in the same cycle as an applying
 occasion's settings copy and starts the occasion's window at the next symbol
 start of its own stream. A second ``OCC_START`` while one is still waiting for
 its symbol start replaces it, and an occasion with a reserved format code is
-not started.
+not started. Every ``OCC_START`` with a known format code takes the next
+occasion count, also one that is later replaced or flushed, and enters the
+list of arms whose commands are due (Refused transforms, below). One with a
+reserved code takes no count.
 
 ``FLUSH`` is sent once when ``CTRL[0]`` is cleared. Each partition then:
 
@@ -496,7 +500,8 @@ not started.
   start, so the repetition being captured on each antenna is dropped and no
   later one starts;
 - discards every repetition in its capture queues and returns their pages;
-- clears the owed counts (below);
+- empties the list of arms, so that every antenna's cursor waits for the
+  next arm, and forgets every antenna's last command (below);
 - lets a running transform finish, and sends its block and every finished
   block.
 
@@ -506,7 +511,8 @@ less than the time to the next window, which opens no sooner than a symbol
 after ``CTRL[0]`` is set again.
 
 ``DFT_START`` starts the transform of the oldest captured repetition of the
-named antenna, with the size given by the command. The schedule after an
+named antenna, with the size given by the command, if that is the repetition
+for which the command was issued (below). The schedule after an
 accepted ``DFT_START`` is fixed: with the cycle in which ``DFT_START`` is in
 the partition's input register as cycle 0, table pair k of each table phase
 is in the input register in cycle S + 4 + k·C, where C is 2/LANES and S is
@@ -516,23 +522,26 @@ transform's length.
 
 A repetition is dropped when its first sample finds its antenna's queue of
 four captured repetitions full, when it needs a page of ring space and none
-is free, or when the next occasion's window takes the chain before its last
-sample (a symbol start marked late, see the specification). For a dropped
-repetition the transform runs in step but writes nothing back to the ring and
-sends no block.
+is free, or when the first sample of the next occasion's window reaches
+capture before its last (a symbol start marked late, see the
+specification). The first kind leaves no descriptor. The other two leave a
+dropped descriptor, which the command issued for the repetition takes. The
+transform then runs in step but writes nothing back to the ring and sends no
+block.
 
 A ``DFT_START`` is refused, and sets the overrun flag, in these cases:
 
-- Without any captured repetition of the named antenna it takes nothing, the
-  partition makes no bank access for it, and the antenna's owed count goes
-  up by one.
+- When the named antenna's oldest captured repetition is not the one for
+  which the command was issued, or there is none, or the command has no
+  identity (below), it takes nothing and the partition makes no bank access
+  for it.
 - While the partition's transform is running, or within 58 cycles after a
   ``DFT_START`` that discarded a repetition, while that repetition's pages
   are still being returned, it takes no repetition, and the running
   transform continues. The top never issues two commands so close together.
 - When it finds the partition's queue of four finished blocks full, or when
-  its size bit differs from the size of the oldest captured repetition of
-  the named antenna, it still takes that repetition and discards it: no
+  its size bit differs from the size of the repetition for which it was
+  issued, it still takes that repetition and discards it: no
   transform runs, no block is sent, and the repetition's ring pages are
   freed. The result queue holds the blocks waiting behind the one being
   sent, and a block is counted from the cycle after its transform's length,
@@ -555,24 +564,73 @@ Refused transforms
 
 Each antenna's commands and its queue of captured repetitions must stay in
 step, so that every command takes the repetition that the sequencer issued it
-for. A command that finds a repetition takes it, whether that repetition is
-transformed, runs in step as dropped, or is discarded. Three rules bring them
-back in step when they slip:
+for. The sequencer issues exactly R ``DFT_START`` commands per antenna for
+every ``OCC_START`` that it sends, in order, with R the number of
+repetitions of the occasion's format, unless ``CTRL[0]`` is cleared or a job
+is lost (``STATUS.SYNC_SLIP``). Each partition therefore keeps the arms whose
+commands are still due, each with its occasion count and its R, and one
+cursor per antenna.
 
-- Owed count. Each antenna counts, up to 7, the commands refused because
-  they found no repetition. A repetition of that antenna that arrives while
-  the count is not zero is discarded as it arrives: its pages go back, it
-  leaves no descriptor and sends no block, and the count goes down by one. A
-  repetition arrives when its last word is written, or when it is dropped
-  for want of a page. This covers a window that opens late (a symbol start
-  moved, or missed by one partition), where a repetition's capture ends
-  after its command.
-- Flush. Clearing ``CTRL[0]`` leaves captured repetitions without commands,
-  and the ``FLUSH`` that it sends discards them and clears the owed counts.
-- A repetition that finds its antenna's queue full is dropped and leaves no
-  descriptor. The command issued for it takes the next repetition, and so on
-  until a command finds the queue empty. That command is refused and owed,
-  and the repetition that arrives next is discarded.
+- Cursor. The cursor (c, r) names the occasion count and repetition for which
+  the antenna's next ``DFT_START`` was issued. Each ``DFT_START`` of the
+  antenna has the identity (c, r), then r moves on, and after R commands the
+  cursor moves to the next arm with r = 0. An arm leaves the list when all
+  four cursors are past it. A ``DFT_START`` whose cursor has no arm ahead of
+  it has no identity. ``FLUSH`` and the core reset empty the list.
+- Match. A ``DFT_START`` with the identity (c, r) takes the antenna's oldest
+  captured repetition only if that is occasion c, repetition r. The
+  repetition is then transformed, run in step as dropped or discarded, or
+  the command is refused, as listed above.
+- Stale repetitions. Every ``DFT_START`` with an identity becomes its
+  antenna's last command. A repetition (c', r') of that antenna is stale
+  when it is not newer than the last command (c, r): c' is older when
+  c - c' modulo 256 is 1 to 127, and with c' = c it is stale when r' ≤ r.
+  Its command has passed, so a stale repetition that arrives (its last word
+  is written, or it is dropped for want of a page or cut by a newer window)
+  is discarded as it arrives: its pages go back, it leaves no descriptor and
+  it sends no block. A stale repetition at the head of a queue is popped
+  while the page return is idle, as the flush pops its entries, and its
+  pages are walked back. ``FLUSH`` and the core reset forget every last
+  command.
+
+The partition compares each antenna's head and open repetition with its
+cursor once every four cycles. A command that comes within six cycles after
+its repetition reaches the queue is therefore refused, and the repetition is
+popped as stale behind it. The sequencer issues a command T + 32 samples
+after the end of its repetition, well after the repetition reaches the
+queue, so only a late window meets this.
+
+These rules give the following when commands and capture slip:
+
+- A window that opens a symbol late, because a symbol start is missed by one
+  partition or moved: each of its repetitions arrives after its command,
+  which is refused, and is discarded as stale. The next occasion is in
+  step.
+- Two symbol starts missed in a row, so that the second ``OCC_START``
+  replaces the first before its window opens: the commands of the replaced
+  occasion find nothing and are refused, and the replacing occasion, one
+  count later, is sent whole.
+- A repetition that finds its queue full is dropped and leaves no
+  descriptor. Its command finds another repetition at the head, or none, and
+  is refused, and the later commands take their own repetitions.
+- A lost job of the sequencer leaves its antenna's cursor one command behind
+  the sequencer until the next ``FLUSH``. Each later command of that antenna
+  has the identity of the repetition before the one it was issued for and
+  takes it, so each block of the antenna comes with its next command, under
+  its own header, and the queue holds one more repetition. With legal
+  settings the sequencer's queue holds at most 8 of its 16 jobs, so no job is
+  lost.
+- Clearing ``CTRL[0]`` leaves captured repetitions without commands, and the
+  ``FLUSH`` that it sends discards them.
+
+The list holds four arms. With legal settings at most three are due at once,
+which a long-format occasion followed at once by back-to-back short ones
+reaches, because an arm enters a symbol before its window opens and leaves
+with its last command. Late or missed symbol starts do not change the list,
+since it follows the commands alone. An arm that finds four arms due takes
+the place of the oldest, and a cursor still on the oldest moves to the next
+arm, so that the rest of the oldest arm's commands take the identities of
+the next one.
 
 The result queue fills only when the framer has held ``res_ready`` low for
 about four transforms. Then:
@@ -622,12 +680,14 @@ Status flags
      - drop
      - a repetition was dropped: its first sample found its antenna's queue
        of four captured repetitions full, it needed a page of ring space
-       and none was free, or the next window took the chain before its end
+       and none was free, or the first sample of the next window reached
+       capture before its end
    * - 3
      - overrun
-     - a ``DFT_START`` was refused: no captured repetition of its antenna, a
-       transform running or a discarded repetition's pages still being
-       returned, four finished blocks waiting or a size that differs from the
+     - a ``DFT_START`` was refused: its antenna's oldest captured repetition
+       was not the one it was issued for or there was none, a transform was
+       running or a discarded repetition's pages were still being returned,
+       four finished blocks were waiting or its size differed from the
        repetition's (its repetition is then discarded)
    * - 7:4
      - 0

@@ -215,7 +215,8 @@ only ever need the page linked after the current one.
   chain. The walk has two of every four lookup cycles, so it returns two pages
   every four cycles, and 14 pages take at most 28 cycles. Walks go one at a
   time: a discard by a ``DFT_START`` first, then dropped repetitions in
-  antenna order, then the repetitions of a flush.
+  antenna order, then the repetitions of a flush and stale repetitions at
+  the heads of the queues (``doc/interface.rst``, Refused transforms).
 - A discard by a ``DFT_START`` starts 2 cycles after the command and waits
   for at most the walk under way, so its pages are back at most
   2 + 28 + 28 = 58 cycles after the command. The partition refuses commands
@@ -225,7 +226,7 @@ only ever need the page linked after the current one.
   2 + 5 · 28 = 142 cycles. Its antenna is held for that time, which the
   resampler's history of about 576 cycles covers.
 
-A repetition is dropped, and the drop flag set, in two cases:
+A repetition is dropped, and the drop flag set, in three cases:
 
 - Its first sample finds its antenna's queue of four captured repetitions
   full. It writes nothing and leaves no descriptor.
@@ -234,27 +235,43 @@ A repetition is dropped, and the drop flag set, in two cases:
   transform slot is kept. The transform runs in step with the other
   partitions and sends no block. Discarding a dropped descriptor returns no
   pages, since they went back at the drop.
+- The first sample of a newer window's repetition reaches capture while it
+  is still open (below). Its pages go back and its descriptor is queued as
+  dropped, as for a missing page.
 
 Each repetition carries the occasion count of the window that holds its first
-sample. The count moves on when a window opens at its symbol start, travels in
-the occasion's copy of the settings, and is latched by capture with the
+sample. Every ``OCC_START`` with a known format code takes the next count (8
+bits, wrapping) as it reaches the partition, also one that a second
+``OCC_START`` replaces or a ``FLUSH`` cancels before its symbol start. The
+window that it arms carries that count, so a replaced or cancelled arm
+leaves a gap in the counts. All partitions see the same ``OCC_START``
+commands, so their counts agree with each other and with the sequencer's
+numbering of the occasions that it places. The count travels in the
+occasion's copy of the settings and is latched by capture with the
 repetition's first sample, so a repetition that ends after the next window
-has opened still carries its own count. An ``OCC_START`` that is replaced or
-flushed before its symbol start takes no count.
+has opened still carries its own count.
 
 The sequencer places no occasion whose window would overlap the repetitions
 of the one before, but a symbol start that is marked late on the streams can
 make a window open a symbol early, while the previous window of its antenna
 still takes samples. The antenna has one chain, so the newer window takes it
-from its u[0], and the previous window ends there:
+from its u[0], and the previous window ends there. The decimator drops the
+antenna's work still in its filters, so that the newer window's samples are
+those of a chain that starts at its u[0].
 
-- a repetition of the previous window that is complete by then keeps its
-  block;
-- every repetition of the previous window that is not complete is dropped.
-  Its pages go back, its descriptor is queued as dropped, so that the
-  command issued for it takes it and sends no block, and the drop flag is
-  set;
-- the newer window's repetitions carry its own occasion count and their own
+- A repetition of the previous window that is complete by then keeps its
+  block.
+- The repetition of the previous window that is still open is cut when the
+  first sample of the newer window's repetition 0 reaches capture. It
+  arrives as dropped, so the stale test of ``doc/interface.rst`` applies to
+  it: its pages go back and, unless it is stale, its descriptor is queued
+  as dropped, so that the command issued for it takes it and sends no
+  block. The drop flag is set. The queue-full test for the newer repetition
+  counts that descriptor.
+- Repetitions of the previous window that had not started are never
+  captured. Their commands find the newer window's repetitions at the head
+  of the queue and are refused, which sets the overrun flag.
+- The newer window's repetitions carry its own occasion count and their own
   numbers.
 
 The framer therefore reads from each header the occasion and repetition
@@ -696,11 +713,17 @@ antenna-0 word is still a sample.
   still be running. A core reset clears the sequencer and the partitions
   together and sends nothing.
 
-The partitions keep, per antenna, a queue of captured repetitions, and each
-``DFT_START`` takes the oldest, even one that it discards. The rules that keep
-commands and queues in step are in ``doc/interface.rst`` (Refused
-transforms). The bench measures ``dft839_cycles`` and
-``dft139_cycles`` from the cycle in which a repetition's queue condition is met
+The partitions keep, per antenna, a queue of captured repetitions and a
+cursor that names the repetition for which the antenna's next ``DFT_START``
+was issued. A ``DFT_START`` takes the oldest repetition only if it is that
+one, also to discard it. The sequencer issues exactly R ``DFT_START``
+commands per antenna for every ``OCC_START`` that it sends, in order, unless
+``CTRL[0]`` is cleared or a job is lost, and it never places an occasion
+with a reserved format code. With legal settings at most 8 jobs wait in its
+queue of 16, after a long-format occasion followed at once by a short one,
+so no job is lost. The rules that keep commands and queues in step are in
+``doc/interface.rst`` (Refused transforms). The bench measures
+``dft839_cycles`` and ``dft139_cycles`` from the cycle in which a repetition's queue condition is met
 at the pins to the last word of that repetition's first block at the top's
 output, and ``symbol_cycles`` to the last word of its last block, worst over
 the repetitions checked. With eight partitions in lockstep the blocks of one
@@ -856,18 +879,24 @@ is the partition's port, already synchronized.
        applies to the whole group), zeroing of bad words, error pulses
    * - ``cp_strip``
      - per-antenna window position from the symbol start after an arm, the
-       occasion's settings copy and count, selection of u[0] to
-       u[P + R·L + T - 1], repetition boundaries, end of windows at a flush
+       occasion's settings copy and the count that each arm takes, selection
+       of u[0] to u[P + R·L + T - 1], repetition boundaries, end of windows
+       at a flush or at a newer window's u[0]
    * - ``nco_mixer``
      - phase accumulators and the complex mixer, one antenna at a time
    * - ``decim_chain``
      - stage 1, stage 2 and the resampler, history in ``u_hist0`` (stage 1)
-       and ``u_hist1`` (stage 2 and the resampler's four samples)
+       and ``u_hist1`` (stage 2 and the resampler's four samples); a first
+       sample drops its antenna's work still in the filters
    * - ``capture_wr``
      - word assembly, the page pool (links, free map, first free page), drop
        rule, return of the pages of dropped and discarded repetitions, the
-       queue of captured repetitions per antenna (4 deep), owed counts,
-       flush, next-page lookups
+       queue of captured repetitions per antenna (4 deep), the match and
+       stale tests against the cursors, pops of stale heads, flush,
+       next-page lookups
+   * - ``cmd_cursor``
+     - the list of arms whose commands are due (4 deep) and each antenna's
+       cursor
    * - ``dft_ctrl``
      - decodes ``DFT_START``, refusal and discard, runs the schedule, address
        generation along the repetition's pages, block exponent, table word
@@ -897,16 +926,23 @@ Signals between the units (widths in brackets):
   bank[1:0], row[7:0]), ``cap_data[127:0]``; ``cap_gnt`` back in the same
   cycle. A request is held until granted.
 - ``capture_wr`` to ``dft_ctrl``: per antenna the head of the repetition queue,
-  ``desc_valid[4]``, ``desc_page[4][5:0]`` (first page), ``desc_long[4]``,
-  ``desc_occ[4][7:0]``, ``desc_rep[4][3:0]``, ``desc_dropped[4]``;
-  ``desc_pop`` with ``desc_pop_ant[1:0]`` removes it, and ``desc_discard``
-  with it returns its pages. ``discard_busy`` is high from that pop until the
-  discarded repetition's pages are back. ``desc_owe`` with
-  ``desc_pop_ant[1:0]`` adds one to that antenna's owed count.
+  ``desc_match[4]`` (registered: the head is the repetition for which the
+  antenna's next command was issued), ``desc_page[4][5:0]`` (first page),
+  ``desc_long[4]``, ``desc_occ[4][7:0]``, ``desc_rep[4][3:0]``,
+  ``desc_dropped[4]``; ``desc_pop`` with ``desc_pop_ant[1:0]`` removes it,
+  and ``desc_discard`` with it returns its pages. ``discard_busy`` is high
+  from that pop until the discarded repetition's pages are back.
+- ``cp_strip`` to ``cmd_cursor``: ``arm_taken`` (pulse, an arm with a known
+  format code) and ``arm_reps[3:0]`` (its R). ``occ_count[7:0]``, the count
+  that the next arm takes, goes to ``cmd_cursor`` and ``capture_wr``.
+  ``cmd_cursor`` decodes ``DFT_START`` from the partition's input register
+  and gives ``capture_wr`` per antenna ``cur_behind[4][2:0]`` (the cursor's count is
+  ``occ_count`` less this, and 0 means no arm is due), ``cur_rep[4][3:0]``
+  and ``cmd_seen[4]`` (a command with an identity since the flush).
 - ``flush`` is decoded from the partition's input register and goes to
-  ``cp_strip`` and ``capture_wr``. ``cp_strip`` gives ``next_occ[7:0]``, the
-  count of the next window to open, which ``capture_wr`` keeps at a flush to
-  mute samples still in the chain.
+  ``cp_strip``, ``cmd_cursor`` and ``capture_wr``. ``cp_strip`` gives
+  ``next_occ[7:0]``, ``occ_count`` after this cycle, which ``capture_wr``
+  keeps at a flush to mute samples of earlier arms still in the chain.
 - page lookups: ``dft_ctrl`` gives ``eng_page[5:0]`` and ``result_out``
   ``rd_page[5:0]``, and ``capture_wr`` answers with ``eng_next_page[5:0]`` and
   ``rd_next_page[5:0]``, registers that hold the page linked after the one

@@ -12,13 +12,17 @@ module capture_wr (
   input  logic             in_long,
   input  logic [7:0]       in_occ,
   input  logic             flush,
-  input  logic [7:0]       resume_occ,    // count of the next window to open
+  input  logic [7:0]       resume_occ,    // count of the next arm after this cycle
+  input  logic [7:0]       occ_count,     // count of the next arm
+  input  logic [3:0][2:0]  cur_behind,    // each antenna's next command: occ_count less this, 0 for none
+  input  logic [3:0][3:0]  cur_rep,       // and its repetition
+  input  logic [3:0]       cmd_seen,      // a command with an identity since the flush
   output logic [3:0]       out_busy,
   output logic             cap_req,
   output logic [10:0]      cap_addr,
   output logic [127:0]     cap_data,
   input  logic             cap_gnt,
-  output logic [3:0]       desc_valid,
+  output logic [3:0]       desc_match,    // registered: the head is the repetition of the next command
   output logic [3:0][5:0]  desc_page,
   output logic [3:0]       desc_long,
   output logic [3:0][7:0]  desc_occ,
@@ -27,7 +31,6 @@ module capture_wr (
   input  logic             desc_pop,
   input  logic [1:0]       desc_pop_ant,
   input  logic             desc_discard,
-  input  logic             desc_owe,      // with desc_pop_ant: a command found no repetition
   output logic             discard_busy,
   input  logic [5:0]       eng_page,
   output logic [5:0]       eng_next_page,
@@ -42,20 +45,43 @@ module capture_wr (
   localparam logic [3:0] PAGES_LONG = 4'd14;      // 210 words
   localparam logic [3:0] PAGES_SHORT = 4'd3;      // 35 words
 
+  // Count a comes before count b within half the range.
+  function automatic logic count_before(logic [7:0] a, logic [7:0] b);
+    logic [7:0] behind;
+    behind = b - a;
+    return behind != 8'd0 && !behind[7];
+  endfunction
+
+  // A repetition is stale once its antenna's last command is the same or a
+  // newer one, behind being the cursor's count less the repetition's. The
+  // last command is the step before the cursor, so with the cursor at
+  // repetition 0 a count 128 behind it is still within half the range of
+  // the last command's count.
+  function automatic logic stale(logic seen, logic [7:0] behind, logic [3:0] rep, logic [3:0] cursor_rep);
+    return seen && ((behind != 8'd0 && !behind[7]) || (behind == 8'h80 && cursor_rep == 4'd0)
+                    || (behind == 8'd0 && rep < cursor_rep));
+  endfunction
+
+  logic [3:0]  desc_valid;
+
   // REPETITION START
   // A repetition that finds its antenna's queue full is dropped before it
-  // writes anything and leaves no descriptor. After a flush an antenna is
-  // muted until a repetition of the next window starts, so that samples
-  // still in the chain at the flush start nothing.
+  // writes anything and leaves no descriptor. The queue-full test counts the
+  // descriptor of an open repetition that this first sample cuts. After a
+  // flush an antenna is muted until a repetition of a window armed after it
+  // starts, so that samples still in the chain at the flush start nothing.
   logic [2:0]  queue_count [4];
   logic        queue_full_new;
   logic [3:0]  muted;
   logic [7:0]  mute_occ;
   logic        start_mute;
   logic        start_drop;
+  logic [3:0]  rep_open;       // started and not yet queued or dropped
+  logic [3:0]  open_stale;     // registered stale test of the open repetition
 
-  assign queue_full_new = queue_count[in_ant] == 3'd4;
-  assign start_mute = muted[in_ant] && in_occ != mute_occ;
+  assign queue_full_new = queue_count[in_ant] == 3'd4
+                          || (queue_count[in_ant] == 3'd3 && rep_open[in_ant] && !open_stale[in_ant]);
+  assign start_mute = muted[in_ant] && count_before(in_occ, mute_occ);
   assign start_drop = queue_full_new || start_mute;
 
   // WORD ASSEMBLY
@@ -67,7 +93,6 @@ module capture_wr (
   logic [3:0]   word_full;
   logic [3:0]   word_last;
   logic [3:0]   rep_dropped;
-  logic [3:0]   rep_open;       // started and not yet queued or dropped
   logic         rep_long [4];
   logic [7:0]   rep_occ [4];
   logic [3:0]   rep_index [4];
@@ -78,9 +103,11 @@ module capture_wr (
   logic [1:0]   fill_now;
   logic         completing;
 
+  // A first sample never completes a word, since a repetition has 139 or
+  // 839 samples, which keeps the start decision off the chain's busy flags.
   assign dropping = in_first ? start_drop : rep_dropped[in_ant];
   assign fill_now = in_first ? 2'd0 : fill[in_ant];
-  assign completing = in_valid && !dropping && (fill_now == 2'd3 || in_last);
+  assign completing = in_valid && !in_first && !rep_dropped[in_ant] && (fill[in_ant] == 2'd3 || in_last);
 
   // FREE PAGE
   // The lowest-numbered free page is taken.
@@ -119,8 +146,10 @@ module capture_wr (
   logic [3:0] walk_left;
   logic       walk_step;
   logic       discard_wait;
-  logic       flush_pop;
-  logic [1:0] flush_ant;
+  logic [1:0] walk_ant;
+  logic       walk_start;
+  logic       back_pop;
+  logic [1:0] back_ant;
 
   assign free = !hold_valid || cap_gnt;
 
@@ -154,35 +183,26 @@ module capture_wr (
   end
 
   // ARRIVAL
-  // A repetition arrives when its last word is granted, or a dropped one when
-  // it is cut. While its antenna owes repetitions to refused commands it is
-  // discarded instead of queued, and a captured one's pages are walked back.
-  logic [2:0] owed [4];
+  // A repetition arrives when its last word is granted, or as dropped when a
+  // word finds no free page or when the first sample of a newer window cuts
+  // it. That first sample finds no word of the antenna full or held, since
+  // the busy flags keep the chain from it until then. A stale repetition is
+  // discarded as it arrives and leaves no descriptor. Every chain that is
+  // dropped or discarded in capture is walked back.
   logic [3:0] arrive;
-  logic [3:0] arrive_owed;
+  logic [3:0] cut_page;
+  logic [3:0] cut_open;
+  logic [3:0] chain_back;
 
   always_comb begin
     for (int a = 0; a < 4; a++) begin
+      cut_page[a] = cut && pick_ant == 2'(a);
+      cut_open[a] = in_valid && in_first && in_ant == 2'(a) && rep_open[a];
       arrive[a] = (hold_valid && cap_gnt && hold_last && hold_ant == 2'(a) && rep_open[a])
-                  || (cut && pick_ant == 2'(a));
-      arrive_owed[a] = arrive[a] && owed[a] != 3'd0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int a = 0; a < 4; a++) begin
-        owed[a] <= 3'd0;
-      end
-    end else begin
-      for (int a = 0; a < 4; a++) begin
-        if (flush) begin
-          owed[a] <= 3'd0;
-        end else begin
-          owed[a] <= owed[a] - 3'(arrive_owed[a])
-                     + 3'(desc_owe && desc_pop_ant == 2'(a) && owed[a] != 3'd7);
-        end
-      end
+                  || cut_page[a] || cut_open[a];
+      chain_back[a] = rep_written[a] != 8'd0
+                      && (cut_page[a] || cut_open[a] || (arrive[a] && open_stale[a])
+                          || (flush && rep_open[a] && !arrive[a]));
     end
   end
 
@@ -206,7 +226,7 @@ module capture_wr (
         cur_page[a] <= 6'd0;
       end
     end else begin
-      err_drop <= (in_valid && in_first && queue_full_new && !start_mute) || cut;
+      err_drop <= (in_valid && in_first && ((queue_full_new && !start_mute) || rep_open[in_ant])) || cut;
 
       if (take) begin
         word_full[pick_ant] <= 1'b0;
@@ -231,13 +251,15 @@ module capture_wr (
         if (in_first) begin
           rep_dropped[in_ant] <= start_drop;
           rep_open[in_ant] <= !start_drop;
-          if (in_occ == mute_occ) begin
+          if (!count_before(in_occ, mute_occ)) begin
             muted[in_ant] <= 1'b0;
           end
           rep_long[in_ant] <= in_long;
           rep_occ[in_ant] <= in_occ;
           rep_index[in_ant] <= in_rep;
-          rep_written[in_ant] <= 8'd0;
+          if (!drop_walk[in_ant] && !(rep_open[in_ant] && rep_written[in_ant] != 8'd0)) begin
+            rep_written[in_ant] <= 8'd0;
+          end
         end
         if (!dropping) begin
           fill[in_ant] <= fill_now + 2'd1;
@@ -247,6 +269,14 @@ module capture_wr (
           word_full[in_ant] <= 1'b1;
           word_last[in_ant] <= in_last;
         end
+      end
+
+      // The written count of a chain that waits for its walk gives the walk's
+      // length, so a first sample of the antenna leaves it, and the walk's
+      // start clears it. Its busy flag keeps the antenna from taking a word
+      // until then.
+      if (walk_start && !discard_wait && drop_walk != 4'd0) begin
+        rep_written[walk_ant] <= 8'd0;
       end
 
       // A flush drops every repetition in capture. Nothing is taken in its
@@ -308,9 +338,9 @@ module capture_wr (
 
   always_comb begin
     for (int a = 0; a < 4; a++) begin
-      push[a] = arrive[a] && !arrive_owed[a];
-      push_entry[a] = {rep_first[a], cut && pick_ant == 2'(a), rep_index[a], rep_occ[a], rep_long[a]};
-      pop_now[a] = ((desc_pop && desc_pop_ant == 2'(a)) || (flush_pop && flush_ant == 2'(a)))
+      push[a] = arrive[a] && !open_stale[a];
+      push_entry[a] = {rep_first[a], cut_page[a] || cut_open[a], rep_index[a], rep_occ[a], rep_long[a]};
+      pop_now[a] = ((desc_pop && desc_pop_ant == 2'(a)) || (back_pop && back_ant == 2'(a)))
                    && queue_count[a] != 3'd0;
       head_entry[a] = queue[a][queue_head[a]];
     end
@@ -349,24 +379,94 @@ module capture_wr (
     end
   end
 
-  // FLUSH
-  // The entries queued at a flush are popped one by one while the page
-  // return is idle, and each captured one is walked back.
+  // COMMAND IDENTITY
+  // One antenna a cycle, in the turn of the page lookup, has its head and its
+  // open repetition compared with its cursor, which keeps the comparators few
+  // and off the command decode. The cursor of the antenna whose turn comes
+  // next is registered a cycle ahead, which keeps its select off the
+  // comparators. A flag is thus up to five cycles old. That is harmless
+  // because the cursor moves only with a command, and commands are a
+  // transform's length apart. A head that changes clears its flags until its
+  // next turn, so a command that comes within six cycles after its
+  // repetition's arrival is refused, and the repetition is popped as stale
+  // behind it.
+  logic [1:0] slot;
+  logic [1:0] slot_next;
+  logic [3:0] head_stale;
+  logic [7:0] check_occ;
+  logic [3:0] check_rep;
+  logic       check_seen;
+  logic       check_due;
+  logic       check_fresh;                       // no flush since the cursor was registered
+  logic [7:0] head_behind;
+  logic [7:0] open_behind;
+
+  assign slot_next = slot + 2'd1;
+  assign head_behind = check_occ - desc_occ[slot];
+  assign open_behind = check_occ - rep_occ[slot];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_occ <= 8'd0;
+      check_rep <= 4'd0;
+      check_seen <= 1'b0;
+      check_due <= 1'b0;
+      check_fresh <= 1'b0;
+      desc_match <= 4'd0;
+      head_stale <= 4'd0;
+      open_stale <= 4'd0;
+    end else begin
+      check_occ <= occ_count - 8'(cur_behind[slot_next]);
+      check_rep <= cur_rep[slot_next];
+      check_seen <= cmd_seen[slot_next];
+      check_due <= cur_behind[slot_next] != 3'd0;
+      check_fresh <= !flush;
+      for (int a = 0; a < 4; a++) begin
+        if (flush || pop_now[a]) begin
+          desc_match[a] <= 1'b0;
+          head_stale[a] <= 1'b0;
+        end else if (slot == 2'(a) && check_fresh) begin
+          desc_match[a] <= desc_valid[a] && check_due && head_behind == 8'd0 && desc_rep[a] == check_rep;
+          head_stale[a] <= desc_valid[a] && stale(check_seen, head_behind, desc_rep[a], check_rep);
+        end
+        if (flush) begin
+          open_stale[a] <= 1'b0;
+        end else if (slot == 2'(a) && check_fresh) begin
+          open_stale[a] <= stale(check_seen, open_behind, rep_index[slot], check_rep);
+        end
+      end
+    end
+  end
+
+  // POPS IN THE BACKGROUND
+  // The entries queued at a flush, then stale heads, are popped one by one
+  // while the page return is idle, and each captured one is walked back.
   logic [2:0] flush_left [4];
   logic       flush_any;
+  logic [1:0] flush_ant;
+  logic       stale_any;
+  logic [1:0] stale_ant;
 
   always_comb begin
     flush_any = 1'b0;
     flush_ant = 2'd0;
+    stale_any = 1'b0;
+    stale_ant = 2'd0;
     for (int a = 3; a >= 0; a--) begin
       if (flush_left[a] != 3'd0) begin
         flush_any = 1'b1;
         flush_ant = 2'(a);
       end
+      if (head_stale[a]) begin
+        stale_any = 1'b1;
+        stale_ant = 2'(a);
+      end
     end
   end
 
-  assign flush_pop = flush_any && !walk_active && !discard_wait && drop_walk == 4'd0 && !desc_pop && !flush;
+  assign back_ant = flush_any ? flush_ant : stale_ant;
+  assign back_pop = (flush_any || stale_any) && !walk_active && !discard_wait && drop_walk == 4'd0 && !desc_pop
+                    && !flush;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -377,7 +477,7 @@ module capture_wr (
       for (int a = 0; a < 4; a++) begin
         flush_left[a] <= queue_count[a] + 3'(push[a]) - 3'(pop_now[a]);
       end
-    end else if (flush_pop) begin
+    end else if (back_pop && flush_any) begin
       flush_left[flush_ant] <= flush_left[flush_ant] - 3'd1;
     end
   end
@@ -393,7 +493,6 @@ module capture_wr (
   logic       link_valid;
   logic [5:0] link_from;
   logic [5:0] link_to;
-  logic [1:0] slot;
   logic [5:0] lookup_page;
   logic [5:0] lookup_next;
 
@@ -413,7 +512,7 @@ module capture_wr (
         page_next[p] <= 6'd0;
       end
     end else begin
-      slot <= slot + 2'd1;
+      slot <= slot_next;
       if (slot == 2'd0) begin
         eng_next_page <= lookup_next;
       end
@@ -432,13 +531,11 @@ module capture_wr (
   // PAGE RETURN
   // Pages of a dropped or discarded repetition are returned by walking its
   // chain, a discard by a command first, since the engine refuses commands
-  // until it is done, then drops, then the entries of a flush. A result read
-  // returns its own pages.
+  // until it is done, then chains from capture, then the entries of a flush
+  // and stale heads. A result read returns its own pages.
   logic [5:0] discard_page;
   logic       discard_long;
   logic       walk_discard;
-  logic [1:0] walk_ant;
-  logic       walk_start;
 
   always_comb begin
     walk_ant = 2'd0;
@@ -450,7 +547,7 @@ module capture_wr (
   end
 
   assign walk_start = !walk_active && (discard_wait || drop_walk != 4'd0
-                                       || (flush_pop && !head_entry[flush_ant][13]));
+                                       || (back_pop && !head_entry[back_ant][13]));
   assign discard_busy = discard_wait || (walk_active && walk_discard);
 
   always_ff @(posedge clk) begin
@@ -464,11 +561,8 @@ module capture_wr (
       walk_page <= 6'd0;
       walk_left <= 4'd0;
     end else begin
-      if (cut && pick_word != 8'd0) begin
-        drop_walk[pick_ant] <= 1'b1;
-      end
       for (int a = 0; a < 4; a++) begin
-        if ((arrive_owed[a] && !(cut && pick_ant == 2'(a))) || (flush && rep_open[a] && !arrive[a] && rep_written[a] != 8'd0)) begin
+        if (chain_back[a]) begin
           drop_walk[a] <= 1'b1;
         end
       end
@@ -491,8 +585,8 @@ module capture_wr (
           walk_page <= rep_first[walk_ant];
           walk_left <= rep_written[walk_ant][7:4] + 4'(rep_written[walk_ant][3:0] != 4'd0);
         end else begin
-          walk_page <= head_entry[flush_ant][19:14];
-          walk_left <= head_entry[flush_ant][0] ? PAGES_LONG : PAGES_SHORT;
+          walk_page <= head_entry[back_ant][19:14];
+          walk_left <= head_entry[back_ant][0] ? PAGES_LONG : PAGES_SHORT;
         end
       end else if (walk_step) begin
         walk_page <= lookup_next;

@@ -24,7 +24,10 @@ module cp_strip
   output logic [23:0]       out_inc,
   output logic [3:0]        out_format,
   output logic [7:0]        out_occ,
-  output logic [7:0]        next_occ     // count of the next window to open
+  output logic              arm_taken,   // an arm takes occ_count
+  output logic [3:0]        arm_reps,
+  output logic [7:0]        occ_count,   // count of the next arm
+  output logic [7:0]        next_occ     // occ_count after this cycle
 );
 
   // FORMAT TABLE
@@ -37,26 +40,44 @@ module cp_strip
     arm_known = 1'b1;
     arm_prime = 9'd64;
     arm_span = 18'd0;
+    arm_reps = 4'd4;
     case (cur_format)
       FMT_0: begin
         arm_prime = 9'd256;
         arm_span = 18'd49408;
+        arm_reps = 4'd1;
       end
       FMT_1: begin
         arm_prime = 9'd256;
         arm_span = 18'd98560;
+        arm_reps = 4'd2;
       end
       FMT_2: begin
         arm_prime = 9'd256;
         arm_span = 18'd196864;
       end
       FMT_3: arm_span = 18'd49216;
-      FMT_A1: arm_span = 18'd4160;
+      FMT_A1: begin
+        arm_span = 18'd4160;
+        arm_reps = 4'd2;
+      end
       FMT_A2: arm_span = 18'd8256;
-      FMT_A3: arm_span = 18'd12352;
-      FMT_B1: arm_span = 18'd4160;
-      FMT_B4: arm_span = 18'd24640;
-      FMT_C0: arm_span = 18'd2112;
+      FMT_A3: begin
+        arm_span = 18'd12352;
+        arm_reps = 4'd6;
+      end
+      FMT_B1: begin
+        arm_span = 18'd4160;
+        arm_reps = 4'd2;
+      end
+      FMT_B4: begin
+        arm_span = 18'd24640;
+        arm_reps = 4'd12;
+      end
+      FMT_C0: begin
+        arm_span = 18'd2112;
+        arm_reps = 4'd1;
+      end
       FMT_C2: arm_span = 18'd8256;
       default: arm_known = 1'b0;
     endcase
@@ -69,12 +90,13 @@ module cp_strip
   // WINDOW CONTEXTS
   // Two contexts take turns, so that a window can start while the previous
   // one is still taking its tail. An arm fills the context that did not start
-  // last, or refills the one still waiting for its symbol start.
+  // last, or refills the one still waiting for its symbol start. Every arm
+  // takes the next occasion count, even one that is replaced or flushed
+  // before its symbol start, so that the count agrees with the sequencer's.
   logic             waiting;
   logic             newest;
   logic             group_starting;
   logic             group_context;
-  logic [7:0]       occ_count;
   logic [3:0]       context_format [2];
   logic [17:0]      context_begin [2];
   logic [17:0]      context_end [2];
@@ -90,6 +112,8 @@ module cp_strip
   assign lead_word = in_ant == 2'd0 && in_sos && waiting;
   assign lead_start = in_valid && lead_word;
   assign target = (waiting && !lead_start) ? newest : !newest;
+  assign arm_taken = occ_arm && arm_known;
+  assign next_occ = occ_count + 8'(arm_taken);
 
   // PER-CONTEXT POSITION
   logic [1:0]  start_here;
@@ -109,6 +133,14 @@ module cp_strip
       taken[c] = live[c] && here[c] >= context_begin[c];
     end
   end
+
+  // The older window of the antenna ends at the newer one's u[0], a cycle
+  // later to keep it off the sample select. The antenna's next sample is
+  // several cycles away.
+  logic       end_older;
+  logic       end_context;
+  logic [1:0] end_ant;
+  logic       pick;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -137,6 +169,9 @@ module cp_strip
           end
         end
       end
+      if (end_older) begin
+        active[end_context][end_ant] <= 1'b0;
+      end
 
       if (in_valid && in_ant == 2'd0) begin
         group_starting <= lead_start;
@@ -145,14 +180,14 @@ module cp_strip
 
       if (lead_start) begin
         waiting <= 1'b0;
-        context_occ[newest] <= occ_count;
-        occ_count <= occ_count + 8'd1;
       end
 
       // an arm cuts whatever window its context still holds
-      if (occ_arm && arm_known) begin
+      if (arm_taken) begin
+        occ_count <= next_occ;
         waiting <= 1'b1;
         newest <= target;
+        context_occ[target] <= occ_count;
         context_format[target] <= cur_format;
         context_begin[target] <= 18'(arm_prefix) - 18'(arm_prime);
         context_end[target] <= 18'(arm_prefix) + arm_span - 18'd1;
@@ -170,13 +205,9 @@ module cp_strip
     end
   end
 
-  assign next_occ = occ_count;
-
   // SELECTED SAMPLES
   // The newer window wins if both would take the sample, so the chain moves
-  // to the new occasion at its u[0] whatever is left of the older tail.
-  logic pick;
-
+  // to the new occasion at its u[0] whatever is left of the older window.
   assign pick = taken[newest] ? newest : !newest;
 
   always_ff @(posedge clk) begin
@@ -190,7 +221,13 @@ module cp_strip
       out_inc <= 24'd0;
       out_format <= 4'd0;
       out_occ <= 8'd0;
+      end_older <= 1'b0;
+      end_context <= 1'b0;
+      end_ant <= 2'd0;
     end else begin
+      end_older <= in_valid && taken[pick] && pick == newest && here[pick] == context_begin[pick];
+      end_context <= !pick;
+      end_ant <= in_ant;
       out_valid <= in_valid && taken != 2'b00;
       if (in_valid) begin
         out_ant <= in_ant;
@@ -200,7 +237,7 @@ module cp_strip
         out_last <= here[pick] == context_end[pick];
         out_inc <= context_inc[pick][in_ant];
         out_format <= context_format[pick];
-        out_occ <= (lead_word && pick == newest) ? occ_count : context_occ[pick];
+        out_occ <= context_occ[pick];
       end
     end
   end

@@ -70,6 +70,13 @@ module decim_chain
     endcase
   endfunction
 
+  // A first sample restarts its antenna's chain. Work of the antenna still in
+  // the filters, which a newer window's first sample can meet, is dropped, so
+  // that none of it reaches the new window's outputs.
+  logic squash;
+
+  assign squash = in_valid && in_first;
+
   // OCCASION SETTINGS PER ANTENNA
   logic [3:0] two_stage;  // formats 0 to 2
   logic [3:0] long_size;  // N = 839
@@ -181,6 +188,9 @@ module decim_chain
         s1_pair[in_ant] <= 4'd0;
         s1_base[in_ant] <= w_index + 5'd2;
       end
+      if (squash) begin
+        s1_busy[in_ant] <= 1'b0;
+      end
     end
   end
 
@@ -211,13 +221,13 @@ module decim_chain
         tag_pair[s] <= 4'd0;
       end
     end else begin
-      tag_valid[1] <= read_start;
+      tag_valid[1] <= read_start && !(squash && read_ant == in_ant);
       tag_ant[1] <= read_ant;
       tag_first[1] <= s1_pair[read_ant] == 4'd0;
       tag_last[1] <= s1_pair[read_ant] == 4'd15;
       tag_pair[1] <= s1_pair[read_ant];
       for (int s = 2; s <= 8; s++) begin
-        tag_valid[s] <= tag_valid[s-1];
+        tag_valid[s] <= tag_valid[s-1] && !(squash && tag_ant[s-1] == in_ant);
         tag_ant[s] <= tag_ant[s-1];
         tag_first[s] <= tag_first[s-1];
         tag_last[s] <= tag_last[s-1];
@@ -561,7 +571,7 @@ module decim_chain
           v_count[y1_ant] <= v_count[y1_ant] + 13'd1;
         end
       end
-      y1_valid <= tag_valid[8] && tag_last[8];
+      y1_valid <= tag_valid[8] && tag_last[8] && !(squash && tag_ant[8] == in_ant);
       y1_ant <= tag_ant[8];
       y1_i <= sat18(40'(s1_round_i));
       y1_q <= sat18(40'(s1_round_q));
@@ -690,7 +700,11 @@ module decim_chain
       endcase
 
       // new occasion for one antenna
-      if (in_valid && in_first) begin
+      if (squash && (state == UNIT_IDLE ? pick_valid && pick_ant == in_ant : job_ant == in_ant)) begin
+        state <= UNIT_IDLE;
+        out_valid <= 1'b0;
+      end
+      if (squash) begin
         y1_count[in_ant] <= 15'd2;
         v_count[in_ant] <= (in_format <= FMT_2) ? 13'd3 : 13'd2;
         rs_active[in_ant] <= 1'b1;

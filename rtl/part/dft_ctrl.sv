@@ -17,7 +17,7 @@ module dft_ctrl
   /* verilator lint_on UNUSEDSIGNAL */
 
   // repetition queue heads
-  input  logic [3:0]             desc_valid,
+  input  logic [3:0]             desc_match,    // the head is the repetition of the antenna's next command
   input  logic [3:0][5:0]        desc_page,     // first page
   input  logic [3:0]             desc_long,
   input  logic [3:0][7:0]        desc_occ,
@@ -26,7 +26,6 @@ module dft_ctrl
   output logic                   desc_pop,
   output logic [1:0]             desc_pop_ant,
   output logic                   desc_discard,  // with the pop: the repetition's pages go back
-  output logic                   desc_owe,      // a command found no repetition of desc_pop_ant
   input  logic                   discard_busy,
   output logic                   err_overrun,
   input  logic                   job_full,      // result queue has no room for another block
@@ -184,15 +183,14 @@ module dft_ctrl
   assign start = (bc_cmd[7:5] == BC_DFT_START);
   assign start_ant = bc_cmd[1:0];
 
-  // A DFT_START that arrives while a transform runs, or while a discarded
-  // repetition's pages are still going back, is refused and takes no
-  // repetition. One that finds the result queue full, or a repetition of the
-  // other size, takes that repetition and discards it, so that every later
-  // command still meets the repetition it was issued for. One that finds no
-  // repetition is owed the next one to arrive, which capture discards.
+  // A DFT_START takes its antenna's oldest repetition only if that is the
+  // repetition it was issued for. It is refused and takes nothing otherwise,
+  // and also while a transform runs or a discarded repetition's pages are
+  // still going back. One that finds the result queue full, or its
+  // repetition of the other size, takes the repetition and discards it.
   assign idle = !run && !discard_busy && !(desc_pop && desc_discard);
-  assign start_ok = start && idle && !job_full && desc_valid[start_ant] && bc_cmd[2] == desc_long[start_ant];
-  assign start_discard = start && idle && desc_valid[start_ant] && (job_full || bc_cmd[2] != desc_long[start_ant]);
+  assign start_ok = start && idle && !job_full && desc_match[start_ant] && bc_cmd[2] == desc_long[start_ant];
+  assign start_discard = start && idle && desc_match[start_ant] && (job_full || bc_cmd[2] != desc_long[start_ant]);
 
   logic [4:0] phase;
   logic       size_long;
@@ -292,7 +290,6 @@ module dft_ctrl
       desc_pop <= 1'b0;
       desc_pop_ant <= '0;
       desc_discard <= 1'b0;
-      desc_owe <= 1'b0;
       err_overrun <= 1'b0;
       job_valid <= 1'b0;
       job_ant <= '0;
@@ -304,7 +301,6 @@ module dft_ctrl
       desc_pop <= start_ok || start_discard;
       desc_pop_ant <= start_ant;
       desc_discard <= start_discard;
-      desc_owe <= start && idle && !desc_valid[start_ant];
       err_overrun <= start && !start_ok;
       job_valid <= phase_end && params.final_phase && !dropped;
       if (start_ok) begin

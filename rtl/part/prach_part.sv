@@ -46,6 +46,7 @@ module prach_part
   logic             rst_nco_n;
   logic             rst_decim_n;
   logic             rst_capture_n;
+  logic             rst_cursor_n;
   logic             rst_dft_n;
   logic             rst_twiddle_n;
   logic [LANES-1:0] rst_lane_n;
@@ -69,6 +70,7 @@ module prach_part
       rst_nco_n <= 1'b0;
       rst_decim_n <= 1'b0;
       rst_capture_n <= 1'b0;
+      rst_cursor_n <= 1'b0;
       rst_dft_n <= 1'b0;
       rst_twiddle_n <= 1'b0;
       rst_lane_n <= '0;
@@ -82,6 +84,7 @@ module prach_part
       rst_nco_n <= 1'b1;
       rst_decim_n <= 1'b1;
       rst_capture_n <= 1'b1;
+      rst_cursor_n <= 1'b1;
       rst_dft_n <= 1'b1;
       rst_twiddle_n <= 1'b1;
       rst_lane_n <= '1;
@@ -195,6 +198,9 @@ module prach_part
   logic [7:0]         win_occ;
 
   logic               flush;
+  logic               arm_taken;
+  logic [3:0]         arm_reps;
+  logic [7:0]         occ_count;
   logic [7:0]         next_occ;
 
   assign flush = bc_cmd_q[7:5] == BC_FLUSH;
@@ -222,7 +228,28 @@ module prach_part
     .out_inc(win_inc),
     .out_format(win_format),
     .out_occ(win_occ),
+    .arm_taken(arm_taken),
+    .arm_reps(arm_reps),
+    .occ_count(occ_count),
     .next_occ(next_occ)
+  );
+
+  // COMMAND CURSORS
+  logic [3:0][2:0]    cur_behind;
+  logic [3:0][3:0]    cur_rep;
+  logic [3:0]         cmd_seen;
+
+  cmd_cursor u_cursor (
+    .clk(clk),
+    .rst_n(rst_cursor_n),
+    .bc_cmd(bc_cmd_q),
+    .flush(flush),
+    .arm_taken(arm_taken),
+    .arm_reps(arm_reps),
+    .occ_count(occ_count),
+    .cur_behind(cur_behind),
+    .cur_rep(cur_rep),
+    .cmd_seen(cmd_seen)
   );
 
   logic               mix_valid;
@@ -293,7 +320,7 @@ module prach_part
   logic [10:0]        cap_addr;
   logic [127:0]       cap_data;
   logic               cap_gnt;
-  logic [3:0]         desc_valid;
+  logic [3:0]         desc_match;
   logic [3:0][5:0]    desc_page;
   logic [3:0]         desc_long;
   logic [3:0][7:0]    desc_occ;
@@ -302,7 +329,6 @@ module prach_part
   logic               desc_pop;
   logic [1:0]         desc_pop_ant;
   logic               desc_discard;
-  logic               desc_owe;
   logic               discard_busy;
   logic [5:0]         eng_page;
   logic [5:0]         eng_next_page;
@@ -325,12 +351,16 @@ module prach_part
     .in_occ(dec_occ),
     .flush(flush),
     .resume_occ(next_occ),
+    .occ_count(occ_count),
+    .cur_behind(cur_behind),
+    .cur_rep(cur_rep),
+    .cmd_seen(cmd_seen),
     .out_busy(cap_busy),
     .cap_req(cap_req),
     .cap_addr(cap_addr),
     .cap_data(cap_data),
     .cap_gnt(cap_gnt),
-    .desc_valid(desc_valid),
+    .desc_match(desc_match),
     .desc_page(desc_page),
     .desc_long(desc_long),
     .desc_occ(desc_occ),
@@ -339,7 +369,6 @@ module prach_part
     .desc_pop(desc_pop),
     .desc_pop_ant(desc_pop_ant),
     .desc_discard(desc_discard),
-    .desc_owe(desc_owe),
     .discard_busy(discard_busy),
     .eng_page(eng_page),
     .eng_next_page(eng_next_page),
@@ -397,7 +426,7 @@ module prach_part
     .bc_cmd(bc_cmd_q),
     .bc_word0(bc_word0_q),
     .bc_word1(bc_word1_q),
-    .desc_valid(desc_valid),
+    .desc_match(desc_match),
     .desc_page(desc_page),
     .desc_long(desc_long),
     .desc_occ(desc_occ),
@@ -406,7 +435,6 @@ module prach_part
     .desc_pop(desc_pop),
     .desc_pop_ant(desc_pop_ant),
     .desc_discard(desc_discard),
-    .desc_owe(desc_owe),
     .discard_busy(discard_busy),
     .err_overrun(err_overrun),
     .job_full(job_full),

@@ -87,6 +87,9 @@ module front_chain (
     .out_inc(u_inc),
     .out_format(u_format),
     .out_occ(u_occ),
+    .arm_taken(),
+    .arm_reps(),
+    .occ_count(),
     .next_occ()
   );
 
@@ -154,6 +157,8 @@ module front_chain (
     .out_occ(s_occ)
   );
 
+  assign desc_valid = u_capture_wr.desc_valid;
+
   capture_wr u_capture_wr (
     .clk(clk),
     .rst_n(rst_n),
@@ -168,12 +173,16 @@ module front_chain (
     .in_occ(s_occ),
     .flush(1'b0),
     .resume_occ(8'd0),
+    .occ_count(8'd0),
+    .cur_behind('0),
+    .cur_rep('0),
+    .cmd_seen(4'd0),
     .out_busy(busy),
     .cap_req(cap_req),
     .cap_addr(cap_addr),
     .cap_data(cap_data),
     .cap_gnt(cap_gnt),
-    .desc_valid(desc_valid),
+    .desc_match(),
     .desc_page(desc_page),
     .desc_long(desc_long),
     .desc_occ(desc_occ),
@@ -182,7 +191,6 @@ module front_chain (
     .desc_pop(desc_pop),
     .desc_pop_ant(desc_pop_ant),
     .desc_discard(desc_discard),
-    .desc_owe(1'b0),
     .discard_busy(discard_busy),
     .eng_page(eng_page),
     .eng_next_page(eng_next_page),

@@ -17,27 +17,37 @@ SYMBOL = 2192
 FIRST_START = 100        # sample instant of the first symbol start
 ARM_SAMPLES = (40, FIRST_START + SYMBOL + 32)   # OCC_START goes out while these instants stream
 STREAM_SAMPLES = (4700, 9100)                   # for one and for two occasions
+LATE_SHIFT = 200         # samples by which --late moves the second symbol start
 AMPLITUDE = 6000
 
 
-def stream_words(rng, occasions):
+def stream_words(rng, occasions, late=False, missed=False):
+    """With late the second symbol start is marked LATE_SHIFT samples late, so
+    that the second occasion's window opens while the first one's second
+    repetition is taken. With missed the groups of the first two symbol
+    starts have bad parity, so the first arm is replaced before its window
+    opens."""
+    starts = {FIRST_START + k * SYMBOL for k in range(STREAM_SAMPLES[occasions - 1] // SYMBOL + 1)}
+    if late:
+        starts = {n + LATE_SHIFT if n == FIRST_START + SYMBOL else n for n in starts}
+    bad = {FIRST_START, FIRST_START + SYMBOL} if missed else set()
     words = []
     for instant in range(STREAM_SAMPLES[occasions - 1]):
-        start = instant >= FIRST_START and (instant - FIRST_START) % SYMBOL == 0
         for antenna in range(4):
             i = rng.randint(-AMPLITUDE, AMPLITUDE)
             q = rng.randint(-AMPLITUDE, AMPLITUDE)
-            words.append(frontend.make_word(i, q, antenna, symbol_start=start and antenna == 0))
+            words.append(frontend.make_word(i, q, antenna, symbol_start=instant in starts and antenna == 0,
+                                            bad_parity=instant in bad))
     return words
 
 
-def expected_blocks(words, increments, occasions):
+def expected_blocks(words, increments, arms):
     """Blocks in command order, and each antenna's ring words in capture order."""
     fmt = frontend.FORMATS[FORMAT]
     stream = frontend.parse_stream(words)
     blocks = []
     ring = [[] for _ in range(4)]
-    for arm in ARM_SAMPLES[:occasions]:
+    for arm in arms:
         _, indices = frontend.symbol_start_after(stream, arm * 4 + 3)
         reps = []
         for antenna in range(4):
@@ -58,13 +68,17 @@ def main():
     parser.add_argument("out", type=pathlib.Path)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--occasions", type=int, choices=(1, 2), default=1)
+    parser.add_argument("--late", action="store_true", help="mark the second symbol start late")
+    parser.add_argument("--missed", action="store_true", help="bad parity on the first two symbol starts")
     args = parser.parse_args()
     args.out.mkdir(parents=True, exist_ok=True)
     rng = random.Random(args.seed)
 
     increments = [rng.randrange(1 << 24) for _ in range(4)]
-    words = stream_words(rng, args.occasions)
-    blocks, ring = expected_blocks(words, increments, args.occasions)
+    words = stream_words(rng, args.occasions, args.late, args.missed)
+    # a replaced arm has no window, so only the second arm's blocks are due
+    arms = ARM_SAMPLES[1:2] if args.missed else ARM_SAMPLES[:args.occasions]
+    blocks, ring = expected_blocks(words, increments, arms)
 
     chirp, spectrum, _, _, _ = czt.engine_tables(139)
     chirp_words = tables.table_words([tuple(int(v) for v in e) for e in chirp])

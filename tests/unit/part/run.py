@@ -29,6 +29,8 @@ VARIANTS = {
     "prach_part_owe": ("prach_part", [], ["+owe"]),
     "prach_part_mismatch": ("prach_part", [], ["+mismatch"]),
     "prach_part_flush": ("prach_part", ["--occasions", "2"], ["+flush"]),
+    "prach_part_cut": ("prach_part", ["--occasions", "2", "--late"], ["+cut"]),
+    "prach_part_replace": ("prach_part", ["--occasions", "2", "--missed"], ["+replace"]),
 }
 
 VERILATOR_FLAGS = [

@@ -36,13 +36,23 @@ module tb_prach_part;
   // second occasion's commands must then take their own repetitions.
   //
   // With +owe antenna 1's first command comes while its repetition is still
-  // being captured. It is refused, and the repetition is discarded when it
-  // arrives. With +mismatch antenna 2's first command has the long size and
-  // discards its repetition. With +flush (two occasions) the stream pauses
-  // in the first occasion's second repetition, with the second occasion
-  // armed. A FLUSH during antenna 1's transform drops the rest, a command
-  // then finds nothing, and a second FLUSH clears what it is owed. The
-  // second occasion is armed again and must come out whole.
+  // being captured. It is refused, and the repetition is discarded as stale
+  // when it arrives. With +mismatch antenna 2's first command has the long
+  // size and discards its repetition. With +flush (two occasions) the stream
+  // pauses in the first occasion's second repetition, with the second
+  // occasion armed. A FLUSH during antenna 1's transform drops the rest, a
+  // command then has no arm to belong to and is refused, and a second FLUSH
+  // finds nothing left. The second occasion is armed again and must come out
+  // whole, two counts on, since the flushed arm took a count.
+  //
+  // With +cut (stream from --late) the second window opens 280 samples into
+  // the first one's second repetition. That repetition is dropped with a
+  // descriptor on every antenna, its pages go back, and its commands run in
+  // step without a block. With +replace (stream from --missed) the first two
+  // symbol starts are lost, so the second arm replaces the first. The first
+  // occasion's commands come while the stream runs, as the sequencer would
+  // send them, and are refused. The second occasion must come out whole with
+  // its own count, 1.
   localparam int MAX_WORDS = 36400;
   localparam int MAX_BLOCKS = 16;
   localparam int BLOCK_WORDS = 71;
@@ -59,8 +69,13 @@ module tb_prach_part;
   bit           owe;
   bit           mismatch;
   bit           flush;
+  bit           cut;
+  bit           replace;
   int           flags_from;   // first block sent with the overrun flag
+  logic [7:0]   flags_always; // flags of every block and at the end
+  int           occ_second;   // count of the second occasion's blocks
   int           occasions;
+  int           windows;      // windows whose repetitions the ring words hold
   int           words;
   int           blocks_due;
   int           block_order [MAX_BLOCKS];
@@ -73,6 +88,8 @@ module tb_prach_part;
     owe = $test$plusargs("owe");
     mismatch = $test$plusargs("mismatch");
     flush = $test$plusargs("flush");
+    cut = $test$plusargs("cut");
+    replace = $test$plusargs("replace");
     $readmemh({dir, "/stream.hex"}, stream);
     $readmemh({dir, "/chirp.hex"}, chirp_words);
     $readmemh({dir, "/filter.hex"}, filter_words);
@@ -80,8 +97,11 @@ module tb_prach_part;
     $readmemh({dir, "/expect.hex"}, expect_words);
     $readmemh({dir, "/ring.hex"}, ring_words);
     occasions = (settings[7] != 0) ? 2 : 1;
+    windows = replace ? 1 : occasions;
     words = int'(settings[8]);
     flags_from = MAX_BLOCKS;
+    flags_always = 8'h00;
+    occ_second = 1;
     if (refuse) begin
       blocks_due = 13;
       block_order = '{0, 1, 2, 3, 4, 8, 9, 10, 11, 12, 13, 14, 15, 0, 0, 0};
@@ -98,6 +118,17 @@ module tb_prach_part;
       blocks_due = 10;
       block_order = '{0, 1, 8, 9, 10, 11, 12, 13, 14, 15, 0, 0, 0, 0, 0, 0};
       flags_from = 2;
+      occ_second = 2;
+    end else if (cut) begin
+      blocks_due = 12;
+      block_order = '{0, 1, 2, 3, 8, 9, 10, 11, 12, 13, 14, 15, 0, 0, 0, 0};
+      flags_always = 8'h04;
+    end else if (replace) begin
+      blocks_due = 8;
+      for (int b = 0; b < MAX_BLOCKS; b++) begin
+        block_order[b] = b;
+      end
+      flags_always = 8'h09;
     end else begin
       blocks_due = 8 * occasions;
       for (int b = 0; b < MAX_BLOCKS; b++) begin
@@ -118,7 +149,6 @@ module tb_prach_part;
   // Each word's credit comes back four cycles later, or once the stall ends.
   int         errors = 0;
   int         received = 0;
-  logic [7:0] first_occ;
   logic [3:0] credit_line = '0;
   bit         stall = 1'b0;
   int         owed = 0;
@@ -137,26 +167,25 @@ module tb_prach_part;
       int source;
       logic [63:0] head;
       logic [7:0]  want_flags;
+      logic [7:0]  want_occ;
       block = received / BLOCK_WORDS;
       word = received % BLOCK_WORDS;
       source = block_order[block < MAX_BLOCKS ? block : 0];
       head = expect_words[source * BLOCK_WORDS];
-      want_flags = (block >= flags_from) ? 8'h08 : 8'h00;
+      want_flags = flags_always | ((block >= flags_from) ? 8'h08 : 8'h00);
+      want_occ = replace ? 8'd1 : (source < 8) ? 8'd0 : 8'(occ_second);
       if (block >= blocks_due) begin
         $error("word after the last expected block");
         errors++;
       end else if (word == 0) begin
-        if (block == 0) begin
-          first_occ = res_data[53:46];
-        end
         $display("block %0d: antenna %0d rep %0d exponent %0d occasion %0d flags %h", block,
                  res_data[55:54], res_data[45:42], res_data[41:36], res_data[53:46], res_data[23:16]);
         if (res_data[63:56] !== {4'hA, 1'b0, part_id} || res_data[55:54] !== head[17:16] ||
-            res_data[53:46] !== first_occ + 8'(source / 8) || res_data[45:42] !== head[11:8] ||
+            res_data[53:46] !== want_occ || res_data[45:42] !== head[11:8] ||
             res_data[41:36] !== head[5:0] || res_data[35:24] !== 12'd139 ||
             res_data[23:16] !== want_flags || res_data[15:0] !== 16'h0) begin
-          $error("block %0d header %h, expected antenna %0d rep %0d exponent %0d occasion +%0d flags %h",
-                 block, res_data, head[17:16], head[11:8], head[5:0], source / 8, want_flags);
+          $error("block %0d header %h, expected antenna %0d rep %0d exponent %0d occasion %0d flags %h",
+                 block, res_data, head[17:16], head[11:8], head[5:0], want_occ, want_flags);
           errors++;
         end
       end else if (res_data !== expect_words[source * BLOCK_WORDS + word]) begin
@@ -178,6 +207,8 @@ module tb_prach_part;
   // Ring writes are compared on the way in, so that a mismatch in the blocks
   // can be put down to the front end or to the engine. Each repetition must
   // start on a page that no other repetition holds, and fill it in word order.
+  // A repetition that a newer window cuts is followed by the first word of
+  // the next one.
   int         capture_errors = 0;
   int         captured = 0;
   int         written [4] = '{0, 0, 0, 0};
@@ -199,6 +230,11 @@ module tb_prach_part;
         end
       end
     end
+    if (rst_n && dut.u_capture.in_valid && dut.u_capture.in_first) begin
+      int antenna;
+      antenna = int'(dut.u_capture.in_ant);
+      written[antenna] = (written[antenna] + REP_WORDS - 1) / REP_WORDS * REP_WORDS;
+    end
     if (rst_n && dut.cap_req && dut.cap_gnt) begin
       int         antenna;
       int         number;
@@ -209,14 +245,14 @@ module tb_prach_part;
       x = number % REP_WORDS;
       page = {dut.cap_addr[10], dut.cap_addr[6:2]};
       captured++;
-      if (number >= REP_WORDS * 2 * occasions || dut.cap_addr[7] !== 1'b0 ||
+      if (number >= REP_WORDS * 2 * windows || dut.cap_addr[7] !== 1'b0 ||
           dut.cap_addr[9:8] !== 2'(x) || dut.cap_addr[1:0] !== 2'(x >> 2)) begin
         $error("capture write %0d of antenna %0d at address %h", number, antenna, dut.cap_addr);
         capture_errors++;
-      end else if (dut.cap_data !== ring_words[antenna * 2 * occasions * REP_WORDS + number]) begin
+      end else if (dut.cap_data !== ring_words[antenna * 2 * windows * REP_WORDS + number]) begin
         if (capture_errors < 10) begin
           $error("capture antenna %0d word %0d: %h, expected %h", antenna, number, dut.cap_data,
-                 ring_words[antenna * 2 * occasions * REP_WORDS + number]);
+                 ring_words[antenna * 2 * windows * REP_WORDS + number]);
         end
         capture_errors++;
       end
@@ -238,9 +274,8 @@ module tb_prach_part;
   end
 
   // DRIVERS
-  // A command may be sent with the stream word at inject_index.
-  int         inject_index = -1;
-  logic [7:0] inject_cmd;
+  // Commands may be sent with the stream words that inject names.
+  logic [7:0] inject [int];
 
   task automatic command(logic [7:0] value);
     @(posedge clk);
@@ -268,8 +303,8 @@ module tb_prach_part;
         if ((phase == 0 || phase == 4) && index < end_word) begin
           smp_valid <= 1'b1;
           smp_data <= stream[index];
-          if (index == inject_index) begin
-            bc_cmd <= inject_cmd;
+          if (inject.exists(index)) begin
+            bc_cmd <= inject[index];
           end else begin
             bc_cmd <= (index == 4 * settings[6] || (settings[7] != 0 && index == 4 * settings[7]))
                       ? {BC_OCC_START, 5'b00001} : 8'h00;
@@ -340,8 +375,19 @@ module tb_prach_part;
     end
 
     if (owe) begin
-      inject_index = 4 * 500 + 1;
-      inject_cmd = {BC_DFT_START, 3'b000, 2'd1};
+      inject[4 * 500 + 1] = {BC_DFT_START, 3'b000, 2'd1};
+    end
+
+    // The sequencer opens the first occasion's window at the first symbol
+    // start (stream sample 100) and queues repetition r once CP + (r + 1)·L
+    // + T + 32 samples of it have passed. It issues the four commands from
+    // there a transform (304 samples) apart.
+    if (replace) begin
+      for (int rep = 0; rep < 2; rep++) begin
+        for (int a = 0; a < 4; a++) begin
+          inject[4 * (100 + 288 + (rep + 1) * 2048 + 96 + a * 304) + 1] = {BC_DFT_START, 3'b000, 2'(a)};
+        end
+      end
     end
 
     if (flush) begin
@@ -352,16 +398,15 @@ module tb_prach_part;
       repeat (500) @(posedge clk);
       command({BC_DFT_START, 3'b000, 2'd2});
       repeat (500) @(posedge clk);
-      if (dut.u_capture.owed[2] != 3'd1) begin
-        $error("antenna 2 owes %0d repetitions, expected 1", dut.u_capture.owed[2]);
+      if (sts_flags !== 8'h08) begin
+        $error("status flags %h after a command with no arm, expected 08", sts_flags);
         errors++;
       end
       command({BC_FLUSH, 5'b00000});
       repeat (2000) @(posedge clk);
       for (int a = 0; a < 4; a++) begin
-        if (dut.u_capture.queue_count[a] != 3'd0 || dut.u_capture.owed[a] != 3'd0) begin
-          $error("antenna %0d after the flush: %0d queued, %0d owed", a, dut.u_capture.queue_count[a],
-                 dut.u_capture.owed[a]);
+        if (dut.u_capture.queue_count[a] != 3'd0) begin
+          $error("antenna %0d after the flush: %0d queued", a, dut.u_capture.queue_count[a]);
           errors++;
         end
         written[a] = 2 * REP_WORDS;
@@ -370,8 +415,7 @@ module tb_prach_part;
         $error("pages not returned by the flush: free map %h", dut.u_capture.page_free);
         errors++;
       end
-      inject_index = 4 * 3400;
-      inject_cmd = {BC_OCC_START, 5'b00001};
+      inject[4 * 3400] = {BC_OCC_START, 5'b00001};
       send_stream(4 * 3400, words);
       repeat (6000) @(posedge clk);
       for (int rep = 0; rep < 2; rep++) begin
@@ -384,7 +428,7 @@ module tb_prach_part;
       repeat (6000) @(posedge clk);
 
       stall = refuse;
-      for (int occ = 0; occ < occasions; occ++) begin
+      for (int occ = replace ? 1 : 0; occ < occasions; occ++) begin
         for (int rep = 0; rep < 2; rep++) begin
           for (int a = 0; a < 4; a++) begin
             if (owe && occ == 0 && rep == 0 && a == 1) begin
@@ -407,13 +451,13 @@ module tb_prach_part;
     bc_valid <= 1'b0;
     repeat (3000) @(posedge clk);
 
-    want_flags = (flags_from < MAX_BLOCKS) ? 8'h08 : 8'h00;
-    if (capture_errors != 0 || (!flush && captured != 4 * 2 * occasions * REP_WORDS)) begin
+    want_flags = flags_always | ((flags_from < MAX_BLOCKS) ? 8'h08 : 8'h00);
+    if (capture_errors != 0 || (!flush && !cut && captured != 4 * 2 * windows * REP_WORDS)) begin
       $error("%0d ring words captured, %0d wrong", captured, capture_errors);
       errors++;
     end
-    if (!flush && pages_taken != 4 * 2 * occasions * 3) begin
-      $error("%0d pages taken, expected %0d", pages_taken, 4 * 2 * occasions * 3);
+    if (!flush && !cut && pages_taken != 4 * 2 * windows * 3) begin
+      $error("%0d pages taken, expected %0d", pages_taken, 4 * 2 * windows * 3);
       errors++;
     end
     if (dut.u_capture.page_free !== '1) begin
