@@ -92,7 +92,10 @@
       "+test=flush +case=flush",
       "+test=late +case=late",
       "+test=workload +case=change +ahb_resets=12",
-      "+test=fmt3 +case=fmt3"
+      "+test=fmt3 +case=fmt3",
+      "+test=overlap +case=overlap",
+      "+test=missed +case=missed",
+      "+test=race +case=race +race=3"
     ],
     "instance": "dut.u_part0"
   },

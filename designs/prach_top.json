@@ -83,7 +83,10 @@
       "+test=flush +case=flush",
       "+test=late +case=late",
       "+test=workload +case=change +ahb_resets=12",
-      "+test=fmt3 +case=fmt3"
+      "+test=fmt3 +case=fmt3",
+      "+test=overlap +case=overlap",
+      "+test=missed +case=missed",
+      "+test=race +case=race +race=3"
     ]
   },
   "spec": "doc/spec.rst",

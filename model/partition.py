@@ -15,7 +15,8 @@ RETURN_LATENCY = (2, 150)          # a dropped or discarded repetition's pages b
 FLUSH_RETURN = (2, 1200)           # every page of the repetitions a flush drops or discards
 FLUSH_SPREAD = 100                 # a window start or capture event this near a flush is not decided
 JOB_QUEUE = 4                      # finished blocks that wait behind the one being sent
-OWED_MAX = 7
+ARM_SPREAD = 200                   # an OCC_START this near a symbol start is not decided
+CUT_SPREAD = 16                    # samples: a repetition's first or last input this near a newer window's u[0]
 
 # RESULT PATH
 # The partition sends four words per five cycles, the time its credits take
@@ -85,7 +86,8 @@ class Rep:
     done: tuple = (0, 0)
     dropped: bool = False
     held: int = 0                                       # pages taken so far
-    cut_at: int = None                                  # flush that ends the repetition's window
+    flush_at: tuple = None                              # flush that ends the repetition's window
+    cut_at: tuple = None                                # first sample of the newer window that ends it
 
 
 @dataclass(eq=False)
@@ -126,6 +128,17 @@ class PartitionSettings:
     nco: tuple = (0, 0, 0, 0)
 
 
+@dataclass(eq=False)
+class Arm:
+    """An OCC_START as the partition takes it, with the occasion count it takes."""
+    count: int
+    fmt: frontend.Format
+    settings: PartitionSettings
+    long_prefix: bool
+    arrival: int
+    decision_word: int
+
+
 def decide(early, late, limit_early, limit_late, what):
     """True when the event (early..late) is surely before the limit, False when surely after."""
     if late < limit_early:
@@ -139,6 +152,51 @@ def last_input(fmt, rep, k):
     """Window index of the last u sample that output k of a repetition depends on."""
     i = 8 + rep * fmt.block + (k * fmt.block) // fmt.n_points + 2
     return 32 * i + 71 if fmt.two_stage else 8 * i + 15
+
+
+def is_stale(rep, last):
+    """Whether a repetition's command has passed: it is not newer than the antenna's last command."""
+    if last is None:
+        return False
+    behind = (last[0] - rep.occasion) % 256
+    return 1 <= behind <= 127 or (behind == 0 and rep.rep <= last[1])
+
+
+class Cursor:
+    """Identity of each antenna's next DFT_START, walked over the arms in order.
+
+    The sequencer issues R commands per antenna for every OCC_START it sends,
+    so each antenna's pointer moves one repetition a command and to the next
+    arm after R. A flush empties the arms and clears the last commands.
+    """
+
+    def __init__(self, arms):
+        self.arms = arms
+        self.pointer = [(0, 0)] * 4
+        self.last = [None] * 4
+        self.deepest = 0
+
+    def flush(self, window):
+        following = len(self.arms)
+        for number, arm in enumerate(self.arms):
+            if not decide(arm.arrival, arm.arrival, window[0], window[1], f"OCC_START {number} against a flush"):
+                following = number
+                break
+        self.pointer = [(following, 0)] * 4
+        self.last = [None] * 4
+
+    def take(self, antenna, cycle):
+        oldest = min(number for number, _ in self.pointer)
+        waiting = [arm for arm in self.arms[oldest:]
+                   if decide(arm.arrival, arm.arrival, cycle, cycle, "OCC_START against DFT_START")]
+        self.deepest = max(self.deepest, len(waiting))
+        number, rep = self.pointer[antenna]
+        if number >= len(self.arms) or self.arms[number] not in waiting:
+            return None
+        arm = self.arms[number]
+        self.pointer[antenna] = (number + 1, 0) if rep + 1 == arm.fmt.reps else (number, rep + 1)
+        self.last[antenna] = (arm.count, rep)
+        return arm.count, rep
 
 
 def block_send(handoff, previous_end, words, stall_until=0, lanes=2):
@@ -168,6 +226,128 @@ def page_returns(first, pop, words, stall_until=0):
     return returns
 
 
+def take_arms(part_id, occasions, config):
+    """The partition's arms: each OCC_START of a known format with its settings copy and count."""
+    pending = PartitionSettings()
+    current = PartitionSettings()
+    arms = []
+    count = 0
+    for decision_word, cycle, apply, long_prefix in occasions:
+        arrival = cycle + COMMAND_LATENCY
+        for early, late, address, data in config:
+            if decide(early, late, arrival, arrival, f"configuration write against OCC_START {len(arms)}"):
+                pending = apply_config(pending, part_id, address, data)
+        if apply:
+            current = pending
+        fmt = FORMATS.get(current.format)
+        if fmt is None:
+            continue
+        arms.append(Arm(count, fmt, current, long_prefix, arrival, decision_word))
+        count = (count + 1) & 255
+    return arms
+
+
+def open_windows(stream, word_cycle, arms, flushes):
+    """Windows that open, each (arm, first sample index per antenna, flush that ends it or None).
+
+    An arm opens its window at the next symbol start of the partition's own
+    stream, unless the next arm reaches the partition first and replaces it,
+    or a flush cancels it.
+    """
+    windows = []
+    for number, arm in enumerate(arms):
+        start = frontend.symbol_start_after(stream, arm.decision_word)
+        if start is None:
+            continue
+        opens = word_cycle(start[0])
+        if not decide(arm.arrival, arm.arrival, opens - ARM_SPREAD, opens + ARM_SPREAD,
+                      f"OCC_START {number} against its symbol start"):
+            raise Ambiguous(f"OCC_START {number} reaches the partition after its symbol start")
+        if number + 1 < len(arms) and decide(arms[number + 1].arrival, arms[number + 1].arrival,
+                                             opens - ARM_SPREAD, opens + ARM_SPREAD,
+                                             f"OCC_START {number + 1} against the window of OCC_START {number}"):
+            continue
+        flush_at = next((flush for flush in flushes if flush[0] > arm.arrival), None)
+        if flush_at is not None and not decide(opens - FLUSH_SPREAD, opens + FLUSH_SPREAD, flush_at[0], flush_at[1],
+                                               f"window of OCC_START {number} against a flush"):
+            continue
+        prefix = arm.settings.cp_len + (32 if arm.long_prefix else 0)
+        firsts = {antenna: index + prefix - arm.fmt.priming for antenna, index in start[1].items()}
+        windows.append((arm, firsts, opens, flush_at))
+    return windows
+
+
+def window_cut(stream, word_cycle, windows, position, antenna):
+    """Where the next window takes the antenna's chain from this one, as (window index, cycle) or None.
+
+    The cycle is the window of the newer repetition's first sample at capture.
+    """
+    arm, firsts, _, flush_at = windows[position]
+    if position + 1 == len(windows):
+        return None
+    newer, newer_firsts, newer_opens, _ = windows[position + 1]
+    if antenna not in newer_firsts:
+        return None
+    if flush_at is not None and decide(flush_at[0], flush_at[1], newer_opens, newer_opens, "flush against a window"):
+        return None
+    cut = newer_firsts[antenna] - firsts[antenna]
+    if cut >= frontend.window_length(arm.fmt):
+        return None
+    first_sample = newer_firsts[antenna] + last_input(newer.fmt, 0, 0)
+    if first_sample >= len(stream.word_of[antenna]):
+        return cut, None
+    cycle = word_cycle(stream.word_of[antenna][first_sample])
+    return cut, (cycle + FRONT_LATENCY[0], cycle + FRONT_LATENCY[1])
+
+
+def capture_reps(stream, word_cycle, windows):
+    """The repetitions of every window that start, with their capture timing."""
+    reps = []
+    for position, (arm, firsts, _, flush_at) in enumerate(windows):
+        fmt = arm.fmt
+        for antenna, first in sorted(firsts.items()):
+            samples = stream.samples[antenna][first:first + frontend.window_length(fmt)]
+            word_of = stream.word_of[antenna][first:first + frontend.window_length(fmt)]
+            complete = sum(1 for r in range(fmt.reps)
+                           if fmt.priming + (r + 1) * fmt.rep_len + fmt.tail <= len(samples))
+            if complete == 0:
+                continue
+            cut = window_cut(stream, word_cycle, windows, position, antenna)
+            outputs = frontend.antenna_chain(samples, fmt, arm.settings.nco[antenna], complete)
+            for rep, values in enumerate(outputs):
+                entry = Rep(arm.count, rep, antenna, fmt.long, values, fmt.words, fmt.pages)
+                cycle_in = word_cycle(word_of[last_input(fmt, rep, 0)])
+                entry.start = (cycle_in + FRONT_LATENCY[0], cycle_in + FRONT_LATENCY[1])
+                for x in range(fmt.words):
+                    k = min(4 * x + 3, fmt.n_points - 1)
+                    cycle_in = word_cycle(word_of[last_input(fmt, rep, k)])
+                    entry.write_cycles.append((cycle_in + FRONT_LATENCY[0], cycle_in + FRONT_LATENCY[1]))
+                entry.done = entry.write_cycles[-1]
+
+                # the newer window's u[0] ends this one: a repetition complete by then keeps its
+                # block, one that has started is cut, and the later ones never start
+                if cut is not None:
+                    position_cut, cut_cycle = cut
+                    first_in = last_input(fmt, rep, 0)
+                    last_in = last_input(fmt, rep, fmt.n_points - 1)
+                    if min(abs(first_in - position_cut), abs(last_in - position_cut)) < CUT_SPREAD:
+                        raise Ambiguous(f"repetition {rep} of antenna {antenna} against the next window")
+                    if first_in > position_cut:
+                        break
+                    if last_in > position_cut:
+                        written = sum(1 for x in range(fmt.words)
+                                      if last_input(fmt, rep, min(4 * x + 3, fmt.n_points - 1)) < position_cut)
+                        entry.write_cycles = entry.write_cycles[:written]
+                        entry.pages = -(-written // frontend.PAGE_WORDS)
+                        entry.cut_at = cut_cycle if cut_cycle is not None else (math.inf, math.inf)
+
+                if flush_at is not None and entry.start[0] > flush_at[1] + FLUSH_SPREAD:
+                    continue
+                entry.flush_at = flush_at
+                reps.append(entry)
+    return reps
+
+
 def run_partition(part_id, stream, word_cycle, occasions, jobs, config, lanes=2, stall_until=0, record=None,
                   flushes=()):
     """Result blocks of one partition, in the order it sends them.
@@ -179,86 +359,41 @@ def run_partition(part_id, stream, word_cycle, occasions, jobs, config, lanes=2,
     configuration writes as (earliest cycle, latest cycle, cfg_addr, data),
     in order. stall_until is the first cycle in which the framer takes a
     word. flushes are the (earliest, latest) cycles in which FLUSH is in the
-    partition's input register. If record is a dict, it receives the repetitions, the drops, the
-    discards and the status flags that stand at the end.
+    partition's input register. If record is a dict, it receives the arms,
+    the repetitions, the drops, cuts, discards, stale repetitions and refused
+    commands, the deepest arm queue and the status flags that stand at the end.
     """
-    pending = PartitionSettings()
-    current = PartitionSettings()
     flag_events = [(word_cycle(w), word_cycle(w), FLAG_PARITY) for w in stream.parity_errors]
     flag_events += [(word_cycle(w), word_cycle(w), FLAG_SEQUENCE) for w in stream.sequence_errors]
 
-    # occasions and their captures
-    # The occasion count moves on when a window opens, so an occasion that
-    # never opens takes no number. A flush ends the open windows and cancels
-    # a waiting one.
-    reps = []
-    number = 0
-    for arm, (decision_word, cycle, apply, long_prefix) in enumerate(occasions):
-        arrival = cycle + COMMAND_LATENCY
-        for early, late, address, data in config:
-            if decide(early, late, arrival, arrival, f"configuration write against OCC_START {number}"):
-                pending = apply_config(pending, part_id, address, data)
-        if apply:
-            current = pending
-        settings = current
-        fmt = FORMATS.get(settings.format)
-        if fmt is None:
-            continue
-        start = frontend.symbol_start_after(stream, decision_word)
-        if start is None:
-            continue
-        _, indices = start
-        opens = word_cycle(start[0])
-        cut_at = None
-        for flush in flushes:
-            if flush[0] > cycle + COMMAND_LATENCY:
-                cut_at = flush
-                break
-        if cut_at is not None and not decide(opens - FLUSH_SPREAD, opens + FLUSH_SPREAD, cut_at[0], cut_at[1],
-                                             f"window of OCC_START {arm} against a flush"):
-            continue
-        for antenna in range(4):
-            if antenna not in indices:
-                continue
-            first = indices[antenna] + settings.cp_len + (32 if long_prefix else 0) - fmt.priming
-            samples = stream.samples[antenna][first:first + frontend.window_length(fmt)]
-            word_of = stream.word_of[antenna][first:first + frontend.window_length(fmt)]
-            complete = sum(1 for r in range(fmt.reps)
-                           if fmt.priming + (r + 1) * fmt.rep_len + fmt.tail <= len(samples))
-            if complete == 0:
-                continue
-            outputs = frontend.antenna_chain(samples, fmt, settings.nco[antenna], complete)
-            for rep, values in enumerate(outputs):
-                entry = Rep(number, rep, antenna, fmt.long, values, fmt.words, fmt.pages)
-                cycle_in = word_cycle(word_of[last_input(fmt, rep, 0)])
-                entry.start = (cycle_in + FRONT_LATENCY[0], cycle_in + FRONT_LATENCY[1])
-                for x in range(fmt.words):
-                    k = min(4 * x + 3, fmt.n_points - 1)
-                    cycle_in = word_cycle(word_of[last_input(fmt, rep, k)])
-                    entry.write_cycles.append((cycle_in + FRONT_LATENCY[0], cycle_in + FRONT_LATENCY[1]))
-                entry.done = entry.write_cycles[-1]
-                if cut_at is not None and entry.start[0] > cut_at[1] + FLUSH_SPREAD:
-                    continue
-                entry.cut_at = cut_at
-                reps.append(entry)
-        number += 1
+    arms = take_arms(part_id, occasions, config)
+    windows = open_windows(stream, word_cycle, arms, flushes)
+    reps = capture_reps(stream, word_cycle, windows)
 
-    # capture events, in time order: the queue check, each page's first word, the last word
+    # capture events, in time order: a cut, the queue check, each page's first word, the last word
+    # A cut comes first when it falls on the newer repetition's first sample, so
+    # that the queue check of that repetition counts the cut descriptor.
     events = []
     for entry in reps:
-        events.append((entry.start, 0, entry.antenna, "start", entry, 0))
+        events.append((entry.start, 1, entry.antenna, "start", entry, 0))
         for page in range(entry.pages):
-            events.append((entry.write_cycles[frontend.PAGE_WORDS * page], 1, entry.antenna, "page", entry, page))
-        events.append((entry.done, 2, entry.antenna, "done", entry, 0))
+            events.append((entry.write_cycles[frontend.PAGE_WORDS * page], 2, entry.antenna, "page", entry, page))
+        if entry.cut_at is None:
+            events.append((entry.done, 3, entry.antenna, "done", entry, 0))
+        elif entry.cut_at[0] < math.inf:
+            events.append((entry.cut_at, 0, entry.antenna, "cut", entry, 0))
     for flush in flushes:
-        events.append((flush, 3, 0, "flush", None, 0))
+        events.append((flush, 4, 0, "flush", None, 0))
     events.sort(key=lambda e: (e[0][0], e[1], e[2]))
     pool = Pool(waiting={n: (e[0][0], e[0][1], e[4]) for n, e in enumerate(events) if e[3] == "page"})
     queues = [[] for _ in range(4)]
-    owed = [0] * 4
+    cursor = Cursor(arms)
     drops = []
+    cuts = []
     discards = []
+    stale = []
     flushed = []
+    refused = []
     blocks = []
     sends = []                         # (hand-off, pop window) of every block taken by the job queue
     previous_end = None
@@ -268,6 +403,12 @@ def run_partition(part_id, stream, word_cycle, occasions, jobs, config, lanes=2,
         discards.append(entry.rep)
         if not entry.dropped:
             pool.returned += [(cycle + latency[0], cycle + latency[1])] * entry.rep.held
+
+    def drop(entry, window):
+        entry.dropped = True
+        flag_events.append((window[0], window[1], FLAG_DROP))
+        drops.append(entry)
+        pool.returned += [(window[0] + RETURN_LATENCY[0], window[1] + RETURN_LATENCY[1])] * entry.held
 
     def capture_until(limit):
         for number, (window, _, antenna, kind, entry, page) in enumerate(events):
@@ -283,19 +424,23 @@ def run_partition(part_id, stream, word_cycle, occasions, jobs, config, lanes=2,
                             waiting.popped = window[0]
                             discard(waiting, window[0], (FLUSH_RETURN[0], FLUSH_RETURN[1] + window[1] - window[0]))
                 for rep in reps:
-                    if rep.cut_at == window and not rep.dropped and rep.start[1] < window[0] <= rep.done[1]:
+                    if rep.flush_at == window and not rep.dropped and rep.start[1] < window[0] <= rep.done[1]:
                         rep.dropped = True
                         flushed.append(rep)
                         pool.returned += [(window[0] + FLUSH_RETURN[0], window[1] + FLUSH_RETURN[1])] * rep.held
-                owed[:] = [0] * 4
+                cursor.flush(window)
                 continue
-            if entry.cut_at is not None and not decide(window[0] - FLUSH_SPREAD, window[1] + FLUSH_SPREAD,
-                                                       entry.cut_at[0], entry.cut_at[1],
-                                                       f"capture of antenna {antenna} against a flush"):
+            if entry.flush_at is not None and not decide(window[0] - FLUSH_SPREAD, window[1] + FLUSH_SPREAD,
+                                                         entry.flush_at[0], entry.flush_at[1],
+                                                         f"capture of antenna {antenna} against a flush"):
                 continue
             if entry.dropped:
                 continue
-            if kind == "start":
+            if kind == "cut":
+                drop(entry, window)
+                cuts.append(entry)
+                arrive(Entry(entry, window, True), window)
+            elif kind == "start":
                 # a repetition that finds its queue full leaves no descriptor
                 if queue_full(queues[antenna], window, f"queue of antenna {antenna} at a repetition start"):
                     entry.dropped = True
@@ -306,34 +451,47 @@ def run_partition(part_id, stream, word_cycle, occasions, jobs, config, lanes=2,
                     pool.taken.append(window)
                     entry.held += 1
                 else:
-                    entry.dropped = True
-                    flag_events.append((window[0], window[1], FLAG_DROP))
-                    drops.append(entry)
-                    pool.returned += [(window[0] + RETURN_LATENCY[0], window[1] + RETURN_LATENCY[1])] * entry.held
+                    drop(entry, window)
                     arrive(Entry(entry, window, True), window)
             else:
                 arrive(Entry(entry, window, False), window)
 
+    # A repetition whose command has passed is discarded as it arrives.
     def arrive(entry, window):
         antenna = entry.rep.antenna
-        if owed[antenna]:
-            owed[antenna] -= 1
+        if is_stale(entry.rep, cursor.last[antenna]):
             entry.popped = window[1]
+            stale.append(entry.rep)
             discard(entry, window[1])
         else:
             queues[antenna].append(entry)
 
+    # Stale repetitions at the head of a queue are popped in the background.
+    def pop_stale(antenna, cycle):
+        for waiting in queues[antenna]:
+            if waiting.popped is not None:
+                continue
+            if not is_stale(waiting.rep, cursor.last[antenna]):
+                break
+            waiting.popped = cycle + 2
+            stale.append(waiting.rep)
+            discard(waiting, cycle + 2)
+
     for cycle, antenna, long in sorted(jobs):
         arrival = cycle + COMMAND_LATENCY
         capture_until(arrival)
+        identity = cursor.take(antenna, arrival)
         waiting = [e for e in queues[antenna] if e.popped is None]
-        unsure = [e for number, e in enumerate(events) if number not in done_events and e[2] == antenna
-                  and e[3] in ("page", "done") and e[0][0] <= arrival]
-        if not waiting:
+
+        # a command takes the oldest repetition only if it is the one the command was issued for
+        if not waiting or identity != (waiting[0].rep.occasion, waiting[0].rep.rep):
+            unsure = [e for number, e in enumerate(events) if number not in done_events and e[2] == antenna
+                      and e[3] in ("page", "done", "cut") and e[0][0] <= arrival]
             if unsure:
                 raise Ambiguous(f"capture of antenna {antenna} against DFT_START")
             flag_events.append((arrival, arrival, FLAG_OVERRUN))
-            owed[antenna] = min(owed[antenna] + 1, OWED_MAX)
+            refused.append((arrival, antenna, identity))
+            pop_stale(antenna, arrival)
             continue
         head = waiting[0]
         head.popped = arrival + 1
@@ -374,13 +532,18 @@ def run_partition(part_id, stream, word_cycle, occasions, jobs, config, lanes=2,
         flags = 0
         for _, _, bit in flag_events:
             flags |= 1 << bit
-        record.update(reps=reps, drops=drops, discards=discards, flushed=flushed, pool=pool, flags=flags)
+        record.update(arms=arms, reps=reps, drops=drops, cuts=cuts, discards=discards, stale=stale,
+                      flushed=flushed, refused=refused, arm_depth=cursor.deepest, pool=pool, flags=flags)
     return blocks
 
 
 def queue_full(queue, window, what):
-    """Whether the antenna's queue holds four repetitions at some time in the window."""
-    surely = sum(1 for e in queue if e.pushed[1] < window[0] and (e.popped is None or e.popped > window[1]))
+    """Whether the antenna's queue holds four repetitions at some time in the window.
+
+    A descriptor pushed in the same event, a cut, counts.
+    """
+    surely = sum(1 for e in queue if (e.pushed[1] < window[0] or e.pushed == window)
+                 and (e.popped is None or e.popped > window[1]))
     maybe = sum(1 for e in queue if e.pushed[0] <= window[1] and (e.popped is None or e.popped >= window[0]))
     if maybe < 4:
         return False

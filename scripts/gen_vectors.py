@@ -4,6 +4,7 @@
 import argparse
 import pathlib
 import sys
+from dataclasses import replace
 
 import numpy as np
 
@@ -98,6 +99,15 @@ def silence(words):
     return [word ^ (0xC << 32) if word >> 34 & 1 else word for word in words]
 
 
+def bad_parity(words, samples):
+    """The stream with bad parity on the four words of the group at each of the samples."""
+    damaged = list(words)
+    for n in samples:
+        for antenna in range(4):
+            damaged[4 * n + antenna] ^= 1 << 35
+    return damaged
+
+
 def increments(offset_steps=OFFSETS, extra=0):
     return [[(INC_PER_STEP * offset_steps[a] + PARTITION_STEP * p + extra) & 0xFFFFFF
              for a in range(4)] for p in range(PARTITIONS)]
@@ -133,12 +143,12 @@ def write_hex(path, values, digits):
 
 
 def write_case(directory, name, words, regs, entries, expect, update=None, update_word=None, follow=None,
-               release=None, drop=None, silent=None):
+               release=None, drop=None, silent=None, damaged=None, race=None, lanes2=None):
     case = directory / name
     case.mkdir(parents=True, exist_ok=True)
-    for old in case.glob("*.hex"):
+    for old in list(case.glob("*.hex")) + list(case.glob("*/expect.hex")):
         old.unlink()
-    meta = [len(regs), len(entries), len(words), len(expect)] + [0] * 12
+    meta = [len(regs), len(entries), len(words), len(expect)] + [0] * 21
     if update is not None:
         meta[5] = update_word
         write_hex(case / "regs2.hex", [(a << 32) | d for a, d in update], 12)
@@ -154,6 +164,20 @@ def write_case(directory, name, words, regs, entries, expect, update=None, updat
         parts, flags = silent
         meta[14] = sum(1 << p for p in parts)
         meta[15] = sum(f << (8 * p) for p, f in enumerate(flags))
+    if damaged is not None:
+        parts, samples = damaged
+        meta[16] = sum(1 << p for p in parts)
+        meta[17] = len(samples)
+        meta[18:18 + len(samples)] = [4 * n for n in samples]
+    if race is not None:
+        alt_expect, commands = race
+        meta[9:12] = [len(alt_expect)] + list(commands)
+        (case / "alt").mkdir(exist_ok=True)
+        write_hex(case / "alt/expect.hex", alt_expect, 17)
+    if lanes2 is not None:
+        meta[24] = len(lanes2)
+        (case / "lanes2").mkdir(exist_ok=True)
+        write_hex(case / "lanes2/expect.hex", lanes2, 17)
     while len(meta) > 5 and meta[-1] == 0:
         meta.pop()
     write_hex(case / "meta.hex", meta, 8)
@@ -226,31 +250,44 @@ def every_repetition(words, seq, nco):
 
 def build(fmt, cp_len, occ, count, errors=(), update=None, update_word=None, sizes=(139,), seed=1,
           long_from=None, release=None, follow=None, follow_word=None, late=None, cut=None, silent=(),
-          flags=None):
+          flags=None, damaged=((), ()), regs=None, two_lanes=None, records=None):
     """Stream, settings, tables and the model's blocks of one case, which must not depend on LANES.
 
-    The partitions in silent get the stream without symbol starts. If flags is
-    a list, it receives each partition's status flags at the end of the run.
+    The partitions in silent get the stream without symbol starts, and those
+    in damaged[0] get it with bad parity on the groups at the samples in
+    damaged[1]. regs replaces the settings written before the stream. If flags
+    is a list, it receives each partition's status flags at the end of the
+    run, and records each partition's record. The blocks are those of one
+    lane and the sequencer's result that of two. If two_lanes is a list, it
+    receives the blocks of two lanes, which may then differ in the flags of
+    their headers alone.
     """
     if long_from is None:
         long_from = 0 if fmt < 8 else count
     words = make_stream(count, long_from, seed, errors, late, cut)
     quiet = silence(words)
-    streams = [quiet if p in silent else words for p in range(PARTITIONS)]
-    nco = increments()
-    regs = settings_writes(fmt, cp_len, occ, nco) + [(top.CTRL, 1), (top.COMMIT, 1)]
-    records = ([], [])
+    bad = bad_parity(words, damaged[1])
+    streams = [quiet if p in silent else bad if p in damaged[0] else words for p in range(PARTITIONS)]
+    if regs is None:
+        regs = settings_writes(fmt, cp_len, occ, increments()) + [(top.CTRL, 1), (top.COMMIT, 1)]
+    lane_records = ([], [])
     runs = [top.run_top(streams, regs, lanes=lanes, update=update, update_word=update_word, follow=follow,
                         follow_word=follow_word, stall_until=release or 0, records=record)
-            for lanes, record in zip((2, 1), records)]
-    if expected_words(runs[0][0]) != expected_words(runs[1][0]):
+            for lanes, record in zip((1, 2), lane_records)]
+    if two_lanes is None and expected_words(runs[0][0]) != expected_words(runs[1][0]):
         raise SystemExit("the blocks differ between one and two lanes")
-    if [r["flags"] for r in records[0]] != [r["flags"] for r in records[1]]:
+    if two_lanes is not None:
+        unflagged = [[replace(b, flags=0) for b in part] for part in runs[0][0]]
+        if expected_words(unflagged) != expected_words([[replace(b, flags=0) for b in part] for part in runs[1][0]]):
+            raise SystemExit("the blocks differ between one and two lanes in more than their flags")
+        two_lanes[:] = runs[1][0]
+    if [r["flags"] for r in lane_records[0]] != [r["flags"] for r in lane_records[1]]:
         raise SystemExit("the status flags differ between one and two lanes")
     if flags is not None:
-        flags[:] = [r["flags"] for r in records[0]]
-    blocks, seq = runs[0]
-    return words, regs, table_entries(sizes), blocks, seq
+        flags[:] = [r["flags"] for r in lane_records[0]]
+    if records is not None:
+        records[:] = lane_records[0]
+    return words, regs, table_entries(sizes), runs[0][0], runs[1][1]
 
 
 def page_starts(words, occasion, rep, page):
@@ -285,7 +322,8 @@ def main():
     parser.add_argument("--rounding", choices=czt.ROUNDINGS,
                         help="the scaler's rounding (default: the frozen design's truncation); "
                              "also writes scaler.hex with each block's scaler errors")
-    parser.add_argument("cases", nargs="*", default=["errors", "change", "drop", "fmt3", "refuse", "flush", "late"])
+    parser.add_argument("cases", nargs="*", default=["errors", "change", "drop", "fmt3", "refuse", "flush", "late",
+                                                      "overlap", "missed", "race"])
     args = parser.parse_args()
     out = pathlib.Path(args.out)
     if args.rounding is not None:
@@ -299,6 +337,9 @@ def main():
         release = None
         drop = None
         silent = None
+        damaged = None
+        race = None
+        lanes2 = None
         if name == "errors":
             # B1 at symbol 2 of slot 0, its first repetition, with a parity error on a
             # symbol-start word and parity and tag errors inside the sequence. The
@@ -397,8 +438,9 @@ def main():
         elif name == "flush":
             # A1 at symbols 2 and 4 of slot 0. CTRL[0] is cleared during repetition 0's
             # transform of antenna 1, after the second occasion's OCC_START and before
-            # its window opens. The stream then leaves out most of the slot, CTRL[0] is
-            # set again with a commit, and the first occasion of slot 1 is sent whole.
+            # its window opens, so that count 1 is carried by no window. The stream
+            # then leaves out most of the slot, CTRL[0] is set again with a commit, and
+            # the first occasion of slot 1 is sent whole as occasion 2.
             occ = occ_field(2, 2, 1, 0)
             count = SLOT + symbol_start(2) + 288 + 2 * 2048 + 64 + 32 + 16
             cut = (symbol_start(4) + 100, SLOT - 300)
@@ -419,7 +461,7 @@ def main():
             words, regs, entries, blocks, seq = build(8, 288, occ, count, update=update, update_word=update_word,
                                                       follow=follow, follow_word=follow_word, cut=cut)
             sent = [(b.occasion, b.rep, b.antenna) for b in blocks[0]]
-            if sent != [(0, 0, 0), (0, 0, 1)] + [(1, r, a) for r in range(2) for a in range(4)] \
+            if sent != [(0, 0, 0), (0, 0, 1)] + [(2, r, a) for r in range(2) for a in range(4)] \
                     or any(b.flags for part in blocks for b in part):
                 raise SystemExit(f"the flush case sends {sent}")
             if not seq.dropped or len(seq.flushes) != 1:
@@ -446,10 +488,93 @@ def main():
                 raise SystemExit("no command of the late occasion is refused")
             print(f"{name}: partition 0 sends no block of " + " ".join(f"o{o}r{r}a{a}" for o, r, a in missing[0]))
             silent = (quiet, flags)
+        elif name == "overlap":
+            # A1 at symbols 2 and 4 of slot 0, with the start of symbol 3 marked 200
+            # samples late on every stream. The sequencer ignores that start, and every
+            # partition opens the second window there, 280 samples into the first
+            # window's repetition 1, which is cut. The stream ends once the second
+            # occasion's repetition 1 is queued.
+            count = symbol_start(4) + 288 + 2 * 2048 + 64 + 32 + 16
+            records = []
+            two = []
+            words, regs, entries, blocks, seq = build(8, 288, occ_field(2, 2, 1, 0), count,
+                                                      late=(symbol_start(3), 200), records=records,
+                                                      two_lanes=two)
+            drop_flag = 1 << partition.FLAG_DROP
+            for part, (sent, record) in enumerate(zip(blocks, records)):
+                listed = [(b.occasion, b.rep, b.antenna) for b in sent]
+                if listed != [(0, 0, a) for a in range(4)] + [(1, r, a) for r in range(2) for a in range(4)]:
+                    raise SystemExit(f"the overlap case sends {listed} in partition {part}")
+                if record["flags"] != drop_flag or any(b.flags & ~drop_flag for b in sent + two[part]) \
+                        or any(b.flags != drop_flag for b in sent[4:]):
+                    raise SystemExit(f"the overlap case gives partition {part} the flags {record['flags']}")
+                if sorted((r.occasion, r.rep, r.antenna) for r in record["cuts"]) != [(0, 1, a) for a in range(4)] \
+                        or len(record["pool"].taken) != len(record["pool"].returned):
+                    raise SystemExit(f"the overlap case cuts no repetition or keeps pages in partition {part}")
+            if expected_words(two) != expected_words(blocks):
+                lanes2 = expected_words(two)
+                print(f"{name}: with two lanes the headers of "
+                      + " ".join(f"o{a.occasion}r{a.rep}a{a.antenna}" for a, b in zip(blocks[0], two[0])
+                                 if a.flags != b.flags) + " differ")
+        elif name == "missed":
+            # A1 at symbols 2, 4, ..., 12 of slot 0. Partition 6 gets bad parity on the
+            # four words of the groups that start symbols 2 and 3, so the second
+            # occasion's OCC_START replaces the first before a symbol start reaches it.
+            # That partition sends occasions 1 to 5 and the others all six.
+            bad = (symbol_start(2), symbol_start(3))
+            part = 6
+            count = symbol_start(12) + 288 + 2 * 2048 + 64 + 32 + 16
+            records = []
+            words, regs, entries, blocks, seq = build(8, 288, occ_field(2, 6, 1, 0), count,
+                                                      damaged=((part,), bad), records=records)
+            every = [(o, r, a) for o in range(6) for r in range(2) for a in range(4)]
+            for p, sent in enumerate(blocks):
+                listed = [(b.occasion, b.rep, b.antenna) for b in sent]
+                if listed != (every[8:] if p == part else every):
+                    raise SystemExit(f"the missed case sends {listed} in partition {p}")
+            if any(r["arm_depth"] > 4 for r in records):
+                raise SystemExit("the missed case holds more than four arms")
+            damaged = ((part,), bad)
+            print(f"{name}: partition {part} refuses " + " ".join(
+                f"o{identity[0]}r{identity[1]}a{antenna}" for _, antenna, identity in records[part]["refused"]))
+        elif name == "race":
+            # Format 3 committed about 4,000 cycles before the sequencer's decision for
+            # symbol 0 of slot 1, then FORMAT = 0 written around that decision. The
+            # sequencer and the partitions must agree, so the occasion is sent whole as
+            # format 3, which the case holds, or as format 0, in alt/expect.hex. The
+            # model gives them from the write placed after the OCC_START and well
+            # before the decision; the bench places it at the decision.
+            count = SLOT + 6336 + 49152 + 256 + 32 + 16
+            regs = [(top.nco_address(p, a), increments()[p][a]) for p in range(PARTITIONS) for a in range(4)]
+            regs += [(top.CTRL, 1)]
+            update = settings_writes(3, 6336, occ_field(0, 1, 1, 0), increments())[-3:] + [(top.COMMIT, 1)]
+            decide_sample = SLOT - SYMBOL_LEN + 32
+            update_word = 4 * decide_sample - 2 * 4000 // 9
+            follow = [(top.FORMAT, 0)]
+            outcomes = []
+            for follow_word in (4 * decide_sample + 40, 4 * (decide_sample - 60)):
+                outcomes.append(build(3, 6336, 0, count, update=update, update_word=update_word, follow=follow,
+                                      follow_word=follow_word, sizes=(839,), regs=regs))
+            words, regs, entries, blocks, seq = outcomes[0]
+            alt_blocks, alt_seq = outcomes[1][3], outcomes[1][4]
+            if [o.decide_sample for o in seq.occasions] != [decide_sample] or len(alt_seq.occasions) != 1:
+                raise SystemExit("the race case places no occasion at symbol 0 of slot 1")
+            for sent, code in ((blocks, 3), (alt_blocks, 0)):
+                fmt = frontend.FORMATS[code]
+                for p, part_blocks in enumerate(sent):
+                    if sorted((b.rep, b.antenna) for b in part_blocks) != \
+                            [(r, a) for r in range(fmt.reps) for a in range(4)] or any(b.flags for b in part_blocks):
+                        raise SystemExit(f"the race case's format {code} outcome is not whole in partition {p}")
+            commands = [min(job.start_cycle for job in run.jobs) + partition.COMMAND_LATENCY for run in (seq, alt_seq)]
+            race = (expected_words(alt_blocks), commands)
+            follow = (follow, 4 * decide_sample, 0)
+            print(f"{name}: decision at stream word {4 * decide_sample}, first DFT_START of format 3 "
+                  f"in cycle {commands[0]} and of format 0 in cycle {commands[1]}")
         else:
             raise SystemExit(f"unknown case {name}")
         expect = expected_words(blocks)
-        write_case(out, name, words, regs, entries, expect, update, update_word, follow, release, drop, silent)
+        write_case(out, name, words, regs, entries, expect, update, update_word, follow, release, drop, silent,
+                   damaged, race, lanes2)
         counts = [len(b) for b in blocks]
         print(f"{name}: {len(words)} stream words, {len(seq.occasions)} occasions, "
               f"{sum(counts)} blocks ({counts[0]} per partition), {len(expect)} result words")

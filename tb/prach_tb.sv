@@ -78,7 +78,7 @@ module prach_tb;
   int lanes;
 
   // CASE FILES
-  logic [63:0] meta [16];
+  logic [63:0] meta [32];
   logic [47:0] regs [256];
   logic [47:0] regs2 [256];
   logic [47:0] regs3 [256];
@@ -98,6 +98,8 @@ module prach_tb;
   int release_cycles;                  // framer held from the stream's start to this cycle, refuse case
   logic [7:0] silent;                  // partitions whose stream loses its symbol starts
   logic [63:0] silent_flags;           // their status flags at the end, a byte each
+  logic [7:0] damaged;                 // partitions whose stream has groups in bad parity
+  int lanes2_words;                    // result words of the case's set for two lanes, if it differs
 
   // STREAM DRIVER STATE
   int stream_mode;
@@ -134,8 +136,42 @@ module prach_tb;
   int scramble_cycles;
   int unsigned scramble_state;
 
+  // PROBES
+  // Set by tb/prach_probes.sv where it is bound into the design, which only
+  // RTL runs do. The bench itself reaches nothing inside the design.
+  logic probes_bound;
+  int   probe_errors;
+  int   probe_free_pages [8];
+
+  // AHB RESET CHECKS
+  logic ready_in_reset;                // hreadyout must be high while hresetn is low
+  int   reset_low_edges;
+  logic ready_reported;
+
+  // SETTINGS RACE
+  real  race_offset;                   // clk cycles from the deciding sample to the end of the write
+  logic race_whole;                    // wait for every repetition of a format 3 outcome
+  logic alt_chosen;                    // the case's other outcome is checked
+  realtime clk_rise_time;
+  realtime clk_rise_before;
+  realtime hclk_rise_time;
+
+  // INTERCONNECT
+  // HREADY is the slave's hreadyout in the slave's data phase and high
+  // otherwise, also during and right after an AHB reset.
+  logic slave_data_phase;
+
+  always @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      slave_data_phase <= 1'b0;
+    end else if (hready) begin
+      slave_data_phase <= hsel;
+    end
+  end
+
+  assign hready = slave_data_phase ? hreadyout : 1'b1;
+
   // DESIGN
-  assign hready = hreadyout;
 
   prach_top dut (
     .clk(clk),
@@ -190,6 +226,7 @@ module prach_tb;
     .hsize(hsize),
     .hwdata(hwdata),
     .hready(hready),
+    .hreadyout(hreadyout),
     .hresp(hresp),
     .hrdata(hrdata)
   );
@@ -197,7 +234,23 @@ module prach_tb;
   tb_result_checker u_check (
     .clk(clk),
     .rst_n(rst_n),
-    .armed(armed),
+    .armed(armed && !alt_chosen),
+    .cycle(cycle),
+    .res_valid(res_valid),
+    .res_last(res_last),
+    .res_data(res_data),
+    .res_ready(res_ready)
+  );
+
+  // The other outcome of a case that allows two, checked once it is chosen.
+  tb_result_checker #(
+    .DEPTH(1 << 14),
+    .BLOCKS(64),
+    .PEER_DEPTH(16)
+  ) u_alt (
+    .clk(clk),
+    .rst_n(rst_n),
+    .armed(armed && alt_chosen),
     .cycle(cycle),
     .res_valid(res_valid),
     .res_last(res_last),
@@ -285,6 +338,21 @@ module prach_tb;
     end
   endtask
 
+  // Flips the parity bit of the four words of each listed group.
+  task automatic damage_streams(input logic [7:0] parts);
+    int first;
+    for (int p = 0; p < 8; p++) begin
+      if (parts[p]) begin
+        for (int g = 0; g < int'(meta[17]) && g < 6; g++) begin
+          first = int'(meta[18 + g]);
+          for (int w = first; w < first + 4; w++) begin
+            put_word(p, w, stream_word(p, w) ^ 36'h8_0000_0000);
+          end
+        end
+      end
+    end
+  endtask
+
   // RANDOM NUMBERS
   function automatic int unsigned next_random(inout int unsigned state);
     state ^= state << 13;
@@ -305,10 +373,13 @@ module prach_tb;
   endfunction
 
   function automatic int total_errors();
-    return errors + u_ahb.errors + u_check.errors + u_held.errors;
+    return errors + u_ahb.errors + u_check.errors + u_alt.errors + u_held.errors + probe_errors;
   endfunction
 
   task automatic finish_run();
+    if (probes_bound) begin
+      $display("%s: probes bound, %0d probe errors", test_name, probe_errors);
+    end
     if (total_errors() == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -342,6 +413,27 @@ module prach_tb;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    clk_rise_before = clk_rise_time;
+    clk_rise_time = $realtime;
+  end
+
+  always @(posedge hclk) begin
+    hclk_rise_time = $realtime;
+  end
+
+  // AMBA 5 AHB holds every slave's hreadyout high during reset. The first two
+  // edges of a reset are allowed for the slave's own registered reset.
+  always @(posedge hclk) begin
+    if (hresetn) begin
+      reset_low_edges = 0;
+      ready_reported = 1'b0;
+    end else begin
+      reset_low_edges++;
+      if (ready_in_reset && reset_low_edges > 2 && hreadyout !== 1'b1 && !ready_reported) begin
+        fail($sformatf("hreadyout %b in hclk edge %0d of an AHB reset", hreadyout, reset_low_edges));
+        ready_reported = 1'b1;
+      end
+    end
   end
 
   // STREAM DRIVER
@@ -519,7 +611,7 @@ module prach_tb;
 
   // CASE FILES
   task automatic load_case();
-    for (int i = 0; i < 16; i++) begin
+    for (int i = 0; i < 32; i++) begin
       meta[i] = '0;
     end
     case_dir = "tests/cases";
@@ -537,6 +629,8 @@ module prach_tb;
     release_cycles = int'(meta[8]);
     silent = meta[14][7:0];
     silent_flags = meta[15];
+    damaged = meta[16][7:0];
+    lanes2_words = int'(meta[24]);
     if (stream_words == 0 || reg_count == 0) begin
       fail($sformatf("case %s has no stream or settings (meta.hex missing?)", case_name));
       finish_run();
@@ -569,7 +663,16 @@ module prach_tb;
     end
     load_streams($sformatf("%s/stream.hex", case_dir), stream_words);
     silence_streams(silent);
-    u_check.load(case_dir, result_words);
+    damage_streams(damaged);
+  endtask
+
+  // The blocks of the case, once the lane count is known.
+  task automatic load_results();
+    if (lanes == 2 && lanes2_words > 0) begin
+      u_check.load($sformatf("%s/lanes2", case_dir), lanes2_words);
+    end else begin
+      u_check.load(case_dir, result_words);
+    end
   endtask
 
   // The value that software wrote, before or after the settings change.
@@ -1119,6 +1222,12 @@ module prach_tb;
 
     // test mode
     test_resets_in_test_mode();
+
+    // transfers right after an AHB reset, and resets at every phase
+    error_limit = 400;
+    first_transfer_after_ahb_reset(1'b1);
+    first_transfer_after_ahb_reset(1'b0);
+    resets_at_every_phase();
   endtask
 
   // A core write or a partition status read started while rst_n is low must
@@ -1213,6 +1322,63 @@ module prach_tb;
     test_mode = 1'b0;
     u_ahb.idle(4);
     u_ahb.check(REG_NCO_INC, 32'hFF_FFFF, 32'h12_3456);
+  endtask
+
+  // An AHB reset of the minimum length, released at a random point of the
+  // first half of an hclk cycle, with a transfer in the first cycle after the
+  // release: a write of FORMAT that a read must then return, or a read that
+  // must return 0. hreadyout must stay high while hresetn is low. The address
+  // is driven before the falling edge, where tb_held_outputs samples the bus.
+  task automatic first_transfer_after_ahb_reset(input logic is_write);
+    @(negedge hclk);
+    ready_in_reset = 1'b1;
+    hresetn = 1'b0;
+    repeat (AHB_RESET_CYCLES + 1) @(posedge hclk);
+    #(real'(random_range(200, 1100)) / 1000.0);
+    hresetn = 1'b1;
+    if (is_write) begin
+      u_ahb.write(REG_FORMAT, 32'h4);
+      u_ahb.check(REG_FORMAT, 32'hFFFF_FFFF, 32'h4);
+    end else begin
+      u_ahb.check(REG_FORMAT, 32'hFFFF_FFFF, 32'h0);
+    end
+    ready_in_reset = 1'b0;
+  endtask
+
+  // Each reset pin falls at twelve points of the other domain's clock period.
+  // The design must come back each time. With the probes bound, the crossing's
+  // synchronous resets must change only on rising edges of their own clocks.
+  task automatic resets_at_every_phase();
+    logic [31:0] status;
+    ready_in_reset = 1'b1;
+    for (int k = 0; k < 12; k++) begin
+      @(posedge clk);
+      #((real'(k) + 0.5) / 12.0 * clk_period);
+      hresetn = 1'b0;
+      #(AHB_RESET_CYCLES * HCLK_PERIOD);
+      hresetn = 1'b1;
+      @(negedge hclk);
+      u_ahb.check(REG_CTRL, 32'h3, 32'h0);
+      u_ahb.write(REG_CTRL, 32'h2);
+      u_ahb.check(REG_CTRL, 32'h3, 32'h2);
+    end
+    ready_in_reset = 1'b0;
+    for (int k = 0; k < 12; k++) begin
+      @(posedge hclk);
+      #((real'(k) + 0.5) / 12.0 * HCLK_PERIOD);
+      rst_n = 1'b0;
+      #(CORE_RESET_CYCLES * clk_period);
+      rst_n = 1'b1;
+      @(negedge hclk);
+      wait_core_idle();
+      u_ahb.read(REG_STATUS, status);
+      if (!status[1]) begin
+        fail($sformatf("STATUS.CORE_RESET not set after core reset %0d", k));
+      end
+      u_ahb.write(REG_STATUS, 32'h2);
+      u_ahb.check(REG_STATUS, 32'h2, 32'h0);
+    end
+    u_ahb.write(REG_CTRL, 32'h0);
   endtask
 
   // One pass of the case, with its settings change and the AHB resets if it
@@ -1600,9 +1766,9 @@ module prach_tb;
   // CTRL[0] is cleared during a short occasion, while one transform runs and
   // the next repetition is being captured, and set again with a commit most of
   // a slot later. The case holds the blocks of the transforms issued before
-  // the clear and the next occasion's, under the occasion count that follows
-  // the last window opened. Queued and capturing repetitions must send
-  // nothing, and no flag may be set, which a command after FLUSH would do.
+  // the clear and the next occasion's, whose count follows that of the
+  // OCC_START which the clear cancelled. Queued and capturing repetitions must
+  // send nothing, and no flag may be set, which a command after FLUSH would do.
   // Test mode is then held over the last round of blocks, as in
   // test_mode_in_results.
   task automatic test_flush();
@@ -1709,6 +1875,190 @@ module prach_tb;
     expect_case_flags(8'h08);
     error_limit = 400;
     run_case_blocks();
+  endtask
+
+  // A symbol start marked 200 samples late on every stream opens the second
+  // window while the first window's repetition 1 is still being captured.
+  // Each partition must send repetition 0 of the first occasion and both
+  // repetitions of the second, the drop flag must be set from the cut on and
+  // no command may be refused. With the probes bound, every page must be free
+  // at the end.
+  task automatic test_overlap();
+    for (int p = 0; p < 8; p++) begin
+      for (int a = 0; a < 4; a++) begin
+        if (u_check.order_total[p][a] != 3) begin
+          fail($sformatf("the case holds %0d blocks of partition %0d antenna %0d, expected 3",
+                         u_check.order_total[p][a], p, a));
+        end
+      end
+    end
+    expect_case_flags(8'h04);
+    error_limit = 400;
+    run_case_blocks();
+    check_free_pages();
+  endtask
+
+  task automatic check_free_pages();
+    if (!probes_bound) begin
+      $display("%s: page pools not probed", test_name);
+      return;
+    end
+    $display("%s: pages free at the end %0d %0d %0d %0d %0d %0d %0d %0d", test_name, probe_free_pages[0],
+             probe_free_pages[1], probe_free_pages[2], probe_free_pages[3], probe_free_pages[4], probe_free_pages[5],
+             probe_free_pages[6], probe_free_pages[7]);
+    for (int p = 0; p < 8; p++) begin
+      if (probe_free_pages[p] != 64) begin
+        fail($sformatf("partition %0d has %0d of 64 pages free at the end", p, probe_free_pages[p]));
+      end
+    end
+  endtask
+
+  // One partition's stream has bad parity on the groups that start two
+  // symbols in a row, so the second occasion's OCC_START replaces the first's
+  // before a symbol start reaches it. That partition must send every block of
+  // the later occasions, under their own counts, and the others every block.
+  task automatic test_missed();
+    int held;
+    if (damaged == 8'h00 || damaged[0] || meta[17] < 2) begin
+      fail($sformatf("the missed case damages partitions %08b in %0d groups (meta.hex words 16 and 17)",
+                     damaged, meta[17]));
+      return;
+    end
+    for (int p = 0; p < 8; p++) begin
+      held = u_check.order_total[p][0] + u_check.order_total[p][1] + u_check.order_total[p][2]
+           + u_check.order_total[p][3];
+      if (held != (damaged[p] ? 40 : 48)) begin
+        fail($sformatf("the case holds %0d blocks of partition %0d", held, p));
+      end
+    end
+    error_limit = 400;
+    run_case_blocks();
+  endtask
+
+  // FORMAT = 3 is committed about 4,000 cycles before the sequencer's decision
+  // for symbol 0 of slot 1, and FORMAT = 0 is written so that its data phase
+  // ends +race cycles after the rising edge that takes the deciding sample.
+  // The sequencer and the partitions must use one of the two values. Format
+  // 3's first commands come 18,720 samples into the window, and format 0's
+  // 55,776. If they find format 3's repetition 0 on every antenna, the blocks
+  // of that repetition must equal the case's and no flag may be set, and both
+  // sides then hold format 3 for the whole occasion (+whole waits for all four
+  // repetitions). Otherwise no flag may be set by the time those blocks are
+  // due, and the occasion must then arrive whole as format 0 (alt/expect.hex).
+  task automatic test_race();
+    longint decide_cycle;
+    longint checkpoint;
+    realtime decide_time;
+    realtime period;
+    realtime target;
+    realtime phase_end;
+    realtime late_by;
+    int best;
+    logic [31:0] data;
+    logic flagged;
+
+    if (reg2_count == 0 || reg3_count != 1 || follow_word == 0 || meta[9] == 0 || meta[10] == 0
+        || meta[11] <= meta[10]) begin
+      fail("the race case gives no commit, racing write, decision or command cycles (meta.hex words 6, 9 to 11)");
+      return;
+    end
+    u_alt.load($sformatf("%s/alt", case_dir), int'(meta[9]));
+    u_check.require_only(race_whole ? 4 : 1, 8'hFF);
+    error_limit = 400;
+    configure(1'b1);
+
+    // The write ends on an hclk edge, so the stream starts up to two cycles
+    // later to bring the first edge after the offset within a cycle of it.
+    @(posedge clk);
+    #(0.01);
+    period = clk_rise_time - clk_rise_before;
+    best = -1;
+    for (int lead = 0; lead < 3; lead++) begin
+      decide_time = clk_rise_time + real'(longint'(stream_offset + lead) + longint'(follow_word) * 9 / 2 + 3) * period;
+      target = decide_time + race_offset * period;
+      phase_end = hclk_rise_time + HCLK_PERIOD * $ceil((target - hclk_rise_time) / HCLK_PERIOD);
+      if (best < 0 || phase_end - target < late_by) begin
+        best = lead;
+        late_by = phase_end - target;
+      end
+    end
+    @(negedge clk);
+    set_watchdog(longint'(stream_offset + best) + longint'(stream_words) * 9 / 2 + drain_cycles);
+    start_stream(stream_offset + best);
+
+    while (words_before(cycle) < change_word) begin
+      @(posedge clk);
+    end
+    @(negedge hclk);
+    write_settings(regs2, reg2_count);
+
+    // the deciding word is presented in decide_cycle and taken at the next rising edge
+    decide_cycle = stream_base + longint'(follow_word) * 9 / 2;
+    while (cycle < decide_cycle - 30) begin
+      @(posedge clk);
+    end
+    @(posedge clk);
+    #(0.01);
+    period = clk_rise_time - clk_rise_before;
+    decide_time = clk_rise_time + real'(decide_cycle + 2 - cycle) * period;
+    target = decide_time + race_offset * period;
+    do begin
+      @(negedge hclk);
+    end while ($realtime + 1.5 * HCLK_PERIOD < target);
+    u_ahb.write(regs3[0][47:32], regs3[0][31:0]);
+    phase_end = $realtime - 0.1;
+    $display("race: FORMAT = %0d ended its data phase %.2f clk cycles after the deciding sample (+race=%.2f)",
+             regs3[0][31:0], (phase_end - decide_time) / period, race_offset);
+
+    // format 3's repetition 0 on every antenna, or nothing and no flag
+    checkpoint = stream_base + longint'(meta[10]) + 4 * longest_transform() + 20000;
+    while (cycle < checkpoint && u_check.required_seen < u_check.required) begin
+      @(posedge clk);
+    end
+    if (u_check.received == 0) begin
+      @(negedge hclk);
+      flagged = 1'b0;
+      for (int p = 0; p < 8; p++) begin
+        u_ahb.read(REG_PART_STS + 16'(4 * p), data);
+        if (data[7:0] != 8'h00) begin
+          fail($sformatf("no block of format 3 by cycle %0d and PART_STS[%0d] reads 0x%02h", checkpoint - stream_base,
+                         p, data[7:0]));
+          flagged = 1'b1;
+        end
+      end
+      if (flagged) begin
+        return;
+      end
+      $display("race: no command by cycle %0d, so the occasion must be format 0", cycle - stream_base);
+      alt_chosen = 1'b1;
+      u_check.require_only(0, 8'h00);
+      while (u_alt.required_seen < u_alt.required && cycle < stream_base + longint'(stream_words) * 9 / 2
+             + drain_cycles) begin
+        @(posedge clk);
+      end
+      if (u_alt.required_seen < u_alt.required) begin
+        fail($sformatf("format 0 sent %0d of its %0d blocks", u_alt.required_seen, u_alt.required));
+      end
+    end else begin
+      while (u_check.required_seen < u_check.required && cycle < stream_base + longint'(stream_words) * 9 / 2
+             + drain_cycles) begin
+        @(posedge clk);
+      end
+      if (u_check.required_seen < u_check.required) begin
+        fail($sformatf("format 3 sent %0d of the %0d blocks required", u_check.required_seen, u_check.required));
+      end
+    end
+    repeat (1000) @(posedge clk);
+    if (u_check.received + u_alt.received != u_check.required_seen + u_alt.required_seen) begin
+      fail($sformatf("%0d blocks arrived that neither outcome holds", u_check.received + u_alt.received
+                     - u_check.required_seen - u_alt.required_seen));
+    end
+    @(negedge hclk);
+    for (int p = 0; p < 8; p++) begin
+      u_ahb.check(REG_PART_STS + 16'(4 * p), 32'hFF, 32'h0);
+    end
+    $display("race: the occasion was sent as format %0d, %0d blocks", alt_chosen ? 0 : 3,
+             alt_chosen ? u_alt.required_seen : u_check.required_seen);
   endtask
 
   // Core reset, or both resets, at their minimum lengths. The release falls in
@@ -1896,6 +2246,17 @@ module prach_tb;
     reg2_count = 0;
     reg3_count = 0;
     silent = '0;
+    damaged = '0;
+    lanes2_words = 0;
+    probes_bound = 1'b0;
+    probe_errors = 0;
+    ready_in_reset = 1'b0;
+    reset_low_edges = 0;
+    ready_reported = 1'b0;
+    alt_chosen = 1'b0;
+    race_offset = 3.0;
+    race_whole = $test$plusargs("whole");
+    void'($value$plusargs("race=%f", race_offset));
     change_written = 1'b0;
     seed = 1;
     void'($value$plusargs("test=%s", test_name));
@@ -1920,6 +2281,9 @@ module prach_tb;
 
     power_on();
     $display("FIGURE lanes %0d", lanes);
+    if (case_name != "") begin
+      load_results();
+    end
 
     // the last repetition's four transforms and their blocks may follow the last stream word
     drain_cycles = 4 * longest_transform() + 20000;
@@ -1933,6 +2297,9 @@ module prach_tb;
       "refuse": test_refuse();
       "flush": test_flush();
       "late": test_late();
+      "overlap": test_overlap();
+      "missed": test_missed();
+      "race": test_race();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -9,6 +9,7 @@ module tb_ahb_master (
   output logic [2:0]  hsize,
   output logic [31:0] hwdata,
   input  logic        hready,
+  input  logic        hreadyout,   // the slave's own, which hready carries only in its data phase
   input  logic        hresp,
   input  logic [31:0] hrdata
 );
@@ -77,7 +78,7 @@ module tb_ahb_master (
         reset_edges++;
       end
       if (armed && reset_edges > 3) begin
-        if ($isunknown({hready, hresp})) begin
+        if ($isunknown({hreadyout, hresp})) begin
           fail("hreadyout or hresp unknown");
         end
         if (hresp && !data_phase) begin
@@ -89,7 +90,7 @@ module tb_ahb_master (
         if (last_hresp && !last_hready && !(hresp && hready)) begin
           fail("ERROR response not completed in its second cycle");
         end
-        if (!hresp && !hready && !data_phase && reset_edges > 6) begin
+        if (!hresp && !hreadyout && !data_phase && reset_edges > 6) begin
           fail("hreadyout low with no transfer in its data phase");
         end
       end

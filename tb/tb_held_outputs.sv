@@ -175,17 +175,6 @@ module tb_held_outputs (
   logic [2:0]  bus_size;
   logic [31:0] bus_wdata;
 
-  always @(hsel or haddr or hwrite or htrans or hsize or hwdata) begin
-    if (hclk === 1'b0) begin
-      bus_sel = hsel;
-      bus_address = haddr;
-      bus_write = hwrite;
-      bus_trans = htrans;
-      bus_size = hsize;
-      bus_wdata = hwdata;
-    end
-  end
-
   always @(negedge hclk) begin
     bus_sel = hsel;
     bus_address = haddr;
@@ -193,6 +182,18 @@ module tb_held_outputs (
     bus_trans = htrans;
     bus_size = hsize;
     bus_wdata = hwdata;
+  end
+
+  // A transfer that starts after the falling edge, as one right after an AHB
+  // reset may, is still taken at the next rising edge.
+  always @(hsel or haddr or hwrite or htrans or hsize) begin
+    if (hclk === 1'b0) begin
+      bus_sel = hsel;
+      bus_address = haddr;
+      bus_write = hwrite;
+      bus_trans = htrans;
+      bus_size = hsize;
+    end
   end
 
   initial begin

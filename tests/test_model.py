@@ -296,13 +296,29 @@ def test_chirp_tables_close_the_pairs():
 SLOT = 30720
 
 
-def symbol_words(count, seed):
-    """Noise on four antennas for count sampling instants, with the slot's symbol starts."""
+def symbol_sample(slot, symbol):
+    return slot * SLOT + (0 if symbol == 0 else 2224 + (symbol - 1) * 2192)
+
+
+def symbol_words(count, seed, moved=None):
+    """Noise on four antennas for count sampling instants, with the slot's symbol starts.
+
+    moved maps a symbol start to the sample that carries it instead.
+    """
     rng = random.Random(seed)
-    lengths = [2224] + [2192] * 13
-    starts = {slot * SLOT + sum(lengths[:s]) for slot in range(count // SLOT + 1) for s in range(14)}
+    starts = {symbol_sample(slot, s) for slot in range(count // SLOT + 1) for s in range(14)}
+    starts = {(moved or {}).get(n, n) for n in starts}
     return [frontend.make_word(rng.randint(-3000, 3000), rng.randint(-3000, 3000), antenna, n in starts)
             for n in range(count) for antenna in range(4)]
+
+
+def bad_starts(words, samples):
+    """The stream with bad parity on the four words of the group at each of the samples."""
+    damaged = list(words)
+    for n in samples:
+        for antenna in range(4):
+            damaged[4 * n + antenna] ^= 1 << 35
+    return damaged
 
 
 def settings(fmt, cp_len, occ):
@@ -358,10 +374,10 @@ def test_refused_transform_discards_its_repetition(monkeypatch):
     assert [b.flags >> partition.FLAG_OVERRUN & 1 for b in blocks[0]] == [0] + [1] * 12
 
 
-def a2_jobs_changed(monkeypatch, change, **options):
-    """A2 at symbol 2 of slot 0 with the sequencer's jobs changed by change(jobs)."""
+def a2_jobs_changed(monkeypatch, change, occasions=1, **options):
+    """A2 at symbol 2 of slot 0 and the symbols after, with the sequencer's jobs changed by change(jobs)."""
     words = symbol_words(2 * SLOT, 5)
-    regs = settings(9, 576, 2 | (1 << 4) | (1 << 8))
+    regs = settings(9, 576, 2 | (occasions << 4) | (1 << 8))
     record = {}
     run = partition.run_partition
 
@@ -422,8 +438,8 @@ def test_flush_drops_queued_and_captured_repetitions(monkeypatch):
 def test_clear_of_ctrl_flushes_and_a_new_enable_locks_again():
     # A1 at symbols 2 and 4. CTRL[0] is cleared during repetition 0's transform
     # of antenna 1 and set again with a commit in slot 1. The other antennas'
-    # jobs are dropped, the waiting second occasion takes no count, and slot 1's
-    # first occasion is sent whole as occasion 1.
+    # jobs are dropped, the waiting second occasion keeps its count 1 though no
+    # window carries it, and slot 1's first occasion is sent whole as occasion 2.
     words = symbol_words(SLOT + 4416 + 288 + 2 * 2048 + 112, 7)
     regs = settings(8, 288, 2 | (2 << 4))
     _, seq = top.run_top([words], regs, lanes=1)
@@ -433,5 +449,139 @@ def test_clear_of_ctrl_flushes_and_a_new_enable_locks_again():
     assert [(j.occasion, j.rep, j.antenna) for j in seq.dropped] == [(0, 0, 2), (0, 0, 3)]
     assert len(seq.flushes) == 1
     assert [(b.occasion, b.rep, b.antenna) for b in blocks[0]] == \
-        [(0, 0, 0), (0, 0, 1)] + [(1, r, a) for r in range(2) for a in range(4)]
+        [(0, 0, 0), (0, 0, 1)] + [(2, r, a) for r in range(2) for a in range(4)]
     assert all(b.flags == 0 for b in blocks[0])
+
+
+# OCCASION COUNTS AND COMMAND IDENTITY
+
+def test_reserved_format_takes_no_count():
+    occasions = [(0, 1000, True, False), (4000, 5000, True, False), (8000, 9000, True, False)]
+    config = [(0, 10, 0x20, 8), (0, 10, 0x21, 288), (2000, 2100, 0x20, 15), (6000, 6100, 0x20, 9)]
+    arms = partition.take_arms(0, occasions, config)
+    assert [(arm.count, arm.fmt.code) for arm in arms] == [(0, 8), (1, 9)]
+
+
+def test_stale_compares_counts_over_half_the_range():
+    last = (3, 1)
+    assert [partition.is_stale(partition.Rep(c, r, 0, False), last) for c, r in
+            [(3, 0), (3, 1), (3, 2), (2, 11), (4, 0), (0x83, 0), (0x84, 0)]] == \
+        [True, True, False, True, False, False, True]
+    assert not partition.is_stale(partition.Rep(0, 0, 0, False), None)
+
+
+def block_fields(blocks):
+    return [(b.occasion, b.rep, b.antenna, b.exponent, b.bins) for b in blocks]
+
+
+def test_replaced_arm_takes_a_count_and_the_next_occasion_is_in_step():
+    # A1 at symbols 2, 4, ..., 12 of slot 0. Partition 1 has bad parity on the
+    # four words of the groups that start symbols 2 and 3, so occasion 1's
+    # OCC_START replaces occasion 0's before a symbol start reaches it. Occasion
+    # 0's commands find nothing and are refused, and occasions 1 to 5 are sent
+    # whole under their own counts.
+    words = symbol_words(symbol_sample(0, 12) + 288 + 2 * 2048 + 112, 11)
+    damaged = bad_starts(words, [symbol_sample(0, 2), symbol_sample(0, 3)])
+    regs = settings(8, 288, 2 | (6 << 4))
+    records = []
+    blocks, seq = top.run_top([words, damaged], regs, lanes=1, records=records)
+    clean, _ = top.run_top([words, words], regs, lanes=1)
+    assert [o.number for o in seq.occasions] == list(range(6))
+    assert [(b.occasion, b.rep, b.antenna) for b in blocks[0]] == \
+        [(o, r, a) for o in range(6) for r in range(2) for a in range(4)]
+    assert block_fields(blocks[1]) == block_fields([b for b in clean[1] if b.occasion > 0])
+    record = records[1]
+    assert [arm.count for arm in record["arms"]] == list(range(6))
+    assert [identity for _, _, identity in record["refused"]] == [(0, r) for r in range(2) for _ in range(4)]
+    assert not record["stale"] and record["arm_depth"] <= 4
+    assert record["flags"] == (1 << partition.FLAG_PARITY) | (1 << partition.FLAG_OVERRUN)
+    assert all(b.flags == record["flags"] for b in blocks[1])
+    assert all(b.flags == 0 for b in blocks[0])
+
+
+def test_window_late_by_a_symbol_is_stale():
+    # C0 at symbols 2 and 4. Partition 1 misses the start of symbol 2 and opens
+    # the first window at symbol 3. Each of its repetitions arrives after its
+    # command, which was refused, and is discarded as stale; the second
+    # occasion is in step.
+    words = symbol_words(symbol_sample(0, 4) + 1240 + 2048 + 112, 12)
+    damaged = bad_starts(words, [symbol_sample(0, 2)])
+    regs = settings(13, 1240, 2 | (2 << 4))
+    records = []
+    blocks, _ = top.run_top([words, damaged], regs, lanes=1, records=records)
+    clean, _ = top.run_top([words, words], regs, lanes=1)
+    assert [(b.occasion, b.rep, b.antenna) for b in blocks[1]] == [(1, 0, a) for a in range(4)]
+    assert block_fields(blocks[1]) == block_fields(clean[1][4:])
+    assert [(r.occasion, r.rep, r.antenna) for r in records[1]["stale"]] == [(0, 0, a) for a in range(4)]
+    assert [identity for _, _, identity in records[1]["refused"]] == [(0, 0)] * 4
+
+
+def test_ten_missed_starts_leave_only_stale_repetitions():
+    # B4 at symbol 2 of slots 0 and 2. Partition 0 misses the starts of symbols
+    # 2 to 11 of slot 0 and opens occasion 0's window at symbol 12. Every one of
+    # its repetitions arrives after its command and is discarded, and slot 2's
+    # occasion is sent whole, with no stale block.
+    words = symbol_words(symbol_sample(2, 2) + 936 + 12 * 2048 + 112, 13)
+    damaged = bad_starts(words, [symbol_sample(0, s) for s in range(2, 12)])
+    regs = settings(12, 936, 2 | (1 << 4) | (1 << 8))
+    records = []
+    blocks, seq = top.run_top([damaged, words], regs, lanes=1, records=records)
+    clean, _ = top.run_top([words], regs, lanes=1)
+    assert len(seq.occasions) == 2
+    assert [(b.occasion, b.rep, b.antenna) for b in clean[0]] == \
+        [(o, r, a) for o in range(2) for r in range(12) for a in range(4)]
+    assert block_fields(blocks[0]) == block_fields(clean[0][48:])
+    assert all(b.flags == 1 << partition.FLAG_PARITY | 1 << partition.FLAG_OVERRUN for b in blocks[0])
+    record = records[0]
+    assert sorted((r.rep, r.antenna) for r in record["stale"]) == [(r, a) for r in range(12) for a in range(4)]
+    assert all(r.occasion == 0 for r in record["stale"])
+    assert len(record["refused"]) == 48 and record["arm_depth"] <= 4
+    pool = record["pool"]
+    assert len(pool.returned) == len(pool.taken)
+
+
+def test_full_queue_drops_and_later_commands_take_their_own(monkeypatch):
+    # A2 at symbols 2 and 6. Antenna 0's commands come 130,000 cycles late, so its
+    # queue still holds the first occasion's four repetitions when the second
+    # occasion's repetition 0 starts, which is dropped with no descriptor. Its
+    # command finds repetition 1 at the head and is refused, and every other
+    # command takes its own repetition.
+    def late(jobs):
+        return [(cycle + (130000 if antenna == 0 else 0), antenna, long) for cycle, antenna, long in jobs], ()
+    blocks, record = a2_jobs_changed(monkeypatch, late, occasions=2)
+    assert sorted((b.occasion, b.rep, b.antenna) for b in blocks) == \
+        [(o, r, a) for o in range(2) for r in range(4) for a in range(4) if (o, r, a) != (1, 0, 0)]
+    assert [(r.occasion, r.rep, r.antenna) for r in record["drops"]] == [(1, 0, 0)]
+    assert [(antenna, identity) for _, antenna, identity in record["refused"]] == [(0, (1, 0))]
+    assert not record["stale"] and not record["discards"]
+
+
+def test_window_that_opens_early_cuts_the_open_repetition():
+    # A1 at symbols 2 and 4, with the start of symbol 3 marked 200 samples late
+    # on every stream. The sequencer ignores it, and the second window opens
+    # there, 280 samples into the first window's repetition 1. That repetition
+    # is cut: its page goes back, its descriptor is queued as dropped and its
+    # command takes it. Repetition 0 of the first occasion and both of the
+    # second are sent, the second's from the window that opened at the late
+    # start, with the drop flag and no overrun.
+    late = symbol_sample(0, 3)
+    words = symbol_words(symbol_sample(0, 4) + 288 + 2 * 2048 + 112, 9, moved={late: late + 200})
+    records = []
+    blocks, seq = top.run_top([words], settings(8, 288, 2 | (2 << 4)), lanes=1, records=records)
+    record = records[0]
+    assert len(seq.occasions) == 2
+    assert [(b.occasion, b.rep, b.antenna) for b in blocks[0]] == \
+        [(0, 0, a) for a in range(4)] + [(1, r, a) for r in range(2) for a in range(4)]
+    assert [(r.occasion, r.rep, r.antenna) for r in record["cuts"]] == [(0, 1, a) for a in range(4)]
+    assert all(r.held == 1 for r in record["cuts"])
+    assert record["flags"] == 1 << partition.FLAG_DROP and not record["refused"]
+    assert all(b.flags == 1 << partition.FLAG_DROP for b in blocks[0][4:])
+    pool = record["pool"]
+    assert len(pool.returned) == len(pool.taken)
+
+    stream = frontend.parse_stream(words)
+    _, indices = next(s for s in stream.starts if s[1][0] == late + 200)
+    for block in blocks[0][4:]:
+        u, _ = frontend.window(stream, block.antenna, indices[block.antenna], frontend.FORMATS[8], 288, False)
+        rep = frontend.antenna_chain(u, 8, (8192 * (block.antenna - 2)) & 0xFFFFFF)[block.rep]
+        assert (block.bins, block.exponent) == czt.transform(rep, 139)
