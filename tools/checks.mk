@@ -117,3 +117,24 @@ checks-selftest:
 	python3 tests/checks/selftest.py --simulator '$(CHECK_SIM)' --router '$(CHECK_PNR)' \
 	  --slow-libs "$(SS_LIBS) $(PART_MACRO_LIBS)" --placed-layout $(PART_RESULTS)/3_place.odb \
 	  --work $(CHECKS_WORK)/selftest
+
+# BENCH PROBES
+# The runs of the testbench whose checks read names inside the design (the
+# resets of the crossing and the partitions' page pools), on the RTL with
+# tb/prach_probes.sv bound in. Sign-off's bench may not reach inside the
+# design, so these runs stand beside it.
+PROBE_WORK := build/probes
+PROBE_RUNS := ahb:+test=ahb_+seed=9 overlap:+test=overlap_+case=overlap
+
+.PHONY: bench-probes
+bench-probes:
+	mkdir -p $(PROBE_WORK)
+	python3 -c 'import json; d = json.load(open("designs/prach_top.json")); print("\n".join(d["files"] + ["tb/models/" + m for m in ["ICGx1_ASAP7_75t_L.sv", "fakeram7_2048x39.sv", "fakeram_256x128.sv", "fakeregfile_128x64.sv"]] + d["bench"]["files"] + ["tb/prach_probes.sv"]))' > $(PROBE_WORK)/files.f
+	set -e; for run in $(PROBE_RUNS); do \
+	  name=$${run%%:*}; args=$$(echo $${run#*:} | tr _ ' '); \
+	  poppy sim --timescale 1ns/1ps --threads 1 -f $(PROBE_WORK)/files.f --top prach_tb $$args > $(PROBE_WORK)/$$name.log 2>&1 \
+	    || { tail -20 $(PROBE_WORK)/$$name.log; echo "FAIL $$name"; exit 1; }; \
+	  grep -q "probes bound" $(PROBE_WORK)/$$name.log || { echo "FAIL $$name: the probes were not bound"; exit 1; }; \
+	  grep -q "^BENCH PASS" $(PROBE_WORK)/$$name.log || { grep -m5 "BENCH FAIL" $(PROBE_WORK)/$$name.log; echo "FAIL $$name"; exit 1; }; \
+	  echo "PASS $$name: $$(grep -m1 'probes bound' $(PROBE_WORK)/$$name.log)"; \
+	done
