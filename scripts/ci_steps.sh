@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Steps of the test command: model and unit benches, the rounding ECO's
+# Steps of the test command: model and unit benches, the bench runs with
+# probes inside the design, the rounding ECO's
 # patched sources and their unit benches, sign-off front checks
 # with coverage and mutants, the partition through placement, equivalence,
 # early sign-off at both levels, the floorplan and scan check, and the
@@ -35,6 +36,7 @@ step unit-engine python3 tests/unit/engine/run.py --lanes 1 2 --sizes 839 139 --
 step unit-front python3 tests/unit/front/run.py
 step unit-part python3 tests/unit/part/run.py
 step unit-top sh tests/unit/top/run.sh
+step bench-probes make bench-probes
 
 # ROUNDING ECO SOURCES
 # The patched copy and its unit benches against the model in the rounding

@@ -71,7 +71,7 @@ stage eco-top-layout "eco-layout top-layout" make eco-top THREADS="$FLOW_THREADS
 # partition, since the top's levels check reads the partition's run.
 ( stage part-signoff "top-layout eco-top-layout" release signoff/prach_part.toml
   stage top-signoff "part-signoff~" release signoff/prach_top.toml
-  stage checks "top-signoff~" make checks checks-top flat-timing ) &
+  stage checks "top-signoff~" make checks checks-top flat-timing bench-probes ) &
 ( stage eco-part-signoff "top-layout eco-top-layout" release signoff/prach_part_eco.toml
   stage eco-top-signoff "eco-part-signoff~" release signoff/prach_top_eco.toml
   stage eco-checks "eco-top-signoff~" make checks-eco checks-top-eco eco-flat ) &
