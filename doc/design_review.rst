@@ -177,21 +177,27 @@ cases through the specification with an event model of the written rules.
        and in format 3 the lagging repetitions then hold the pages that the
        next ones need.
      - serious
-     - Per antenna an owed count of commands that found no repetition, which
-       discards the next arrivals. Clearing ``CTRL[0]`` sends ``FLUSH``,
-       which ends the windows and discards every queued repetition. A command
-       of the wrong size discards its repetition.
-     - partition unit bench runs ``prach_part_owe``, ``prach_part_flush``
-       and ``prach_part_mismatch``, unit bench ``tb_seq`` (disable), model
-       tests ``test_early_command_is_owed_the_next_repetition``,
+     - Each command carries the identity of the repetition it was issued
+       for (a per-antenna cursor over the armed occasions) and takes only
+       that one, and a repetition whose command has passed is discarded.
+       Clearing ``CTRL[0]`` sends ``FLUSH``, which ends the windows and
+       discards every queued repetition. A command of the wrong size discards
+       its repetition.
+     - partition unit bench runs ``prach_part_owe``, ``prach_part_flush``,
+       ``prach_part_mismatch`` and ``prach_part_replace``, unit bench
+       ``tb_seq`` (disable), bench runs ``late``, ``missed`` and
+       ``overlap``, model tests
+       ``test_early_command_is_owed_the_next_repetition``,
+       ``test_window_late_by_a_symbol_is_stale``,
        ``test_flush_drops_queued_and_captured_repetitions`` and
        ``test_size_mismatch_discards_the_repetition``
    * - P-2
      - A repetition that finds its queue full needs a fifth descriptor, and
        discarding a dropped descriptor would return its pages a second time.
      - minor
-     - Such a repetition leaves no descriptor, and the owed count brings the
-       commands back. A dropped descriptor returns no pages.
+     - Such a repetition leaves no descriptor, and its command, which finds
+       another repetition or none, is refused. A dropped descriptor returns
+       no pages.
      - partition unit bench (every page back at the end of each run)
    * - P-3
      - A page freed while ``rd_page`` still names it lets the reader follow a

@@ -317,8 +317,8 @@ Formats 0 to 2 write a word every 4,213 cycles, and short repetitions take
 three pages, so they keep far larger margins: the pool holds 21 short
 repetitions, and back-to-back short occasions hold two per antenna at most.
 
-With 16-word pages, the owed counts and the flush, the partition synthesizes
-to 38,250 cells, 1,395 more than with the four rings, of them 508 registers. We compared pages of 8 words.
+With 16-word pages and the flush, the page pool took 1,395 cells more than
+the four rings, of them 508 registers. We compared pages of 8 words.
 Their margin is about 12,300 cycles, but their links take 128 × 7 flops
 against 64 × 6, and the free map, the search for the first free page and the
 page lookup double with them: about 1,400 cells more, over the 1,500 that we
@@ -542,8 +542,8 @@ Size
 ~~~~
 
 The plan estimated 26,000 cells for the partition and 15,000 for the top.
-With one lane the partition synthesizes to 38,250 cells and the top to
-27,540, without the partitions, scan or repair, and these are the planned
+With one lane the partition synthesizes to 38,950 cells and the top to
+29,814, without the partitions, scan or repair, and these are the planned
 sizes from here on. ``make cell-counts`` runs the same synthesis with every
 module kept (logic is still optimized across their borders) and
 ``scripts/cell_counts.py`` sums each unit's cells. The sums differ from the
@@ -556,44 +556,47 @@ flat counts by up to about 150 cells.
      - cells
      - registers
    * - ``decim_chain``
-     - 10,205
+     - 10,248
      - 1,705
    * - ``capture_wr``
-     - 5,572
-     - 1,561
+     - 5,965
+     - 1,576
    * - ``bfly_lane``
-     - 5,310
+     - 5,342
      - 692
    * - ``bank_xbar``
-     - 5,204
+     - 5,212
      - 1,559
    * - ``nco_mixer``
-     - 2,845
+     - 2,856
      - 469
    * - ``cp_strip``
-     - 1,956
-     - 524
+     - 1,955
+     - 528
    * - ``dft_ctrl``
-     - 1,910
-     - 466
+     - 1,802
+     - 465
    * - ``result_out``
-     - 1,655
+     - 1,675
      - 707
    * - ``twiddle_rom``
-     - 1,006
+     - 986
      - 76
    * - ``part_cfg``
-     - 711
+     - 714
      - 238
    * - ``smp_in``
-     - 497
+     - 493
      - 152
+   * - ``cmd_cursor``
+     - 203
+     - 48
    * - ``prach_part`` itself
-     - 1,338
-     - 244
+     - 1,457
+     - 245
    * - total
-     - 38,209
-     - 8,393
+     - 38,908
+     - 8,460
 
 .. list-table::
    :header-rows: 1
@@ -602,35 +605,35 @@ flat counts by up to about 150 cells.
      - cells
      - registers
    * - ``res_collect``
-     - 13,884
+     - 16,149
      - 4,399
    * - ``occ_seq``
-     - 4,281
-     - 835
+     - 4,349
+     - 843
    * - ``ahb_regs``
-     - 2,921
-     - 875
+     - 2,820
+     - 879
    * - ``smp_pipe``
-     - 1,778
+     - 1,777
      - 888
    * - ``tbl_bcast``
-     - 1,684
+     - 1,645
      - 639
    * - ``top_cfg_spine``
-     - 686
+     - 687
      - 334
    * - ``cfg_cdc``
-     - 583
+     - 602
      - 215
    * - ``rst_sync``
+     - 20
      - 12
-     - 8
    * - ``prach_top`` itself
-     - 1,569
+     - 1,661
      - 10
    * - total
-     - 27,398
-     - 8,203
+     - 29,710
+     - 8,219
 
 The partition's excess over the estimate is mostly in three places. The
 decimation chain is a quarter of the partition: its filter sums, the
@@ -638,7 +641,7 @@ multiplier shared by the polyphase stages and the cubic resampler are
 datapath of 30 to 40 bits. The bank crossbar holds a 128-bit read register
 for each bank and the write assembly, about 1,550 registers that the
 estimate did not count. Capture holds four 128-bit word assemblies, the page
-links, the free map and the queues, about 1,560 registers.
+links, the free map and the queues, about 1,580 registers.
 
 At the top, half the cells are the result path. Each partition has a
 four-word buffer of 65-bit words, and the spine carries the words through
