@@ -11,12 +11,13 @@ that takes the partition's views into it. Ports, registers and resets are in
 ``doc/interface.rst``, and the function, floorplan and budgets in
 ``doc/spec.rst``.
 
-The layouts described here are the partition of part-route-3 (full sign-off at
-0f3bd55, SIGNOFF PASS), the top built on its views in top-route-4 (full
-sign-off with the release bars at 107e2d0, SIGNOFF PASS) and the rounding
-ECO at both levels (eco-2 and top-eco-1, SIGNOFF PASS each; see Rounding
-ECO below). Figures marked with a run name
-are measured in that run, whose record is in ``runs/``.
+Figures marked with a run name are measured in that run, whose record is in
+``runs/``. Most were measured on the layouts of release 1.0: the partition
+of part-route-3, the top built on its views in top-route-4 and the rounding
+ECO at both levels (eco-2 and top-eco-1), each signed off. The layouts of
+the mended RTL (mend-1) keep their outlines, pins, macros, grids and clock
+structure, and the figures that mend-1 has measured on them are given with
+its name. The others are not yet measured again.
 
 Partition pins
 --------------
@@ -422,7 +423,8 @@ one run and 712.0 ps in the other.
 Release 1.0
 ^^^^^^^^^^^
 
-Release 1.0 is commit 5ad39aa. ``make signoff`` from a fresh clone of it
+Release 1.0 is commit 5ad39aa. The RTL has changed since (record
+``runs/mend-1.rst``), and the mended design has no release run yet. ``make signoff`` from a fresh clone of it
 (record ``runs/release-2.rst``) signed off ``prach_part``,
 ``prach_part_eco``, ``prach_top`` and ``prach_top_eco`` with the release
 bars, passed the own checks and flat timing of both designs, and wrote the
@@ -483,9 +485,9 @@ Known limits
   flag alone, and ends with all 64 pages free. ``prach_part_replace`` covers two symbol starts lost in
   a row: the commands of the replaced occasion are refused, and the
   replacing occasion is sent whole under count 1.
-- Hold at the top is +8.1 ps at FF in its release sign-off and +6.3 ps
-  flat in both modes (+5.6 ps with the ECO partition), on ``res_ready``
-  into the north result slice (release-2, release 1.0).
+- Hold at the top is +6.6 ps at FF in the sign-off timing of the mended
+  layout and +5.9 ps flat in both modes, on ``res_ready`` into the north
+  result slice (mend-1).
 - Four mutants survive at the top (26 of 30 caught). None changes anything
   that an input of the interface shows at the ports.
 - Tables must be written while ``CTRL[0]`` is clear. A table write during

@@ -341,6 +341,36 @@ run decided something.
      - 0 router
      - 27,468
      - not read
+   * - mend-1 partition
+     - partition, mended RTL
+     - routed, sign-off slack and electrical, extracted, SS / FF
+     - +26.8
+     - 0
+     - +10.1
+     - 16 at global route
+     - 0 router
+     - 38,950
+     - not read
+   * - mend-1 ECO
+     - the rounding ECO on the mend-1 partition
+     - ECO stage; slack, electrical and frozen checks
+     - +33.9
+     - 0
+     - +10.1
+     - 
+     - 0 router
+     - 493 added, 204 swept
+     - not read
+   * - mend-1 top
+     - top on the mend-1 partition
+     - routed, sign-off slack and electrical, flat timing (FLAT PASS)
+     - +56.8
+     - 0
+     - +6.6
+     - 106 at global route
+     - 0 router
+     - 29,814
+     - not read
 
 Records
 -------
@@ -403,6 +433,9 @@ Records
 - ``top-slew-1.rst``: the test nets that the flow's timer held constant,
   their repair at global route, and the ECO top's upsizing that it makes
   unnecessary.
+- ``mend-1.rst``: five functional defects after release 1.0, their bench
+  tests, the table macro's power and hold at SS in flat timing, and both
+  levels and the ECO laid out again from the mended RTL.
 
 ``signoff.csv`` is written by the sign-off command (``--record``) and holds
 the main figures of each level's last full run. ``excerpts/`` holds the
