@@ -113,7 +113,12 @@ Open:
   unit bench drives;
 - the top synthesizes to 29,814 cells, 2,274 more than before the mends,
   most of them in the result buffers (`res_collect`), whose RTL did not
-  change; the cause is not yet found;
+  change. The cause is the register added after the core reset's
+  synchronizer: with `core_rst_n` taken from the synchronizer's last
+  stage, as before, `res_collect` comes to 13,944 cells instead of 16,149
+  (`make cell-counts` on a scratch copy). The buffer words' registers are
+  then named as enable flops without the merged synchronous reset, so the
+  reset is built from gates; the function is the same;
 - the size-mismatch discard is covered by the model and the partition's
   unit bench only, since the settings hold gives it no case at the top.
 
