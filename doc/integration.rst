@@ -256,7 +256,10 @@ partition feeds the partition's own M6 pins.
      - 410.6 mW with the eight partitions (top-route-4)
 
 The two limits add up to the 3% allowed per rail. The top's analysis counts
-each partition with the 49.58 mW of its own run.
+each partition with the power of its own run, and each table macro at
+4.0 mW: its Liberty gives 3.10 mW at 904.2 ps with the clock running, and
+sign-off adds 0.9 mW. The measured figures above are from before that
+addition, when a table macro counted 3.1 mW.
 
 Routing and reserved M6 tracks
 ------------------------------
