@@ -185,7 +185,17 @@ Checks run
   checks-top-eco``), the bench runs with probes, and flat timing of both
   designs.
 
-Not run: the full sign-off of the four configurations, the release run, the
-drop and power analysis with the 4.0 mW table macros, and the hand-off. The
+- A full sign-off of the frozen partition (``-j 14``) was stopped after
+  116 minutes, with only the gate-level simulations and the mutants left.
+  Every check that had ended passed: placement, size, structure, grid,
+  design, crossings, equivalence, parasitics, electrical, slack, corners,
+  LVS, macros, coverage, exceptions, constrained, clocks, SDC, bench, RTL,
+  routing, power, DRC and IR. The static drop read 0.50% on VDD and VSS
+  (limit 1.0%) and the workload's power summed to 49.68 mW over the power
+  report's instances (49.58 mW in release-2).
+
+Not run: a whole sign-off of any of the four configurations, the release
+run, the top's drop and power analysis with the 4.0 mW table macros, and
+the hand-off. The
 bench runs take about 390 s in all (250 s at release 1.0), which makes the
 gate-level simulations and mutants of a full run about 1.6 times as long.

@@ -42,7 +42,7 @@ figure measures.
 | partition utilization | 50 to 54% | 53.5% placed, 54.2% routed | 54.3% routed | `make check-utilization`, `make checks-eco`, mend-1 |
 | hold buffers inserted by the flow's repair | | 1,795 partition, 5,121 top | | mend-1, flow logs |
 | SLVT share | 28% at most | 7.0% partition, 7.7% top | 7.1% partition | `make check-vt check-vt-top`, `make checks-eco`, mend-1 |
-| static drop, partition | 1.0% | not yet measured on the mended layout | | full sign-off |
+| static drop, partition | 1.0% | 0.50% VDD, 0.50% VSS (estimate) | | mend-1, the partition's full sign-off, stopped before its gate-level runs and mutants ended |
 | static drop, top | 2.0% | not yet measured on the mended layout, now with 4.0 mW a table macro | | full sign-off |
 | partition ports | east edge only | all on the east edge | kept (sign-off frozen: pins, pin order) | floorplan check |
 | reserved M6 tracks | every third track free | 1,273 tracks, no partition wire or via on them | as frozen | `make check-m6`, `make checks-eco`, mend-1 |
