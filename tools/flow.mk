@@ -268,3 +268,11 @@ build/part/equiv/pass: $(PART_RESULTS)/3_place.odb build/part/synth/prach_part.v
 	cd -P $(PART_EQUIV) && { $(EQUIV) --config job.yaml > equiv.log 2>&1; status=$$?; \
 	  python3 $(CURDIR)/tools/equiv_summary.py report.json; exit $$status; }
 	touch $@
+
+# TOOL KEY
+# Checksums of the installed tools and the sign-off version, which the
+# release run's stage keys take in.
+.PHONY: tool-key
+tool-key:
+	@sha256sum $$(command -v $(SYNTH)) $(PNR) $$(command -v $(EQUIV)) $$(command -v poppy) | cut -d' ' -f1
+	@signoff --version
