@@ -57,9 +57,13 @@ part-signoff: build/part/6_final.def
 # levels check reads its partition's run), the own checks of the routed
 # layouts, flat timing and the hand-off. The frozen and ECO chains run side by
 # side at 7 cores each, and build/release/times.csv gives each stage's time.
+# RELEASE_STAGES limits one sitting to the stages that it names, and a later
+# sitting keeps the stages that passed with the same inputs. A sitting that
+# runs one chain can give its sign-off runs RELEASE_JOBS=14.
 SIGNOFF_JOBS ?= 13
+RELEASE_JOBS ?= 7
 signoff:
-	SIGNOFF_JOBS=7 THREADS=8 bash scripts/signoff_release.sh
+	SIGNOFF_JOBS=$(RELEASE_JOBS) THREADS=8 bash scripts/signoff_release.sh
 
 early: $(PART_RESULTS)/3_place.odb $(PART_PLACED_VIEW_FILES) build/top/synth/prach_top.v
 	signoff run signoff/prach_part.toml --early build/part/3_place.def

@@ -9,9 +9,28 @@ cd "$(dirname "$0")/.."
 OUT=build/release
 JOBS=${SIGNOFF_JOBS:-7}
 FLOW_THREADS=${THREADS:-8}
+ONLY=${RELEASE_STAGES:-}
 mkdir -p "$OUT"
-rm -f "$OUT"/*.rc "$OUT"/*.log "$OUT/times.csv"
-echo "stage,start,end,seconds,result" > "$OUT/times.csv"
+[ -f "$OUT/times.csv" ] || echo "stage,start,end,seconds,result" > "$OUT/times.csv"
+
+# STAGE KEY
+# The whole run takes longer than one working session, so it can be made in
+# sittings (RELEASE_STAGES names the stages of one). A stage that passed is
+# kept only while everything that can change a result is the same: every
+# committed file apart from the documents and run records, by content, and
+# the installed tools.
+KEY=$( { git ls-files -s -- . ':!README.md' ':!doc' ':!runs'; make -s tool-key; } | sha256sum | cut -d' ' -f1)
+if ! git diff --quiet HEAD -- . ':!README.md' ':!doc' ':!runs' || [ -n "$(git ls-files --others --exclude-standard -- . ':!build')" ]; then
+  echo "the checkout differs from its commit, so no stage can be keyed" >&2
+  exit 2
+fi
+for rc in "$OUT"/*.rc; do
+  [ -f "$rc" ] || continue
+  if [ "$(cat "$rc")" != 0 ] || [ "$(cat "${rc%.rc}.key" 2>/dev/null)" != "$KEY" ]; then
+    rm -f "$rc" "${rc%.rc}.key"
+  fi
+done
+echo "sitting,$(date -u +%FT%TZ),,,key ${KEY:0:16} at $(git rev-parse --short HEAD)" >> "$OUT/times.csv"
 
 # STAGES
 # A stage runs once the stages it names have passed, and is skipped if any
@@ -21,6 +40,16 @@ echo "stage,start,end,seconds,result" > "$OUT/times.csv"
 stage() {
   local name=$1 needs=$2
   shift 2
+  if [ -f "$OUT/$name.rc" ]; then
+    echo "$name,,,,passed in an earlier sitting" >> "$OUT/times.csv"
+    echo "$(date -u +%TZ) $name: passed in an earlier sitting with the same key"
+    return
+  fi
+  if [ -n "$ONLY" ] && [[ " $ONLY " != *" $name "* ]]; then
+    echo "$name,,,,not in this sitting" >> "$OUT/times.csv"
+    echo notrun > "$OUT/$name.rc"
+    return
+  fi
   local need
   for need in $needs; do
     local base=${need%"~"}
@@ -29,7 +58,7 @@ stage() {
     done
     local result
     result=$(cat "$OUT/$base.rc")
-    if [ "$result" = skip ] || { [ "$need" = "$base" ] && [ "$result" != 0 ]; }; then
+    if [ "$result" = skip ] || [ "$result" = notrun ] || { [ "$need" = "$base" ] && [ "$result" != 0 ]; }; then
       echo "skipped: $base did not pass" > "$OUT/$name.log"
       echo "$name,,,,skipped" >> "$OUT/times.csv"
       echo skip > "$OUT/$name.rc"
@@ -43,6 +72,7 @@ stage() {
   end=$(date +%s)
   echo "$name,$(date -u -d @"$start" +%FT%TZ),$(date -u -d @"$end" +%FT%TZ),$((end - start)),$rc" >> "$OUT/times.csv"
   echo "$rc" > "$OUT/$name.rc"
+  echo "$KEY" > "$OUT/$name.key"
   echo "$(date -u +%TZ) $name: exit $rc after $((end - start)) s"
 }
 
