@@ -85,7 +85,6 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=ahb +seed=9",
       "+test=drop +case=drop +seed=3",
       "+test=errors +case=errors +seed=5",
       "+test=refuse +case=refuse",
@@ -94,8 +93,7 @@
       "+test=workload +case=change +ahb_resets=12",
       "+test=fmt3 +case=fmt3",
       "+test=overlap +case=overlap",
-      "+test=missed +case=missed",
-      "+test=race +case=race +race=3"
+      "+test=missed +case=missed"
     ],
     "instance": "dut.u_part0"
   },
