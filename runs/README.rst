@@ -371,6 +371,26 @@ run decided something.
      - 0 router
      - 29,814
      - not read
+   * - part-place-8
+     - partition, the third difference over two cycles (not kept)
+     - placement; routed by the flow
+     - -25.7
+     - -53.9
+     - +7.0
+     - 13 at global route
+     - 0 router
+     - 38,998
+     - not read
+   * - part-place-8 ECO
+     - the rounding ECO on part-place-8 (not kept)
+     - ECO repair, flow estimate
+     - -15.0
+     - -72.9
+     - +9.6
+     - 
+     - not run
+     - 482 added, 205 swept
+     - not read
 
 Records
 -------
@@ -436,6 +456,8 @@ Records
 - ``mend-1.rst``: five functional defects after release 1.0, their bench
   tests, the table macro's power and hold at SS in flat timing, and both
   levels and the ECO laid out again from the mended RTL.
+- ``part-place-8.rst``: the resampler's third difference summed over two
+  cycles to mend the placed miss, and the ECO repair that then missed.
 
 ``signoff.csv`` is written by the sign-off command (``--record``) and holds
 the main figures of each level's last full run. ``excerpts/`` holds the
