@@ -3,7 +3,7 @@ prach_part,bench_dft139_cycles,5615
 prach_part,bench_dft839_cycles,26451
 prach_part,bench_lanes,1
 prach_part,bench_symbol_cycles,22585
-prach_part,cell_area_um2,6823.45
+prach_part,cell_area_um2,6988.69
 prach_part,core_area_um2,34971.3
 prach_part,die_area_um2,35811
 prach_part,excepted_endpoints,0
@@ -12,7 +12,7 @@ prach_part,hold_slack_ns,0.009187
 prach_part,period_ns,0.9042
 prach_part,power_mw,49.5793
 prach_part,setup_slack_ns,0.022406
-prach_part,synth_cells,38240
+prach_part,synth_cells,38940
 prach_part,timed_endpoints,36178
 prach_part,wire_length_um,419421
 prach_part_eco,bench_dft139_cycles,5615
