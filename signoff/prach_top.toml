@@ -82,11 +82,6 @@ to = ["u_rst_sync.ahb_stage", "u_rst_sync.ahb_core_stage"]
 reason = "the AHB reset pin is synchronized into hclk and into clk, two stages each"
 
 [[crossing]]
-scheme = "other"
-from = ["hresetn"]
-reason = "synthesis merged the test-mode reset multiplexer (ahb_rst_n = test_mode ? hresetn : synchronizer) into complex gates whose other inputs case analysis cannot resolve; with test_mode held at 0 the registers do not depend on the pin, which the equivalence check against the RTL proves"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_cdc.cfg_req", "u_cfg_cdc.cfg_ack", "u_cfg_cdc.sts_req", "u_cfg_cdc.sts_ack", "u_cfg_cdc.tbl_req", "u_cfg_cdc.tbl_ack", "u_cfg_spine.any_flag", "u_occ_seq.commit_pending", "u_occ_seq.slip_level"]
 reason = "request and acknowledge levels of the three handshakes, the status flag summary for the interrupt, and the commit and slip levels, each through a two-stage synchronizer"
