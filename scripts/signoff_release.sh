@@ -11,26 +11,43 @@ JOBS=${SIGNOFF_JOBS:-7}
 FLOW_THREADS=${THREADS:-8}
 ONLY=${RELEASE_STAGES:-}
 mkdir -p "$OUT"
+exec 9> "$OUT/sitting.lock"
+if ! flock -n 9; then
+  echo "another sitting of the release run is under way" >&2
+  exit 2
+fi
 [ -f "$OUT/times.csv" ] || echo "stage,start,end,seconds,result" > "$OUT/times.csv"
 
-# STAGE KEY
+# STAGE KEYS
 # The whole run takes longer than one working session, so it can be made in
 # sittings (RELEASE_STAGES names the stages of one). A stage that passed is
-# kept only while everything that can change a result is the same: every
-# committed file apart from the documents and run records, by content, and
-# the installed tools.
-KEY=$( { git ls-files -s -- . ':!README.md' ':!doc' ':!runs'; make -s tool-key; } | sha256sum | cut -d' ' -f1)
-if ! git diff --quiet HEAD -- . ':!README.md' ':!doc' ':!runs' || [ -n "$(git ls-files --others --exclude-standard -- . ':!build')" ]; then
+# kept only while everything that can change its result is the same, by
+# content: the installed tools and every committed file apart from the
+# documents and run records, and for a sign-off stage or one after it also
+# the sign-off record, which the record check reads. The layouts do not
+# read the sign-off configuration.
+TOOL_KEY=$(make -s tool-key)
+LAYOUT_KEY=$( { git ls-files -s -- . ':!README.md' ':!doc' ':!runs' ':!signoff'; echo "$TOOL_KEY"; } | sha256sum | cut -d' ' -f1)
+SIGNOFF_KEY=$( { git ls-files -s -- . ':!README.md' ':!doc' ':!runs'; git ls-files -s -- runs/signoff.csv; echo "$TOOL_KEY"; } | sha256sum | cut -d' ' -f1)
+if ! git diff --quiet HEAD -- . ':!README.md' ':!doc' ':!runs' runs/signoff.csv \
+    || [ -n "$(git ls-files --others --exclude-standard -- . ':!build')" ]; then
   echo "the checkout differs from its commit, so no stage can be keyed" >&2
   exit 2
 fi
+stage_key() {
+  case $1 in
+    *-layout) echo "$LAYOUT_KEY" ;;
+    *) echo "$SIGNOFF_KEY" ;;
+  esac
+}
 for rc in "$OUT"/*.rc; do
   [ -f "$rc" ] || continue
-  if [ "$(cat "$rc")" != 0 ] || [ "$(cat "${rc%.rc}.key" 2>/dev/null)" != "$KEY" ]; then
-    rm -f "$rc" "${rc%.rc}.key"
+  name=$(basename "$rc" .rc)
+  if [ "$(cat "$rc")" != 0 ] || [ "$(cat "$OUT/$name.key" 2>/dev/null)" != "$(stage_key "$name")" ]; then
+    rm -f "$rc" "$OUT/$name.key"
   fi
 done
-echo "sitting,$(date -u +%FT%TZ),,,key ${KEY:0:16} at $(git rev-parse --short HEAD)" >> "$OUT/times.csv"
+echo "sitting,$(date -u +%FT%TZ),,,keys ${LAYOUT_KEY:0:12} ${SIGNOFF_KEY:0:12} at $(git rev-parse --short HEAD)" >> "$OUT/times.csv"
 
 # STAGES
 # A stage runs once the stages it names have passed, and is skipped if any
@@ -72,7 +89,7 @@ stage() {
   end=$(date +%s)
   echo "$name,$(date -u -d @"$start" +%FT%TZ),$(date -u -d @"$end" +%FT%TZ),$((end - start)),$rc" >> "$OUT/times.csv"
   echo "$rc" > "$OUT/$name.rc"
-  echo "$KEY" > "$OUT/$name.key"
+  stage_key "$name" > "$OUT/$name.key"
   echo "$(date -u +%TZ) $name: exit $rc after $((end - start)) s"
 }
 
