@@ -1,6 +1,10 @@
 include = ["signoff/prach_top.limits.toml", "signoff/prach_top.bumps.toml"]
 design = "designs/prach_top.json"
 
+# The router's rule check of one tile of the top took over 30 minutes on a
+# loaded machine, the tool's time-out.
+patience = 2
+
 # The routed partition's views; the early check runs on the placed ones
 # (-D views=views_placed).
 [vars]
