@@ -391,6 +391,16 @@ run decided something.
      - not run
      - 482 added, 205 swept
      - not read
+   * - release-3 partition
+     - partition, mend-1 layout built again from a clean clone
+     - full sign-off, release bars (SIGNOFF PASS)
+     - +26.8
+     - 0
+     - +10.1
+     - 16 at global route
+     - 0 router
+     - 38,940 (sign-off's count)
+     - 6,988.7
 
 Records
 -------
@@ -458,6 +468,10 @@ Records
   levels and the ECO laid out again from the mended RTL.
 - ``part-place-8.rst``: the resampler's third difference summed over two
   cycles to mend the placed miss, and the ECO repair that then missed.
+- ``release-3.rst``: the release run in sittings, its first attempt (the
+  frozen partition's SIGNOFF PASS with the release bars after the record
+  was renewed, and the top's stale crossing entry), and the checks on the
+  other configurations.
 
 ``signoff.csv`` is written by the sign-off command (``--record``) and holds
 the main figures of each level's last full run. ``excerpts/`` holds the
