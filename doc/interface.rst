@@ -80,15 +80,18 @@ is in reset, so a reset never changes a word that the other side may still be
 capturing.
 
 No port accepts a transfer while the logic behind it is in reset. On the AHB
-side ``hreadyout`` is high during an AHB reset, as AMBA requires. A transfer
-whose address phase comes while the register file is still in reset (the first
-3 ``hclk`` cycles after ``hresetn`` rises) is recorded, and its data phase is
-held with ``hreadyout`` low until the register file is out of reset. It then
-completes with OKAY: a write takes effect and a read returns the value after
-the reset. In the first cycle after the rise this takes 3 wait states. An
-access that needs the core side is held in the same way while the core side is
-in reset. ``res_valid`` is low during a core reset, and sample words are
-ignored during a core reset.
+side ``hreadyout`` is high and ``hresp`` low from the fifth ``hclk`` edge of
+an AHB reset on, also at power-up, since the bus registers, which have no
+reset, are loaded from the idle bus by then. AMBA asks a slave to hold
+``hreadyout`` high in reset; here it may be low only after the first four
+edges, of the 16 or more of an AHB reset. A transfer whose address phase comes
+while the register file is still in reset (the first 3 ``hclk`` cycles after
+``hresetn`` rises) is recorded, and its data phase is held with ``hreadyout``
+low until the register file is out of reset. It then completes with OKAY: a
+write takes effect and a read returns the value after the reset. In the first
+cycle after the rise this takes 3 wait states. An access that needs the core
+side is held in the same way while the core side is in reset. ``res_valid`` is
+low during a core reset, and sample words are ignored during a core reset.
 
 Top ports
 ---------
@@ -293,8 +296,9 @@ after an AHB reset it is ``ID``. The value follows the register: in the data
 phase of a write it is the value before the write, and from the next cycle the
 value written, as a read would return it (0 for ``COMMIT`` and ``TBL_Q``). For
 ``PART_STS`` it is the answer of the last partition status read, and for
-``STATUS`` it follows the status bits. Outside a data phase, also during
-reset, ``hreadyout`` is high and ``hresp`` low.
+``STATUS`` it follows the status bits. Outside a data phase ``hreadyout`` is
+high and ``hresp`` low; in an AHB reset, from its fifth ``hclk`` edge on (see
+Clocks and resets).
 
 Register map
 ~~~~~~~~~~~~

@@ -842,12 +842,13 @@ Every register resets synchronously to the synchronized reset of its domain,
 with these exceptions. The first two stages of each reset synchronizer clear
 asynchronously, and its last stage has no reset. The held data of ``cfg_cdc``
 has no reset and loads only through a multiplexer that is closed in reset.
-The AHB slave's bus registers (``hreadyout``, ``hresp`` and the flags of
-the data phase) have no reset either: each is loaded from ``htrans``, ``hsel``
-and ``hready`` in every cycle, which a master holds idle during reset, so
-their values are known a few cycles into every reset. With the address of the
-data phase, which takes a transfer ahead of its reset, they record a transfer
-before the register file leaves reset.
+The AHB slave's bus registers (``hreadyout``, ``hresp`` and the flags of the
+data phase) have no reset either: each is loaded from ``htrans``, ``hsel`` and
+``hready`` in every cycle, which a master holds idle during reset, so
+``hreadyout`` is high and ``hresp`` low from the fifth ``hclk`` edge of every
+reset on, also at power-up (interface, Clocks and resets). With the address of
+the data phase, which takes a transfer ahead of its reset, they record a
+transfer before the register file leaves reset.
 Clock gates (``clk_gate``, an ICG with test enable) are held open while their
 domain's synchronized reset is asserted, so every flop sees the reset edges.
 Full scan: flops are replaced by scan flops after the floorplan and stitched by
