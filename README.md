@@ -75,8 +75,8 @@ the RTL of release 1.0 (record mend-1):
   `DFT_START` takes only the repetition it was issued for, which replaces
   the owed count, so a partition that misses two symbol starts is back in
   step at the next occasion;
-- the AHB slave keeps `hreadyout` high in reset and serves a transfer in
-  the first cycles after `hresetn` rises;
+- the AHB slave keeps `hreadyout` high from the fifth `hclk` edge of a
+  reset on and serves a transfer in the first cycles after `hresetn` rises;
 - every reset changes only at an edge of its own clock.
 
 The top's drop analysis now counts 4.0 mW for each table macro, and flat
