@@ -22,41 +22,56 @@ fi
 # The whole run takes longer than one working session, so it can be made in
 # sittings (RELEASE_STAGES names the stages of one). A stage that passed is
 # kept only while everything that can change its result is the same, by
-# content: the installed tools and every committed file apart from the
-# documents and run records, and for a sign-off stage or one after it also
-# the sign-off record, which the record check reads. The layouts do not
-# read the sign-off configuration.
+# content: the installed tools, the stage's own command, and every committed
+# file apart from the documents, the run records and this script, whose
+# other lines only order and key the stages. A layout does not read the
+# sign-off configuration; a sign-off stage also takes the body of release()
+# and its own configuration's rows of the sign-off record, which its record
+# check reads, so that renewing one configuration's figures leaves the
+# others' stages standing.
 TOOL_KEY=$(make -s tool-key)
-LAYOUT_KEY=$( { git ls-files -s -- . ':!README.md' ':!doc' ':!runs' ':!signoff'; echo "$TOOL_KEY"; } | sha256sum | cut -d' ' -f1)
-SIGNOFF_KEY=$( { git ls-files -s -- . ':!README.md' ':!doc' ':!runs'; git ls-files -s -- runs/signoff.csv; echo "$TOOL_KEY"; } | sha256sum | cut -d' ' -f1)
 if ! git diff --quiet HEAD -- . ':!README.md' ':!doc' ':!runs' runs/signoff.csv \
     || [ -n "$(git ls-files --others --exclude-standard -- . ':!build')" ]; then
   echo "the checkout differs from its commit, so no stage can be keyed" >&2
   exit 2
 fi
 stage_key() {
-  case $1 in
-    *-layout) echo "$LAYOUT_KEY" ;;
-    *) echo "$SIGNOFF_KEY" ;;
+  local name=$1
+  shift
+  local skip=(':!README.md' ':!doc' ':!runs' ':!scripts/signoff_release.sh')
+  case $name in
+    *-layout) skip+=(':!signoff') ;;
   esac
+  {
+    git ls-files -s -- . "${skip[@]}"
+    echo "$TOOL_KEY"
+    echo "$*"
+    if [ "$1" = release ]; then
+      declare -f release
+      grep "^$(basename "$2" .toml)," runs/signoff.csv
+    fi
+  } | sha256sum | cut -c1-16
 }
-for rc in "$OUT"/*.rc; do
-  [ -f "$rc" ] || continue
-  name=$(basename "$rc" .rc)
-  if [ "$(cat "$rc")" != 0 ] || [ "$(cat "$OUT/$name.key" 2>/dev/null)" != "$(stage_key "$name")" ]; then
-    rm -f "$rc" "$OUT/$name.key"
-  fi
-done
-echo "sitting,$(date -u +%FT%TZ),,,keys ${LAYOUT_KEY:0:12} ${SIGNOFF_KEY:0:12} at $(git rev-parse --short HEAD)" >> "$OUT/times.csv"
+echo "sitting,$(date -u +%FT%TZ),,,tools ${TOOL_KEY:0:12} at $(git rev-parse --short HEAD)" >> "$OUT/times.csv"
 
 # STAGES
 # A stage runs once the stages it names have passed, and is skipped if any
 # of them failed. A name that ends in ~ only has to have ended, so that a
 # top is still signed off, and its checks run, after a failed run below it.
 # Each stage writes its log and its exit code under build/release.
+# The stage list is read twice: first to drop each result whose stage did
+# not pass or whose key has changed, so that no stage waits on a stale one,
+# then to run.
 stage() {
   local name=$1 needs=$2
   shift 2
+  if [ "$MODE" = key ]; then
+    if [ -f "$OUT/$name.rc" ] && { [ "$(cat "$OUT/$name.rc")" != 0 ] \
+        || [ "$(cat "$OUT/$name.key" 2>/dev/null)" != "$(stage_key "$name" "$@")" ]; }; then
+      rm -f "$OUT/$name.rc" "$OUT/$name.key"
+    fi
+    return
+  fi
   if [ -f "$OUT/$name.rc" ]; then
     echo "$name,,,,passed in an earlier sitting" >> "$OUT/times.csv"
     echo "$(date -u +%TZ) $name: passed in an earlier sitting with the same key"
@@ -89,7 +104,7 @@ stage() {
   end=$(date +%s)
   echo "$name,$(date -u -d @"$start" +%FT%TZ),$(date -u -d @"$end" +%FT%TZ),$((end - start)),$rc" >> "$OUT/times.csv"
   echo "$rc" > "$OUT/$name.rc"
-  stage_key "$name" > "$OUT/$name.key"
+  stage_key "$name" "$@" > "$OUT/$name.key"
   echo "$(date -u +%TZ) $name: exit $rc after $((end - start)) s"
 }
 
@@ -105,6 +120,7 @@ report = json.load(open(sys.argv[1]))
 sys.exit(0 if report["verdict"] == "PASS" and report["release"] is True else 1)' "build/signoff/$name/report.json"
 }
 
+stages() {
 # LAYOUTS
 # The flows run one after another at a pinned thread count, ahead of the
 # sign-off runs, so that no two of them share the cores.
@@ -126,6 +142,9 @@ wait
 
 # HAND-OFF
 stage handoff "checks~ eco-checks~" make handoff handoff-sta
+}
+MODE=key stages
+MODE=run stages
 
 failed=0
 for rc in "$OUT"/*.rc; do
