@@ -401,6 +401,26 @@ run decided something.
      - 0 router
      - 38,940 (sign-off's count)
      - 6,988.7
+   * - release-4 partition
+     - partition, the same layout, sign-off configuration of ff25673
+     - full sign-off, release bars (SIGNOFF PASS)
+     - +26.8
+     - 0
+     - +10.1
+     - 16 at global route
+     - 0 router
+     - 38,940 (sign-off's count)
+     - 6,988.7
+   * - release-4 top
+     - top, mend-1 layout, crossing entry removed
+     - full sign-off, release bars (failed on the record check alone)
+     - +56.8
+     - 0
+     - +6.6
+     - 106 at global route
+     - 0 router
+     - 29,804 (sign-off's count)
+     - 6,295.2
 
 Records
 -------
@@ -472,6 +492,10 @@ Records
   frozen partition's SIGNOFF PASS with the release bars after the record
   was renewed, and the top's stale crossing entry), and the checks on the
   other configurations.
+- ``release-4.rst``: the second attempt's first sitting (the frozen
+  partition's SIGNOFF PASS, the top's run failing only on a stale record
+  figure, the own checks and flat timing), a partial run of the ECO
+  partition, and stage keys per configuration.
 
 ``signoff.csv`` is written by the sign-off command (``--record``) and holds
 the main figures of each level's last full run. ``excerpts/`` holds the

@@ -42,8 +42,8 @@ figure measures.
 | partition utilization | 50 to 54% | 53.5% placed, 54.2% routed | 54.3% routed | `make check-utilization`, `make checks-eco`, mend-1 |
 | hold buffers inserted by the flow's repair | | 1,795 partition, 5,121 top | | mend-1, flow logs |
 | SLVT share | 28% at most | 7.0% partition, 7.7% top | 7.1% partition | `make check-vt check-vt-top`, `make checks-eco`, mend-1 |
-| static drop, partition | 1.0% | 0.50% VDD, 0.50% VSS (estimate) | | release-3, the partition's full sign-off with the release bars (SIGNOFF PASS) |
-| static drop, top | 2.0% | not yet measured on the mended layout, now with 4.0 mW a table macro | | full sign-off |
+| static drop, partition | 1.0% | 0.50% VDD, 0.50% VSS (estimate) | 0.50% (estimate), release-4, partial run | release-4, the partition's full sign-off with the release bars (SIGNOFF PASS) |
+| static drop, top | 2.0% | 1.66% (10.4 mV, estimate), with 4.0 mW a table macro | | release-4, the top's full sign-off with the release bars (failed on the record check alone) |
 | partition ports | east edge only | all on the east edge | kept (sign-off frozen: pins, pin order) | floorplan check |
 | reserved M6 tracks | every third track free | 1,273 tracks, no partition wire or via on them | as frozen | `make check-m6`, `make checks-eco`, mend-1 |
 | scan | every chain shifts | 8 partition chains (8,460 flops) and 16 top chains (through all 64 partition chains) shift a flush and a pattern | the same, with the four round registers (8,464 flops) | `make check-scan check-scan-top`, `make checks-eco checks-top-eco`, mend-1 |
@@ -55,7 +55,8 @@ figure measures.
 Figures come from the runs of record mend-1 (`runs/mend-1.rst`) on the
 layouts built from commit c4008fb, whose RTL, flows and constraints the
 later commits keep; the bench and its cases are those of commit cf963db.
-The layouts of release-3, built again from commit 62951ea, repeat them.
+The layouts of release-3, built again from commit 62951ea, repeat them, and
+release-4 signed them off with the configuration of commit ff25673.
 Timing and power figures that include the memories rest on their single,
 typical view (with a 10% derate) and are estimates.
 
@@ -81,18 +82,19 @@ the RTL of release 1.0 (record mend-1):
 
 The top's drop analysis now counts 4.0 mW for each table macro, and flat
 timing also times hold at SS. Both levels and the ECO were laid out again
-from the mended RTL. The mended design is not yet signed off. The release
-run now takes about nine hours of the machine and is made in sittings
-(`RELEASE_STAGES`, record release-3). Its first attempt built the four
-layouts again from a clean clone (the same figures as mend-1), and the
-frozen partition's release sign-off then failed only on the record check,
-whose figures dated from release 1.0. With the record renewed it passed
-(SIGNOFF PASS with the release bars, `runs/excerpts/part-release-3.txt`).
-The top's run found a stale crossing entry in both top configurations,
-and its rule check of the routing needs more time on a loaded machine.
-Both are mended in the sign-off configuration, which puts every sign-off
-stage of that attempt out of date, so the release run is made again from
-the start.
+from the mended RTL. The mended design is not yet signed off at every
+level. The release run takes about nine hours of the machine and is made
+in sittings (`RELEASE_STAGES`, records release-3 and release-4). In the
+first sitting of its second attempt, on the layouts of mend-1 built again
+from a clean clone, the frozen partition passed its release sign-off
+(SIGNOFF PASS with the release bars, `runs/excerpts/part-release-4.txt`),
+and every check of the frozen top passed apart from the record check, on
+a figure that dated from release 1.0 (`runs/excerpts/top-release-4.txt`):
+gate-level simulation, mutants, power with the 4.0 mW macros, static drop
+(1.66% against 2.0%), DRC and the router's rules among them. The own
+checks and flat timing passed on the same layouts. The top's record is
+renewed, and each sign-off stage is now keyed by its own configuration's
+record, so the sign-off stages run again in the next sittings.
 
 Closed: the specification and interface, the design review table, the
 bit-accurate reference model with the scaler's rounding as a setting, the
@@ -110,8 +112,11 @@ Open:
 - the release run of the mended design: `make signoff` from a clean
   checkout, with the full sign-off of all four configurations, the own
   checks, flat timing and the hand-off, in two sittings of about four and
-  a half hours (the layouts, the frozen partition and top and their checks,
-  then the ECO chain and the hand-off). With the new bench runs one
+  a half hours (the layouts and both partitions, then both tops, the
+  checks and the hand-off). Not yet run on the mended ECO partition:
+  gate-level simulation and mutants (its bench, power, drop and DRC passed
+  in a partial run); on the ECO top: gate-level simulation, mutants,
+  power, drop, DRC and the router's rules. With the new bench runs one
   partition's sign-off takes over two hours at 14 cores, most of it in the
   gate-level runs of all eight partitions as netlists, so the partition's
   sign-off leaves out the `ahb` and `race` runs, which test only the top;
@@ -142,7 +147,7 @@ Sign-off excerpts of release 1.0: `runs/excerpts/part-release-2.txt`,
 `runs/excerpts/eco-part-release-2.txt`, `runs/excerpts/top-release-2.txt`
 and `runs/excerpts/eco-top-release-2.txt` (record `runs/release-2.rst`).
 The records of the mended design's runs are in `runs/mend-1.rst`,
-`runs/part-place-8.rst` and `runs/release-3.rst`, and the earlier ones are
+`runs/part-place-8.rst`, `runs/release-3.rst` and `runs/release-4.rst`, and the earlier ones are
 listed in `runs/README.rst`.
 
 ## Using the repository
@@ -150,7 +155,7 @@ listed in `runs/README.rst`.
 | command | what it does |
 |---|---|
 | `make test` | the test command that CI runs: model and unit benches, the bench runs with probes, the ECO's source copy and unit benches, sign-off front checks with coverage and mutants at both levels, the partition through placement, equivalence, early sign-off at both levels, the floorplan and scan check, and the self-tests of the own checks and of the hand-off's timing check (80 minutes on this machine for the mended design, most of it in the front checks of the two levels side by side; 51 minutes in CI at release 1.0) |
-| `make signoff` | the release run: the four layouts from a clean checkout, then the frozen and ECO chains side by side (`RELEASE_JOBS` cores each, 7 unless given), every configuration signed off with `--release` (each top after its partition), the own checks, flat timing, the hand-off and its plain timing check; stage times in `build/release/times.csv`. `RELEASE_STAGES` limits a sitting to the stages it names, and a later sitting keeps the passed stages whose inputs are unchanged (release-2 took 6.2 hours in one sitting; release-3's first partition run took 130 minutes at 14 cores) |
+| `make signoff` | the release run: the four layouts from a clean checkout, then the frozen and ECO chains side by side (`RELEASE_JOBS` cores each, 7 unless given), every configuration signed off with `--release` (each top after its partition), the own checks, flat timing, the hand-off and its plain timing check; stage times in `build/release/times.csv`. `RELEASE_STAGES` limits a sitting to the stages it names, and a later sitting keeps the passed stages whose inputs are unchanged: the committed files apart from documents and run records, the stage's command and, for a sign-off stage, its own configuration's rows of `runs/signoff.csv` (release-2 took 6.2 hours in one sitting; at 14 cores the partition's release run took 130 minutes, the top's 124) |
 | `make part-final part-views` | the partition to GDS and its views |
 | `make top-final` | the top to GDS, with the partitions merged |
 | `make part-signoff` | the partition's whole sign-off |
