@@ -42,7 +42,7 @@ prach_top,core_area_um2,40308.9
 prach_top,dft139_lane_cycles,5615
 prach_top,dft839_lane_cycles,26451
 prach_top,die_area_um2,349220
-prach_top,excepted_endpoints,2438
+prach_top,excepted_endpoints,2434
 prach_top,exceptions,10
 prach_top,hold_slack_ns,0.006588
 prach_top,max_delays_ns,5.9042
@@ -63,7 +63,7 @@ prach_top_eco,core_area_um2,40308.9
 prach_top_eco,dft139_lane_cycles,5615
 prach_top_eco,dft839_lane_cycles,26451
 prach_top_eco,die_area_um2,349220
-prach_top_eco,excepted_endpoints,2438
+prach_top_eco,excepted_endpoints,2434
 prach_top_eco,exceptions,10
 prach_top_eco,hold_slack_ns,0.006588
 prach_top_eco,max_delays_ns,5.9042
