@@ -421,6 +421,26 @@ run decided something.
      - 0 router
      - 29,804 (sign-off's count)
      - 6,295.2
+   * - release-5 partition
+     - partition, mend-1 layout built again from 54c5f54 on a new machine
+     - full sign-off, release bars (SIGNOFF PASS)
+     - +26.8
+     - 0
+     - +10.1
+     - 16 at global route
+     - 0 router
+     - 38,940 (sign-off's count)
+     - 6,988.7
+   * - release-5 ECO partition
+     - ECO partition, built again from 54c5f54
+     - full sign-off, release bars (SIGNOFF PASS)
+     - +33.9
+     - 0
+     - +10.1
+     - 
+     - 0 router
+     - 39,322 (sign-off's count)
+     - 7,021.7
 
 Records
 -------
@@ -496,6 +516,9 @@ Records
   partition's SIGNOFF PASS, the top's run failing only on a stale record
   figure, the own checks and flat timing), a partial run of the ECO
   partition, and stage keys per configuration.
+- ``release-5.rst``: the third attempt's first sitting from a fresh clone
+  on a new machine (the four layouts again, and SIGNOFF PASS with the
+  release bars for the frozen and the ECO partition).
 
 ``signoff.csv`` is written by the sign-off command (``--record``) and holds
 the main figures of each level's last full run. ``excerpts/`` holds the
