@@ -78,6 +78,19 @@ simulation 18 of 18, mutants 27 of 30 and 18 of 20 (survivors 9, 15, 29,
 93 and 110, the frozen partition's less dft_ctrl's final phase), 39,322
 cells and 7,021.7 um2.
 
+ECO top, partial run
+--------------------
+
+After the sitting, on the same clone at commit 6aa8d63 (documents only
+changed), ``signoff run signoff/prach_top_eco.toml --only bench,power,ir
+-j 14`` ran the checks that no run had yet made on the mended ECO top; all
+three passed in 19 minutes (excerpt
+``excerpts/eco-top-release-5-partial.txt``): the bench 15 of 15 (the
+``ahb`` and ``race`` runs among them), power 413.8 mW with each ECO
+partition at 49.73 mW and the table macros at 4.0 mW, and static drop
+1.658% VDD and 1.597% VSS (10.4 mV, limit 2.0%). This is no sign-off: the
+ECO top's release stage comes in the next sitting.
+
 Times
 -----
 

@@ -43,7 +43,7 @@ figure measures.
 | hold buffers inserted by the flow's repair | | 1,795 partition, 5,121 top | | mend-1, flow logs |
 | SLVT share | 28% at most | 7.0% partition, 7.7% top | 7.1% partition | `make check-vt check-vt-top`, `make checks-eco`, mend-1 |
 | static drop, partition | 1.0% | 0.50% VDD, 0.50% VSS (estimate) | 0.50% (estimate) | release-5, each partition's full sign-off with the release bars (SIGNOFF PASS) |
-| static drop, top | 2.0% | 1.66% (10.4 mV, estimate), with 4.0 mW a table macro | | release-4, the top's full sign-off with the release bars (failed on the record check alone) |
+| static drop, top | 2.0% | 1.66% (10.4 mV, estimate), with 4.0 mW a table macro | 1.66% (estimate), 413.8 mW in all | release-4, the top's full sign-off with the release bars (failed on the record check alone); ECO: release-5, partial run (bench, power, drop) |
 | partition ports | east edge only | all on the east edge | kept (sign-off frozen: pins, pin order) | floorplan check |
 | reserved M6 tracks | every third track free | 1,273 tracks, no partition wire or via on them | as frozen | `make check-m6`, `make checks-eco`, mend-1 |
 | scan | every chain shifts | 8 partition chains (8,460 flops) and 16 top chains (through all 64 partition chains) shift a flush and a pattern | the same, with the four round registers (8,464 flops) | `make check-scan check-scan-top`, `make checks-eco checks-top-eco`, mend-1 |
@@ -121,7 +121,8 @@ Open:
   timing and the hand-off (about four hours), in the clone of release-5;
   if that clone's build folder is lost, the first sitting (four hours)
   comes again before it. Not yet run on the ECO top: gate-level
-  simulation, mutants, power, drop, DRC and the router's rules. With the
+  simulation, mutants, DRC and the router's rules (its bench, power and
+  drop passed in a partial run, release-5). With the
   new bench runs one partition's sign-off takes over two hours at 14
   cores and close to four at 7 beside the other, most of it in the
   gate-level runs of all eight partitions as netlists, so the partition's
