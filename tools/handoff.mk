@@ -12,9 +12,11 @@ HANDOFF_MODES := func shift
 HANDOFF_TOOL := python3 scripts/handoff_manifest.py --handoff $(HANDOFF)
 
 # The unannotated lists of a passing flat run are empty, and the annotation
-# counts stand in each mode's .tsv, so the lists are left out.
-HANDOFF_FLAT := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS FF,\
-  $(foreach kind,paths.rpt tsv log,$(mode).$(corner).$(kind))))
+# counts stand in each mode's .tsv, so the lists are left out. Flat timing
+# reports setup (max) and hold (min) at SS, and hold at FF.
+HANDOFF_FLAT := $(foreach mode,$(HANDOFF_MODES),\
+  $(mode).SS.max.paths.rpt $(mode).SS.min.paths.rpt $(mode).FF.min.paths.rpt \
+  $(foreach corner,SS FF,$(foreach kind,tsv log,$(mode).$(corner).$(kind))))
 
 # Case analysis of each mode, as in the levels' SDC.
 HANDOFF_HOLD_func := scan_en=0 test_mode=0
