@@ -441,6 +441,46 @@ run decided something.
      - 0 router
      - 39,322 (sign-off's count)
      - 7,021.7
+   * - release-6 partition
+     - partition, mend-1 layout built again from 5bbfbfb on another new machine
+     - full sign-off, release bars (SIGNOFF PASS)
+     - +26.8
+     - 0
+     - +10.1
+     - 16 at global route
+     - 0 router
+     - 38,940 (sign-off's count)
+     - 6,988.7
+   * - release-6 top
+     - top, mend-1 layout built again from 5bbfbfb
+     - full sign-off, release bars (SIGNOFF PASS)
+     - +56.8
+     - 0
+     - +6.6
+     - 106 at global route
+     - 0 router
+     - 29,804 (sign-off's count)
+     - 6,295.2
+   * - release-6 ECO partition
+     - ECO partition, built again from 5bbfbfb
+     - full sign-off, release bars (SIGNOFF PASS)
+     - +33.9
+     - 0
+     - +10.1
+     - 
+     - 0 router
+     - 39,322 (sign-off's count)
+     - 7,021.7
+   * - release-6 ECO top
+     - ECO top, built again from 5bbfbfb
+     - full sign-off, release bars (SIGNOFF PASS)
+     - +56.8
+     - 0
+     - +6.6
+     - 
+     - 0 router
+     - 29,804 (sign-off's count)
+     - 6,295.2
 
 Records
 -------
@@ -519,6 +559,11 @@ Records
 - ``release-5.rst``: the third attempt's first sitting from a fresh clone
   on a new machine (the four layouts again, and SIGNOFF PASS with the
   release bars for the frozen and the ECO partition).
+- ``release-6.rst``: the whole release run on one machine, from a fresh
+  clone in three sittings of one session: the four layouts, SIGNOFF PASS
+  with the release bars for all four configurations, the own checks, flat
+  timing, and the hand-off with its plain timing check missing the tops'
+  setup by 3.0 ps.
 
 ``signoff.csv`` is written by the sign-off command (``--record``) and holds
 the main figures of each level's last full run. ``excerpts/`` holds the

@@ -27,10 +27,10 @@ figure measures.
 | target | limit | frozen | ECO | run or check |
 |---|---|---|---|---|
 | setup at SS, placed, partition | WNS no worse than -45 ps (5%) | -49.7 ps, missed (pending) | | mend-1, placement |
-| setup and hold, routed partition, extracted | 0 ps | setup +26.8 ps at SS, hold +10.1 ps at FF | setup +33.9 ps, hold +10.1 ps | mend-1, sign-off slack and electrical, repeated by the release sign-offs of release-5 (estimates: typical-only memory views) |
-| setup and hold, routed top, extracted | 0 ps | setup +56.8 ps at SS, hold +6.6 ps at FF | setup +56.8 ps, hold +6.6 ps | mend-1, sign-off slack and electrical (estimates) |
-| flat timing across both levels | 0 ps | setup +26.5 ps at SS, hold +21.6 ps at SS and +5.9 ps at FF | setup +33.6 ps, hold +21.6 ps at SS and +5.2 ps at FF | mend-1, `make flat-timing` and `make eco-flat`, both modes, all eight copies in both orientations |
-| scaler mean error over the workload | 1/256 LSB (ECO) | -0.3998 LSB, truncating (model) | -0.00018 LSB, rounding half to even (model and bench, 7.85 million values) | model test; release-5, the ECO partition's full sign-off with the release bars (SIGNOFF PASS) |
+| setup and hold, routed partition, extracted | 0 ps | setup +26.8 ps at SS, hold +10.1 ps at FF | setup +33.9 ps, hold +10.1 ps | mend-1, sign-off slack and electrical, repeated by the release sign-offs of release-6 (estimates: typical-only memory views) |
+| setup and hold, routed top, extracted | 0 ps | setup +56.8 ps at SS, hold +6.6 ps at FF | setup +56.8 ps, hold +6.6 ps | mend-1, sign-off slack and electrical, repeated by the release sign-offs of release-6 (estimates) |
+| flat timing across both levels | 0 ps | setup +26.5 ps at SS, hold +21.6 ps at SS and +5.9 ps at FF | setup +33.6 ps, hold +21.6 ps at SS and +5.2 ps at FF | mend-1 and release-6, `make flat-timing` and `make eco-flat`, both modes, all eight copies in both orientations |
+| scaler mean error over the workload | 1/256 LSB (ECO) | -0.3998 LSB, truncating (model) | -0.00018 LSB, rounding half to even (model and bench, 7.85 million values) | model test; release-6, the ECO partition's full sign-off with the release bars (SIGNOFF PASS) |
 | ECO cells added | 600 at most (own bound) | | 493 added, 204 swept, 39 placed by repair; none at the top | mend-1, ECO stage, sign-off frozen check passes |
 | 839-point DFT, cycles x lanes | 30,000 | 26,451 x 1 | 26,451 x 1 | bench, workload run |
 | 139-point DFT, cycles x lanes | 6,400 | 5,615 x 1 | 5,615 x 1 | bench, workload run |
@@ -42,14 +42,14 @@ figure measures.
 | partition utilization | 50 to 54% | 53.5% placed, 54.2% routed | 54.3% routed | `make check-utilization`, `make checks-eco`, mend-1 |
 | hold buffers inserted by the flow's repair | | 1,795 partition, 5,121 top | | mend-1, flow logs |
 | SLVT share | 28% at most | 7.0% partition, 7.7% top | 7.1% partition | `make check-vt check-vt-top`, `make checks-eco`, mend-1 |
-| static drop, partition | 1.0% | 0.50% VDD, 0.50% VSS (estimate) | 0.50% (estimate) | release-5, each partition's full sign-off with the release bars (SIGNOFF PASS) |
-| static drop, top | 2.0% | 1.66% (10.4 mV, estimate), with 4.0 mW a table macro | 1.66% (estimate), 413.8 mW in all | release-4, the top's full sign-off with the release bars (failed on the record check alone); ECO: release-5, partial run (bench, power, drop) |
+| static drop, partition | 1.0% | 0.50% VDD, 0.50% VSS (estimate) | 0.50% (estimate) | release-6, each partition's full sign-off with the release bars (SIGNOFF PASS) |
+| static drop, top | 2.0% | 1.66% (10.4 mV, estimate), with 4.0 mW a table macro | 1.66% (estimate), 413.8 mW in all | release-6, each top's full sign-off with the release bars (SIGNOFF PASS) |
 | partition ports | east edge only | all on the east edge | kept (sign-off frozen: pins, pin order) | floorplan check |
 | reserved M6 tracks | every third track free | 1,273 tracks, no partition wire or via on them | as frozen | `make check-m6`, `make checks-eco`, mend-1 |
 | scan | every chain shifts | 8 partition chains (8,460 flops) and 16 top chains (through all 64 partition chains) shift a flush and a pattern | the same, with the four round registers (8,464 flops) | `make check-scan check-scan-top`, `make checks-eco checks-top-eco`, mend-1 |
 | reset from an unknown state | no control output unknown | none at either level, RTL and routed partition netlist | none, ECO netlist | `make check-reset`, `make checks-eco`, mend-1 |
 | coverage | 90% of lines and branches | both levels pass | | sign-off coverage, `make test`, mend-1 |
-| mutants | 26 of 30 over all modules, 14 of 20 in control | partition 26 of 30 and 18 of 20, top 28 of 30 and 18 of 20 | partition 27 of 30 and 18 of 20 | sign-off mutants, `make test`, mend-1; ECO partition release-5 |
+| mutants | 26 of 30 over all modules, 14 of 20 in control | partition 26 of 30 and 18 of 20, top 28 of 30 and 18 of 20 | partition 27 of 30 and 18 of 20, top 28 of 30 and 18 of 20 | sign-off mutants, `make test`, mend-1; ECO release-6 |
 | bins against an exact DFT | | -35 to -42 dB peak error | | `model/float_ref.py` |
 
 Figures come from the runs of record mend-1 (`runs/mend-1.rst`) on the
@@ -58,7 +58,10 @@ later commits keep; the bench and its cases are those of commit cf963db.
 The layouts of release-3, built again from commit 62951ea, repeat them,
 release-4 signed them off with the configuration of commit ff25673, and
 release-5 built them again from commit 54c5f54 on a new machine, with the
-same figures, and signed off both partitions there.
+same figures, and signed off both partitions there, and release-6 built
+them again from commit 5bbfbfb (the files of 54c5f54 apart from documents
+and run records) on another new machine, with the same figures, and
+signed off all four configurations there.
 Timing and power figures that include the memories rest on their single,
 typical view (with a 10% derate) and are estimates.
 
@@ -84,48 +87,46 @@ the RTL of release 1.0 (record mend-1):
 
 The top's drop analysis now counts 4.0 mW for each table macro, and flat
 timing also times hold at SS. Both levels and the ECO were laid out again
-from the mended RTL. The mended design is not yet signed off at every
-level. The release run takes about eight hours of the machine and is
-made in sittings (`RELEASE_STAGES`, records release-3 to release-5). In
-the first sitting of its third attempt (release-5), from a fresh clone of
-commit 54c5f54 on a new machine, the four layouts were built again with
-the figures of mend-1, and the frozen and the ECO partition passed their
-release sign-offs (SIGNOFF PASS with the release bars,
-`runs/excerpts/part-release-5.txt` and
-`runs/excerpts/eco-part-release-5.txt`), the ECO partition's bench with
-a scaler mean error of -0.00018 LSB. In the second attempt (release-4),
-on the same layouts, every check of the frozen top passed apart from the
-record check, on a figure that dated from release 1.0
-(`runs/excerpts/top-release-4.txt`): gate-level simulation, mutants,
-power with the 4.0 mW macros, static drop (1.66% against 2.0%), DRC and
-the router's rules among them, and the own checks and flat timing passed.
-The top's record is renewed since; both tops, the own checks and the
-hand-off remain for the second sitting.
+from the mended RTL. The mended design is signed off at every level:
+release-6, from a fresh clone of commit 5bbfbfb on a new machine, built
+the four layouts again with the figures of mend-1 and passed the release
+sign-off of all four configurations there (SIGNOFF PASS with the release
+bars: `runs/excerpts/part-release-6.txt`,
+`runs/excerpts/top-release-6.txt`,
+`runs/excerpts/eco-part-release-6.txt`,
+`runs/excerpts/eco-top-release-6.txt`), with the ECO's scaler mean error
+at -0.00018 LSB, static drop 1.66% at each top with 4.0 mW a table
+macro, and the own checks and flat timing (FLAT PASS, hold at SS and FF)
+of the frozen and the ECO design. The run was made in three sittings of
+one session (`RELEASE_STAGES`, `runs/release-6.rst`). Its hand-off stage
+stopped on a stale report name in the hand-off's make rules, mended at
+commit 247f857; the hand-off then ran by hand from the same runs and is
+complete, but its plain timing check misses at both tops (below).
 
 Closed: the specification and interface, the design review table, the
 bit-accurate reference model with the scaler's rounding as a setting, the
 full RTL of both levels at full size (one lane, chosen to come nearest the
 first estimate of cells), the self-checking bench with its runs for the
 five defects, constraints by mode, both levels and the ECO placed and
-routed to GDS from the mended RTL, the release sign-off of the frozen
-and the ECO partition (release-5), sign-off of slack and electrical on
-both tops, flat timing of the
+routed to GDS from the mended RTL, the release sign-off of all four
+configurations (release-6), flat timing of the
 frozen and ECO designs with hold at SS and FF (FLAT PASS each), the own
 checks on all four layouts, the bench runs with probes, coverage and
-mutants at both levels, and `make test` (19 of 19 steps).
+mutants at both levels, the hand-off of the four designs (`make handoff`),
+and `make test` (19 of 19 steps).
 
 Open:
 
-- the release run of the mended design: its second sitting, with the
-  release sign-off of the frozen and the ECO top, the own checks, flat
-  timing and the hand-off (about four hours), in the clone of release-5;
-  if that clone's build folder is lost, the first sitting (four hours)
-  comes again before it. Not yet run on the ECO top: gate-level
-  simulation, mutants, DRC and the router's rules (its bench, power and
-  drop passed in a partial run, release-5). With the
-  new bench runs one partition's sign-off takes over two hours at 14
-  cores and close to four at 7 beside the other, most of it in the
-  gate-level runs of all eight partitions as netlists, so the partition's
+- the hand-off's plain timing check (`make handoff-sta`): both
+  partitions agree with their sign-off runs within 0.5 ps, but both tops
+  read setup at SS 3.00 ps lower in plain sta than in sign-off (53.84
+  against 56.84 ps in the functional mode), past the check's 1.5 ps
+  tolerance, while hold at FF agrees (`runs/excerpts/handoff-sta-release-6.txt`).
+  The cause is not yet found. The release script has not run the mended
+  hand-off stage itself, since the mend changes every stage's key;
+- the release run takes most of a session: 5.4 hours in release-6, in
+  which a partition's sign-off took 77 minutes at 14 cores alone and 162
+  at 7 beside the frozen top, most of it in the gate-level runs of all eight partitions as netlists, so the partition's
   sign-off leaves out the `ahb` and `race` runs, which test only the top;
 - placement of the partition reads -49.7 ps at SS, past the -45 ps that we
   allow before routing (`signoff/pending`). The path is the resampler's
@@ -155,8 +156,8 @@ Sign-off excerpts of release 1.0: `runs/excerpts/part-release-2.txt`,
 `runs/excerpts/eco-part-release-2.txt`, `runs/excerpts/top-release-2.txt`
 and `runs/excerpts/eco-top-release-2.txt` (record `runs/release-2.rst`).
 The records of the mended design's runs are in `runs/mend-1.rst`,
-`runs/part-place-8.rst`, `runs/release-3.rst`, `runs/release-4.rst` and
-`runs/release-5.rst`, and the earlier ones are
+`runs/part-place-8.rst`, `runs/release-3.rst` to `runs/release-6.rst`,
+and the earlier ones are
 listed in `runs/README.rst`.
 
 ## Using the repository
